@@ -1,0 +1,30 @@
+package rop_pkg;
+
+  // block sizes
+  localparam int LAYERS = 8;
+  localparam int BANKS = 8;
+  localparam int LANES = 2;
+  localparam int SLOTS = 32;
+  localparam int SCAN_CHAINS = 32;
+
+  // address widths
+  localparam int COORD_W = 12;
+  localparam int TILE_W = 34;
+  localparam int LINE_W = 36;
+  localparam int TAG_W = 29;
+  localparam int SLOT_W = 5;
+  localparam int BANK_W = 3;
+  localparam int PITCH_W = 12;
+  localparam int BEAT_ADDR_W = 35;
+
+  // data widths
+  localparam int LINE_BITS = 128;
+  localparam int BEAT_BITS = 256;
+  localparam int BEAT_BYTES = 32;
+
+  // queue depths
+  localparam int BANK_FIFO_DEPTH = 4;
+  localparam int EVICT_QUEUE_DEPTH = 4;
+  localparam int L2_CREDITS = 16;
+
+endpackage
