@@ -28,3 +28,4 @@ help:
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/route.mk
