@@ -1,0 +1,56 @@
+Mangabey-ROP design review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - high
+     - A full stored quad overdrawn by a partial quad (coverage 0011) was merged without reading the stored line, so pixels 2 and 3 came from stale row registers.
+     - The line is read at t+1 whenever the evicted line has an invalid pixel, and the merge takes stored pixels wherever the evicted line has none.
+     - Bench run test=overdraw; bank pipeline model
+   * - DR2
+     - high
+     - An overdraw two or three cycles behind the eviction that completes a tile passed its slot check before the draining flag was set at t+4, so the drain sent the old quad and the overdraw was lost. A flush in flight did the same.
+     - Completion is decided at t+2 from bypassed coverage and the draining flag is set then. An eviction that finds its slot draining waits. A flush drains slots only once the eviction pipeline is empty.
+     - Bench run test=conflict (spacings of two and three cycles, and a flush with full overdraw lines); bank pipeline model
+   * - DR3
+     - medium
+     - Reads at t+2 and writes at t+4 collided on the line port for evictions two cycles apart, and each drained slot cost a tag write, giving 0.33 to 0.44 evictions a cycle.
+     - Reads at t+1 and writes at t+4. Drained slots are cleared through the valid flop. The FIFO and eviction queue hold a tile's four quads.
+     - Bench run test=workload (bench_quads_per_kcycle at least 900); bench run test=merge for the eviction cadence
+   * - DR4
+     - high
+     - rst_n pulsed during an APB write cleared the core's handshake state while the pclk side waited for an acknowledge that never came.
+     - The core half of the handshake is reset by presetn synchronized into clk and answers every request, with an error while the core is in reset.
+     - Bench runs test=reset_core (short and long rst_n pulses during reads and writes, an access in the first cycle after) and test=reset_apb
+   * - DR5
+     - medium
+     - A register write that waited for idle hung the bus, and a quad between the two words of a base write used a torn base.
+     - Writes apply at once. The low base word is held until the high word is written.
+     - Bench run test=apb
+   * - DR6
+     - high
+     - Two gate levels on the rows against none at the ports put the mean clock arrival 43 to 56 ps after an ungated port register, beyond sign-off's bar, with the macros on a separate tree.
+     - Exactly one gate level on every clk register, with always-enabled gates where every edge is needed. Macro clock pins hang on the register tree. Port registers arrive within 40 ps of the mean.
+     - Clock tree run with the project's clock report at SS, TT and FF; sign-off's clocks check
+   * - DR7
+     - high
+     - From the northeast pin to bank 4's macros the tree came to about 333 ps at SS with LVT cells and two gate levels, and 418 ps with RVT, against 350 ps.
+     - One gate level and LVT or SLVT clock cells, about 280 ps at SS.
+     - The same clock tree run and clock report
+   * - DR8
+     - medium
+     - The plan gave 820 ps of logic, leaving out clock-to-output, setup, the unshared clock path and skew.
+     - Budgets per endpoint: 640 ps between flops, 615 ps into a clock-gate enable, 520 ps after a macro output.
+     - Placed timing at SS of the trial netlist, with the combine unit's worst paths in the run records
+   * - DR9
+     - medium
+     - Registering the macro outputs at t+2 moved the write to t+5, six cycles against five.
+     - The tag is compared on the raw macro output at t+2, the line is registered at t+2, merged at t+3 and written at t+4.
+     - Assertion in the tile store that an uncontended eviction writes at t+4, checked in every bench run; placed timing of the t+2 path

@@ -1,0 +1,274 @@
+Mangabey-ROP plan
+=================
+
+Mangabey-ROP is one of the four render-output slices of a headset GPU. It
+takes shaded 2x2 quads from the shader export stage, writes each quad into
+every layer of a layered render target (two eye views and up to six more
+layers), combines partial writes into 128-bit lines and 4x4-pixel tiles, and
+sends the tiles to its L2 slice over a 256-bit credit link with byte enables.
+The block is one flat level, ``mangabey_rop``, built in ASAP7 on the
+yield-approved cell list at 1.06 GHz (943 ps), with about 50,000 instances
+and 24 SRAM macros. The port-level behaviour is given in the interface
+specification (Mangabey-ROP interface), which this plan does not repeat.
+
+Data flow
+---------
+
+A quad passes through these units in order.
+
+=================== ======================= ====== ==============================================================
+Unit                Module                  Copies Work
+=================== ======================= ====== ==============================================================
+Input stage         rop_quad_in             1      Two-entry skid buffer, so quad_ready comes from a flop
+Replicator          rop_replicator          1      Issues the mask's layers in ascending order, two a cycle
+Address unit        rop_addr_unit           2      Base, pitch and swizzle of the layer; line, bank and slot
+Crossbar            rop_xbar                1      2x8, lane and bank registers, one credit counter per bank FIFO
+Bank                rop_bank                8      Input FIFO, combine rows, eviction queue, tile store, drain
+Combine rows        rop_combine             8      ROWS rows of one 128-bit line with four pixel valid bits
+Tile store          rop_tile_store          8      32 slots of 4x4 pixels and the read-modify-write pipeline
+Link                rop_link                1      Round-robin drain tree, credit counter, L2 output register
+Flush control       rop_flush_ctl           1      Flush sequencing and status
+Registers           rop_regs                1      Layer registers and the core half of the APB crossing
+APB slave           rop_apb                 1      APB3 on pclk, four-phase handshake to rop_regs
+=================== ======================= ====== ==============================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers: rop_sram_line
+(fakeram7_128x64), rop_sram_tag (fakeram_32x46), rop_clock_gate (the kit's
+ICG cell), rop_sync and rop_reset_sync. Every bank holds two line macros and
+one tag macro, 24 macros in all.
+
+A quad with k layers takes ceil(k/2) cycles in the replicator, so the stereo
+case (mask 0x03) runs at one quad a cycle. Every stage stalls through a
+registered ready or a credit, so no stall signal crosses more than one stage
+in a cycle.
+
+Sizes and margins
+-----------------
+
+Logic budgets
+~~~~~~~~~~~~~
+
+At SS (0.63 V, 100 C) a cycle of 943 ps loses 30 ps to uncertainty, about
+100 ps to the scan flop's clock-to-output, about 40 ps to setup, up to 23 ps
+to derate on the unshared clock path and up to 80 ps to skew. The 5% derate
+then stretches what is left, which gives these budgets per endpoint:
+
+=================================== =========== =====================================
+Path                                Logic (ps)  Where it ends
+=================================== =========== =====================================
+Flop to flop                        640         any register
+Flop to clock-gate enable           615         the combine decision, pixel gates
+Macro output to flop                520         tag compare and line capture at t+2
+Quad input to flop                  about 460   after 380 ps of input delay, registered first
+Flop to L2 output                   about 480   the L2 output register drives the pins
+=================================== =========== =====================================
+
+The SRAM views are typical only, so they carry a 10% derate, and their
+218 ps clock-to-output becomes about 240 ps. The tag compare at t+2 works on
+the raw macro output. Figures that rest on these views are estimates.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+=========================== ====== ==================================================================
+Item                        Size   Derivation
+=========================== ====== ==================================================================
+Bank input FIFO             4      Credit loop of about four cycles (lane register, bank register,
+                                   FIFO write, pop, credit return), so four entries sustain one
+                                   request a cycle, and a tile's four quads fit without a stall
+Eviction queue              4      A tile's four quads can evict four rows in four cycles while the
+                                   pipeline takes one eviction every two cycles
+L2 credits                  16     Round trip of about 12 cycles (output register, 8 cycles in the
+                                   L2 slice, credit input register, counter, tree) under 16
+Beat buffer per bank        2      One tile, two beats
+=========================== ====== ==================================================================
+
+Throughput
+~~~~~~~~~~
+
+A stereo quad is eight pixels, 32 bytes, which is one beat. The link carries
+one beat a cycle, so it bounds the sustained rate at one quad a cycle into two
+layers. Each bank sees on average a quarter of the requests and can take one
+eviction every two cycles, which leaves the link as the only limit. Partial
+edge tiles still cost whole beats, so the workload's figure sits a little
+under one quad a cycle. The target is 0.9.
+
+Write combining
+---------------
+
+The combine rows follow the pixel write-combining buffer of Zhang et al.,
+"Pixel write combining buffer technology for pixel cache low thrash of GPU"
+(Microelectronics & Computer, 2019), section 3: a row holds one line with a
+valid bit per pixel, a new address that misses with every row busy evicts the
+row with the most valid pixels, and the lower address wins a tie. Here a line
+is one quad (16 bytes), so a row has four valid bits.
+
+Each cycle a bank takes one request from its input FIFO and compares its line
+address with every valid row. A hit writes the covered pixels into that row,
+so a later quad overwrites an earlier one. A miss takes the lowest free row.
+A miss with every row busy evicts the fullest row to the tile store, and the
+request takes that row. Decision and update complete in the same cycle,
+because a bank accepts requests back to back. To fit the cycle, the victim
+order is kept in registered pairwise bits that are rewritten with each row
+update, so the decision itself needs only the hit compare and a one-hot
+select. When the eviction queue is full the request waits at the FIFO head.
+Each row's data registers are written through one clock gate per pixel,
+whose enable includes the bank's enable. Pixels that a row never covered hold
+stale data, and the merge never takes them.
+
+ROWS sets the rows per bank. It is 4 as planned, and the architects accept 2
+to 6 once trial synthesis gives the area.
+
+Tile store
+----------
+
+Each slot has a 46-bit entry in the tag macro: valid, the 29-bit tag T[33:5]
+and 16 coverage bits. Line data sits in the two line macros side by side (64
+bits each), at address slot x 4 + quad index. A valid flag and a draining
+flag per slot are kept in flops, and the pipeline reads the valid flop, so
+clearing a drained slot costs no macro write.
+
+An eviction writes its merged line within five cycles when nothing contends:
+
+====== ======================================================================================
+Cycle  Step
+====== ======================================================================================
+t      Eviction decided in the combine rows, victim registered
+t+1    Tag read issued, and line read issued if the evicted line has an invalid pixel
+t+2    Tag compared on the raw macro output after bypass; completion, conflict and draining
+       decided; draining flag set; stored line registered
+t+3    Line merged by pixel valid bits (stored pixels where the evicted line has none); new
+       coverage formed
+t+4    Line and entry written
+====== ======================================================================================
+
+Each macro has one port, so a cycle can read or write it, not both. With
+reads at t+1 and writes at t+4, evictions two cycles apart never meet on a
+port, so a bank sustains one eviction every two cycles, full or merged.
+Writes go first, then drain reads, then new eviction reads. A read that
+follows a write in flight to the same slot or line takes the pending value by
+bypass.
+
+On a tag hit the line is merged. On a miss into an empty slot the slot is
+allocated. On a miss into a slot that holds another tile, the old tile drains
+first and the eviction is replayed from t+1. The draining flag is set at the
+end of t+2, and an eviction that finds its slot draining at t+2 returns to
+t+1 and waits until the drain has read all four lines. The drain starts after
+the completing line is written, reads the four lines into the bank's beat
+buffer as two beats, and clears the valid flop.
+
+Link and flush
+--------------
+
+The link takes beats from the eight banks round robin, one beat a cycle,
+through a two-level tree along the middle channel to the output register at
+the south edge. Each beat takes one of 16 credits. Order per address holds
+because a tile address lives in one bank and each bank drains in order.
+
+A rising flush request blocks the input stage. Once the front end is empty,
+every bank evicts all its rows, and once its eviction pipeline is empty it
+drains every valid slot. When every bank is idle and the link has sent its
+last beat, flush_done pulses for one cycle.
+
+Configuration
+-------------
+
+The registers (rop_regs) live in the clk domain and are reset by rst_n. An
+APB access crosses by a four-phase request and acknowledge through two-flop
+synchronizers, with address, write data and direction held stable while the
+request is up, and read data held the same way on the return. The core half
+of the handshake is reset by presetn synchronized into clk, never by rst_n,
+and answers every request, with an error while the clk domain is in reset.
+The pclk half therefore needs no view of rst_n.
+
+Clocks, resets and modes
+------------------------
+
+======= ====== =========== ============ =========================================
+Clock   Port   Func period Shift period Drives
+======= ====== =========== ============ =========================================
+clk     clk    0.943 ns    10 ns        every unit but the APB slave
+pclk    pclk   5.0 ns      10 ns        rop_apb
+======= ====== =========== ============ =========================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold on every clock in every
+mode. rst_n and presetn are asynchronous at the pins. Each enters its domain
+through a two-flop reset synchronizer and then acts synchronously. test_mode
+bypasses the synchronizers.
+
+===== ======= ========= ==================================================
+Mode  scan_en test_mode Note
+===== ======= ========= ==================================================
+func  0       0         both clocks at full rate
+shift 1       1         both clocks at 100 MHz, clock gates open through SE
+===== ======= ========= ==================================================
+
+Every register of the clk domain sits behind exactly one level of clock gate,
+so the tree balances one kind of branch. Pixel gates carry the row and bank
+enables. Other bank registers have the bank gate. Front-end, crossbar, link
+and register-file registers have gates enabled by their stage's valid or
+write strobe, and registers that must see every edge (synchronizers,
+counters) sit behind an always-enabled gate of the same cell. The macro clock
+pins are taken off the tree before clock tree synthesis and hung on the
+register tree after it.
+
+The root buffer stands at the northeast corner and a trunk on M6 and M7
+reaches the core centre, with a balanced tree below it. Clock buffers,
+inverters and gates are LVT or SLVT. The clock insertion budget is 350 ps at
+SS, TT and FF, against an estimate of about 280 ps at SS with one gate level
+and LVT clock cells, and skew is held to 80 ps. Every port register's clock
+arrives within 40 ps of the mean.
+
+Every flop is a scan flop with a synchronous reset. Chains are stitched by
+location after global placement, each within one clock domain, with at most
+1,000 flops. Chains 0 to 30 hold the clk registers and chain 31 the pclk
+registers. No chain ends on a synchronizer's first stage.
+
+Library and layers
+------------------
+
+The approved list is asap7sc7p5t in its R, L and SL flavours, less every cell
+named xp33 and the AOI and OAI gates with three terms of two or more inputs
+(AOI222, AOI322, AOI332, AOI333, OAI222, OAI322, OAI332, OAI333).
+CKINVDCx5p33 and ICGx5p33DC are x5p33 drives and stay. The SRAM-Vt flavour is
+not on the list. The build derives the reduced Liberty and LEF from the
+installed kit, and synthesis, buffering, clock tree, hold repair and filler
+use only those. SLVT is at most 35% of instances, fill, tap and decap cells
+not counted.
+
+Signals route on M1 to M7. M8 and M9 carry power, and the block's supply pins
+are M9 straps. The clock trunk runs on M6 and M7 under a double-width,
+double-spacing rule.
+
+Floorplan
+---------
+
+The die is a 3:2 landscape rectangle at 53% starting utilization (standard
+cells and macros over the core). The front end (input stage, replicator,
+address units, lane registers, registers and APB slave) fills a strip along
+the west edge, centred on the quad pins. The banks form a 4 x 2 array east of
+it, banks 0 to 3 in the north row and 4 to 7 in the south row, with column =
+bank mod 4 from west to east. Each bank's three macros stand at the die edge
+of its row, the two line macros stacked with the tag macro beside them, pins
+facing the bank's logic. The horizontal middle channel carries the crossbar
+outward and the drain tree back, and the link register sits at the south
+edge below the tree's root. The APB, flush, status, reset and test pins sit
+on the north edge above the front end. The clock pin is at the east end of
+the north edge, beside bank 3's macros.
+
+Risks
+-----
+
+================================================ ================================================================
+Risk                                             Plan
+================================================ ================================================================
+Combine decision in one cycle with the banned    Pairwise victim bits precomputed; compare, select and update
+complex gates                                    only, judged against 615 ps; placed timing checked first there
+Clock from the northeast corner, 350 ps to       One gate level everywhere, macros on the register tree, LVT or
+every register and 24 macros, 80 ps skew         SLVT clock cells, trunk on M6 and M7 to the core centre
+About 175 bits fanned to eight banks             Lane register at the source and bank register at the destination
+Link at up to 100% on full quads                 Round-robin tree with no bubbles, 16 credits against a round
+                                                 trip of about 12 cycles
+Direct-mapped slots and single-port macros       Tiles in raster order touch spread slots; a conflict drains the
+                                                 old tile and replays; one eviction every two cycles
+================================================ ================================================================
