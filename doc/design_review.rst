@@ -2,8 +2,7 @@ Mangabey-ROP design review
 ==========================
 
 The plan was reviewed once before design work, against the requirements
-alone, by reviewers who had no part in it. Each finding below comes with the
-case that fails, the change made to the plan, and the test or run that covers
+alone. Each finding below comes with the case that fails, the change made to the plan, and the test or run that covers
 it. No requirement was eased. Later changes to the architecture get the same
 review.
 
