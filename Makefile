@@ -24,6 +24,10 @@ all: help
 help:
 	@echo "targets: bench model libs synth floorplan place cts route final signoff handoff ci"
 
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk

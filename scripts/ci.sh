@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# steps of the continuous-integration run; each must pass
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+verdict() {
+  # signoff's last line must be a verdict that is not FAIL or ERROR
+  local log=$1
+  local last
+  last=$(tail -n 1 "$log")
+  echo "$last"
+  case "$last" in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+function_checks() {
+  mkdir -p build/ci
+  signoff run signoff/mangabey_rop.toml --only lock,design,bench,mutants -j 8 --out build/ci/function 2>&1 | tee build/ci/function.log
+  verdict build/ci/function.log
+}
+
+early_checks() {
+  mkdir -p build/ci
+  signoff run signoff/mangabey_rop.toml --early build/flow/2_place.def --out build/ci/early 2>&1 | tee build/ci/early.log
+  verdict build/ci/early.log
+}
+
+step "sign-off lock, design, bench and mutants" function_checks
+step "synthesis" make synth
+step "flow through global placement" make place-global
+step "equivalence of the placed netlist" make equiv-place
+step "early sign-off on the placed design" early_checks
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check fails on a bad input" make check-floorplan-fault
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
