@@ -26,5 +26,19 @@ package rop_pkg;
   localparam int BANK_FIFO_DEPTH = 4;
   localparam int EVICT_QUEUE_DEPTH = 4;
   localparam int L2_CREDITS = 16;
+  localparam int LANE_QUEUE_DEPTH = 5;
+
+  // register map
+  localparam int APB_ADDR_W = 12;
+  localparam int APB_DATA_W = 32;
+  localparam logic [31:0] BLOCK_ID = 32'h524F_5001;
+
+  typedef struct packed {
+    logic [LINE_BITS-1:0] color;
+    logic [3:0] coverage;
+    logic [COORD_W-1:0] x;
+    logic [COORD_W-1:0] y;
+    logic [LAYERS-1:0] layer_mask;
+  } quad_t;
 
 endpackage
