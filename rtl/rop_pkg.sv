@@ -27,6 +27,7 @@ package rop_pkg;
   localparam int EVICT_QUEUE_DEPTH = 4;
   localparam int L2_CREDITS = 16;
   localparam int LANE_QUEUE_DEPTH = 5;
+  localparam int LANE_CREDIT_W = 3;
 
   // register map
   localparam int APB_ADDR_W = 12;
@@ -40,5 +41,7 @@ package rop_pkg;
     logic [COORD_W-1:0] y;
     logic [LAYERS-1:0] layer_mask;
   } quad_t;
+
+  localparam int QUAD_W = LINE_BITS + 4 + 2 * COORD_W + LAYERS;
 
 endpackage
