@@ -58,7 +58,7 @@ module rop_addr_unit
   assign tile_x = in_x[COORD_W-1:1];
   assign tile_y = in_y[COORD_W-1:1];
   assign pitch = layer_pitch[in_layer*PITCH_W +: PITCH_W];
-  assign linear = tile_y * pitch + tile_x;
+  assign linear = tile_y * pitch + INDEX_W'(tile_x);
 
   rop_clock_gate u_index_gate (
     .clk(clk),
