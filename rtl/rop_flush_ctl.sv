@@ -101,6 +101,6 @@ module rop_flush_ctl
 
   assign flush_active = state != WAIT_REQUEST;
 
-  no_request_during_flush: assert property (@(posedge clk) disable iff (!rst_n) bank_flush |-> front_idle);
+  no_request_during_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_flush |-> front_idle);
 
 endmodule

@@ -141,6 +141,6 @@ module rop_link
   assign beat_sent = l2_valid;
   assign idle = node_valid == '0 && !l2_valid;
 
-  credit_range: assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(L2_CREDITS));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 5'(L2_CREDITS));
 
 endmodule

@@ -21,6 +21,7 @@ module rop_quad_in
 
   quad_t quad;
   logic count_clk;
+  logic awake;
 
   assign quad.color = quad_color;
   assign quad.coverage = quad_coverage;
@@ -34,7 +35,7 @@ module rop_quad_in
     .clk(clk),
     .rst_n(rst_n),
     .test_en(test_en),
-    .hold(block),
+    .hold(block || !awake),
     .in_valid(quad_valid),
     .in_ready(quad_ready),
     .in_data(quad),
@@ -43,7 +44,7 @@ module rop_quad_in
     .out_data(head)
   );
 
-  // accepted quads for the QUADS register
+  // accepted quads, and one more cycle of reset on quad_ready
   rop_clock_gate u_count_gate (
     .clk(clk),
     .en(1'b1),
@@ -53,8 +54,10 @@ module rop_quad_in
 
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
+      awake <= 1'b0;
       accepted <= 1'b0;
     end else begin
+      awake <= 1'b1;
       accepted <= quad_valid & quad_ready;
     end
   end

@@ -100,6 +100,6 @@ module rop_replicator
 
   assign idle = issue_valid == '0;
 
-  credit_range: assert property (@(posedge clk) disable iff (!rst_n) free_entries <= LANE_CREDIT_W'(LANE_QUEUE_DEPTH));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_entries <= LANE_CREDIT_W'(LANE_QUEUE_DEPTH));
 
 endmodule

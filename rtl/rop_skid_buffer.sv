@@ -66,6 +66,6 @@ module rop_skid_buffer #(
   assign out_valid = count != 2'd0;
   assign out_data = read_pointer ? g_entry[1].data : g_entry[0].data;
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(count == 2'd2 && push && !pop));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(count == 2'd2 && push && !pop));
 
 endmodule

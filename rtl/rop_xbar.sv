@@ -210,11 +210,11 @@ module rop_xbar
   // later, so the crossbar stays busy for that cycle.
   assign idle = allocated == '0 && !lane_full && req_valid == '0 && !handoff;
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) allocated <= POINTER_W'(LANE_QUEUE_DEPTH));
-  targets_follow_payload: assert property (@(posedge clk) disable iff (!rst_n) ready <= allocated);
-  distinct_banks: assert property (@(posedge clk) disable iff (!rst_n) lane_full && lane_second |-> lane_target[0].bank != lane_target[1].bank);
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocated <= POINTER_W'(LANE_QUEUE_DEPTH));
+  targets_follow_payload: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready <= allocated);
+  distinct_banks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_full && lane_second |-> lane_target[0].bank != lane_target[1].bank);
   for (genvar i = 0; i < BANKS; i++) begin : g_credit_check
-    bank_credit_range: assert property (@(posedge clk) disable iff (!rst_n) bank_credits[i] <= BANK_CREDIT_W'(BANK_FIFO_DEPTH));
+    bank_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_credits[i] <= BANK_CREDIT_W'(BANK_FIFO_DEPTH));
   end
 
 endmodule
