@@ -1,0 +1,24 @@
+rtl/rop_pkg.sv
+rtl/rop_clock_gate.sv
+rtl/rop_sync.sv
+rtl/rop_reset_sync.sv
+rtl/rop_skid_buffer.sv
+rtl/rop_quad_in.sv
+rtl/rop_replicator.sv
+rtl/rop_addr_unit.sv
+rtl/rop_xbar.sv
+rtl/rop_link.sv
+rtl/rop_flush_ctl.sv
+rtl/rop_regs.sv
+rtl/rop_apb.sv
+rtl/mangabey_rop.sv
+tb/cells/ICGx2_ASAP7_75t_L.sv
+rtl/rop_fifo.sv
+rtl/rop_combine.sv
+rtl/rop_sram_line.sv
+rtl/rop_sram_tag.sv
+rtl/rop_tile_store.sv
+rtl/rop_bank.sv
+tb/macros/fakeram7_128x64.sv
+tb/macros/fakeram_32x46.sv
+tests/front/tb_front.sv
