@@ -33,3 +33,4 @@ ci:
 -include model/model.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include tests/checks.mk
