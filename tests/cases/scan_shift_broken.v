@@ -1,0 +1,78 @@
+// one flop a chain, but chain 5 has three with an inverter in the first link and its last link tied low
+module mangabey_rop(clk, rst_n, pclk, presetn, quad_valid, quad_ready, quad_color, quad_coverage,
+    quad_x, quad_y, quad_layer_mask, l2_valid, l2_addr, l2_data, l2_byte_en, l2_credit,
+    flush_req, flush_done, status_busy, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,
+    apb_prdata, apb_pready, apb_pslverr, scan_en, test_mode, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input pclk;
+  input presetn;
+  input quad_valid;
+  output quad_ready;
+  input [127:0] quad_color;
+  input [3:0] quad_coverage;
+  input [11:0] quad_x;
+  input [11:0] quad_y;
+  input [7:0] quad_layer_mask;
+  output l2_valid;
+  output [39:5] l2_addr;
+  output [255:0] l2_data;
+  output [31:0] l2_byte_en;
+  input l2_credit;
+  input flush_req;
+  output flush_done;
+  output status_busy;
+  input apb_psel;
+  input apb_penable;
+  input apb_pwrite;
+  input [11:0] apb_paddr;
+  input [31:0] apb_pwdata;
+  output [31:0] apb_prdata;
+  output apb_pready;
+  output apb_pslverr;
+  input scan_en;
+  input test_mode;
+  input [31:0] scan_in;
+  output [31:0] scan_out;
+  wire \chain5[0].q ;
+  wire \chain5[0].d ;
+  wire \chain5[1].q ;
+  wire gclk;
+
+  ICGx2_ASAP7_75t_L \u_gate.u_icg  (.CLK(clk), .ENA(1'b0), .SE(scan_en), .GCLK(gclk));
+  SDFHx1_ASAP7_75t_R \chain0_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_R \chain1_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(scan_out[1]));
+  SDFHx1_ASAP7_75t_R \chain2_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(scan_out[2]));
+  SDFHx1_ASAP7_75t_R \chain3_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(scan_out[3]));
+  SDFHx1_ASAP7_75t_L \chain4_q$_DFF_P_  (.CLK(gclk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(scan_out[4]));
+  SDFHx1_ASAP7_75t_R \chain5[0]$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(\chain5[0].q ));
+  INVx1_ASAP7_75t_R u_inv (.A(\chain5[0].q ), .Y(\chain5[0].d ));
+  SDFHx1_ASAP7_75t_R \chain5[1]$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain5[0].d ), .QN(\chain5[1].q ));
+  SDFHx1_ASAP7_75t_R \chain5[2]$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(1'b0), .QN(scan_out[5]));
+  SDFHx1_ASAP7_75t_SL \chain6_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(scan_out[6]));
+  SDFHx1_ASAP7_75t_R \chain7_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(scan_out[7]));
+  SDFHx1_ASAP7_75t_R \chain8_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[8]), .QN(scan_out[8]));
+  SDFHx1_ASAP7_75t_R \chain9_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[9]), .QN(scan_out[9]));
+  SDFHx1_ASAP7_75t_R \chain10_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[10]), .QN(scan_out[10]));
+  SDFHx1_ASAP7_75t_R \chain11_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[11]), .QN(scan_out[11]));
+  SDFHx1_ASAP7_75t_R \chain12_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[12]), .QN(scan_out[12]));
+  SDFHx1_ASAP7_75t_R \chain13_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[13]), .QN(scan_out[13]));
+  SDFHx1_ASAP7_75t_R \chain14_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[14]), .QN(scan_out[14]));
+  SDFHx1_ASAP7_75t_R \chain15_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[15]), .QN(scan_out[15]));
+  SDFHx1_ASAP7_75t_R \chain16_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[16]), .QN(scan_out[16]));
+  SDFHx1_ASAP7_75t_R \chain17_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[17]), .QN(scan_out[17]));
+  SDFHx1_ASAP7_75t_R \chain18_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[18]), .QN(scan_out[18]));
+  SDFHx1_ASAP7_75t_R \chain19_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[19]), .QN(scan_out[19]));
+  SDFHx1_ASAP7_75t_R \chain20_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[20]), .QN(scan_out[20]));
+  SDFHx1_ASAP7_75t_R \chain21_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[21]), .QN(scan_out[21]));
+  SDFHx1_ASAP7_75t_R \chain22_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[22]), .QN(scan_out[22]));
+  SDFHx1_ASAP7_75t_R \chain23_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[23]), .QN(scan_out[23]));
+  SDFHx1_ASAP7_75t_R \chain24_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[24]), .QN(scan_out[24]));
+  SDFHx1_ASAP7_75t_R \chain25_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[25]), .QN(scan_out[25]));
+  SDFHx1_ASAP7_75t_R \chain26_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[26]), .QN(scan_out[26]));
+  SDFHx1_ASAP7_75t_R \chain27_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[27]), .QN(scan_out[27]));
+  SDFHx1_ASAP7_75t_R \chain28_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[28]), .QN(scan_out[28]));
+  SDFHx1_ASAP7_75t_R \chain29_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[29]), .QN(scan_out[29]));
+  SDFHx1_ASAP7_75t_R \chain30_q$_DFF_P_  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[30]), .QN(scan_out[30]));
+  SDFHx1_ASAP7_75t_R \chain31_q$_DFF_P_  (.CLK(pclk), .D(1'b0), .SE(scan_en), .SI(scan_in[31]), .QN(scan_out[31]));
+endmodule

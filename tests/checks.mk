@@ -1,0 +1,133 @@
+-include tools/checks.mk
+
+CHECKS := build/checks
+FLOW_HOME ?= /opt/orfs/flow
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_R_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(KIT_MODELS)/empty.v)
+APPROVED_LIST := build/lib/approved_cells.txt
+CHECK_TIMEOUT := 1800
+
+CELLS_NETLIST ?= build/flow/5_final.v
+RESET_NETLIST ?= build/synth/mangabey_rop.v
+SCAN_NETLIST ?= build/flow/5_final.v
+SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
+
+.PHONY: checks checks-fault check-cells check-cells-fault check-reset-x check-reset-x-fault
+.PHONY: check-scan-shift check-scan-shift-fault
+
+checks: check-cells check-reset-x check-scan-shift
+
+checks-fault: check-cells-fault check-reset-x-fault check-scan-shift-fault
+
+# L and SL cell models
+# The kit ships R models only. The other flavours are the same cells under another suffix, so the
+# copies are renamed here and the primitives are left to the R files.
+$(CHECKS)/cells/models.f: $(KIT_R_MODELS)
+	@set -e
+	if [ -z "$(strip $(KIT_R_MODELS))" ]; then
+	  echo "error: no cell models under $(KIT_MODELS)"
+	  exit 1
+	fi
+	mkdir -p $(@D)
+	rm -f $(@D)/*.v
+	for model in $(KIT_R_MODELS); do
+	  name=$$(basename $$model .v)
+	  for flavour in L SL; do
+	    sed -E -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	      $$model > $(@D)/$${name}_$$flavour.v
+	  done
+	done
+	ls $(KIT_R_MODELS) $(@D)/*.v > $@
+
+# approved cell list
+check-cells:
+	python3 scripts/check_cells.py $(CELLS_NETLIST) --list $(APPROVED_LIST)
+
+check-cells-fault:
+	@set -u
+	mkdir -p $(CHECKS)/fault
+	log=$(CHECKS)/fault/cells_banned.log
+	if python3 scripts/check_cells.py tests/cases/cells_banned.v --list $(APPROVED_LIST) > $$log; then
+	  cat $$log
+	  echo "check-cells-fault: the check passed a netlist with banned cells"
+	  exit 1
+	fi
+	cat $$log
+	grep -q "^error: AOI222xp33_ASAP7_75t_R off the approved list" $$log &&
+	  grep -q "^error: INVxp33_ASAP7_75t_L off the approved list" $$log ||
+	  { echo "check-cells-fault: failed, but not on the two banned cells"; exit 1; }
+	log=$(CHECKS)/fault/cells_slvt.log
+	if python3 scripts/check_cells.py tests/cases/cells_slvt.v --list $(APPROVED_LIST) > $$log; then
+	  cat $$log
+	  echo "check-cells-fault: the check passed a netlist above the SLVT limit"
+	  exit 1
+	fi
+	cat $$log
+	grep -q "^error: SLVT share 42.86% above 35%" $$log && ! grep -q "off the approved list" $$log ||
+	  { echo "check-cells-fault: failed, but not on the SLVT share alone"; exit 1; }
+	echo "check-cells-fault: PASS (both bad netlists refused)"
+
+# four-state reset
+define reset_x_run
+	@set -u
+	mkdir -p $(CHECKS)/$(1)
+	list=$(CHECKS)/$(1)/files.f
+	for file in $(2); do
+	  [ -f $$file ] || { echo "error: $$file not found"; exit 1; }
+	done
+	{ cat $(CHECKS)/cells/models.f; printf '%s\n' $(2); cat tests/reset_x/files.f; } > $$list
+	timeout $(CHECK_TIMEOUT) $(call sim_check,$$list,tb_reset_x) > $(CHECKS)/$(1)/sim.log 2>&1
+	echo "exit $$?" >> $(CHECKS)/$(1)/sim.log
+	sed -n '/^reset released/,$$p' $(CHECKS)/$(1)/sim.log | grep -v " 0 *-  "
+endef
+
+check-reset-x: $(CHECKS)/cells/models.f
+	$(call reset_x_run,reset_x,$(RESET_NETLIST))
+	tail -n 2 $(CHECKS)/reset_x/sim.log | tr '\n' ' ' | grep -q "^reset_x: PASS exit 0 $$"
+
+check-reset-x-fault: $(CHECKS)/cells/models.f
+	$(call reset_x_run,fault/reset_x,tests/cases/reset_x_unreset.sv)
+	log=$(CHECKS)/fault/reset_x/sim.log
+	if grep -q "^reset_x: PASS" $$log || ! grep -q "^exit 1$$" $$log; then
+	  echo "check-reset-x-fault: the check did not fail on a flop without reset"
+	  exit 1
+	fi
+	grep -q "^reset_x: FAIL" $$log && grep -Eq "^ clk +400 +400 .* status_busy$$" $$log &&
+	  [ $$(grep -Ec "^ ?p?clk +400 +[1-9]" $$log) -eq 1 ] ||
+	  { echo "check-reset-x-fault: failed, but not on status_busy alone"; exit 1; }
+	echo "check-reset-x-fault: PASS (status_busy without reset found unknown)"
+
+# scan shift
+define scan_shift_run
+	@set -u
+	mkdir -p $(CHECKS)/$(1)
+	for file in $(2) $(3); do
+	  [ -f $$file ] || { echo "error: $$file not found"; exit 1; }
+	done
+	python3 scripts/scan_chains.py $(2) --chains $(3) --models $(KIT_MODELS) \
+	  --out $(CHECKS)/$(1)/chains.txt > $(CHECKS)/$(1)/chains.log
+	echo "exit $$?" >> $(CHECKS)/$(1)/chains.log
+	grep -E "^(error|[0-9]+ chains)" $(CHECKS)/$(1)/chains.log || true
+	list=$(CHECKS)/$(1)/files.f
+	{ cat $(CHECKS)/cells/models.f; echo $(2); cat tests/scan_shift/files.f; } > $$list
+	timeout $(CHECK_TIMEOUT) $(call sim_check,$$list,tb_scan_shift,+chains=$(CHECKS)/$(1)/chains.txt) \
+	  > $(CHECKS)/$(1)/sim.log 2>&1
+	echo "exit $$?" >> $(CHECKS)/$(1)/sim.log
+	sed -n '/^chain  length/,$$p' $(CHECKS)/$(1)/sim.log | grep -v "^ *[0-9]* *[0-9]* *[01] *[0-9]* *0 *-1$$"
+endef
+
+check-scan-shift: $(CHECKS)/cells/models.f
+	$(call scan_shift_run,scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS))
+	tail -n 1 $(CHECKS)/scan_shift/chains.log | grep -q "^exit 0$$" &&
+	  tail -n 2 $(CHECKS)/scan_shift/sim.log | tr '\n' ' ' | grep -q "^scan_shift: PASS exit 0 $$"
+
+check-scan-shift-fault: $(CHECKS)/cells/models.f
+	$(call scan_shift_run,fault/scan_shift,tests/cases/scan_shift_broken.v,tests/cases/scan_shift_broken_chains.txt)
+	log=$(CHECKS)/fault/scan_shift/sim.log
+	if grep -q "^scan_shift: PASS" $$log || ! grep -q "^exit 1$$" $$log; then
+	  echo "check-scan-shift-fault: the check did not fail on a broken chain"
+	  exit 1
+	fi
+	grep -q "chain 5 does not flush" $$log && grep -q "^31 of 32 chains flush" $$log ||
+	  { echo "check-scan-shift-fault: failed, but not on chain 5 alone"; exit 1; }
+	echo "check-scan-shift-fault: PASS (broken link in chain 5 found)"
