@@ -14,6 +14,7 @@ INVERTER = re.compile(r"^(INVx|INVxp|CKINV)")
 def read_chains(path):
     """Chain list: a line 'chain N ...' opens chain N, flop names follow in shift order."""
     chains = {}
+    declared = {}
     current = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -26,12 +27,18 @@ def read_chains(path):
                 if current in chains:
                     raise netlist.ParseError(f"{path}:{number}: chain {current} listed twice")
                 chains[current] = []
+                length = re.search(r"\blength\s+(\d+)", text)
+                if length:
+                    declared[current] = int(length.group(1))
                 text = match.group(2)
             elif current is None:
                 raise netlist.ParseError(f"{path}:{number}: flop before any chain line")
             chains[current] += [name.lstrip("\\") for name in text.split()]
     if not chains:
         raise netlist.ParseError(f"{path}: no chains")
+    for index, length in declared.items():
+        if length != len(chains[index]):
+            raise netlist.ParseError(f"{path}: chain {index} declares {length} flops and lists {len(chains[index])}")
     return chains
 
 
