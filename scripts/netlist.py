@@ -27,13 +27,12 @@ class ParseError(Exception):
 
 
 class Instance:
-    __slots__ = ("master", "name", "pins", "line")
+    __slots__ = ("master", "name", "pins")
 
-    def __init__(self, master, name, pins, line):
+    def __init__(self, master, name, pins):
         self.master = master
         self.name = name
         self.pins = pins
-        self.line = line
 
 
 class Module:
@@ -290,7 +289,7 @@ class Parser:
                 if self.peek()[1] == ",":
                     self.take(",")
             self.take(")")
-            module.instances.append(Instance(master, name_token[1], pins, name_token[2]))
+            module.instances.append(Instance(master, name_token[1], pins))
             if self.take()[1] == ";":
                 return
 
