@@ -29,11 +29,10 @@ module rop_addr_unit
   logic index_valid;
   logic [INDEX_W-1:0] linear;
   logic [INDEX_W-1:0] index;
-  logic [2:0] index_layer;
+  logic [TILE_W-1:0] index_base;
+  logic [1:0] index_swizzle;
   logic [1:0] index_quad;
   logic [BANK_W-1:0] index_bank;
-  logic [TILE_W-1:0] base;
-  logic [1:0] swizzle;
   logic [INDEX_W-1:0] swizzled;
   logic [TILE_W-1:0] tile;
 
@@ -54,7 +53,7 @@ module rop_addr_unit
     end
   end
 
-  // linear index and bank
+  // linear index, bank and the layer's base and mode
   assign tile_x = in_x[COORD_W-1:1];
   assign tile_y = in_y[COORD_W-1:1];
   assign pitch = layer_pitch[in_layer*PITCH_W +: PITCH_W];
@@ -69,18 +68,18 @@ module rop_addr_unit
 
   always_ff @(posedge index_clk) begin
     index <= linear;
-    index_layer <= in_layer;
+    index_base <= layer_base[in_layer*TILE_W +: TILE_W];
+    index_swizzle <= layer_swizzle[in_layer*2 +: 2];
     index_quad <= {in_y[0], in_x[0]};
     index_bank <= {tile_x[1], tile_x[0], tile_y[0]} ^ tile_x[4:2] ^ tile_y[3:1] ^ in_layer;
   end
 
   // swizzle and base
-  assign base = layer_base[index_layer*TILE_W +: TILE_W];
-  assign swizzle = layer_swizzle[index_layer*2 +: 2];
-
+  // Base and mode are selected a stage early, beside the multiply, to keep the layer
+  // muxes off the 34-bit add.
   always_comb begin
     swizzled = index;
-    case (swizzle)
+    case (index_swizzle)
       2'd1: swizzled[2:0] = index[2:0] ^ index[5:3];
       2'd2: swizzled[3:0] = index[3:0] ^ index[7:4];
       2'd3: swizzled[4:0] = index[4:0] ^ index[9:5];
@@ -88,7 +87,7 @@ module rop_addr_unit
     endcase
   end
 
-  assign tile = base + TILE_W'(swizzled);
+  assign tile = index_base + TILE_W'(swizzled);
 
   rop_clock_gate u_address_gate (
     .clk(clk),

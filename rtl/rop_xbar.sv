@@ -42,6 +42,10 @@ module rop_xbar
   logic [LANE_QUEUE_DEPTH-1:0][3:0] queue_coverage;
   logic [LANE_QUEUE_DEPTH-1:0] queue_second;
   target_t [LANE_QUEUE_DEPTH-1:0][LANES-1:0] queue_target;
+  logic head_second;
+  target_t [LANES-1:0] head_target;
+  logic [LINE_BITS-1:0] head_color;
+  logic [3:0] head_coverage;
   logic lane_full;
   logic lane_second;
   target_t [LANES-1:0] lane_target;
@@ -150,11 +154,27 @@ module rop_xbar
     .gclk(lane_clk)
   );
 
+  // read mux over the five entries, written out so that no pointer value reads past the end
+  always_comb begin
+    head_second = 1'b0;
+    head_target = '0;
+    head_color = '0;
+    head_coverage = '0;
+    for (int i = 0; i < LANE_QUEUE_DEPTH; i++) begin
+      if (read_pointer == POINTER_W'(i)) begin
+        head_second = queue_second[i];
+        head_target = queue_target[i];
+        head_color = queue_color[i];
+        head_coverage = queue_coverage[i];
+      end
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
-    lane_second <= queue_second[read_pointer];
-    lane_target <= queue_target[read_pointer];
-    lane_color <= queue_color[read_pointer];
-    lane_coverage <= queue_coverage[read_pointer];
+    lane_second <= head_second;
+    lane_target <= head_target;
+    lane_color <= head_color;
+    lane_coverage <= head_coverage;
   end
 
   // bank registers and credits
