@@ -1,0 +1,2 @@
+SIM ?= poppy sim
+VERILATOR ?= verilator
