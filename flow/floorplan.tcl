@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $libs(SS) {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $top
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+# outline
+set core_urx [expr {$core_x + $core_sites * $site_width}]
+set core_ury [expr {$core_y + $core_rows * $row_height}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y $core_urx $core_ury]
+
+# tracks
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+
+# macros
+# Banks 0-3 take the north row and 4-7 the south row, column = bank mod 4 from west to east.
+# The line pair stands at the east side of its column with the tag macro west of it, all at the
+# die edge, pins facing west into the bank's logic. Line macros are mirrored about the middle of
+# the pair so that both sets of address, enable and clock pins meet there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bank_width [expr {($core_sites * $site_width - $front_end_width) / 4.0}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {![regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.u_tile_store\.(u_line_lo|u_line_hi|u_tag)\.} [$inst getName] -> bank role]} {
+    error "macro [$inst getName] is not a bank's line or tag macro"
+  }
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set north [expr {$bank < 4}]
+  set column [expr {$bank % 4}]
+  set east_sites [expr {round(($front_end_width + ($column + 1) * $bank_width) / $site_width)}]
+  set pair_urx [expr {$core_x + min($east_sites, $core_sites) * $site_width}]
+  set pair_llx [expr {$pair_urx - [[[$block getDataBase] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
+  switch $role {
+    u_line_lo {
+      set x $pair_llx
+      set y [expr {$north ? $core_ury - $height : $core_y}]
+      set orient [expr {$north ? "MX" : "R0"}]
+    }
+    u_line_hi {
+      set x $pair_llx
+      set y [expr {$north ? $core_ury - 2 * $height : $core_y + $height}]
+      set orient [expr {$north ? "R0" : "MX"}]
+    }
+    u_tag {
+      set x [expr {$pair_llx - $tag_gap - $width}]
+      set y [expr {$north ? $core_ury - $height : $core_y}]
+      set orient [expr {$north ? "MX" : "R0"}]
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+puts "macros placed: [llength $macro_boxes]"
+
+# macro keep-outs
+foreach box $macro_boxes {
+  lassign $box llx lly urx ury
+  create_blockage -region [list [expr {max($llx - $macro_halo, $core_x)}] [expr {max($lly - $macro_halo, $core_y)}] \
+    [expr {min($urx + $macro_halo, $core_urx)}] [expr {min($ury + $macro_halo, $core_ury)}]]
+  create_blockage -region [list [expr {max($llx - $macro_halo - $pin_band_width, $core_x)}] $lly \
+    [expr {$llx - $macro_halo}] $ury] -max_density $pin_band_density
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set front_end_centre [expr {($core_y + $core_ury) / 2.0}]
+set quad_span 40.0
+set_io_pin_constraint -pin_names [ports_matching quad_*] \
+  -region left:[expr {$front_end_centre - $quad_span / 2}]-[expr {$front_end_centre + $quad_span / 2}]
+
+# The link root sits at the middle of the south edge.
+set link_centre [expr {$die_width / 2.0}]
+set link_span 60.0
+set_io_pin_constraint -pin_names [ports_matching {l2_*}] \
+  -region bottom:[expr {$link_centre - $link_span / 2}]-[expr {$link_centre + $link_span / 2}]
+
+set_io_pin_constraint -pin_names [ports_matching {flush_* status_* apb_* rst_n presetn pclk scan_* test_mode}] \
+  -region top:$core_x-[expr {$core_x + $front_end_width}]
+
+# clk enters at the northeast corner, where the clock spine taps the slice.
+place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width - 2.0}] $die_height]
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
+
+source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+file mkdir $flow_dir $report_dir
+write_db $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def

@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lib $libs(SS) {
+  read_liberty $lib
+}
+read_db $flow_dir/1_floorplan.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# second repair buffers scan_en and the new scan nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# The pin bands come out once the cells are placed, because check_placement counts the taps and
+# end caps under a partial blockage as faults. The room that they kept stays free for hold repair.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+check_placement -verbose
+
+# placed timing by unit, the combine decision first
+estimate_parasitics -placement
+set units {
+  combine {g_bank*.u_bank.u_combine.*}
+  tile_store {g_bank*.u_bank.u_tile_store.*}
+  bank_fifo {g_bank*.u_bank.u_fifo.*}
+  evict_queue {g_bank*.u_bank.u_evict_queue.*}
+  bank_other {g_bank*}
+  quad_in {u_quad_in.*}
+  replicator {u_replicator.*}
+  addr_unit {g_lane*.u_addr_unit.*}
+  xbar {u_xbar.*}
+  link {u_link.*}
+  flush_ctl {u_flush_ctl.*}
+  regs {u_regs.*}
+  apb {u_apb.*}
+  top {*}
+}
+
+# endpoints of the unit that no earlier unit took: flop data, gate enables, macro inputs
+proc unit_endpoints {pattern} {
+  global endpoint_taken
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[info exists endpoint_taken($name)] || ![string match $pattern $name]} continue
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match SDFH* $master_name]} {
+      set inputs {D}
+    } elseif {[string match ICG* $master_name]} {
+      set inputs {ENA}
+    } elseif {[$master isBlock]} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+          lappend inputs [[$iterm getMTerm] getName]
+        }
+      }
+    } else {
+      continue
+    }
+    set endpoint_taken($name) 1
+    foreach input $inputs {
+      lappend pins [get_pins "[$inst getName]/$input"]
+    }
+  }
+  return $pins
+}
+
+file mkdir $report_dir
+set report [open $report_dir/2_place_timing.rpt w]
+puts $report "placed timing, SS corner, func mode, setup"
+puts $report "worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $report ""
+puts $report [format "%-12s %9s %10s %12s %8s" unit endpoints "WNS (ps)" "TNS (ps)" failing]
+set unit_pins {}
+foreach {unit pattern} $units {
+  set pins [unit_endpoints $pattern]
+  set worst 1e30
+  set total 0.0
+  set failing 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  set worst_text [expr {$worst > 1e29 ? "-" : [format %.1f $worst]}]
+  puts $report [format "%-12s %9d %10s %12.1f %8d" $unit [llength $pins] $worst_text $total $failing]
+  lappend unit_pins $unit $pins
+}
+close $report
+foreach {unit pins} $unit_pins {
+  if {[llength $pins] == 0} continue
+  report_checks -path_delay max -to $pins -group_path_count 3 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 >> $report_dir/2_place_timing.rpt
+}
+report_design_area
+
+write_db $flow_dir/2_place.odb
+write_def $flow_dir/2_place.def
+write_verilog $flow_dir/2_place.v

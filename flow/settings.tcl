@@ -1,0 +1,119 @@
+set top mangabey_rop
+
+# paths
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir [expr {[info exists ::env(LIB_DIR)] ? $::env(LIB_DIR) : "$root/build/lib"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/synth/mangabey_rop.v"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$root/build/flow"}]
+set report_dir $flow_dir/reports
+set picture_dir $flow_dir/pictures
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$root/constraints/func.sdc"}]
+set shift_sdc $root/constraints/shift.sdc
+set rc_rules $platform_dir/rcx_patterns.rules
+set layer_map $platform_dir/KLayout/asap7.lyt
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {R L SL} {
+  lappend cell_lefs $lib_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef $platform_dir/lef/fakeram_32x46.lef]
+set cell_gds {}
+foreach flavour {R L SL} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+foreach corner {SS TT FF} {
+  set libs($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libs($corner) {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+    }
+  }
+  lappend libs($corner) $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeram_32x46.lib
+}
+
+# The reduced libraries hold only approved cells. DFFHQx4 and DFFLQx4 have no scan twin, so
+# repair must never pick them.
+set dont_use {DFFHQx4* DFFLQx4*}
+
+# layers
+set signal_layers M2-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_layer M7
+
+# floorplan
+# Core area is (cell area + macro area) / 0.53: 8,000 um2 of cells and 6,322 um2 of macros need
+# 27,023 um2, 201.3 x 134.2 um at 3:2, snapped to 3,732 sites by 497 rows (201.528 x 134.19 um).
+# The die adds 1.08 um at the sides and 0.81 um at top and bottom, 203.688 x 135.81 um.
+set core_utilization 0.53
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_sites 3732
+set core_rows 497
+set core_x 1.08
+set core_y 0.81
+set die_width 203.688
+set die_height 135.81
+
+# Front end strip on the west edge, sized for its share of the cells at the same utilization.
+set front_end_width 30.0
+
+# macros
+# Halos keep rows off the macro edges, and a band in front of every pin edge is held at low
+# density so that about five hold buffers per macro input (146 inputs a line pair) fit near
+# the pins.
+set macro_halo 1.08
+set tag_gap 2.16
+set pin_band_width 5.4
+set pin_band_density 30
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.12 2.16 1.0}
+set strap_m6 {0.288 4.32 1.5}
+set strap_m7 {0.544 10.8 2.7}
+set strap_m8 {1.6 21.6 5.4}
+set strap_m9 {1.6 21.6 10.8}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set macro_strap_m5 {0.12 2.16 0.5}
+
+# scan
+set scan_chains 32
+set scan_pclk_chain 31
+set scan_max_length 1000
+# first-stage registers of rop_sync and rop_reset_sync
+set sync_first_stages {meta stage1}
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+set clock_max_skew 50
+set hold_margin 5
+set clock_macro_window 20
+set clock_macro_max_pads 8
+
+# routing
+set layer_adjustment 0.25
+set route_setup_floor -20
+set route_threads 8
+
+# finishing
+set corners {SS TT FF}
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set hold_buffer HB2xp67_ASAP7_75t_R
+set eco_hold_margin 5
