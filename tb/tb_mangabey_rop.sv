@@ -1,0 +1,1370 @@
+module tb_mangabey_rop;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rop_ref_pkg::*;
+  import rop_tb_pkg::*;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic quad_valid = 1'b0;
+  logic quad_ready;
+  logic [127:0] quad_color = '0;
+  logic [3:0] quad_coverage = '0;
+  logic [11:0] quad_x = '0;
+  logic [11:0] quad_y = '0;
+  logic [7:0] quad_layer_mask = '0;
+  logic l2_valid;
+  logic [39:5] l2_addr;
+  logic [255:0] l2_data;
+  logic [31:0] l2_byte_en;
+  logic l2_credit = 1'b0;
+  logic flush_req = 1'b0;
+  logic flush_done;
+  logic status_busy;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  mangabey_rop dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .quad_valid(quad_valid),
+    .quad_ready(quad_ready),
+    .quad_color(quad_color),
+    .quad_coverage(quad_coverage),
+    .quad_x(quad_x),
+    .quad_y(quad_y),
+    .quad_layer_mask(quad_layer_mask),
+    .l2_valid(l2_valid),
+    .l2_addr(l2_addr),
+    .l2_data(l2_data),
+    .l2_byte_en(l2_byte_en),
+    .l2_credit(l2_credit),
+    .flush_req(flush_req),
+    .flush_done(flush_done),
+    .status_busy(status_busy),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period = 0.943;
+  real pclk_period = 5.0;
+  longint unsigned watchdog_cycles = 200000;
+  bit trace = 0;
+
+  rop_random rng;
+  rop_ref_model model;
+  int errors = 0;
+
+  // clk-side state, kept by the monitor
+  longint unsigned cycle = 0;
+  logic [7:0] reset_history = '0;
+  bit core_up = 0;
+  bit core_quiet = 0;
+  bit core_was_quiet = 0;
+  real core_low_time = -1.0e9;
+  real core_high_time = -1.0e9;
+  int outstanding = 0;
+  longint unsigned credit_due [$];
+  int credit_delay_min = 8;
+  int credit_delay_max = 8;
+  bit credit_hold = 0;
+  longint unsigned beats_total = 0;
+  longint unsigned beats_since_reset = 0;
+  longint unsigned quads_since_reset = 0;
+  longint unsigned quads_total = 0;
+  longint unsigned last_beat_cycle = 0;
+  longint unsigned first_accept_cycle = 0;
+  longint unsigned last_accept_cycle = 0;
+  bit any_accept = 0;
+  bit flush_armed = 0;
+  bit flush_active = 0;
+  longint unsigned flush_start_cycle = 0;
+  int flushes_done = 0;
+  int core_resets = 0;
+  bit idle_after_done = 1;
+  int held_pixels = 0;
+  longint unsigned held_since = 0;
+
+  // L2 slice image and the pixels still owed by the block
+  logic [7:0] l2_image [longint unsigned];
+  logic [31:0] owed [longint unsigned][$];
+
+  // quad offers
+  typedef struct {
+    quad_t quad;
+    int gap;
+  } offer_t;
+  offer_t offer_queue [$];
+  bit offer_active = 0;
+  int offer_gap = 0;
+  int offer_gap_percent = 0;
+  bit offer_pause = 0;
+
+  // pclk-side state
+  logic [7:0] apb_reset_history = '0;
+  bit apb_up = 0;
+  bit apb_quiet = 0;
+  longint unsigned pclk_cycle = 0;
+  logic [11:0] uncertain_registers [$];
+  logic [31:0] uncertain_values [$];
+
+  task automatic fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d time %0t: %s", cycle, $realtime, message);
+    if (errors >= 10)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("runs: %0d quads, %0d beats, %0d flushes, %0d core resets", quads_total, beats_total, flushes_done,
+               core_resets);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s seed %0d", errors, test_name, seed);
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    trace = $test$plusargs("trace");
+    rng = new(seed);
+    model = new();
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(1.3);
+        forever #(pclk_period / 2.0) pclk = ~pclk;
+      end
+    join_none
+  end
+
+  // STATUS as read when idle: not busy, no flush, credits back
+  function automatic logic [31:0] status_value();
+    return {19'd0, 5'(L2_CREDITS - outstanding), 8'd0};
+  endfunction
+
+  function automatic int bank_of(int layer, int tile_x, int tile_y);
+    logic [10:0] tx;
+    logic [10:0] ty;
+    logic [2:0] bank;
+    tx = 11'(tile_x);
+    ty = 11'(tile_y);
+    bank = {tx[1], tx[0], ty[0]} ^ tx[4:2] ^ ty[3:1] ^ 3'(layer);
+    return int'(bank);
+  endfunction
+
+  function automatic int slot_of(int layer, int tile_x, int tile_y);
+    logic [33:0] tile;
+    tile = model.tile_address(layer, 12'(2 * tile_x), 12'(2 * tile_y));
+    return int'(tile[4:0] ^ tile[9:5]);
+  endfunction
+
+  // scoreboard of owed pixels
+  function automatic void owe_quad(quad_t quad);
+    longint unsigned pixel;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (!quad.mask[layer]) continue;
+      for (int p = 0; p < 4; p++) begin
+        if (!quad.coverage[p]) continue;
+        pixel = model.pixel_address(layer, quad.x, quad.y, p);
+        if (!owed.exists(pixel)) begin
+          if (held_pixels == 0)
+            held_since = cycle;
+          held_pixels++;
+        end
+        owed[pixel].push_back(quad.color[p * 32 +: 32]);
+      end
+    end
+  endfunction
+
+  task automatic settle_pixel(longint unsigned pixel, logic [31:0] color);
+    int found;
+    found = -1;
+    if (!owed.exists(pixel)) begin
+      fail($sformatf("pixel 0x%010h sent, but no accepted quad covered it since it last left", pixel << 2));
+      return;
+    end
+    for (int i = 0; i < owed[pixel].size(); i++) begin
+      if (owed[pixel][i] == color) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("pixel 0x%010h sent with 0x%08h, not the colour of a quad still owed there (oldest 0x%08h)",
+                     pixel << 2, color, owed[pixel][0]));
+      return;
+    end
+    repeat (found + 1) void'(owed[pixel].pop_front());
+    if (owed[pixel].size() == 0) begin
+      owed.delete(pixel);
+      held_pixels--;
+    end
+  endtask
+
+  task automatic take_beat();
+    longint unsigned pixel;
+    logic [3:0] enables;
+    logic [31:0] color;
+    if (core_quiet) begin
+      fail("l2_valid high while the core is in reset");
+      return;
+    end
+    if (outstanding >= L2_CREDITS)
+      fail($sformatf("beat sent with no credit held (%0d beats unreturned)", outstanding));
+    if (trace)
+      $display("%0d beat 0x%010h en %08h data %064h", cycle, {l2_addr, 5'd0}, l2_byte_en, l2_data);
+    outstanding++;
+    beats_total++;
+    beats_since_reset++;
+    last_beat_cycle = cycle;
+    credit_due.push_back(cycle + longint'(rng.range(credit_delay_min, credit_delay_max)));
+    if (l2_byte_en === '0)
+      fail($sformatf("beat to 0x%010h with no enabled byte", {l2_addr, 5'd0}));
+    if ($isunknown(l2_byte_en) || $isunknown(l2_addr)) begin
+      fail("beat with unknown address or byte enables");
+      return;
+    end
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 4; p++) begin
+        enables = l2_byte_en[16 * k + 4 * p +: 4];
+        if (enables == 4'b0000) continue;
+        if (enables != 4'b1111)
+          fail($sformatf("beat to 0x%010h enables part of a pixel (%b)", {l2_addr, 5'd0}, enables));
+        pixel = {l2_addr[39:5], 1'(k), 2'(p)};
+        color = l2_data[128 * k + 32 * p +: 32];
+        settle_pixel(pixel, color);
+        for (int b = 0; b < 4; b++)
+          if (enables[b])
+            l2_image[(pixel << 2) + longint'(b)] = color[8 * b +: 8];
+      end
+  endtask
+
+  task automatic end_flush();
+    int mismatches;
+    if (last_beat_cycle >= flush_start_cycle && beats_total > 0) begin
+      if (cycle - last_beat_cycle > 8)
+        fail($sformatf("flush_done %0d cycles after the last beat", cycle - last_beat_cycle));
+    end else if (cycle - flush_start_cycle > 16) begin
+      fail($sformatf("flush_done %0d cycles after a flush with nothing to send", cycle - flush_start_cycle));
+    end
+    if (held_pixels != 0)
+      fail($sformatf("flush_done with %0d accepted pixels never sent", held_pixels));
+    mismatches = model.compare(l2_image, 6);
+    if (mismatches != 0)
+      fail($sformatf("L2 image differs from the model in %0d bytes after flush %0d", mismatches, flushes_done));
+    flushes_done++;
+  endtask
+
+  task automatic core_reset_acts();
+    if (!core_was_quiet) begin
+      if (trace)
+        $display("%0d core reset acts at %0t", cycle, $realtime);
+      core_resets++;
+      model.reset_registers();
+      // data held by the block is lost, so the image keeps what has reached L2
+      model.image = l2_image;
+    end
+    owed.delete();
+    held_pixels = 0;
+    outstanding = 0;
+    credit_due.delete();
+    beats_since_reset = 0;
+    quads_since_reset = 0;
+    flush_active = 0;
+    flush_armed = 0;
+    idle_after_done = 1;
+  endtask
+
+  // clk monitor, checker and drivers
+  always @(posedge clk) begin
+    bit accepted;
+    bit credit_block;
+    bit done_now;
+    quad_t quad;
+
+    cycle++;
+    done_now = 0;
+    reset_history = {reset_history[6:0], !rst_n};
+    core_quiet = reset_history[3];
+    if (rst_n)
+      core_high_time = $realtime;
+    else
+      core_low_time = $realtime;
+    if (core_quiet)
+      core_up = 1;
+    credit_block = !rst_n || (reset_history[4:0] != 0);
+
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog: the run did not finish");
+      finish_run();
+    end
+
+    // outputs held in reset
+    if (core_quiet) begin
+      if (quad_ready !== 1'b0) fail("quad_ready not low in reset");
+      if (l2_valid !== 1'b0) fail("l2_valid not low in reset");
+      if (flush_done !== 1'b0) fail("flush_done not low in reset");
+      if (status_busy !== 1'b0) fail("status_busy not low in reset");
+    end else if (core_up) begin
+      if ($isunknown({quad_ready, l2_valid, flush_done, status_busy}))
+        fail("control output unknown after reset");
+      if (scan_out !== '0)
+        fail("scan_out not low in functional mode");
+    end
+
+    // link
+    if (core_up && l2_valid === 1'b1)
+      take_beat();
+    if (l2_credit === 1'b1) begin
+      if (outstanding <= 0)
+        fail("testbench returned a credit it did not owe");
+      outstanding--;
+    end
+    if (core_quiet)
+      core_reset_acts();
+
+    // flush end
+    if (core_up && flush_done === 1'b1 && !core_quiet) begin
+      if (trace)
+        $display("%0d flush_done", cycle);
+      if (!flush_active)
+        fail("flush_done with no flush in progress");
+      else
+        end_flush();
+      flush_active = 0;
+      done_now = 1;
+    end
+
+    // flush start
+    if (credit_block) begin
+      flush_armed = 0;
+    end else if (flush_req !== 1'b1) begin
+      flush_armed = 1;
+    end else if (flush_armed) begin
+      flush_armed = 0;
+      flush_active = 1;
+      flush_start_cycle = cycle;
+      idle_after_done = 0;
+      if (trace)
+        $display("%0d flush start", cycle);
+    end
+
+    // busy
+    if (core_up && !core_quiet) begin
+      if (idle_after_done && status_busy !== 1'b0)
+        fail("status_busy high with nothing accepted since flush_done or reset");
+      if (held_pixels > 0 && cycle >= held_since + 3 && status_busy !== 1'b1)
+        fail("status_busy low while accepted pixels are unsent");
+      if (flush_active && cycle >= flush_start_cycle + 2 && status_busy !== 1'b1)
+        fail("status_busy low during a flush");
+      if (flush_active && cycle >= flush_start_cycle + 2 && quad_ready !== 1'b0)
+        fail("quad_ready high during a flush");
+    end
+    if (done_now)
+      idle_after_done = 1;
+
+    // quad acceptance
+    accepted = core_up && quad_valid === 1'b1 && quad_ready === 1'b1;
+    if (accepted && core_quiet)
+      accepted = 0;
+    if (accepted) begin
+      quad = {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask};
+      if (trace)
+        $display("%0d quad x %0d y %0d coverage %b mask %02h color %032h", cycle, quad.x, quad.y, quad.coverage,
+                 quad.mask, quad.color);
+      model.apply_quad(quad);
+      owe_quad(quad);
+      quads_total++;
+      quads_since_reset++;
+      if (!any_accept)
+        first_accept_cycle = cycle;
+      any_accept = 1;
+      last_accept_cycle = cycle;
+      idle_after_done = 0;
+    end
+    core_was_quiet = core_quiet;
+
+    // credit return
+    if (!credit_block && !credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+      void'(credit_due.pop_front());
+      l2_credit <= 1'b1;
+    end else begin
+      l2_credit <= 1'b0;
+    end
+
+    // quad offer
+    if (!rst_n) begin
+      offer_active = 0;
+      quad_valid <= 1'b0;
+    end else if (!offer_active || accepted) begin
+      offer_active = 0;
+      if (offer_queue.size() > 0 && offer_gap == 0)
+        offer_gap = offer_queue[0].gap;
+      if (offer_queue.size() > 0 && !offer_pause && offer_gap == 0 && !rng.chance(offer_gap_percent)) begin
+        quad = offer_queue[0].quad;
+        void'(offer_queue.pop_front());
+        offer_active = 1;
+        quad_valid <= 1'b1;
+        {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask} <= quad;
+      end else begin
+        if (offer_gap > 0) begin
+          offer_gap--;
+          if (offer_gap == 0 && offer_queue.size() > 0)
+            offer_queue[0].gap = 0;
+        end
+        quad_valid <= 1'b0;
+        {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask} <= {rng.color(), 36'(rng.next())};
+      end
+    end
+  end
+
+  // pclk monitor
+  always @(posedge pclk) begin
+    pclk_cycle++;
+    apb_reset_history = {apb_reset_history[6:0], !presetn};
+    apb_quiet = apb_reset_history[3];
+    if (apb_quiet) begin
+      apb_up = 1;
+      if (apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
+      if (apb_pslverr !== 1'b0) fail("apb_pslverr not low in APB reset");
+    end
+    if (apb_up) begin
+      if ($isunknown(apb_pready))
+        fail("apb_pready unknown");
+      else if (apb_pready === 1'b0 && apb_prdata !== '0)
+        fail($sformatf("apb_prdata 0x%08h while apb_pready is low", apb_prdata));
+    end
+  end
+
+  // timing helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic offer(quad_t quad, int gap = 0);
+    offer_t entry;
+    entry.quad = quad;
+    entry.gap = gap;
+    offer_queue.push_back(entry);
+  endtask
+
+  task automatic wait_offers();
+    while (offer_queue.size() > 0 || offer_active)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_credits();
+    while (outstanding > 0 && !credit_hold)
+      @(posedge clk);
+  endtask
+
+  task automatic flush(int hold_cycles = 0);
+    int done_before;
+    @(posedge clk);
+    flush_req <= 1'b1;
+    done_before = flushes_done;
+    while (flushes_done == done_before)
+      @(posedge clk);
+    repeat (hold_cycles) @(posedge clk);
+    flush_req <= 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    while (!rst_n || reset_history != 0)
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  // APB master
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit error, output bit abandoned, input bit start_now = 0);
+    int waited;
+    if (!start_now)
+      @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    abandoned = 0;
+    error = 0;
+    rdata = '0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        abandoned = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("apb_pready stuck low on an access to 0x%03h", address));
+        abandoned = 1;
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'(rng.next());
+    apb_paddr <= 12'(rng.next());
+    apb_pwdata <= 32'(rng.next());
+  endtask
+
+  // 0 out of reset, 1 in reset throughout, 2 either
+  function automatic int core_reset_overlap(real start_time);
+    real margin;
+    margin = 4.0 * clk_period;
+    if (core_low_time < start_time - margin)
+      return 0;
+    if (core_high_time < start_time - margin)
+      return 1;
+    return 2;
+  endfunction
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit start_now = 0);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    bit expected;
+    real start_time;
+    int overlap;
+    start_time = $realtime;
+    apb_transfer(1, address, data, rdata, error, abandoned, start_now);
+    overlap = core_reset_overlap(start_time);
+    expected = model.decode(address, 1);
+    if (abandoned) begin
+      uncertain_registers.push_back(address);
+      uncertain_values.push_back(data);
+    end else if (overlap == 1) begin
+      if (!error)
+        fail($sformatf("write to 0x%03h while the core is in reset ended without apb_pslverr", address));
+    end else if (overlap == 0) begin
+      if (error != expected)
+        fail($sformatf("write to 0x%03h: apb_pslverr %0d, expected %0d", address, error, expected));
+      if (!error)
+        void'(model.write_register(address, data));
+    end else begin
+      if (!error && expected)
+        fail($sformatf("write to 0x%03h ended without apb_pslverr", address));
+      if (!error) begin
+        uncertain_registers.push_back(address);
+        uncertain_values.push_back(data);
+      end
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata, input bit exact = 1, bit start_now = 0);
+    logic [31:0] expected_data;
+    bit error;
+    bit abandoned;
+    bit expected;
+    real start_time;
+    int overlap;
+    start_time = $realtime;
+    apb_transfer(0, address, '0, rdata, error, abandoned, start_now);
+    if (abandoned)
+      return;
+    overlap = core_reset_overlap(start_time);
+    if (trace)
+      $display("%0d apb read 0x%03h data 0x%08h error %0d", cycle, address, rdata, error);
+    expected = model.read_register(address, status_value(), 32'(quads_since_reset), 32'(beats_since_reset),
+                                   expected_data);
+    if (error && rdata !== '0)
+      fail($sformatf("read of 0x%03h ended with apb_pslverr and data 0x%08h", address, rdata));
+    if (overlap == 1) begin
+      if (!error)
+        fail($sformatf("read of 0x%03h while the core is in reset ended without apb_pslverr", address));
+    end else if (overlap == 0) begin
+      if (error != expected)
+        fail($sformatf("read of 0x%03h: apb_pslverr %0d, expected %0d", address, error, expected));
+      else if (!error && exact && rdata !== expected_data)
+        fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", address, rdata, expected_data));
+    end else begin
+      if (!error && expected)
+        fail($sformatf("read of 0x%03h ended without apb_pslverr", address));
+      if (!error && address == ADDR_ID && rdata !== ID_VALUE)
+        fail($sformatf("ID read gave 0x%08h", rdata));
+    end
+  endtask
+
+  task automatic apb_check(logic [11:0] address, bit exact = 1);
+    logic [31:0] rdata;
+    apb_read(address, rdata, exact);
+  endtask
+
+  // writes with an unknown outcome: the value read back must be the old or the written one
+  task automatic resolve_registers();
+    logic [31:0] rdata;
+    logic [31:0] old_value;
+    logic [11:0] address;
+    logic [31:0] written;
+    logic [31:0] masked;
+    while (uncertain_registers.size() > 0) begin
+      address = uncertain_registers.pop_front();
+      written = uncertain_values.pop_front();
+      void'(model.read_register(address, status_value(), 0, 0, old_value));
+      // a base low word only loads the hold register, so it cannot be seen
+      if (address >= ADDR_LAYER && address[3:2] == 2'd0)
+        continue;
+      apb_read(address, rdata, 0);
+      masked = written;
+      case (address[3:2])
+        2'd1: masked = {30'd0, written[1:0]};
+        2'd2: masked = {20'd0, written[11:0]};
+        2'd3: masked = {30'd0, written[1:0]};
+        default: ;
+      endcase
+      if (rdata !== old_value && rdata !== masked && rdata !== '0)
+        fail($sformatf("register 0x%03h holds 0x%08h after an interrupted write of 0x%08h (was 0x%08h)", address,
+                       rdata, written, old_value));
+      model.adopt_register(address, rdata);
+    end
+  endtask
+
+  task automatic program_layer(int layer, logic [33:0] base, logic [11:0] pitch, logic [1:0] swizzle);
+    apb_write(layer_register(layer, 0), base[31:0]);
+    apb_write(layer_register(layer, 1), {30'd0, base[33:32]});
+    apb_write(layer_register(layer, 2), {20'd0, pitch});
+    apb_write(layer_register(layer, 3), {30'd0, swizzle});
+  endtask
+
+  task automatic check_idle_registers();
+    wait_offers();
+    if (!idle_after_done)
+      flush();
+    wait_credits();
+    wait_cycles(4);
+    apb_check(ADDR_STATUS);
+    apb_check(ADDR_QUADS);
+    apb_check(ADDR_BEATS);
+  endtask
+
+  task automatic check_layer_registers();
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int index = 0; index < 4; index++)
+        apb_check(layer_register(layer, index));
+  endtask
+
+  // stimulus helpers
+  function automatic quad_t make_quad(int x, int y, logic [3:0] coverage, logic [7:0] mask);
+    quad_t quad;
+    quad.x = 12'(x);
+    quad.y = 12'(y);
+    quad.coverage = coverage;
+    quad.mask = mask;
+    quad.color = rng.color();
+    return quad;
+  endfunction
+
+  function automatic logic [7:0] mask_of_count(int count);
+    logic [7:0] mask;
+    int layer;
+    mask = '0;
+    while ($countones(mask) < count) begin
+      layer = int'(rng.below(8));
+      mask[layer] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [3:0] random_coverage();
+    case (rng.below(4))
+      0: return 4'b1111;
+      1: return 4'(1 << rng.below(4));
+      default: return 4'(rng.below(16));
+    endcase
+  endfunction
+
+  // random quads on a surface of width by height tiles
+  task automatic offer_random(int count, int width, int height, logic [7:0] layers, int max_gap = 0);
+    quad_t quad;
+    logic [7:0] mask;
+    for (int i = 0; i < count; i++) begin
+      mask = 8'(rng.next()) & layers;
+      if (rng.chance(70))
+        mask = layers;
+      quad = make_quad(int'(rng.below(2 * width)), int'(rng.below(2 * height)), random_coverage(), mask);
+      offer(quad, max_gap > 0 && rng.chance(20) ? int'(rng.range(1, max_gap)) : 0);
+    end
+  endtask
+
+  // sustained stereo workload
+  task automatic run_workload();
+    rop_raster triangle;
+    quad_t list [$];
+    int width;
+    int height;
+    int rect_width;
+    int rect_height;
+    int quads_before;
+    longint unsigned span;
+    int figure;
+
+    width = 128;
+    height = 96;
+    void'($value$plusargs("width=%d", width));
+    void'($value$plusargs("height=%d", height));
+    rect_width = 64;
+    rect_height = 48;
+    program_layer(0, 34'h0_0000_1000, 12'(width / 4), 2'd0);
+    program_layer(1, 34'h0_4000_0000, 12'(width / 4 + 8), 2'd2);
+
+    for (int top = 0; top < height; top += rect_height)
+      for (int left = 0; left < width; left += rect_width) begin
+        triangle = new(left, top, left + rect_width, top, left, top + rect_height);
+        triangle.quads(list, 8'h03, rng);
+        triangle = new(left + rect_width, top, left + rect_width, top + rect_height, left, top + rect_height);
+        triangle.quads(list, 8'h03, rng);
+      end
+
+    wait_cycles(4);
+    quads_before = int'(quads_total);
+    any_accept = 0;
+    foreach (list[i])
+      offer(list[i]);
+    wait_offers();
+    span = last_accept_cycle - first_accept_cycle + 1;
+    figure = int'((longint'(quads_total - quads_before) * 1000) / span);
+    flush();
+    $display("workload: %0d quads in %0d cycles, %0d beats", quads_total - quads_before, span, beats_total);
+    $display("FIGURE quads_per_kcycle %0d", figure);
+    if (figure < 900)
+      $display("workload: below the target of 900 quads per thousand cycles");
+    check_idle_registers();
+  endtask
+
+  // every layer count, every swizzle mode
+  task automatic run_layers();
+    quad_t quad;
+    logic [7:0] mask;
+    for (int layer = 0; layer < LAYERS; layer++)
+      program_layer(layer, 34'h1_0000_0000 + 34'(layer) * 34'h0100_0321, 12'(8 + layer), 2'(layer));
+    check_layer_registers();
+    credit_delay_min = 2;
+    credit_delay_max = 12;
+    for (int round = 0; round < 3; round++) begin
+      for (int count = 0; count <= 8; count++)
+        for (int i = 0; i < 12; i++) begin
+          mask = mask_of_count(count);
+          quad = make_quad(int'(rng.below(16)), int'(rng.below(16)), i < 2 ? 4'b0000 : random_coverage(), mask);
+          offer(quad, rng.chance(10) ? 1 : 0);
+        end
+      for (int i = 0; i < 16; i++)
+        offer(make_quad(int'(rng.below(16)), int'(rng.below(16)), 4'b0000, 8'(rng.next())));
+      wait_offers();
+      flush();
+    end
+    // empty quads alone must leave nothing to send
+    for (int i = 0; i < 8; i++)
+      offer(make_quad(int'(rng.below(16)), int'(rng.below(16)), 4'(rng.below(16)), 8'h00));
+    for (int i = 0; i < 8; i++)
+      offer(make_quad(int'(rng.below(16)), int'(rng.below(16)), 4'b0000, 8'(rng.next())));
+    wait_offers();
+    flush();
+    check_idle_registers();
+  endtask
+
+  // full quads overdrawn by partial ones, with other lines of the bank between
+  task automatic run_overdraw();
+    int tile_x;
+    int tile_y;
+    int filler;
+    program_layer(0, 34'h0_0002_0000, 12'd16, 2'd1);
+    program_layer(1, 34'h0_0003_0000, 12'd16, 2'd3);
+    credit_delay_min = 8;
+    credit_delay_max = 8;
+    for (int fill = 0; fill <= 9; fill++) begin
+      tile_x = int'(rng.below(16));
+      tile_y = int'(rng.below(8));
+      for (int q = 0; q < 3; q++)
+        offer(make_quad(2 * tile_x + (q & 1), 2 * tile_y + (q >> 1), 4'b1111, 8'h01));
+      filler = 0;
+      for (int candidate = 0; candidate < 256 && filler < fill; candidate++) begin
+        int fx;
+        int fy;
+        fx = int'(rng.below(16));
+        fy = int'(rng.below(8));
+        if ((fx != tile_x || fy != tile_y) && bank_of(0, fx, fy) == bank_of(0, tile_x, tile_y)) begin
+          offer(make_quad(2 * fx + int'(rng.below(2)), 2 * fy + int'(rng.below(2)), 4'b1111, 8'h01));
+          filler++;
+        end
+      end
+      offer(make_quad(2 * tile_x, 2 * tile_y, 4'b0011, 8'h01), int'(rng.below(3)));
+      offer(make_quad(2 * tile_x + 1, 2 * tile_y, 4'b1100, 8'h01));
+      offer(make_quad(2 * tile_x, 2 * tile_y, 4'b0100, 8'h01), int'(rng.below(4)));
+      if (fill % 3 == 2) begin
+        wait_offers();
+        flush();
+      end
+    end
+    wait_offers();
+    flush();
+    // dense random overdraw on a few tiles of both layers
+    offer_random(600, 3, 2, 8'h03, 3);
+    wait_offers();
+    flush();
+    offer_random(300, 2, 2, 8'h03);
+    wait_offers();
+    flush();
+    check_idle_registers();
+  endtask
+
+  // tiles of one bank that meet in one slot, and completed tiles overdrawn behind their eviction
+  task automatic run_conflict();
+    int pair [$];
+    int tile_x;
+    int tile_y;
+    int other_x;
+    int other_y;
+    program_layer(0, 34'h0_0010_0000, 12'd64, 2'd0);
+    program_layer(1, 34'h0_0020_0000, 12'd64, 2'd1);
+    credit_delay_min = 8;
+    credit_delay_max = 8;
+
+    // slot conflicts
+    for (int round = 0; round < 6; round++) begin
+      tile_x = int'(rng.below(64));
+      tile_y = int'(rng.below(32));
+      other_x = -1;
+      for (int candidate = 0; candidate < 4096 && other_x < 0; candidate++) begin
+        int cx;
+        int cy;
+        cx = int'(rng.below(64));
+        cy = int'(rng.below(32));
+        if ((cx != tile_x || cy != tile_y) && bank_of(0, cx, cy) == bank_of(0, tile_x, tile_y) &&
+            slot_of(0, cx, cy) == slot_of(0, tile_x, tile_y)) begin
+          other_x = cx;
+          other_y = cy;
+        end
+      end
+      if (other_x < 0) begin
+        fail("no pair of tiles sharing a slot was found");
+        break;
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int q = 0; q < 4; q++)
+          if (rng.chance(70))
+            offer(make_quad(2 * tile_x + (q & 1), 2 * tile_y + (q >> 1), random_coverage(), 8'h01));
+        for (int q = 0; q < 4; q++)
+          if (rng.chance(70))
+            offer(make_quad(2 * other_x + (q & 1), 2 * other_y + (q >> 1), random_coverage(), 8'h01),
+                  int'(rng.below(3)));
+      end
+    end
+    wait_offers();
+    flush();
+
+    // a completed tile and an overdraw of its quad 0 at several spacings
+    for (int fill = 0; fill <= 8; fill++)
+      for (int gap = 0; gap <= 4; gap++) begin
+        tile_x = int'(rng.below(64));
+        tile_y = int'(rng.below(32));
+        for (int q = 0; q < 4; q++)
+          offer(make_quad(2 * tile_x + (q & 1), 2 * tile_y + (q >> 1), 4'b1111, 8'h01));
+        for (int f = 0; f < fill; f++) begin
+          int fx;
+          int fy;
+          do begin
+            fx = int'(rng.below(64));
+            fy = int'(rng.below(32));
+          end while (bank_of(0, fx, fy) != bank_of(0, tile_x, tile_y) || (fx == tile_x && fy == tile_y));
+          offer(make_quad(2 * fx + int'(rng.below(2)), 2 * fy + int'(rng.below(2)), random_coverage(), 8'h01));
+        end
+        offer(make_quad(2 * tile_x, 2 * tile_y, rng.chance(50) ? 4'b1111 : random_coverage(), 8'h01), gap);
+      end
+    wait_offers();
+    flush();
+
+    // full overdraw lines still in the rows when the flush starts
+    for (int round = 0; round < 4; round++) begin
+      for (int t = 0; t < 6; t++) begin
+        tile_x = int'(rng.below(64));
+        tile_y = int'(rng.below(32));
+        for (int q = 0; q < 4; q++)
+          offer(make_quad(2 * tile_x + (q & 1), 2 * tile_y + (q >> 1), 4'b1111, 8'h03));
+        for (int q = 0; q < 4; q++)
+          offer(make_quad(2 * tile_x + (q & 1), 2 * tile_y + (q >> 1), 4'b1111, 8'h03));
+      end
+      wait_offers();
+      flush();
+    end
+    check_idle_registers();
+  endtask
+
+  // credits withheld, returned in bursts and with random delays
+  task automatic run_starve();
+    program_layer(0, 34'h0_0100_0000, 12'd24, 2'd2);
+    program_layer(1, 34'h0_0200_0000, 12'd24, 2'd0);
+    credit_delay_min = 1;
+    credit_delay_max = 40;
+    offer_random(400, 24, 12, 8'h03);
+    fork
+      wait_offers();
+      for (int i = 0; i < 5; i++) begin
+        wait_cycles(int'(rng.range(20, 80)));
+        credit_hold = 1;
+        wait_cycles(int'(rng.range(100, 300)));
+        credit_hold = 0;
+      end
+    join
+    flush();
+    // starved from the start of the flush
+    offer_random(200, 24, 12, 8'h03);
+    wait_offers();
+    credit_hold = 1;
+    fork
+      flush();
+      begin
+        wait_cycles(400);
+        if (!flush_active)
+          fail("flush ended while every credit was withheld");
+        credit_hold = 0;
+      end
+    join
+    credit_delay_min = 8;
+    credit_delay_max = 8;
+    check_idle_registers();
+  endtask
+
+  // flushes at random points of a stream
+  task automatic run_flush();
+    int flushes_before;
+    program_layer(0, 34'h0_0300_0000, 12'd20, 2'd3);
+    program_layer(1, 34'h0_0400_0000, 12'd20, 2'd1);
+    credit_delay_min = 4;
+    credit_delay_max = 16;
+
+    // nothing to send, twice in a row
+    flush();
+    flush(5);
+
+    // mid-stream, offers keep coming during the flush
+    for (int round = 0; round < 6; round++) begin
+      offer_random(150, 20, 10, 8'h03, 2);
+      wait_cycles(int'(rng.range(10, 120)));
+      flush(int'(rng.below(2) == 0 ? 0 : rng.range(1, 40)));
+    end
+    wait_offers();
+    flush();
+
+    // request held high while quads go on being accepted
+    flushes_before = flushes_done;
+    offer_random(100, 20, 10, 8'h03);
+    @(posedge clk);
+    flush_req <= 1'b1;
+    while (flushes_done == flushes_before)
+      @(posedge clk);
+    offer_random(100, 20, 10, 8'h03);
+    wait_offers();
+    wait_cycles(20);
+    if (flushes_done != flushes_before + 1)
+      fail("a flush request held high started another flush");
+    flush_req <= 1'b0;
+    wait_cycles(2);
+    flush();
+
+    // during starvation
+    offer_random(120, 20, 10, 8'h03);
+    wait_cycles(30);
+    credit_hold = 1;
+    fork
+      flush();
+      begin
+        wait_cycles(300);
+        credit_hold = 0;
+      end
+    join
+    flush();
+    check_idle_registers();
+  endtask
+
+  // registers, errors, and the held base word
+  task automatic run_apb();
+    logic [31:0] value;
+    logic [11:0] unmapped [$];
+    quad_t list [$];
+
+    // reset values
+    apb_check(ADDR_ID);
+    apb_check(ADDR_STATUS);
+    apb_check(ADDR_QUADS);
+    apb_check(ADDR_BEATS);
+    check_layer_registers();
+
+    // every read-write register, with bits outside the fields
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int index = 0; index < 4; index++)
+        apb_write(layer_register(layer, index), 32'(rng.next()));
+    check_layer_registers();
+    for (int layer = 0; layer < LAYERS; layer++)
+      for (int index = 0; index < 4; index++)
+        apb_write(layer_register(layer, index), 32'hFFFF_FFFF);
+    check_layer_registers();
+
+    // errors: read-only, unmapped, misaligned
+    for (int index = 0; index < 4; index++)
+      apb_write(12'(index * 4), 32'(rng.next()));
+    apb_check(ADDR_ID);
+    apb_check(ADDR_QUADS);
+    unmapped = '{12'h010, 12'h014, 12'h0FC, 12'h180, 12'h184, 12'h200, 12'h7F0, 12'hFFC, 12'h001, 12'h002,
+                 12'h003, 12'h101, 12'h106, 12'h10B, 12'h17F};
+    foreach (unmapped[i]) begin
+      apb_check(unmapped[i]);
+      apb_write(unmapped[i], 32'(rng.next()));
+    end
+    check_layer_registers();
+
+    // the low base word is held until the high word is written
+    program_layer(0, 34'h0_0500_0000, 12'd16, 2'd1);
+    program_layer(1, 34'h0_0600_0000, 12'd16, 2'd0);
+    for (int layer = 2; layer < LAYERS; layer++)
+      program_layer(layer, 34'(layer) << 28, 12'd16, 2'(layer));
+    apb_write(layer_register(0, 0), 32'h0700_0000);
+    apb_check(layer_register(0, 0));
+    offer_random(150, 16, 8, 8'h03, 2);
+    wait_offers();
+    flush();
+    apb_check(layer_register(0, 0));
+    apb_write(layer_register(0, 1), 32'h0000_0001);
+    apb_check(layer_register(0, 0));
+    apb_check(layer_register(0, 1));
+    offer_random(150, 16, 8, 8'h03, 2);
+    wait_offers();
+    flush();
+
+    // a low word written during traffic must not reach the quads in flight
+    offer_random(200, 16, 8, 8'h03);
+    apb_write(layer_register(1, 0), 32'h0800_0000);
+    wait_offers();
+    flush();
+    apb_write(layer_register(1, 1), 32'h0000_0000);
+    offer_random(100, 16, 8, 8'h03);
+    wait_offers();
+    flush();
+
+    // live counters
+    check_idle_registers();
+    apb_read(ADDR_STATUS, value);
+  endtask
+
+  // stereo traffic for reset runs, with surfaces set up after each reset
+  task automatic setup_stereo();
+    program_layer(0, 34'h0_0900_0000, 12'd16, 2'd1);
+    program_layer(1, 34'h0_0A00_0000, 12'd16, 2'd0);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    int length;
+    bit write;
+    setup_stereo();
+    credit_delay_min = 2;
+    credit_delay_max = 20;
+
+    // mid-traffic, long and short
+    for (int round = 0; round < 4; round++) begin
+      offer_random(300, 16, 8, 8'h03);
+      wait_cycles(int'(rng.range(40, 200)));
+      core_reset(round == 1 ? 1 : (round == 2 ? 2 : int'(rng.range(5, 30))));
+      offer_queue.delete();
+      wait_core_ready();
+      check_layer_registers();
+      check_idle_registers();
+      setup_stereo();
+      offer_random(100, 16, 8, 8'h03);
+      wait_offers();
+      flush();
+    end
+
+    // a quad and an APB access in the first cycle after the reset ends
+    offer_random(100, 16, 8, 8'h03);
+    wait_cycles(50);
+    offer_queue.delete();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    offer(make_quad(6, 4, 4'b1011, 8'h01));
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_read(ADDR_ID, value, 1, 1);
+    wait_offers();
+    flush();
+    setup_stereo();
+
+    // pulses during APB accesses
+    for (int round = 0; round < 16; round++) begin
+      length = (round % 4 == 0) ? 1 : ((round % 4 == 1) ? 2 : ((round % 4 == 2) ? 3 : int'(rng.range(20, 80))));
+      write = round % 2 == 0;
+      fork
+        if (write)
+          apb_write(layer_register(int'(rng.below(8)), 2 + int'(rng.below(2))), 32'(rng.next()));
+        else
+          apb_read(round % 3 == 0 ? ADDR_ID : layer_register(int'(rng.below(8)), int'(rng.below(4))), value, 0);
+        begin
+          wait_cycles(int'(rng.below(12)));
+          core_reset(length);
+        end
+      join
+      wait_core_ready();
+      resolve_registers();
+    end
+    check_layer_registers();
+    apb_check(ADDR_ID);
+
+    // the first access after the pulses sees reset values
+    setup_stereo();
+    offer_random(100, 16, 8, 8'h03);
+    wait_offers();
+    flush();
+    check_idle_registers();
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] value;
+    setup_stereo();
+    credit_delay_min = 4;
+    credit_delay_max = 12;
+    for (int round = 0; round < 4; round++) begin
+      offer_random(300, 16, 8, 8'h03);
+      fork
+        apb_write(layer_register(2 + round, 2), 32'(rng.next()));
+        begin
+          repeat (int'(rng.range(1, 5))) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b0;
+          repeat (int'(rng.range(1, 6))) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      // first pclk cycle after the reset ends
+      apb_read(ADDR_ID, value, 1, 1);
+      resolve_registers();
+      wait_offers();
+      flush();
+    end
+    check_layer_registers();
+
+    // a long APB reset with the core busy
+    offer_random(200, 16, 8, 8'h03);
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_offers();
+    flush();
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_check(ADDR_ID, 1);
+    check_layer_registers();
+    check_idle_registers();
+  endtask
+
+  task automatic run_random();
+    int width;
+    int height;
+    logic [7:0] layers;
+    logic [31:0] value;
+    int choice;
+    width = 12;
+    height = 8;
+    for (int layer = 0; layer < LAYERS; layer++)
+      program_layer(layer, 34'(rng.next()) & ~34'hFFFF | 34'(layer) << 16, 12'(width + rng.below(8)),
+                    2'(rng.below(4)));
+    for (int step = 0; step < 40; step++) begin
+      layers = rng.chance(50) ? 8'h03 : 8'(rng.next());
+      credit_delay_min = int'(rng.range(1, 8));
+      credit_delay_max = credit_delay_min + int'(rng.below(30));
+      offer_gap_percent = rng.chance(50) ? 0 : int'(rng.below(60));
+      offer_random(int'(rng.range(20, 120)), width, height, layers, rng.chance(30) ? 4 : 0);
+      choice = int'(rng.below(10));
+      case (choice)
+        0: begin
+          wait_cycles(int'(rng.below(60)));
+          credit_hold = 1;
+          wait_cycles(int'(rng.range(20, 150)));
+          credit_hold = 0;
+        end
+        1, 2: begin
+          wait_cycles(int'(rng.below(80)));
+          flush(int'(rng.below(4)));
+        end
+        3: begin
+          wait_cycles(int'(rng.below(80)));
+          core_reset(int'(rng.range(1, 12)));
+          offer_queue.delete();
+          wait_core_ready();
+          for (int layer = 0; layer < LAYERS; layer++)
+            program_layer(layer, 34'(layer) << 20, 12'(width + layer), 2'(layer));
+        end
+        4: apb_read(ADDR_STATUS, value, 0);
+        default: wait_offers();
+      endcase
+    end
+    offer_gap_percent = 0;
+    credit_hold = 0;
+    wait_offers();
+    flush();
+    check_idle_registers();
+  endtask
+
+  // partial quads into one bank, so every eviction merges with a partial tile
+  task automatic run_merge();
+    int tiles_x [$];
+    int tiles_y [$];
+    int slots [$];
+    int line_count;
+    longint unsigned start_cycle;
+    longint unsigned start_quads;
+    int figure;
+    quad_t quad;
+    program_layer(0, 34'h0_0B00_0000, 12'd64, 2'd0);
+    for (int tile_x = 0; tile_x < 64 && tiles_x.size() < 8; tile_x++)
+      if (bank_of(0, tile_x, 0) == 0) begin
+        int slot;
+        slot = slot_of(0, tile_x, 0);
+        if (!(slot inside {slots})) begin
+          slots.push_back(slot);
+          tiles_x.push_back(tile_x);
+          tiles_y.push_back(0);
+        end
+      end
+    // a first ascending pass over 32 lines, then passes over the lowest 24, so that rows left
+    // holding the top lines are never hit again and every request misses
+    for (int line = 0; line < 32; line++)
+      offer(make_quad(2 * tiles_x[line / 4] + (line & 1), 2 * tiles_y[line / 4] + ((line >> 1) & 1), 4'b0001,
+                      8'h01));
+    wait_offers();
+    wait_cycles(20);
+    start_cycle = cycle;
+    start_quads = quads_total;
+    line_count = 0;
+    for (int pass = 0; pass < 40; pass++)
+      for (int line = 0; line < 24; line++)
+        offer(make_quad(2 * tiles_x[line / 4] + (line & 1), 2 * tiles_y[line / 4] + ((line >> 1) & 1),
+                        pass % 2 == 0 ? 4'b0010 : 4'b0001, 8'h01));
+    wait_offers();
+    figure = int'(((quads_total - start_quads) * 1000) / (last_accept_cycle - start_cycle + 1));
+    $display("merge: %0d quads into one bank in %0d cycles", quads_total - start_quads, last_accept_cycle - start_cycle + 1);
+    $display("FIGURE merge_evictions_per_kcycle %0d", figure);
+    if (figure < 450)
+      fail($sformatf("one bank sustains %0d merged evictions per thousand cycles, short of one every two cycles", figure));
+    flush();
+    check_idle_registers();
+  endtask
+
+  // colliding requests at the smallest size: one tile, one or two lines
+  task automatic run_model_cases();
+    program_layer(0, 34'h0_0C00_0000, 12'd4, 2'd0);
+    program_layer(1, 34'h0_0D00_0000, 12'd4, 2'd3);
+    credit_delay_min = 1;
+    credit_delay_max = 12;
+    for (int spacing = 0; spacing <= 6; spacing++) begin
+      // two quads on one pixel
+      offer(make_quad(0, 0, 4'b0001, 8'h01));
+      offer(make_quad(0, 0, 4'b0001, 8'h01), spacing);
+      // a line hit while it is evicted
+      offer(make_quad(1, 0, 4'b1111, 8'h01));
+      offer(make_quad(2, 0, 4'b1111, 8'h01));
+      offer(make_quad(3, 0, 4'b1111, 8'h01));
+      offer(make_quad(1, 0, 4'b0110, 8'h01), spacing);
+      // a tile completed, then overdrawn while it drains
+      for (int q = 0; q < 4; q++)
+        offer(make_quad(q & 1, q >> 1, 4'b1111, 8'h03));
+      offer(make_quad(0, 0, 4'b1000, 8'h03), spacing);
+      offer(make_quad(1, 1, 4'b0101, 8'h02), spacing);
+      if (spacing % 2 == 1) begin
+        wait_offers();
+        flush();
+      end
+    end
+    wait_offers();
+    flush();
+    offer_random(300, 1, 1, 8'h03, 3);
+    wait_offers();
+    flush();
+    check_idle_registers();
+  endtask
+
+  // reset, then the selected run
+  initial begin
+    #(0.01);
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait_core_ready();
+    repeat (4) @(posedge pclk);
+    case (test_name)
+      "workload": run_workload();
+      "layers": run_layers();
+      "overdraw": run_overdraw();
+      "conflict": run_conflict();
+      "starve": run_starve();
+      "flush": run_flush();
+      "apb": run_apb();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "random": run_random();
+      "merge": run_merge();
+      "model_cases": run_model_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    if (flush_active)
+      fail("a flush was still in progress at the end of the run");
+    finish_run();
+  end
+
+endmodule
