@@ -104,13 +104,14 @@ proc ports_matching {patterns} {
 }
 
 set front_end_centre [expr {($core_y + $core_ury) / 2.0}]
-set quad_span 40.0
+set quad_span 30.0
 set_io_pin_constraint -pin_names [ports_matching quad_*] \
   -region left:[expr {$front_end_centre - $quad_span / 2}]-[expr {$front_end_centre + $quad_span / 2}]
 
-# The link root sits at the middle of the south edge.
-set link_centre [expr {$die_width / 2.0}]
-set link_span 60.0
+# The drain tree's root, and so the link register, sits at the middle of the bank array, in the
+# gap between the south macros of banks 5 and 6.
+set link_centre [expr {$core_x + $front_end_width + 2 * $bank_width}]
+set link_span 40.0
 set_io_pin_constraint -pin_names [ports_matching {l2_*}] \
   -region bottom:[expr {$link_centre - $link_span / 2}]-[expr {$link_centre + $link_span / 2}]
 
