@@ -1,0 +1,158 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $libs($corner) { read_liberty -corner $corner $lib }
+}
+read_db $flow_dir/2_place.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# macro clock pins off the tree
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  lappend macro_clocks [list $inst [$net getName]]
+  $iterm disconnect
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# root buffer at the clock pin
+set clock_port [$block findBTerm clk]
+set pin_xy [$clock_port getFirstPinLocation]
+set dbu [$block getDbUnitsPerMicron]
+set root_x [expr {min([lindex $pin_xy 1], [$core xMax] - 4 * $dbu) / double($dbu)}]
+set root_y [expr {min([lindex $pin_xy 2], [$core yMax] - 2 * $dbu) / double($dbu)}]
+set root [insert_buffer -net clk -buffer_cell $clock_root_buffer -location [list $root_x $root_y] \
+  -buffer_name clk_root -net_name clk_trunk]
+
+# trunk to the core centre
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set centre [insert_buffer -net [[[$root findITerm Y] getNet] getName] -buffer_cell $clock_root_buffer \
+  -location [list $centre_x $centre_y] -buffer_name clk_centre -net_name clk_trunk]
+set trunk_net [[$root findITerm Y] getNet]
+set_dont_touch [list [$root getName] [$centre getName]]
+
+# trunk non-default rule, double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+
+# balanced tree below the centre
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# macro clock pins back on their own gated clock, at the nearest leaf where it has one
+proc clock_leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+      set drives_register 1
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend leaves {*}[clock_leaf_nets [$output getNet]]
+    }
+  }
+  if {$drives_register} { lappend leaves $net }
+  return $leaves
+}
+
+set macro_nets {}
+foreach item $macro_clocks {
+  lassign $item inst net_name
+  set iterm [$inst findITerm clk]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best [$block findNet $net_name]
+  set best_distance inf
+  foreach leaf [clock_leaf_nets $best] {
+    if {[$leaf getFirstOutput] eq "NULL"} continue
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+  }
+  $iterm connect $best
+  dict set macro_nets [$best getName] 1
+  puts "[$inst getName] clk on [$best getName]"
+}
+
+# A gate that clocks macros alone has no register leaf, so its net is padded with clock
+# buffers until the macros reach the mean register arrival.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string match ICG* $master] && ![string match fakeram* $master] && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts "mean register clock arrival [format %.1f $register_mean] ps"
+for {set pass 0} {$pass < $clock_macro_max_pads} {incr pass} {
+  set padded 0
+  foreach net_name [dict keys $macro_nets] {
+    set net [$block findNet $net_name]
+    set latest 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set latest [expr {max($latest, [get_property [get_pins [$iterm getName /]] arrival_max_rise])}]
+      }
+    }
+    if {$latest > 0 && $register_mean - $latest > $clock_macro_window} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      insert_buffer -net $net_name -buffer_cell [lindex $clock_buffers 0] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_macro_pad -net_name clk_macro_pad
+      incr padded
+    }
+  }
+  if {$padded == 0} break
+  estimate_parasitics -placement
+}
+foreach net_name [dict keys $macro_nets] {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      puts "[$iterm getName /] [format %.1f [get_property [get_pins [$iterm getName /]] arrival_max_rise]] ps"
+    }
+  }
+}
+
+# timing with the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_latency
+file mkdir $report_dir
+report_cts -out_file $report_dir/cts.rpt
+
+write_db $flow_dir/3_cts.odb
+write_def $flow_dir/3_cts.def

@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $libs($corner) { read_liberty -corner $corner $lib }
+}
+read_db $flow_dir/4_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+file mkdir $report_dir
+
+# parasitics of the routed database
+extract_parasitics -ext_model_file $rc_rules
+foreach corner {SS FF} {
+  write_spef $flow_dir/4_route_$corner.spef
+  read_spef -corner $corner $flow_dir/4_route_$corner.spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+  puts "no timing violation: nothing to change"
+  write_db $flow_dir/4_eco.odb
+  write_def $flow_dir/4_eco.def
+  exit 0
+}
+
+# record cells and their nets before the edits
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+# repair on the routed database
+remove_fillers
+global_route -start_incremental
+if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# endpoints that repair leaves get a hold buffer each
+set leftover 0
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200] {
+  set pin [get_property $path endpoint]
+  set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_full_name $pin]] \
+    -buffer_name eco_hold -net_name eco_hold_net]
+  incr leftover
+}
+puts "hold buffers inserted by hand: $leftover"
+detailed_placement
+
+# nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+set_thread_count $route_threads
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set_thread_count 4
+
+filler_placement $filler_cells
+global_connect
+check_placement
+write_db $flow_dir/4_eco.odb
+write_def $flow_dir/4_eco.def
+
+extract_parasitics -ext_model_file $rc_rules
+foreach corner {SS FF} {
+  write_spef $flow_dir/4_eco_$corner.spef
+  read_spef -corner $corner $flow_dir/4_eco_$corner.spef
+}
+puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+report_tns

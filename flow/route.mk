@@ -1,0 +1,70 @@
+FLOW_OUT := $(BUILD)/flow
+VIEW_OUT := $(BUILD)/views
+REPORT_OUT := $(FLOW_OUT)/reports
+CORNERS := SS TT FF
+
+.PHONY: cts route eco final clock-report clock-report-fault handoff
+
+define run_stage
+	set -e
+	mkdir -p $(REPORT_OUT)
+	$(2) $(PNR) $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
+
+cts: $(FLOW_OUT)/3_cts.odb
+
+$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/2_place.odb
+	$(call run_stage,flow/cts.tcl,,$(FLOW_OUT)/cts.log)
+	grep -E '^(macro clock|mean register)|worst slack|^tns' $(FLOW_OUT)/cts.log
+
+route: $(FLOW_OUT)/4_route.odb
+
+$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/3_cts.odb
+	$(call run_stage,flow/route.tcl,ROUTE_STEP=global,$(FLOW_OUT)/groute.log)
+	grep -E 'worst slack|^tns|GRT-9010|overflow' $(FLOW_OUT)/groute.log | tail -8
+
+$(FLOW_OUT)/4_route.odb: $(call stamp,droute,$(FLOW_OUT)/4_groute.odb flow/route.tcl flow/settings.tcl) | $(FLOW_OUT)/4_groute.odb
+	$(call run_stage,flow/route.tcl,ROUTE_STEP=detailed,$(FLOW_OUT)/droute.log)
+	grep -E 'violations are left|Violations left|worst slack|^tns' $(FLOW_OUT)/droute.log | tail -6
+
+eco: $(FLOW_OUT)/4_eco.odb
+
+$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/4_route.odb
+	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
+	grep -E '^(before|after|nets rerouted|hold buffers)|Violations left' $(FLOW_OUT)/eco.log
+
+final: $(FLOW_OUT)/5_final.odb
+
+$(FLOW_OUT)/5_final.odb: $(call stamp,final,$(FLOW_OUT)/4_eco.odb flow/finish.tcl flow/gds.py flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/4_eco.odb
+	$(call run_stage,flow/finish.tcl,,$(FLOW_OUT)/final.log)
+	grep -E '^wrote .*gds|^tns' $(FLOW_OUT)/final.log
+
+# insertion delay, skew and port registers against the mean, each corner with its own SPEF
+clock-report: $(FLOW_OUT)/5_final.odb
+	set -e
+	for corner in $(CORNERS); do
+	  CORNER=$$corner $(PNR) scripts/clock_report.tcl > $(REPORT_OUT)/clock_$$corner.rpt 2>&1 \
+	    || { grep -E '^(corner|SS|TT|FF|FAIL|no clock)' $(REPORT_OUT)/clock_$$corner.rpt; exit 1; }
+	  grep -E '^(corner|SS|TT|FF|FAIL)' $(REPORT_OUT)/clock_$$corner.rpt
+	done
+
+# a skew target of 1 ps must make the report fail
+clock-report-fault: $(FLOW_OUT)/5_final.odb
+	set -e
+	if CORNER=SS MAX_SKEW=1 $(PNR) scripts/clock_report.tcl > $(REPORT_OUT)/clock_fault.rpt 2>&1; then
+	  echo "clock report passed a 1 ps skew target"; exit 1
+	fi
+	grep -q '^FAIL clk skew' $(REPORT_OUT)/clock_fault.rpt
+	grep '^FAIL' $(REPORT_OUT)/clock_fault.rpt
+
+# hand-off views, each corner's Liberty in a session of its own
+handoff: $(VIEW_OUT)/mangabey_rop.lef
+
+$(VIEW_OUT)/mangabey_rop.lef: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl) | $(FLOW_OUT)/5_final.odb
+	set -e
+	mkdir -p $(VIEW_OUT)
+	for corner in FF TT SS; do
+	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_OUT)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_OUT)/views_$$corner.log; exit 1; }
+	done
+	ls $(VIEW_OUT)
