@@ -16,8 +16,9 @@ module rop_combine
   output logic                 rows_empty,
   input  logic                 evict_full,
   output logic                 evict_push,
-  output logic [LINE_W-1:0]    evict_line,
+  output logic [TAG_W-1:0]     evict_tag,
   output logic [SLOT_W-1:0]    evict_slot,
+  output logic [1:0]           evict_quad,
   output logic [LINE_BITS-1:0] evict_color,
   output logic [3:0]           evict_pixels
 );
@@ -105,14 +106,17 @@ module rop_combine
   assign evict_push = (req_valid & ~any_hit & all_busy & ~evict_full) | flush_evict;
   assign evict_select = req_valid ? victim : lowest_busy;
 
+  // the tile store takes the line as tag, slot and quad
   always_comb begin
-    evict_line = '0;
+    evict_tag = '0;
     evict_slot = '0;
+    evict_quad = '0;
     evict_color = '0;
     evict_pixels = '0;
     for (int i = 0; i < ROWS; i++) begin
       if (evict_select[i]) begin
-        evict_line = evict_line | row_line[i];
+        evict_tag = evict_tag | row_line[i][LINE_W-1 -: TAG_W];
+        evict_quad = evict_quad | row_line[i][1:0];
         evict_slot = evict_slot | row_slot[i];
         evict_color = evict_color | row_color[i];
         evict_pixels = evict_pixels | row_pixels[i];
@@ -199,7 +203,7 @@ module rop_combine
       assign first_by_i = hit[i] ? goes_first(row_pixels[i] | req_coverage, row_pixels[j], below[i][j])
                                  : goes_first(req_coverage, row_pixels[j], req_below[j]);
       assign first_by_j = hit[j] ? ~goes_first(row_pixels[j] | req_coverage, row_pixels[i], ~below[i][j])
-                                 : ~goes_first(req_coverage, row_pixels[i], ~req_below[i]);
+                                 : ~goes_first(req_coverage, row_pixels[i], req_below[i]);
 
       rop_clock_gate u_gate_order (
         .clk(clk),
@@ -214,5 +218,9 @@ module rop_combine
       end
     end
   end
+
+  // checks
+  a_one_victim: assert property (@(posedge clk) disable iff (!rst_n)
+    all_busy |-> $onehot(victim));
 
 endmodule
