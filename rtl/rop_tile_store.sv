@@ -70,18 +70,15 @@ module rop_tile_store
   logic                 land_valid;
   logic [1:0]           land_index;
   logic                 land_first;
-  logic                 land_last;
-  logic                 skip_low;
-  logic                 buffer_busy;
+  logic                 land_second;
+  logic                 beat_free;
   logic                 transfer;
-  logic                 shift;
   logic                 beat_half;
   logic [COVER_W-1:0]   tile_coverage;
   logic [TILE_W-1:0]    tile_address;
-  logic [LINE_BITS-1:0] low_line0;
-  logic [LINE_BITS-1:0] low_line1;
-  logic [LINE_BITS-1:0] high_line0;
-  logic [LINE_BITS-1:0] high_line1;
+  logic [LINE_BITS-1:0] beat_line0;
+  logic [LINE_BITS-1:0] beat_line1;
+  logic [7:0]           half_coverage;
   logic [7:0]           beat_coverage;
 
   // macro ports
@@ -115,24 +112,25 @@ module rop_tile_store
   logic p4_clk;
   logic tile_clk;
   logic beat_clk;
-  logic low0_clk;
-  logic low1_clk;
-  logic high0_clk;
-  logic high1_clk;
+  logic line0_clk;
+  logic line1_clk;
 
   // port priority: write, drain read, eviction read
-  assign drain_read = drain_active & ~p4_valid;
-  assign issue = evict_valid & ~p2_valid & ~p4_valid & ~drain_active & ~head_draining;
+  // The drain reads a tile as two pairs of lines, and a pair starts only when
+  // the beat register is free, so an eviction can use the port in between.
+  assign beat_free = ~beat_valid & ~land_valid;
+  assign drain_read = drain_active & ~p4_valid & (drain_index[0] | beat_free);
+  assign issue = evict_valid & ~p2_valid & ~p4_valid & ~drain_read & ~head_draining;
 
   assign tag_ce = p4_valid | (drain_read & (drain_index == 2'd0)) | issue;
   assign tag_we = p4_valid;
-  assign tag_addr = p4_valid ? p4_addr[ADDR_W-1:2] : (drain_active ? drain_slot : evict_slot);
+  assign tag_addr = p4_valid ? p4_addr[ADDR_W-1:2] : (drain_read ? drain_slot : evict_slot);
   assign tag_wdata = {1'b1, p4_tag, p4_coverage};
 
   // a full line needs no stored pixels
   assign line_ce = p4_valid | drain_read | (issue & ~&evict_pixels);
   assign line_we = p4_valid;
-  assign line_addr = p4_valid ? p4_addr : (drain_active ? {drain_slot, drain_index} : head_addr);
+  assign line_addr = p4_valid ? p4_addr : (drain_read ? {drain_slot, drain_index} : head_addr);
 
   rop_clock_gate u_gate_sram (
     .clk(clk),
@@ -205,7 +203,7 @@ module rop_tile_store
   // A flush drains every valid slot, but only once no eviction is queued or
   // in the pipeline, so that no eviction can meet a slot being drained.
   assign candidates = (slot_draining | ((drain_all & ~evict_valid & ~p2_valid & ~p3_valid & ~p4_valid) ? slot_valid : '0)) & ~in_flight;
-  assign drain_start = ~buffer_busy & |candidates;
+  assign drain_start = ~drain_active & |candidates;
   assign drain_last = drain_read & (drain_index == 2'd3);
 
   always_comb begin
@@ -255,10 +253,9 @@ module rop_tile_store
 
   // sequencing
   assign land_first = land_valid & (land_index == 2'd0);
-  assign land_last = land_valid & (land_index == 2'd3);
-  assign skip_low = ~|tile_coverage[7:0];
+  assign land_second = land_valid & land_index[0];
+  assign half_coverage = land_index[1] ? tile_coverage[15:8] : tile_coverage[7:0];
   assign transfer = beat_valid & beat_ready;
-  assign shift = transfer & ~beat_half & (|tile_coverage[15:8]);
 
   rop_clock_gate u_gate_ctrl (
     .clk(clk),
@@ -274,7 +271,6 @@ module rop_tile_store
       p4_valid <= 1'b0;
       drain_active <= 1'b0;
       land_valid <= 1'b0;
-      buffer_busy <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       p2_valid <= issue;
@@ -282,8 +278,7 @@ module rop_tile_store
       p4_valid <= p3_valid;
       drain_active <= drain_start | (drain_active & ~drain_last);
       land_valid <= drain_read;
-      buffer_busy <= drain_start | (buffer_busy & ~(transfer & ~shift));
-      beat_valid <= land_last | shift | (beat_valid & ~transfer);
+      beat_valid <= (land_second & (|half_coverage)) | (beat_valid & ~transfer);
     end
   end
 
@@ -342,63 +337,40 @@ module rop_tile_store
     tile_address <= {tag_rdata[COVER_W +: TAG_W], drain_slot ^ tag_rdata[COVER_W +: SLOT_W]};
   end
 
-  // Lines 2 and 3 land in the low half when quads 0 and 1 have no coverage,
-  // so the single beat of such a tile is sent without a shift.
-  rop_clock_gate u_gate_low0 (
+  // beat register, a pair of lines at a time
+  rop_clock_gate u_gate_line0 (
     .clk(clk),
-    .en((land_valid & ((land_index == 2'd0) | ((land_index == 2'd2) & skip_low))) | shift),
+    .en(land_valid & ~land_index[0]),
     .test_en(test_en),
-    .gclk(low0_clk)
+    .gclk(line0_clk)
   );
 
-  rop_clock_gate u_gate_low1 (
+  rop_clock_gate u_gate_line1 (
     .clk(clk),
-    .en((land_valid & ((land_index == 2'd1) | ((land_index == 2'd3) & skip_low))) | shift),
+    .en(land_second),
     .test_en(test_en),
-    .gclk(low1_clk)
+    .gclk(line1_clk)
   );
 
-  rop_clock_gate u_gate_high0 (
-    .clk(clk),
-    .en(land_valid & (land_index == 2'd2) & ~skip_low),
-    .test_en(test_en),
-    .gclk(high0_clk)
-  );
-
-  rop_clock_gate u_gate_high1 (
-    .clk(clk),
-    .en(land_last & ~skip_low),
-    .test_en(test_en),
-    .gclk(high1_clk)
-  );
-
-  always_ff @(posedge low0_clk) begin
-    low_line0 <= shift ? high_line0 : line_rdata;
+  always_ff @(posedge line0_clk) begin
+    beat_line0 <= line_rdata;
   end
 
-  always_ff @(posedge low1_clk) begin
-    low_line1 <= shift ? high_line1 : line_rdata;
+  always_ff @(posedge line1_clk) begin
+    beat_line1 <= line_rdata;
   end
 
-  always_ff @(posedge high0_clk) begin
-    high_line0 <= line_rdata;
-  end
-
-  always_ff @(posedge high1_clk) begin
-    high_line1 <= line_rdata;
-  end
-
-  // beat enables
+  // A pair with no covered pixel is read but not offered.
   rop_clock_gate u_gate_beat (
     .clk(clk),
-    .en(land_last | shift),
+    .en(land_second),
     .test_en(test_en),
     .gclk(beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_half <= ~(land_last & ~skip_low);
-    beat_coverage <= (land_last & ~skip_low) ? tile_coverage[7:0] : tile_coverage[15:8];
+    beat_half <= land_index[1];
+    beat_coverage <= half_coverage;
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_byte_en
@@ -406,8 +378,8 @@ module rop_tile_store
   end
 
   assign beat_addr = {tile_address, beat_half};
-  assign beat_data = {low_line1, low_line0};
-  assign empty = ~p2_valid & ~p3_valid & ~p4_valid & ~|slot_valid & ~buffer_busy;
+  assign beat_data = {beat_line1, beat_line0};
+  assign empty = ~p2_valid & ~p3_valid & ~p4_valid & ~|slot_valid & ~drain_active & beat_free;
 
   // checks
   a_uncontended_issue: assert property (@(posedge clk) disable iff (!rst_n)
