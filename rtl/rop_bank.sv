@@ -24,6 +24,9 @@ module rop_bank
   localparam int REQUEST_W = LINE_W + SLOT_W + LINE_BITS + 4;
   localparam int EVICT_W = TAG_W + SLOT_W + 2 + LINE_BITS + 4;
 
+  // flush request, registered at the bank
+  logic flush_seen;
+
   // input FIFO
   logic                 fifo_valid;
   logic                 fifo_full;
@@ -70,7 +73,7 @@ module rop_bank
     .req_color(head_color),
     .req_coverage(head_coverage),
     .req_pop(fifo_pop),
-    .flush(flush),
+    .flush(flush_seen),
     .rows_empty(rows_empty),
     .evict_full(queue_full),
     .evict_push(evict_push),
@@ -119,7 +122,7 @@ module rop_bank
     .evict_color(evict_color),
     .evict_pixels(evict_pixels),
     .evict_pop(queue_pop),
-    .drain_all(flush & ~fifo_valid & rows_empty),
+    .drain_all(flush_seen & ~fifo_valid & rows_empty),
     .empty(store_empty),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
@@ -139,13 +142,17 @@ module rop_bank
   );
 
   // A request entering the FIFO this cycle keeps idle low, so idle never
-  // runs ahead of the crossbar's last send.
+  // runs ahead of the crossbar's last send. The flush level comes from across
+  // the die and is registered here; a bank that is already empty stays idle
+  // through that cycle, and one that is not shows busy.
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       req_credit <= 1'b0;
+      flush_seen <= 1'b0;
       idle <= 1'b1;
     end else begin
       req_credit <= fifo_pop;
+      flush_seen <= flush;
       idle <= ~req_valid & ~fifo_valid & rows_empty & ~queue_valid & store_empty;
     end
   end

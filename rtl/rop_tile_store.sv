@@ -236,7 +236,7 @@ module rop_tile_store
 
   rop_clock_gate u_gate_flag (
     .clk(clk),
-    .en((|set_valid) | (|set_draining) | drain_last | ~rst_n),
+    .en(accept | conflict | drain_start | drain_last | ~rst_n),
     .test_en(test_en),
     .gclk(flag_clk)
   );
