@@ -26,10 +26,10 @@ $(BENCH_BIN): $(call stamp,bench,$(BENCH_FILES))
 
 bench-build: $(BENCH_BIN)
 
-# one run: the last line must be BENCH PASS
+# one run: the last line must be BENCH PASS, ahead of the simulator's own closing lines
 define bench_check
 grep -q "BENCH FAIL" $(1) && { grep "BENCH FAIL" $(1) | head -5; exit 1; }; \
-tail -n 1 $(1) | grep -qx "BENCH PASS" || { tail -n 5 $(1); exit 1; }
+grep -v "^- " $(1) | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 5 $(1); exit 1; }
 endef
 
 bench: $(BENCH_BIN)
@@ -37,7 +37,7 @@ bench: $(BENCH_BIN)
 	for test in $(BENCH_TESTS); do
 	  log=$(BENCH_DIR)/$$test.log
 	  start=$$(date +%s%N)
-	  if $(BENCH_BIN) +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && ( $(call bench_check,$$log) ); then
+	  if $(BENCH_BIN) +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err && ( $(call bench_check,$$log) ); then
 	    echo "pass $$test ($$(( ($$(date +%s%N) - start) / 1000000 )) ms)"
 	  else
 	    echo "FAIL $$test, see $$log"
@@ -59,7 +59,7 @@ bench-poppy: $(BENCH_DIR)/files.f
 	for test in $(BENCH_TESTS); do
 	  log=$(BENCH_DIR)/$$test.4state.log
 	  if $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
-	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && ( $(call bench_check,$$log) ); then
+	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err && ( $(call bench_check,$$log) ); then
 	    echo "pass $$test"
 	  else
 	    echo "FAIL $$test, see $$log"

@@ -78,6 +78,7 @@ module tb_mangabey_rop;
   int unsigned seed = 1;
   real clk_period = 0.943;
   real pclk_period = 5.0;
+  real clk_high;
   longint unsigned watchdog_cycles = 200000;
   bit trace = 0;
 
@@ -165,8 +166,13 @@ module tb_mangabey_rop;
     trace = $test$plusargs("trace");
     rng = new(seed);
     model = new();
+    // split the period at 1 ps, so that an odd number of picoseconds is kept
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period - clk_high) clk = 1'b1;
+        #(clk_high) clk = 1'b0;
+      end
       begin
         #(1.3);
         forever #(pclk_period / 2.0) pclk = ~pclk;
@@ -640,6 +646,15 @@ module tb_mangabey_rop;
     end
   endtask
 
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    apb_transfer(0, address, '0, rdata, error, abandoned);
+    if (error || abandoned || rdata !== expected)
+      fail($sformatf("read of 0x%03h gave 0x%08h (error %0d), expected 0x%08h", address, rdata, error, expected));
+  endtask
+
   task automatic apb_check(logic [11:0] address, bit exact = 1);
     logic [31:0] rdata;
     apb_read(address, rdata, exact);
@@ -968,9 +983,10 @@ module tb_mangabey_rop;
     fork
       flush();
       begin
-        wait_cycles(400);
-        if (!flush_active)
+        wait_cycles(300);
+        if (!flush_active || outstanding != L2_CREDITS)
           fail("flush ended while every credit was withheld");
+        apb_expect(ADDR_STATUS, 32'h0000_0003);
         credit_hold = 0;
       end
     join
@@ -1110,6 +1126,7 @@ module tb_mangabey_rop;
     logic [31:0] value;
     int length;
     bit write;
+    int flushes_before;
     setup_stereo();
     credit_delay_min = 2;
     credit_delay_max = 20;
@@ -1161,8 +1178,35 @@ module tb_mangabey_rop;
       wait_core_ready();
       resolve_registers();
     end
+    flushes_before = flushes_done;
     check_layer_registers();
     apb_check(ADDR_ID);
+
+    // accesses wholly inside a long reset end with an error
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    apb_write(layer_register(3, 2), 32'h0000_0123);
+    apb_read(ADDR_ID, value, 0);
+    apb_read(layer_register(0, 2), value, 0);
+
+    // a flush request raised in reset starts nothing until it has been low
+    @(posedge clk);
+    flush_req <= 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_layer_registers();
+    setup_stereo();
+    offer_random(60, 16, 8, 8'h03);
+    wait_offers();
+    wait_cycles(40);
+    if (flushes_done != flushes_before)
+      fail("a flush request held through reset started a flush");
+    flush_req <= 1'b0;
+    wait_cycles(2);
+    flush();
 
     // the first access after the pulses sees reset values
     setup_stereo();
@@ -1201,6 +1245,16 @@ module tb_mangabey_rop;
     offer_random(200, 16, 8, 8'h03);
     @(negedge pclk);
     presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= layer_register(7, 2);
+    apb_pwdata <= 32'h0000_0ABC;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
     wait_offers();
     flush();
     @(negedge pclk);
@@ -1303,8 +1357,53 @@ module tb_mangabey_rop;
     check_idle_registers();
   endtask
 
+  // directed sequences from a text file, one command a line:
+  // quad X Y COVERAGE MASK [GAP], wait CYCLES, flush, and # for a comment
+  task automatic replay_cases(string path);
+    int file;
+    string line;
+    string word;
+    int x;
+    int y;
+    int gap;
+    int count;
+    logic [3:0] coverage;
+    logic [7:0] mask;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("model_cases: no file %s, directed sequences only", path);
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      word = "";
+      gap = 0;
+      void'($sscanf(line, "%s", word));
+      if (word == "quad") begin
+        if ($sscanf(line, "quad %d %d %h %h %d", x, y, coverage, mask, gap) < 5)
+          gap = 0;
+        if ($sscanf(line, "quad %d %d %h %h", x, y, coverage, mask) != 4)
+          fail($sformatf("%s: cannot read '%s'", path, line));
+        else
+          offer(make_quad(x, y, coverage, mask), gap);
+      end else if (word == "wait") begin
+        void'($sscanf(line, "wait %d", count));
+        wait_offers();
+        wait_cycles(count);
+      end else if (word == "flush") begin
+        wait_offers();
+        flush();
+      end else if (word != "" && word.substr(0, 0) != "#") begin
+        fail($sformatf("%s: unknown command '%s'", path, word));
+      end
+    end
+    $fclose(file);
+    wait_offers();
+    flush();
+  endtask
+
   // colliding requests at the smallest size: one tile, one or two lines
   task automatic run_model_cases();
+    string path;
     program_layer(0, 34'h0_0C00_0000, 12'd4, 2'd0);
     program_layer(1, 34'h0_0D00_0000, 12'd4, 2'd3);
     credit_delay_min = 1;
@@ -1333,6 +1432,9 @@ module tb_mangabey_rop;
     offer_random(300, 1, 1, 8'h03, 3);
     wait_offers();
     flush();
+    path = "tests/cases/model_cases.txt";
+    void'($value$plusargs("cases=%s", path));
+    replay_cases(path);
     check_idle_registers();
   endtask
 
