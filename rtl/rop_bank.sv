@@ -143,8 +143,8 @@ module rop_bank
 
   // A request entering the FIFO this cycle keeps idle low, so idle never
   // runs ahead of the crossbar's last send. The flush level comes from across
-  // the die and is registered here; a bank that is already empty stays idle
-  // through that cycle, and one that is not shows busy.
+  // the die and is registered here. The extra cycle is harmless because a
+  // bank that holds data already shows busy.
   always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       req_credit <= 1'b0;
