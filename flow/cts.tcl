@@ -39,7 +39,7 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set centre [insert_buffer -net [[[$root findITerm Y] getNet] getName] -buffer_cell $clock_root_buffer \
   -location [list $centre_x $centre_y] -buffer_name clk_centre -net_name clk_trunk]
 set trunk_net [[$root findITerm Y] getNet]
-set_dont_touch [list [$root getName] [$centre getName]]
+set_dont_touch [list [$root getName] [$centre getName] clk [$trunk_net getName]]
 
 # trunk non-default rule, double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -90,8 +90,32 @@ foreach item $macro_clocks {
   puts "[$inst getName] clk on [$best getName]"
 }
 
-# A gate that clocks macros alone has no register leaf, so its net is padded with clock
-# buffers until the macros reach the mean register arrival.
+set macro_gates {}
+
+# A gate that clocks macros alone has no register leaf and is too weak for their pins, so a
+# clock buffer at the macros' centre drives them, padded later to the mean register arrival.
+foreach net_name [dict keys $macro_nets] {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  dict set macro_gates [$driver getInst] $net_name
+  set net [$block findNet $net_name]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} continue
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  insert_buffer -net $net_name -buffer_cell [lindex $clock_buffers end] \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name clk_macro_drive -net_name clk_macro_drive
+}
+
+# The tree balances such a gate as if it were a register, so its clock input moves up the
+# tree by the delay of the gate and its buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -103,6 +127,31 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+dict for {gate net_name} $macro_gates {
+  set clock_pin [$gate findITerm CLK]
+  set gate_in [get_property [get_pins [$clock_pin getName /]] arrival_max_rise]
+  set macro_late 0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set macro_late [expr {max($macro_late, [get_property [get_pins [$iterm getName /]] arrival_max_rise])}]
+    }
+  }
+  set target [expr {$gate_in - ($macro_late - $register_mean)}]
+  set net [$clock_pin getNet]
+  set best $net
+  set best_error [expr {abs($gate_in - $target)}]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [$driver isDoNotTouch]} break
+    set net [$input getNet]
+    set error [expr {abs([get_property [get_pins [$input getName /]] arrival_max_rise] - $target)}]
+    if {$error < $best_error} { set best $net; set best_error $error }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+}
+estimate_parasitics -placement
 puts "mean register clock arrival [format %.1f $register_mean] ps"
 for {set pass 0} {$pass < $clock_macro_max_pads} {incr pass} {
   set padded 0

@@ -13,29 +13,39 @@ endef
 
 cts: $(FLOW_OUT)/3_cts.odb
 
-$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/2_place.odb
+$(STAMPS)/cts.sum: | $(FLOW_OUT)/2_place.odb
+
+$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc)
 	$(call run_stage,flow/cts.tcl,,$(FLOW_OUT)/cts.log)
 	grep -E '^(macro clock|mean register)|worst slack|^tns' $(FLOW_OUT)/cts.log
 
 route: $(FLOW_OUT)/4_route.odb
 
-$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/3_cts.odb
+$(STAMPS)/groute.sum: | $(FLOW_OUT)/3_cts.odb
+
+$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc)
 	$(call run_stage,flow/route.tcl,ROUTE_STEP=global,$(FLOW_OUT)/groute.log)
 	grep -E 'worst slack|^tns|GRT-9010|overflow' $(FLOW_OUT)/groute.log | tail -8
 
-$(FLOW_OUT)/4_route.odb: $(call stamp,droute,$(FLOW_OUT)/4_groute.odb flow/route.tcl flow/settings.tcl) | $(FLOW_OUT)/4_groute.odb
+$(STAMPS)/droute.sum: | $(FLOW_OUT)/4_groute.odb
+
+$(FLOW_OUT)/4_route.odb: $(call stamp,droute,$(FLOW_OUT)/4_groute.odb flow/route.tcl flow/settings.tcl)
 	$(call run_stage,flow/route.tcl,ROUTE_STEP=detailed,$(FLOW_OUT)/droute.log)
 	grep -E 'violations are left|Violations left|worst slack|^tns' $(FLOW_OUT)/droute.log | tail -6
 
 eco: $(FLOW_OUT)/4_eco.odb
 
-$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/4_route.odb
+$(STAMPS)/eco.sum: | $(FLOW_OUT)/4_route.odb
+
+$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc)
 	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
 	grep -E '^(before|after|nets rerouted|hold buffers)|Violations left' $(FLOW_OUT)/eco.log
 
 final: $(FLOW_OUT)/5_final.odb
 
-$(FLOW_OUT)/5_final.odb: $(call stamp,final,$(FLOW_OUT)/4_eco.odb flow/finish.tcl flow/gds.py flow/settings.tcl constraints/func.sdc) | $(FLOW_OUT)/4_eco.odb
+$(STAMPS)/final.sum: | $(FLOW_OUT)/4_eco.odb
+
+$(FLOW_OUT)/5_final.odb: $(call stamp,final,$(FLOW_OUT)/4_eco.odb flow/finish.tcl flow/gds.py flow/settings.tcl constraints/func.sdc)
 	$(call run_stage,flow/finish.tcl,,$(FLOW_OUT)/final.log)
 	grep -E '^wrote .*gds|^tns' $(FLOW_OUT)/final.log
 
@@ -60,7 +70,9 @@ clock-report-fault: $(FLOW_OUT)/5_final.odb
 # hand-off views, each corner's Liberty in a session of its own
 handoff: $(VIEW_OUT)/mangabey_rop.lef
 
-$(VIEW_OUT)/mangabey_rop.lef: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl) | $(FLOW_OUT)/5_final.odb
+$(STAMPS)/views.sum: | $(FLOW_OUT)/5_final.odb
+
+$(VIEW_OUT)/mangabey_rop.lef: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl)
 	set -e
 	mkdir -p $(VIEW_OUT)
 	for corner in FF TT SS; do
