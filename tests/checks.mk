@@ -76,6 +76,7 @@ define reset_x_run
 	  [ -f $$file ] || { echo "error: $$file not found"; exit 1; }
 	done
 	{ cat $(CHECKS)/cells/models.f; printf '%s\n' $(2); cat tests/reset_x/files.f; } > $$list
+	echo "netlist $(2)"
 	timeout $(CHECK_TIMEOUT) $(call sim_check,$$list,tb_reset_x) > $(CHECKS)/$(1)/sim.log 2>&1
 	echo "exit $$?" >> $(CHECKS)/$(1)/sim.log
 	sed -n '/^reset released/,$$p' $(CHECKS)/$(1)/sim.log | grep -v " 0 *-  "
@@ -104,6 +105,7 @@ define scan_shift_run
 	for file in $(2) $(3); do
 	  [ -f $$file ] || { echo "error: $$file not found"; exit 1; }
 	done
+	echo "netlist $(2), chains $(3)"
 	python3 scripts/scan_chains.py $(2) --chains $(3) --models $(KIT_MODELS) \
 	  --out $(CHECKS)/$(1)/chains.txt > $(CHECKS)/$(1)/chains.log
 	echo "exit $$?" >> $(CHECKS)/$(1)/chains.log
