@@ -1,7 +1,7 @@
 module rop_combine
   import rop_pkg::*;
 #(
-  parameter int ROWS = 4
+  parameter int ROWS = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
