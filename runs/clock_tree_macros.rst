@@ -45,6 +45,23 @@ Run 2 had the drive buffer but not the move of the gate input. Run 3 has both. T
 buffers of run 3 are the macros' own hold time on about 1,600 inputs, close to the five a pin
 that the floorplan leaves room for.
 
+Routing of run 3
+----------------
+
+Global routing on M2 to M7 left no overflow (GRT-9010: 25 gcell edges over the adjusted capacity,
+all with free tracks) and found no antenna violation. After repair the worst setup slack was
++56.2 ps and the worst hold slack +6.4 ps, SS and FF loaded together.
+
+Detailed routing stopped at pin access::
+
+  [ERROR DRT-0073] No access point for g_bank\[1\].u_bank.u_tile_store.u_line_lo.u_macro/rd_out[0]
+  (fakeram7_128x64). 3005 pins have none ... 1 ports lie on no track of their layer.
+
+The macros stand off the routing grid. The line macro of bank 0 is placed at (58.178, 114.21),
+which puts its M4 pins between M4 tracks (pitch 0.048 um, offset 0.012 um), and no M5 track
+crosses the 0.024 um wide pins. The macro origins must be snapped to the track grid in the
+floorplan before the routed, extracted and ECO stages can run on this database.
+
 Open
 ----
 
