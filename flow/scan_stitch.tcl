@@ -98,6 +98,24 @@ proc split_even {items count} {
 set chains [split_even [serpentine $domain_flops(clk) $band_height] $scan_pclk_chain]
 lappend chains [serpentine $domain_flops(pclk) $band_height]
 
+# Each chain ends at whichever of its two ends lies nearer its scan_out pin, because scan_out
+# carries a port budget in the functional mode too.
+proc distance_to {inst xy} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $xy 0]) + abs($y - [lindex $xy 1])}]
+}
+set turned {}
+set index 0
+foreach chain $chains {
+  set pin_xy [lrange [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] 1 2]
+  if {[distance_to [lindex $chain 0] $pin_xy] < [distance_to [lindex $chain end] $pin_xy]} {
+    set chain [lreverse $chain]
+  }
+  lappend turned $chain
+  incr index
+}
+set chains $turned
+
 # No chain may end on a synchronizer's first stage, because the crossing check treats the
 # scan output as a second reader of a metastable node.
 proc first_stage {inst} {
@@ -177,4 +195,8 @@ foreach chain $chains {
 }
 close $listing
 global_connect
-puts "scan chains stitched: $index, longest [tcl::mathfunc::max {*}[lmap chain $chains {llength $chain}]]"
+set longest [tcl::mathfunc::max {*}[lmap chain $chains {llength $chain}]]
+puts "scan chains stitched: $index, longest $longest"
+if {$longest > $scan_max_length} {
+  puts "WARNING: the longest chain holds $longest flops, more than $scan_max_length"
+}

@@ -45,22 +45,24 @@ set pin_layers_vertical {M5 M7}
 set clock_pin_layer M7
 
 # floorplan
-# Core area is (cell area + macro area) / 0.53: 8,000 um2 of cells and 6,322 um2 of macros need
-# 27,023 um2, 201.3 x 134.2 um at 3:2, snapped to 3,732 sites by 497 rows (201.528 x 134.19 um).
-# The die adds 1.08 um at the sides and 0.81 um at top and bottom, 203.688 x 135.81 um.
+# Core area is (cell area + macro area) / 0.53: 13,176 um2 of synthesized cells and 6,323 um2 of
+# macros need 36,792 um2, 234.9 x 156.6 um at 3:2, snapped to 4,355 sites by 580 rows (235.17 x
+# 156.6 um). The die adds 1.08 um at the sides and 0.81 um at top and bottom, 237.33 x 158.22 um.
 set core_utilization 0.53
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set core_sites 3732
-set core_rows 497
+set core_sites 4355
+set core_rows 580
 set core_x 1.08
 set core_y 0.81
-set die_width 203.688
-set die_height 135.81
+set die_width 237.33
+set die_height 158.22
 
-# Front end strip on the west edge, sized for its share of the cells at the same utilization.
-set front_end_width 30.0
+# The front end holds 13% of the named registers (input stage, replicator, address units, lane
+# registers, register file, APB), 1,700 um2 with its share of logic, 20.5 um wide at 53% over the
+# core height.
+set front_end_width 20.0
 
 # macros
 # Halos keep rows off the macro edges, and a band in front of every pin edge is held at low
@@ -96,6 +98,8 @@ set sync_first_stages {meta stage1}
 # placement
 set place_density 0.62
 set place_seed 1
+# bank guide margin in um beyond the bank's column and row, negative for none
+set bank_guide_margin -1
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
