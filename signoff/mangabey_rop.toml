@@ -55,23 +55,25 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # First estimate of the bump map, to be replaced by the package's. Bumps stand in rows
 # 50 um apart, alternating VDD and VSS every 21.6 um along a row, so each rail has a bump
 # every 43.2 um. Each bump feeds its M9 strap at two points 12 um apart, under a 16 um pad.
-# The points lie on the straps of the present floorplan and must move with it.
+# The points lie on the M9 straps of the 222.3 x 148.2 um floorplan and must move with it.
 [power]
 sources.VDD = [
-  ["M9", 22.68, 11.0], ["M9", 22.68, 23.0], ["M9", 65.88, 11.0], ["M9", 65.88, 23.0],
-  ["M9", 109.08, 11.0], ["M9", 109.08, 23.0], ["M9", 152.28, 11.0], ["M9", 152.28, 23.0],
-  ["M9", 195.48, 11.0], ["M9", 195.48, 23.0], ["M9", 44.28, 61.0], ["M9", 44.28, 73.0],
-  ["M9", 87.48, 61.0], ["M9", 87.48, 73.0], ["M9", 130.68, 61.0], ["M9", 130.68, 73.0],
-  ["M9", 173.88, 61.0], ["M9", 173.88, 73.0], ["M9", 22.68, 111.0], ["M9", 22.68, 123.0],
-  ["M9", 65.88, 111.0], ["M9", 65.88, 123.0], ["M9", 109.08, 111.0], ["M9", 109.08, 123.0],
-  ["M9", 152.28, 111.0], ["M9", 152.28, 123.0], ["M9", 195.48, 111.0], ["M9", 195.48, 123.0],
+  ["M9", 22.68, 18.0], ["M9", 22.68, 30.0], ["M9", 65.88, 18.0], ["M9", 65.88, 30.0],
+  ["M9", 109.08, 18.0], ["M9", 109.08, 30.0], ["M9", 152.28, 18.0], ["M9", 152.28, 30.0],
+  ["M9", 195.48, 18.0], ["M9", 195.48, 30.0], ["M9", 44.28, 68.0], ["M9", 44.28, 80.0],
+  ["M9", 87.48, 68.0], ["M9", 87.48, 80.0], ["M9", 130.68, 68.0], ["M9", 130.68, 80.0],
+  ["M9", 173.88, 68.0], ["M9", 173.88, 80.0], ["M9", 217.08, 68.0], ["M9", 217.08, 80.0],
+  ["M9", 22.68, 118.0], ["M9", 22.68, 130.0], ["M9", 65.88, 118.0], ["M9", 65.88, 130.0],
+  ["M9", 109.08, 118.0], ["M9", 109.08, 130.0], ["M9", 152.28, 118.0], ["M9", 152.28, 130.0],
+  ["M9", 195.48, 118.0], ["M9", 195.48, 130.0],
 ]
 sources.VSS = [
-  ["M9", 33.48, 11.0], ["M9", 33.48, 23.0], ["M9", 76.68, 11.0], ["M9", 76.68, 23.0],
-  ["M9", 119.88, 11.0], ["M9", 119.88, 23.0], ["M9", 163.08, 11.0], ["M9", 163.08, 23.0],
-  ["M9", 11.88, 61.0], ["M9", 11.88, 73.0], ["M9", 55.08, 61.0], ["M9", 55.08, 73.0],
-  ["M9", 98.28, 61.0], ["M9", 98.28, 73.0], ["M9", 141.48, 61.0], ["M9", 141.48, 73.0],
-  ["M9", 184.68, 61.0], ["M9", 184.68, 73.0], ["M9", 33.48, 111.0], ["M9", 33.48, 123.0],
-  ["M9", 76.68, 111.0], ["M9", 76.68, 123.0], ["M9", 119.88, 111.0], ["M9", 119.88, 123.0],
-  ["M9", 163.08, 111.0], ["M9", 163.08, 123.0],
+  ["M9", 33.48, 18.0], ["M9", 33.48, 30.0], ["M9", 76.68, 18.0], ["M9", 76.68, 30.0],
+  ["M9", 119.88, 18.0], ["M9", 119.88, 30.0], ["M9", 163.08, 18.0], ["M9", 163.08, 30.0],
+  ["M9", 206.28, 18.0], ["M9", 206.28, 30.0], ["M9", 11.88, 68.0], ["M9", 11.88, 80.0],
+  ["M9", 55.08, 68.0], ["M9", 55.08, 80.0], ["M9", 98.28, 68.0], ["M9", 98.28, 80.0],
+  ["M9", 141.48, 68.0], ["M9", 141.48, 80.0], ["M9", 184.68, 68.0], ["M9", 184.68, 80.0],
+  ["M9", 33.48, 118.0], ["M9", 33.48, 130.0], ["M9", 76.68, 118.0], ["M9", 76.68, 130.0],
+  ["M9", 119.88, 118.0], ["M9", 119.88, 130.0], ["M9", 163.08, 118.0], ["M9", 163.08, 130.0],
+  ["M9", 206.28, 118.0], ["M9", 206.28, 130.0],
 ]
