@@ -9,38 +9,6 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
-# bank guides
-# Each bank's registers are kept to its own column and row, widened by a margin, so that the
-# logic between them follows. The regions are inclusive and hold registers only, so buffers and
-# other units may still use the room.
-if {$bank_guide_margin >= 0} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set bank_width [expr {($core_sites * $site_width - $front_end_width) / 4.0}]
-  set middle [expr {($core_y + $core_rows * $row_height / 2.0)}]
-  for {set bank 0} {$bank < 8} {incr bank} {
-    set column_west [expr {$core_x + $front_end_width + ($bank % 4) * $bank_width}]
-    set west [expr {max($core_x, $column_west - $bank_guide_margin)}]
-    set east [expr {min($core_x + $core_sites * $site_width, $column_west + $bank_width + $bank_guide_margin)}]
-    if {$bank < 4} {
-      set box [list $west [expr {$middle - $bank_guide_margin}] $east [expr {$core_y + $core_rows * $row_height}]]
-    } else {
-      set box [list $west $core_y $east [expr {$middle + $bank_guide_margin}]]
-    }
-    set region [odb::dbRegion_create $block bank_$bank]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    set group [odb::dbGroup_create $region bank_$bank]
-    foreach inst [$block getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      if {[string first "g_bank\[$bank\]." $name] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
-        $group addInst $inst
-      }
-    }
-    puts "bank $bank guide: [llength [$group getInsts]] registers in {$box}"
-  }
-}
-
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design

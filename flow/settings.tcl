@@ -45,22 +45,24 @@ set pin_layers_vertical {M5 M7}
 set clock_pin_layer M7
 
 # floorplan
-# Core area is (cell area + macro area) / 0.53: 13,176 um2 of synthesized cells and 6,323 um2 of
-# macros need 36,792 um2, 234.9 x 156.6 um at 3:2, snapped to 4,355 sites by 580 rows (235.17 x
-# 156.6 um). The die adds 1.08 um at the sides and 0.81 um at top and bottom, 237.33 x 158.22 um.
+# Core area is (cell area + macro area) / 0.53: 10,778 um2 of synthesized cells (ROWS = 2) and
+# 6,323 um2 of macros need 32,267 um2, 220.0 x 146.7 um at 3:2, snapped to 4,077 sites by 543
+# rows (220.158 x 146.61 um). The die adds 1.08 um at the sides and 0.81 um at top and bottom,
+# 222.318 x 148.23 um.
 set core_utilization 0.53
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set core_sites 4355
-set core_rows 580
+set core_sites 4077
+set core_rows 543
 set core_x 1.08
 set core_y 0.81
-set die_width 237.33
-set die_height 158.22
+set die_width 222.318
+set die_height 148.23
 
-# The front end holds 13% of the named registers (input stage, replicator, address units, lane
-# registers, register file, APB), 1,700 um2 with its share of logic, 20.5 um wide at 53% over the
+# The front end (input stage, replicator, address units, lane registers, register file, APB)
+# holds 12 to 16% of the named register area, depending on how much of the crossbar sits at the
+# lanes. With its share of the logic that is 1,300 to 1,700 um2, 17 to 22 um wide at 53% over the
 # core height.
 set front_end_width 20.0
 
@@ -98,8 +100,6 @@ set sync_first_stages {meta stage1}
 # placement
 set place_density 0.62
 set place_seed 1
-# bank guide margin in um beyond the bank's column and row, negative for none
-set bank_guide_margin -1
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
