@@ -34,16 +34,28 @@
   "bench": {
     "top": "tb_mangabey_rop",
     "files": [
-      "tb/rop_tb_pkg.sv",
-      "tb/macros/fakeram7_128x64.sv",
-      "tb/macros/fakeram_32x46.sv",
       "tb/rop_ref_model.sv",
+      "tb/rop_tb_pkg.sv",
       "tb/tb_mangabey_rop.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases/model_cases.txt"],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=layers",
+      "+test=overdraw",
+      "+test=conflict",
+      "+test=starve",
+      "+test=flush",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=random +seed=3",
+      "+test=merge",
+      "+test=model_cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
