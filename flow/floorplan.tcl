@@ -39,40 +39,75 @@ make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bank_width [expr {($core_sites * $site_width - $front_end_width) / 4.0}]
-set macro_boxes {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
+  if {![[$inst getMaster] isBlock]} continue
   if {![regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.u_tile_store\.(u_line_lo|u_line_hi|u_tag)\.} [$inst getName] -> bank role]} {
     error "macro [$inst getName] is not a bank's line or tag macro"
   }
-  set width [expr {[$master getWidth] / double($dbu)}]
-  set height [expr {[$master getHeight] / double($dbu)}]
-  set north [expr {$bank < 4}]
-  set column [expr {$bank % 4}]
-  set east_sites [expr {round(($front_end_width + ($column + 1) * $bank_width) / $site_width)}]
-  set pair_urx [expr {$core_x + min($east_sites, $core_sites) * $site_width}]
-  set pair_llx [expr {$pair_urx - [[[$block getDataBase] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
-  switch $role {
-    u_line_lo {
-      set x $pair_llx
-      set y [expr {$north ? $core_ury - $height : $core_y}]
-      set orient [expr {$north ? "MX" : "R0"}]
+  set macro($bank,$role) $inst
+}
+
+# The macro pins are 24 nm M4 stubs, so each origin is moved inwards by less than a track pitch
+# until the stubs lie on M4 tracks and an M5 track crosses them. Positions are in database units.
+proc pin_centre {master orient} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$orient eq "MX"} {
+      set y [expr {[$master getHeight] - $y}]
     }
-    u_line_hi {
-      set x $pair_llx
-      set y [expr {$north ? $core_ury - 2 * $height : $core_y + $height}]
-      set orient [expr {$north ? "R0" : "MX"}]
-    }
-    u_tag {
-      set x [expr {$pair_llx - $tag_gap - $width}]
-      set y [expr {$north ? $core_ury - $height : $core_y}]
-      set orient [expr {$north ? "MX" : "R0"}]
-    }
+    return [list $x $y]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-  lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+proc onto_tracks {position pin offset pitch direction} {
+  set steps [expr {($position + $pin - $offset) / double($pitch)}]
+  set steps [expr {$direction < 0 ? floor($steps) : ceil($steps)}]
+  return [expr {int($steps) * $pitch + $offset - $pin}]
+}
+
+set track_offset [expr {round(0.012 * $dbu)}]
+set track_pitch [expr {round(0.048 * $dbu)}]
+set macro_boxes {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set north [expr {$bank < 4}]
+  set inward [expr {$north ? -1 : 1}]
+  set column_east [expr {round(($core_x + $front_end_width + ($bank % 4 + 1) * $bank_width) * $dbu)}]
+  set edge [expr {round(($north ? $core_ury : $core_y) * $dbu)}]
+  foreach role {u_line_lo u_line_hi u_tag} {
+    set inst $macro($bank,$role)
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [expr {($role eq "u_line_hi") == $north ? "R0" : "MX"}]
+    switch $role {
+      u_line_lo {
+        set x [expr {$column_east - $width}]
+        set y [expr {$north ? $edge - $height : $edge}]
+      }
+      u_line_hi {
+        set x $line_x
+        set y [expr {$north ? $line_y - $height : $line_y + [[$macro($bank,u_line_lo) getMaster] getHeight]}]
+      }
+      u_tag {
+        set x [expr {$line_x - round($tag_gap * $dbu) - $width}]
+        set y [expr {$north ? $edge - $height : $edge}]
+      }
+    }
+    lassign [pin_centre $master $orient] pin_x pin_y
+    set x [onto_tracks $x $pin_x $track_offset $track_pitch -1]
+    set y [onto_tracks $y $pin_y $track_offset $track_pitch $inward]
+    if {$role eq "u_line_lo"} {
+      set line_x $x
+      set line_y $y
+    }
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend macro_boxes [lmap value [list $x $y [expr {$x + $width}] [expr {$y + $height}]] {expr {$value / double($dbu)}}]
+  }
 }
 puts "macros placed: [llength $macro_boxes]"
 

@@ -99,7 +99,9 @@ set sync_first_stages {meta stage1}
 
 # placement
 set place_density 0.62
-set place_seed 1
+# Seeds 1 to 3 gave the combine decision -21, +94 and +112 ps of slack at 405, 399 and 405 mm of
+# wire. Seed 2 has the shortest wire and the best worst slack of the block.
+set place_seed 2
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

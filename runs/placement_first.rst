@@ -58,6 +58,33 @@ front end no longer fitted outside::
 
 Such regions are hard fences, so the guides were dropped. Placement meets timing without them.
 
+Macros on the track grid
+------------------------
+
+Detailed routing of an early database stopped at pin access on every macro pin::
+
+  [ERROR DRT-0073] No access point for g_bank\[1\].u_bank.u_tile_store.u_line_lo.u_macro/rd_out[0]
+
+The fakeram pins are 24 nm M4 stubs, and the macros had been placed flush with the core edges
+without regard to the tracks. Each macro origin is now moved inwards by less than one pitch
+(48 nm), so that its pin centres lie on M4 tracks and an M5 track crosses every stub. The two
+line macros of a pair then stand 24 nm apart, and every macro stays within 48 nm of its edge,
+closer than one row or site, so no row is left beside it.
+
+The move changed the global placement enough to show how much the combine decision depends on
+the draw. Three seeds on the same floorplan:
+
+===== =========== ============== ============ ============
+Seed  WNS (ps)    Combine (ps)   HPWL (mm)    Top 1% route
+===== =========== ============== ============ ============
+1     -21.3       -21.3          405          1.02
+2     +16.9       +94.2          399          1.00
+3     +15.7       +112.3         405          1.00
+===== =========== ============== ============ ============
+
+Seed 2 is kept. Its worst path is then the carry of the 32-bit QUADS counter in the register
+file (16.9 ps), 25 cells of L and SL flavour with under 3 fF on each net.
+
 Results
 -------
 
@@ -66,20 +93,21 @@ Figure                              4 rows, plan      4 rows, derived   2 rows, 
 =================================== ================= ================= =================
 Die (um)                            203.7 x 135.8     237.3 x 158.2     222.3 x 148.2
 Utilization at floorplan            72.1%             52.9%             53.0%
-Utilization after placement         not placed        60.8%             60.6%
-Global placement overflow           not placed        0.0996            0.0988
-Routing estimate, top 1%            not placed        0.99              1.01
-Routing estimate, top 5% (h, v)     not placed        0.77, 0.68        0.74, 0.67
-Setup WNS (ps)                      not placed        -8.8              +16.1
+Utilization after placement         not placed        60.8%             60.8%
+Global placement overflow           not placed        0.0996            0.0991
+Routing estimate, top 1%            not placed        0.99              1.00
+Routing estimate, top 5% (h, v)     not placed        0.77, 0.68        0.74, 0.66
+Setup WNS (ps)                      not placed        -8.8              +16.9
 Setup TNS (ps)                      not placed        -8.8              0.0
+Combine decision WNS (ps)           not placed        +104.4            +94.2
 Longest chain (flops)               not placed        1017              859
 Floorplan and scan check            not placed        1 miss            pass
 =================================== ================= ================= =================
 
-The worst placed path is the combine decision in bank 4, from the input FIFO head through the
-address compare to a victim order bit, 16.1 ps of slack. It is 22 cells deep, nearly all of R
-flavour, with under 1 fF on each net, so its time is logic and not wire. SLVT is 2.9% of the
-cells, which leaves room for a swap of flavour on this path in later repair.
+The combine decision's worst path runs from the input FIFO head through the line address
+compare to a victim order bit. On the first draw it was 22 cells deep, nearly all of R flavour,
+with under 1 fF on each net, so its time is logic and not wire. SLVT is 2.9% of the cells, which
+leaves room for a swap of flavour on this path in later repair.
 
 Not checked here: global routing congestion, hold, the clock tree and the shift mode. The early
 sign-off run on the placed DEF passed lock, placement (taps), exceptions and constrained, and

@@ -14,6 +14,8 @@ ASPECT_TOLERANCE = 0.01
 CLOCK_CORNER_UM = 5.0
 CENTRE_TOLERANCE_UM = 10.0
 TOP_SIGNAL_LAYER = 7
+# macros sit within one M4 track pitch of their edge, so their pins land on tracks
+EDGE_TOLERANCE_UM = 0.048
 SUPPLY_LAYER = 9
 SETTINGS = ["die_width", "die_height", "core_x", "core_y", "core_sites", "core_rows", "site_width",
             "row_height", "front_end_width", "macro_halo", "scan_chains", "scan_pclk_chain",
@@ -182,11 +184,11 @@ def main():
         problems = []
         if orient != ORIENTATION[(row, role)]:
             problems.append(f"orientation {orient}, planned {ORIENTATION[(row, role)]}")
-        at_edge = abs(y + height - core_ury) < 0.001 if row == "north" else abs(y - core_lly) < 0.001
+        at_edge = abs(y + height - core_ury) < EDGE_TOLERANCE_UM if row == "north" else abs(y - core_lly) < EDGE_TOLERANCE_UM
         line_lo = macros.get((bank, "u_line_lo"))
         if role == "u_line_hi" and line_lo and line_lo[1]:
             at_edge = abs((y + height if row == "north" else y) - (line_lo[1][1] if row == "north"
-                          else line_lo[1][1] + sizes[line_lo[0]][1])) < 0.001
+                          else line_lo[1][1] + sizes[line_lo[0]][1])) < EDGE_TOLERANCE_UM
         if not at_edge:
             problems.append(f"not at the {row} edge of the core (y {y:.3f} um)")
         column_llx = core_llx + number["front_end_width"] + (bank % 4) * (core_urx - core_llx - number["front_end_width"]) / 4
