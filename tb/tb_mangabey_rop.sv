@@ -1060,14 +1060,17 @@ module tb_mangabey_rop;
     apb_check(ADDR_BEATS);
     check_layer_registers();
 
-    // every read-write register, with bits outside the fields
+    // every read-write register, with bits outside the fields, in both orders
     for (int layer = 0; layer < LAYERS; layer++)
       for (int index = 0; index < 4; index++)
         apb_write(layer_register(layer, index), 32'(rng.next()));
     check_layer_registers();
-    for (int layer = 0; layer < LAYERS; layer++)
-      for (int index = 0; index < 4; index++)
+    for (int layer = LAYERS - 1; layer >= 0; layer--)
+      for (int index = 3; index >= 0; index--)
         apb_write(layer_register(layer, index), 32'hFFFF_FFFF);
+    check_layer_registers();
+    for (int i = 0; i < 48; i++)
+      apb_write(layer_register(int'(rng.below(LAYERS)), int'(rng.below(4))), 32'(rng.next()));
     check_layer_registers();
 
     // errors: read-only, unmapped, misaligned
@@ -1273,7 +1276,7 @@ module tb_mangabey_rop;
     width = 12;
     height = 8;
     for (int layer = 0; layer < LAYERS; layer++)
-      program_layer(layer, 34'(rng.next()) & ~34'hFFFF | 34'(layer) << 16, 12'(width + rng.below(8)),
+      program_layer(layer, (34'(layer + 1) << 24) + 34'(rng.below(4096)), 12'(width + rng.below(8)),
                     2'(rng.below(4)));
     for (int step = 0; step < 40; step++) begin
       layers = rng.chance(50) ? 8'h03 : 8'(rng.next());
