@@ -385,8 +385,9 @@ module rop_tile_store
   a_uncontended_issue: assert property (@(posedge clk) disable iff (!rst_n)
     evict_valid && !p2_valid && !p4_valid && !drain_active && !head_draining |-> issue);
 
+  // a reset in the last two cycles empties the pipeline, so it cancels the check
   a_write_at_t4: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(accept, 2) |-> line_ce && line_we && (line_addr == $past(head_addr, 2)));
+    $past(accept, 2) && $past(rst_n, 1) && $past(rst_n, 2) |-> line_ce && line_we && (line_addr == $past(head_addr, 2)));
 
   a_line_repeat: assert property (@(posedge clk) disable iff (!rst_n)
     p2_valid && p4_valid && (p4_addr == head_addr) |-> p4_tag != evict_tag);
