@@ -22,6 +22,21 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
 
+# Scan ports carry no traffic in functional mode, where scan_en is held low. The
+# specification budgets them for shift only, so functional mode times them at half the
+# period of their chain's clock to keep every path constrained.
+[[timing.port]]
+name = ["scan_in[31]", "scan_out[31]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+
 # APB crossing
 [[crossing]]
 scheme = "synchroniser"
