@@ -54,7 +54,7 @@ eq: $(EQ_NETLIST) $(LIB_DIR)/approved_cells.txt
 	$(SYNTH) ref --top mangabey_rop $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $$real/in/findings.txt -o $$real/in/ref.v $(RTL_FILES) > $$real/ref.log 2>&1 \
 	  || { tail -20 $$real/ref.log; exit 1; }
-	perl -0pe 's/(module\s+mangabey_rop\s*\([^;]*?),\s*scan_out(?=[\s,)])/$$1/s; s/\boutput\s+(\[31:0\]\s+)?scan_out\s*;/wire [31:0] scan_out;/' \
+	perl -0pe 's/(module\s+mangabey_rop\s*\()([^;]*?)\)\s*;/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . ");"/se; s/\boutput\s+(\[31:0\]\s+)?scan_out\s*;/wire [31:0] scan_out;/' \
 	  $(EQ_NETLIST) > $$real/in/net.v
 	cp -r $(SYNTH_DIR)/stages $$real/in/stages
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(realpath $(lib))',)|; s|,]|]|; s|@WALL@|$(EQ_WALL_S)|" \
