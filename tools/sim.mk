@@ -1,2 +1,2 @@
-SIM ?= poppy sim
+SIM ?= poppy sim --threads 4
 VERILATOR ?= verilator
