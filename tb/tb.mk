@@ -58,7 +58,7 @@ bench-poppy: $(BENCH_DIR)/files.f
 	@status=0
 	for test in $(BENCH_TESTS); do
 	  log=$(BENCH_DIR)/$$test.4state.log
-	  if $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	  if $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) \
 	    +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err && ( $(call bench_check,$$log) ); then
 	    echo "pass $$test"
 	  else
