@@ -99,6 +99,7 @@ module tb_mangabey_rop;
   int credit_delay_min = 8;
   int credit_delay_max = 8;
   bit credit_hold = 0;
+  int credit_grant = 0;
   longint unsigned beats_total = 0;
   longint unsigned beats_since_reset = 0;
   longint unsigned quads_since_reset = 0;
@@ -428,7 +429,11 @@ module tb_mangabey_rop;
     core_was_quiet = core_quiet;
 
     // credit return
-    if (!credit_block && !credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+    if (!credit_block && credit_hold && credit_grant > 0 && credit_due.size() > 0) begin
+      credit_grant--;
+      void'(credit_due.pop_front());
+      l2_credit <= 1'b1;
+    end else if (!credit_block && !credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
       void'(credit_due.pop_front());
       l2_credit <= 1'b1;
     end else begin
@@ -1360,53 +1365,103 @@ module tb_mangabey_rop;
     check_idle_registers();
   endtask
 
-  // directed sequences from a text file, one command a line:
-  // quad X Y COVERAGE MASK [GAP], wait CYCLES, flush, and # for a comment
-  task automatic replay_cases(string path);
+  // protocol model counterexamples, one event a line: layer L base B pitch P swizzle S,
+  // C quad X Y MASK COVERAGE SEED, C flush, C credit, and # for a comment
+  task automatic replay_case(string path);
     int file;
     string line;
     string word;
+    int at;
+    int layer;
+    longint base;
+    int pitch;
+    int swizzle;
     int x;
     int y;
-    int gap;
-    int count;
-    logic [3:0] coverage;
     logic [7:0] mask;
+    logic [3:0] coverage;
+    int color_seed;
+    int credit_at [$];
+    int last_credit;
+    longint unsigned start;
+    quad_t quad;
+    bit started;
+
     file = $fopen(path, "r");
     if (file == 0) begin
-      $display("model_cases: no file %s, directed sequences only", path);
+      fail($sformatf("model case %s cannot be read", path));
       return;
     end
+
+    // credit lines first, so that returns follow the case from its first cycle
+    last_credit = -1;
+    while ($fgets(line, file) > 0)
+      if ($sscanf(line, "%d %s", at, word) == 2 && word == "credit") begin
+        credit_at.push_back(at);
+        last_credit = at;
+      end
+    $fclose(file);
+
+    file = $fopen(path, "r");
+    started = 0;
+    start = cycle;
     while ($fgets(line, file) > 0) begin
       word = "";
-      gap = 0;
       void'($sscanf(line, "%s", word));
-      if (word == "quad") begin
-        if ($sscanf(line, "quad %d %d %h %h %d", x, y, coverage, mask, gap) < 5)
-          gap = 0;
-        if ($sscanf(line, "quad %d %d %h %h", x, y, coverage, mask) != 4)
+      if (word == "" || word.substr(0, 0) == "#")
+        continue;
+      if (word == "layer") begin
+        if ($sscanf(line, "layer %d base %d pitch %d swizzle %d", layer, base, pitch, swizzle) != 4)
           fail($sformatf("%s: cannot read '%s'", path, line));
         else
-          offer(make_quad(x, y, coverage, mask), gap);
-      end else if (word == "wait") begin
-        void'($sscanf(line, "wait %d", count));
-        wait_offers();
-        wait_cycles(count);
+          program_layer(layer, 34'(base), 12'(pitch), 2'(swizzle));
+        continue;
+      end
+      if (!started) begin
+        started = 1;
+        wait_credits();
+        start = cycle;
+        if (last_credit >= 0)
+          credit_hold = 1;
+        fork
+          begin
+            foreach (credit_at[i]) begin
+              while (cycle < start + longint'(credit_at[i]))
+                @(posedge clk);
+              credit_grant++;
+            end
+            credit_hold = 0;
+          end
+        join_none
+      end
+      word = "";
+      void'($sscanf(line, "%d %s", at, word));
+      while (cycle < start + longint'(at))
+        @(posedge clk);
+      if (word == "quad") begin
+        if ($sscanf(line, "%d quad %d %d %h %b %d", at, x, y, mask, coverage, color_seed) != 6) begin
+          fail($sformatf("%s: cannot read '%s'", path, line));
+        end else begin
+          quad = make_quad(x, y, coverage, mask);
+          quad.color = {16{8'(color_seed)}};
+          offer(quad);
+        end
       end else if (word == "flush") begin
         wait_offers();
         flush();
-      end else if (word != "" && word.substr(0, 0) != "#") begin
-        fail($sformatf("%s: unknown command '%s'", path, word));
+      end else if (word != "credit") begin
+        fail($sformatf("%s: unknown event '%s'", path, word));
       end
     end
     $fclose(file);
-    wait_offers();
-    flush();
+    wait fork;
+    credit_hold = 0;
   endtask
 
   // colliding requests at the smallest size: one tile, one or two lines
   task automatic run_model_cases();
-    string path;
+    string names;
+    int first;
     program_layer(0, 34'h0_0C00_0000, 12'd4, 2'd0);
     program_layer(1, 34'h0_0D00_0000, 12'd4, 2'd3);
     credit_delay_min = 1;
@@ -1435,9 +1490,17 @@ module tb_mangabey_rop;
     offer_random(300, 1, 1, 8'h03, 3);
     wait_offers();
     flush();
-    path = "tests/cases/model_cases.txt";
-    void'($value$plusargs("cases=%s", path));
-    replay_cases(path);
+    // the cases are named without their folder and prefix, so that run names hold no path
+    if ($value$plusargs("cases=%s", names)) begin
+      names = {names, ","};
+      first = 0;
+      for (int i = 0; i < names.len(); i++)
+        if (names[i] == ",") begin
+          if (i > first)
+            replay_case({"tests/cases/model_", names.substr(first, i - 1), ".txt"});
+          first = i + 1;
+        end
+    end
     check_idle_registers();
   endtask
 
