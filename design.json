@@ -39,7 +39,7 @@
       "tb/tb_mangabey_rop.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/model_cases.txt"],
+    "data": ["tests/cases/model_alloc_after_drain.txt", "tests/cases/model_dr1_stale_merge.txt", "tests/cases/model_dr2_overdraw.txt", "tests/cases/model_flush_order.txt"],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
@@ -54,7 +54,7 @@
       "+test=reset_apb",
       "+test=random +seed=3",
       "+test=merge",
-      "+test=model_cases"
+      "+test=model_cases +cases=alloc_after_drain,dr1_stale_merge,dr2_overdraw,flush_order"
     ]
   },
   "spec": "doc/interface.rst",
