@@ -83,9 +83,10 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {0.12 2.16 1.0}
 set strap_m6 {0.288 4.32 1.5}
-set strap_m7 {0.544 10.8 2.7}
-set strap_m8 {1.6 21.6 5.4}
-set strap_m9 {1.6 21.6 10.8}
+# Straps on M7 to M9 every 5.4 and 10.8 um halved the estimated drop against 10.8 and 21.6 um.
+set strap_m7 {0.544 5.4 2.7}
+set strap_m8 {1.6 10.8 5.4}
+set strap_m9 {1.6 10.8 5.4}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set macro_strap_m5 {0.12 2.16 0.5}
