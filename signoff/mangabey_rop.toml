@@ -68,9 +68,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 # First estimate of the bump map, to be replaced by the package's. Bumps stand in rows
-# 50 um apart, alternating VDD and VSS every 21.6 um along a row, so each rail has a bump
-# every 43.2 um. Each bump feeds its M9 strap at two points 12 um apart, under a 16 um pad.
-# The points lie on the M9 straps of the 222.3 x 148.2 um floorplan and must move with it.
+# 50 um apart, VDD and VSS alternating about 21.6 um apart along a row, so each rail has a
+# bump every 43.2 um. Each bump feeds its M9 strap at two points 12 um apart, under a 16 um
+# pad. The points lie on the M9 straps (10.8 um pitch) of the 222.3 x 148.2 um floorplan
+# and must move with them.
 [power]
 sources.VDD = [
   ["M9", 22.68, 18.0], ["M9", 22.68, 30.0], ["M9", 65.88, 18.0], ["M9", 65.88, 30.0],
@@ -83,12 +84,12 @@ sources.VDD = [
   ["M9", 195.48, 118.0], ["M9", 195.48, 130.0],
 ]
 sources.VSS = [
-  ["M9", 33.48, 18.0], ["M9", 33.48, 30.0], ["M9", 76.68, 18.0], ["M9", 76.68, 30.0],
-  ["M9", 119.88, 18.0], ["M9", 119.88, 30.0], ["M9", 163.08, 18.0], ["M9", 163.08, 30.0],
-  ["M9", 206.28, 18.0], ["M9", 206.28, 30.0], ["M9", 11.88, 68.0], ["M9", 11.88, 80.0],
-  ["M9", 55.08, 68.0], ["M9", 55.08, 80.0], ["M9", 98.28, 68.0], ["M9", 98.28, 80.0],
-  ["M9", 141.48, 68.0], ["M9", 141.48, 80.0], ["M9", 184.68, 68.0], ["M9", 184.68, 80.0],
-  ["M9", 33.48, 118.0], ["M9", 33.48, 130.0], ["M9", 76.68, 118.0], ["M9", 76.68, 130.0],
-  ["M9", 119.88, 118.0], ["M9", 119.88, 130.0], ["M9", 163.08, 118.0], ["M9", 163.08, 130.0],
-  ["M9", 206.28, 118.0], ["M9", 206.28, 130.0],
+  ["M9", 38.88, 18.0], ["M9", 38.88, 30.0], ["M9", 82.08, 18.0], ["M9", 82.08, 30.0],
+  ["M9", 125.28, 18.0], ["M9", 125.28, 30.0], ["M9", 168.48, 18.0], ["M9", 168.48, 30.0],
+  ["M9", 211.68, 18.0], ["M9", 211.68, 30.0], ["M9", 17.28, 68.0], ["M9", 17.28, 80.0],
+  ["M9", 60.48, 68.0], ["M9", 60.48, 80.0], ["M9", 103.68, 68.0], ["M9", 103.68, 80.0],
+  ["M9", 146.88, 68.0], ["M9", 146.88, 80.0], ["M9", 190.08, 68.0], ["M9", 190.08, 80.0],
+  ["M9", 38.88, 118.0], ["M9", 38.88, 130.0], ["M9", 82.08, 118.0], ["M9", 82.08, 130.0],
+  ["M9", 125.28, 118.0], ["M9", 125.28, 130.0], ["M9", 168.48, 118.0], ["M9", 168.48, 130.0],
+  ["M9", 211.68, 118.0], ["M9", 211.68, 130.0],
 ]
