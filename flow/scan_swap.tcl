@@ -1,6 +1,5 @@
 # scan flop swap
-# Each DFFHQNx<n> becomes SDFHx<n> of the same flavour under the same name, keeping its CLK, D
-# and QN nets. SE and SI stay open until the chains are stitched after global placement.
+# SE and SI stay open until the chains are stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0

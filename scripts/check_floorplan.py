@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
 import argparse
 import os
 import re
