@@ -67,9 +67,10 @@ set die_height 148.23
 set front_end_width 20.0
 
 # macros
-# Halos keep rows off the macro edges, and a band in front of every pin edge is held at low
-# density so that about five hold buffers per macro input (146 inputs a line pair) fit near
-# the pins.
+# Halos keep rows off the macro edges. Five hold buffers (HB1xp67, 0.058 um2) on each of the
+# 73 inputs of a line macro take 21 um2, and a 5.4 um band in front of its pins held at 30%
+# keeps 82 um2 free for them. The gap between tag and line macros is a channel for the line
+# pins that face the tag.
 set macro_halo 1.08
 set tag_gap 2.16
 set pin_band_width 5.4
