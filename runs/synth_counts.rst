@@ -7,6 +7,21 @@ constraints read. The row count (ROWS) was then tried from 2 to 6 as a top
 parameter override, to find the value that brings the instance count nearest
 the planned 50,000. Counts leave out the 24 macros.
 
+Approved libraries
+------------------
+
+The library script wrote 45 Liberty files (five cell groups, three flavours,
+three corners) and three cell LEFs. It kept 543 cells and removed 93, which
+are 31 in each flavour: the 30 xp33 drives, among them the seven banned
+complex gates that come in xp33 alone, and AOI322xp5. Its
+check failed, as it must, on a copy of the output with AOI222xp33 put back
+into one Liberty file, on the same copy with one Liberty file deleted, and on
+a kit copy that lacked one library::
+
+  error: banned cell AOI222xp33_ASAP7_75t_R in asap7sc7p5t_AO_RVT_SS_nldm_211120.lib
+  error: library missing: asap7sc7p5t_OA_LVT_TT_nldm_211120.lib
+  error: kit library missing: asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+
 Row count
 ---------
 
