@@ -827,6 +827,26 @@ module tb_mangabey_rop;
       wait_offers();
       flush();
     end
+    // quads that hit rows already open send nothing, so the rate is one quad every ceil(k/2) cycles
+    for (int count = 0; count <= 8; count++) begin
+      longint unsigned span;
+      int limit;
+      mask = mask_of_count(count);
+      offer(make_quad(4, 6, 4'b1111, mask));
+      wait_offers();
+      any_accept = 0;
+      for (int i = 0; i < 48; i++)
+        offer(make_quad(4, 6, random_coverage() | 4'b0001, mask));
+      wait_offers();
+      span = last_accept_cycle - first_accept_cycle + 1;
+      limit = 48 * (count > 2 ? (count + 1) / 2 : 1) + 6;
+      if (trace)
+        $display("rate: 48 quads with %0d layers in %0d cycles", count, span);
+      if (span > longint'(limit))
+        fail($sformatf("48 quads with %0d layers took %0d cycles, more than %0d", count, span, limit));
+    end
+    flush();
+
     // empty quads alone must leave nothing to send
     for (int i = 0; i < 8; i++)
       offer(make_quad(int'(rng.below(16)), int'(rng.below(16)), 4'(rng.below(16)), 8'h00));
