@@ -13,6 +13,20 @@ module rop_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // test bypass as kit cells: a mapped mux gains a consensus term that takes the raw pin around the synchronizer
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_test_inverter (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_test_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(functional),
+    .B2(stage2),
+    .Y(rst_out_n)
+  );
 
 endmodule

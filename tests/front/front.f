@@ -13,5 +13,7 @@ rtl/rop_regs.sv
 rtl/rop_apb.sv
 rtl/mangabey_rop.sv
 tb/cells/ICGx2_ASAP7_75t_L.sv
+tb/cells/INVx1_ASAP7_75t_R.sv
+tb/cells/AO22x1_ASAP7_75t_R.sv
 tests/front/stub_bank.sv
 tests/front/tb_front.sv
