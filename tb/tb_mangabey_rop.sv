@@ -100,6 +100,7 @@ module tb_mangabey_rop;
   int credit_delay_max = 8;
   bit credit_hold = 0;
   int credit_grant = 0;
+  longint unsigned credit_schedule [$];
   longint unsigned beats_total = 0;
   longint unsigned beats_since_reset = 0;
   longint unsigned quads_since_reset = 0;
@@ -429,6 +430,10 @@ module tb_mangabey_rop;
     core_was_quiet = core_quiet;
 
     // credit return
+    while (credit_schedule.size() > 0 && credit_schedule[0] <= cycle) begin
+      void'(credit_schedule.pop_front());
+      credit_grant++;
+    end
     if (!credit_block && credit_hold && credit_grant > 0 && credit_due.size() > 0) begin
       credit_grant--;
       void'(credit_due.pop_front());
@@ -1402,7 +1407,6 @@ module tb_mangabey_rop;
     logic [3:0] coverage;
     int color_seed;
     int credit_at [$];
-    int last_credit;
     longint unsigned start;
     quad_t quad;
     bit started;
@@ -1414,12 +1418,9 @@ module tb_mangabey_rop;
     end
 
     // credit lines first, so that returns follow the case from its first cycle
-    last_credit = -1;
     while ($fgets(line, file) > 0)
-      if ($sscanf(line, "%d %s", at, word) == 2 && word == "credit") begin
+      if ($sscanf(line, "%d %s", at, word) == 2 && word == "credit")
         credit_at.push_back(at);
-        last_credit = at;
-      end
     $fclose(file);
 
     file = $fopen(path, "r");
@@ -1441,18 +1442,9 @@ module tb_mangabey_rop;
         started = 1;
         wait_credits();
         start = cycle;
-        if (last_credit >= 0)
-          credit_hold = 1;
-        fork
-          begin
-            foreach (credit_at[i]) begin
-              while (cycle < start + longint'(credit_at[i]))
-                @(posedge clk);
-              credit_grant++;
-            end
-            credit_hold = 0;
-          end
-        join_none
+        foreach (credit_at[i])
+          credit_schedule.push_back(start + longint'(credit_at[i]));
+        credit_hold = credit_at.size() > 0;
       end
       word = "";
       void'($sscanf(line, "%d %s", at, word));
@@ -1474,8 +1466,10 @@ module tb_mangabey_rop;
       end
     end
     $fclose(file);
-    wait fork;
+    while (credit_schedule.size() > 0)
+      @(posedge clk);
     credit_hold = 0;
+    credit_grant = 0;
   endtask
 
   // colliding requests at the smallest size: one tile, one or two lines
