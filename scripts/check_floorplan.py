@@ -337,7 +337,7 @@ def check_scan(components, pins, nets, number, settings, chain_file):
                     for inst, pin in loads.get(current, []):
                         if pin == "SI":
                             following = inst
-                        elif pin == "A" and re.match(r"(BUF|HB)", components[inst][0]):
+                        elif pin == "A" and re.match(r"(BUF|HB|AND2)", components[inst][0]):
                             nxt.append(net_of.get((inst, "Y")))
                     if ("PIN", f"scan_out[{index}]") in nets.get(current, []):
                         ended = True

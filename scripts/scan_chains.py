@@ -149,6 +149,14 @@ def trace_chain(connect, index, flops):
     else:
         driver, count = connect.source(bits[0])
         inversions += count
+        # the output gate holds scan_out low outside shift
+        if driver is not None and driver[0] == "cell" and driver[1].master.startswith("AND2x"):
+            gate = driver[1]
+            enable, _ = connect.source(gate.pins["B"][0])
+            if not same(enable, ("port", ("scan_en", None))):
+                errors.append(f"chain {index}: scan_out[{index}] gate {gate.name} is not enabled by scan_en")
+            driver, count = connect.source(gate.pins["A"][0])
+            inversions += count
         if expected is not None and not same(driver, expected):
             errors.append(f"chain {index}: scan_out[{index}] comes from {describe(driver)}, "
                           f"not {describe(expected)}")
