@@ -24,7 +24,7 @@ package rop_pkg;
 
   // queue depths
   localparam int BANK_FIFO_DEPTH = 4;
-  localparam int EVICT_QUEUE_DEPTH = 4;
+  localparam int EVICT_QUEUE_DEPTH = 6;
   localparam int L2_CREDITS = 16;
   localparam int LANE_QUEUE_DEPTH = 5;
   localparam int LANE_CREDIT_W = 3;
