@@ -76,8 +76,10 @@ Item                        Size   Derivation
 Bank input FIFO             4      Credit loop of about four cycles (lane register, bank register,
                                    FIFO write, pop, credit return), so four entries sustain one
                                    request a cycle, and a tile's four quads fit without a stall
-Eviction queue              4      A tile's four quads can evict four rows in four cycles while the
-                                   pipeline takes one eviction every two cycles
+Eviction queue              6      A tile's four quads can evict four rows in four cycles while the
+                                   pipeline takes one eviction every two cycles, and an entry stays
+                                   until it passes t+2. The stereo workload gave 892, 904, 915 and
+                                   931 quads per 1,000 cycles at depths 4, 5, 6 and 8
 L2 credits                  16     Round trip of about 12 cycles (output register, 8 cycles in the
                                    L2 slice, credit input register, counter, tree) under 16
 Beat buffer per bank        2      One tile, two beats
@@ -116,8 +118,12 @@ Each row's data registers are written through one clock gate per pixel,
 whose enable includes the bank's enable. Pixels that a row never covered hold
 stale data, and the merge never takes them.
 
-ROWS sets the rows per bank. It is 4 as planned, and the architects accept 2
-to 6 once trial synthesis gives the area.
+ROWS sets the rows per bank, within 2 to 6. The first synthesis gave 64,531
+cells with two rows and 74,485 with four, about 5,000 cells a row for the
+block, so no allowed value reaches the planned 50,000 instances. ROWS is 2,
+the nearest. The stereo workload's figure did not depend on it (892, 894 and
+887 quads per 1,000 cycles at 2, 3 and 4 rows, with the four-entry eviction
+queue), because in tile order nearly every request is a new line.
 
 Tile store
 ----------
