@@ -833,10 +833,12 @@ module tb_mangabey_rop;
       flush();
     end
     // quads that hit rows already open send nothing, so the rate is one quad every ceil(k/2) cycles
-    for (int count = 0; count <= 8; count++) begin
+    for (int index = 0; index <= 17; index++) begin
       longint unsigned span;
       int limit;
-      mask = mask_of_count(count);
+      int count;
+      count = index % 9;
+      mask = index < 9 ? 8'((1 << count) - 1) : mask_of_count(count);
       offer(make_quad(4, 6, 4'b1111, mask));
       wait_offers();
       any_accept = 0;
@@ -846,9 +848,9 @@ module tb_mangabey_rop;
       span = last_accept_cycle - first_accept_cycle + 1;
       limit = 48 * (count > 2 ? (count + 1) / 2 : 1) + 6;
       if (trace)
-        $display("rate: 48 quads with %0d layers in %0d cycles", count, span);
+        $display("rate: 48 quads with mask %02h in %0d cycles", mask, span);
       if (span > longint'(limit))
-        fail($sformatf("48 quads with %0d layers took %0d cycles, more than %0d", count, span, limit));
+        fail($sformatf("48 quads with mask %02h took %0d cycles, more than %0d", mask, span, limit));
     end
     flush();
 
