@@ -46,6 +46,10 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Always-enabled clock gates would be swept as constant, so every gate is held.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset synchronizers' test bypass is built from kit cells, because a mapped mux took the raw
+# reset around the synchronizer. Those cells must stay as written.
+set_dont_touch [get_cells -hierarchical {*u_test_inverter *u_test_bypass}]
+
 if {$units eq "units"} {
   synthesize
   report_results
