@@ -18,10 +18,10 @@ place place-global: $(FLOW_OUT)/2_place.odb
 
 $(STAMPS)/place.sum: | $(FLOW_OUT)/1_floorplan.odb
 
-$(FLOW_OUT)/2_place.odb: $(call stamp,place,$(FLOW_OUT)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/2_place.odb: $(call stamp,place,$(FLOW_OUT)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl constraints/func.sdc)
 	set -e
-	$(PNR) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { tail -30 $(FLOW_OUT)/place.log; exit 1; }
-	grep -E '^(scan flops|scan chains)|GPL-1019|Design area' $(FLOW_OUT)/place.log
+	$(PNR) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { grep -E '^FAIL|faults' $(FLOW_OUT)/place.log; tail -30 $(FLOW_OUT)/place.log; exit 1; }
+	grep -E '^(scan flops|scan chains|check_setup|placement:)|GPL-1019|Design area' $(FLOW_OUT)/place.log
 	head -20 $(FLOW_OUT)/reports/2_place_timing.rpt
 
 picture: $(FLOW_OUT)/pictures/placed.png

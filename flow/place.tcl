@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 
 foreach lib $libs(SS) {
   read_liberty $lib
 }
 read_db $flow_dir/1_floorplan.odb
-read_sdc $func_sdc
+file mkdir $report_dir
+read_checked_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
@@ -27,7 +29,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-check_placement -verbose
+check_macros
 
 # placed timing by unit, the combine decision first
 estimate_parasitics -placement
@@ -79,7 +81,6 @@ proc unit_endpoints {pattern} {
   return $pins
 }
 
-file mkdir $report_dir
 set report [open $report_dir/2_place_timing.rpt w]
 puts $report "placed timing, SS corner, func mode, setup"
 puts $report "worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
@@ -115,6 +116,11 @@ foreach {unit pins} $unit_pins {
     -fields {fanout capacitance slew} -digits 1 >> $report_dir/2_place_timing.rpt
 }
 report_design_area
+
+# the placed design must be fully constrained and supplied
+check_constraints
+check_supplies
+stop_on_faults placement
 
 write_db $flow_dir/2_place.odb
 write_def $flow_dir/2_place.def
