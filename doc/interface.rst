@@ -232,8 +232,12 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain and the
 ``clk``-side half of the APB crossing. Each is synchronized into its domain by
-two flops, so it acts two to three cycles after it changes at the pin. Each
-reset may be applied alone, at any time, for any number of cycles.
+two flops, so it acts two to three cycles after it changes at the pin. Both
+resets must be applied at power-up. Afterwards each reset may be applied
+alone, at any time. ``rst_n`` may be low for any number of ``clk`` cycles,
+while ``presetn`` must be low for at least three ``pclk`` cycles, so that the
+``pclk`` half of the APB crossing has been reset before the ``clk`` half
+leaves reset and listens to it.
 
 While ``rst_n`` is low, and for three ``clk`` cycles after it rises:
 
