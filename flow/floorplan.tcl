@@ -89,7 +89,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
       }
       u_line_hi {
         set x $line_x
-        set y [expr {$north ? $line_y - $height : $line_y + [[$macro($bank,u_line_lo) getMaster] getHeight]}]
+        set pair_gap [expr {round($line_pair_gap * $dbu)}]
+        set line_lo_height [[$macro($bank,u_line_lo) getMaster] getHeight]
+        set y [expr {$north ? $line_y - $height - $pair_gap : $line_y + $line_lo_height + $pair_gap}]
       }
       u_tag {
         set x [expr {$line_x - round($tag_gap * $dbu) - $width}]
@@ -153,8 +155,10 @@ set_io_pin_constraint -pin_names [ports_matching {l2_*}] \
 set_io_pin_constraint -pin_names [ports_matching {flush_* status_* apb_* rst_n presetn pclk scan_* test_mode}] \
   -region top:$core_x-[expr {$core_x + $front_end_width}]
 
-# clk enters at the northeast corner, where the clock spine taps the slice.
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width - 2.0}] $die_height]
+# clk enters at the northeast corner, where the clock spine taps the slice. The pin is moved
+# onto the nearest M7 track, since the router finds no access to a pin between tracks.
+place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width - 2.0}] $die_height] \
+  -force_to_die_boundary
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
 

@@ -73,6 +73,9 @@ set front_end_width 20.0
 # pins that face the tag.
 set macro_halo 1.08
 set tag_gap 2.16
+# A macro's M4 obstruction counts as wide metal, which needs 72 nm to the next macro's, so the
+# two line macros of a pair stand that far apart.
+set line_pair_gap 0.072
 set pin_band_width 5.4
 set pin_band_density 30
 

@@ -17,7 +17,7 @@ TOP_SIGNAL_LAYER = 7
 EDGE_TOLERANCE_UM = 0.048
 SUPPLY_LAYER = 9
 SETTINGS = ["die_width", "die_height", "core_x", "core_y", "core_sites", "core_rows", "site_width",
-            "row_height", "front_end_width", "macro_halo", "scan_chains", "scan_pclk_chain",
+            "row_height", "front_end_width", "macro_halo", "line_pair_gap", "scan_chains", "scan_pclk_chain",
             "scan_max_length", "sync_first_stages", "signal_layers", "tech_lef", "cell_lefs", "macro_lefs"]
 ASYNC_PORTS = {"rst_n", "presetn"}
 NORTH_PORTS = ["flush_*", "status_*", "apb_*", "rst_n", "presetn", "pclk", "scan_*", "test_mode"]
@@ -126,7 +126,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    number = {key: float(settings[key]) for key in SETTINGS[:13]}
+    number = {key: float(settings[key]) for key in SETTINGS[:14]}
     sizes = read_lef_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
     die, components, pins, nets = read_def(args.def_file)
 
@@ -186,8 +186,9 @@ def main():
         at_edge = abs(y + height - core_ury) < EDGE_TOLERANCE_UM if row == "north" else abs(y - core_lly) < EDGE_TOLERANCE_UM
         line_lo = macros.get((bank, "u_line_lo"))
         if role == "u_line_hi" and line_lo and line_lo[1]:
-            at_edge = abs((y + height if row == "north" else y) - (line_lo[1][1] if row == "north"
-                          else line_lo[1][1] + sizes[line_lo[0]][1])) < EDGE_TOLERANCE_UM
+            gap = (line_lo[1][1] - y - height if row == "north"
+                   else y - line_lo[1][1] - sizes[line_lo[0]][1])
+            at_edge = abs(gap - number["line_pair_gap"]) < EDGE_TOLERANCE_UM
         if not at_edge:
             problems.append(f"not at the {row} edge of the core (y {y:.3f} um)")
         column_llx = core_llx + number["front_end_width"] + (bank % 4) * (core_urx - core_llx - number["front_end_width"]) / 4
