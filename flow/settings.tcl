@@ -45,20 +45,20 @@ set pin_layers_vertical {M5 M7}
 set clock_pin_layer M7
 
 # floorplan
-# Core area is (cell area + macro area) / 0.53: 10,778 um2 of synthesized cells (ROWS = 2) and
-# 6,323 um2 of macros need 32,267 um2, 220.0 x 146.7 um at 3:2, snapped to 4,077 sites by 543
-# rows (220.158 x 146.61 um). The die adds 1.08 um at the sides and 0.81 um at top and bottom,
-# 222.318 x 148.23 um.
+# Core area is (cell area + macro area) / 0.53: 12,015 um2 of synthesized cells (ROWS = 2, six
+# eviction queue entries) and 6,323 um2 of macros need 34,602 um2, 227.8 x 151.9 um at 3:2,
+# snapped to 4,216 sites by 562 rows (227.664 x 151.74 um). The die adds 1.08 um at the sides
+# and 0.81 um at top and bottom, 229.824 x 153.36 um.
 set core_utilization 0.53
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set core_sites 4077
-set core_rows 543
+set core_sites 4216
+set core_rows 562
 set core_x 1.08
 set core_y 0.81
-set die_width 222.318
-set die_height 148.23
+set die_width 229.824
+set die_height 153.36
 
 # The front end (input stage, replicator, address units, lane registers, register file, APB)
 # holds 12 to 16% of the named register area, depending on how much of the crossbar sits at the
