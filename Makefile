@@ -28,6 +28,28 @@ help:
 ci:
 	scripts/ci.sh
 
+# every level from the RTL to GDS, the whole sign-off run, then the project's own checks
+# Each step runs even when an earlier one failed, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff/mangabey_rop
+
+.PHONY: signoff
+signoff:
+	set -u -o pipefail
+	$(MAKE) libs synth floorplan place cts route eco final || { echo "signoff: the build stopped"; exit 1; }
+	failed=""
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/mangabey_rop.toml -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || failed="$$failed sign-off"
+	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off-verdict"
+	$(MAKE) check-cells || failed="$$failed check-cells"
+	$(MAKE) checks RESET_NETLIST=$(BUILD)/flow/5_final.v || failed="$$failed checks"
+	$(MAKE) clock-report || failed="$$failed clock-report"
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"
+	if [ -n "$$failed" ]; then
+	  echo "signoff: failed:$$failed"
+	  exit 1
+	fi
+	echo "signoff: every level built, sign-off passed and the project's checks passed"
+
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
