@@ -10,7 +10,7 @@ set database [env_or DATABASE $flow_dir/5_final.odb]
 set spef [env_or SPEF $flow_dir/5_final_$corner.spef]
 set max_latency [env_or MAX_LATENCY 350]
 set max_skew [env_or MAX_SKEW 80]
-set max_port_offset [env_or MAX_PORT_OFFSET 40]
+set max_port_offset [env_or MAX_PORT_OFFSET 30]
 
 foreach lib $libs($corner) { read_liberty $lib }
 read_db $database
