@@ -531,6 +531,14 @@ module tb_mangabey_rop;
     rst_n = 1'b1;
   endtask
 
+  // presetn must stay low for three pclk cycles at least
+  task automatic apb_reset(int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
   task automatic wait_core_ready();
     while (!rst_n || reset_history != 0)
       @(posedge clk);
@@ -1262,10 +1270,7 @@ module tb_mangabey_rop;
         apb_write(layer_register(2 + round, 2), 32'(rng.next()));
         begin
           repeat (int'(rng.range(1, 5))) @(posedge pclk);
-          @(negedge pclk);
-          presetn = 1'b0;
-          repeat (int'(rng.range(1, 6))) @(negedge pclk);
-          presetn = 1'b1;
+          apb_reset(int'(rng.range(3, 6)));
         end
       join
       // first pclk cycle after the reset ends
@@ -1337,6 +1342,16 @@ module tb_mangabey_rop;
             program_layer(layer, 34'(layer) << 20, 12'(width + layer), 2'(layer));
         end
         4: apb_read(ADDR_STATUS, value, 0);
+        5: begin
+          fork
+            apb_read(ADDR_ID, value, 0);
+            begin
+              repeat (int'(rng.range(1, 5))) @(posedge pclk);
+              apb_reset(int'(rng.range(3, 8)));
+            end
+          join
+          apb_read(ADDR_ID, value, 1, 1);
+        end
         default: wait_offers();
       endcase
     end
@@ -1522,12 +1537,19 @@ module tb_mangabey_rop;
 
   // reset, then the selected run
   initial begin
+    // both resets from power-up, released independently
     #(0.01);
-    wait_cycles(8);
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge pclk);
-    presetn = 1'b1;
+    fork
+      begin
+        wait_cycles(8);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
     wait_core_ready();
     repeat (4) @(posedge pclk);
     case (test_name)
