@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
