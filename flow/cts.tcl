@@ -182,6 +182,25 @@ foreach net_name [dict keys $macro_nets] {
   }
 }
 
+# pclk tree delayed to the clk registers
+# In shift mode both clocks come from the tester in phase and the APB crossing is timed as one
+# domain, so buffers at the pclk pin bring its registers to the mean clk arrival.
+set pclk_xy [[$block findBTerm pclk] getFirstPinLocation]
+set pclk_x [expr {max([lindex $pclk_xy 1], [$core xMin] + 2 * $dbu) / double($dbu)}]
+set pclk_y [expr {min([lindex $pclk_xy 2], [$core yMax] - 2 * $dbu) / double($dbu)}]
+for {set pass 0} {$pass <= $pclk_max_delay_buffers} {incr pass} {
+  set arrivals {}
+  foreach pin [all_registers -clock pclk -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set pclk_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$register_mean - $pclk_mean <= $pclk_window || $pass == $pclk_max_delay_buffers} break
+  insert_buffer -net pclk -buffer_cell $pclk_delay_buffer -location [list $pclk_x $pclk_y] \
+    -buffer_name pclk_delay -net_name pclk_delay
+  estimate_parasitics -placement
+}
+puts "mean pclk register clock arrival [format %.1f $pclk_mean] ps after $pass delay buffers"
+
 # timing with the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -117,6 +117,9 @@ set clock_max_skew 50
 set hold_margin 5
 set clock_macro_window 20
 set clock_macro_max_pads 8
+set pclk_delay_buffer BUFx2_ASAP7_75t_L
+set pclk_window 20
+set pclk_max_delay_buffers 16
 
 # routing
 set layer_adjustment 0.25
