@@ -29,6 +29,24 @@ if {$step eq "global"} {
 
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
+  # hold buffers that drive several macro pins can break the slew limit
+  repair_design
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  set setup_slack [sta::worst_slack -max]
+
+  # shift mode hold
+  # Only shift mode times the APB crossing and the reset pins against the other clock, so its
+  # hold is repaired too. The switch drops the functional constraints, so it comes last.
+  set_mode shift
+  read_sdc $shift_sdc
+  estimate_parasitics -global_routing
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin
+  report_worst_slack -min
+
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
@@ -40,11 +58,6 @@ if {$step eq "global"} {
     check_placement
   }
 
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  set setup_slack [sta::worst_slack -max]
   write_db $flow_dir/4_groute.odb
   write_def $flow_dir/4_groute.def
   if {[info exists ::env(ROUTE_SETUP_FLOOR)]} { set route_setup_floor $::env(ROUTE_SETUP_FLOOR) }
