@@ -17,10 +17,15 @@ foreach corner {SS FF} {
   write_spef $flow_dir/4_route_$corner.spef
   read_spef -corner $corner $flow_dir/4_route_$corner.spef
 }
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+set electrical_before [electrical_violations]
+puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps, slew, load and fanout violations $electrical_before"
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0} {
   puts "no timing violation: nothing to change"
   write_db $flow_dir/4_eco.odb
   write_def $flow_dir/4_eco.def
@@ -42,6 +47,9 @@ foreach inst [$block getInsts] {
 # repair on the routed database
 remove_fillers
 global_route -start_incremental
+# A hold buffer in front of the three macro pins of one net can break the slew limit, so
+# slew and load are mended ahead of the timing repairs.
+if {$electrical_before > 0} { repair_design }
 if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -95,5 +103,5 @@ foreach corner {SS FF} {
   write_spef $flow_dir/4_eco_$corner.spef
   read_spef -corner $corner $flow_dir/4_eco_$corner.spef
 }
-puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, slew, load and fanout violations [electrical_violations]"
 report_tns
