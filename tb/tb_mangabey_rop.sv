@@ -120,6 +120,7 @@ module tb_mangabey_rop;
 
   // L2 slice image and the pixels still owed by the block
   logic [7:0] l2_image [longint unsigned];
+  int tile_beats [longint unsigned];
   logic [31:0] owed [longint unsigned][$];
 
   // quad offers
@@ -269,6 +270,10 @@ module tb_mangabey_rop;
       fail("beat with unknown address or byte enables");
       return;
     end
+    if (tile_beats.exists(longint'(l2_addr[39:6])))
+      tile_beats[longint'(l2_addr[39:6])]++;
+    else
+      tile_beats[longint'(l2_addr[39:6])] = 1;
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 4; p++) begin
         enables = l2_byte_en[16 * k + 4 * p +: 4];
@@ -872,6 +877,107 @@ module tb_mangabey_rop;
     check_idle_registers();
   endtask
 
+  // a tile of layer 0 in a bank, in the slot given, or with slot -1 in none of the slots listed
+  task automatic pick_tile(int bank, int slot, int taken [$], int width, int height, output int tile_x,
+                           output int tile_y);
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      tile_x = int'(rng.below(width));
+      tile_y = int'(rng.below(height));
+      if (bank_of(0, tile_x, tile_y) != bank)
+        continue;
+      if (slot >= 0 ? slot_of(0, tile_x, tile_y) == slot : !(slot_of(0, tile_x, tile_y) inside {taken}))
+        return;
+    end
+    fail($sformatf("no tile found in bank %0d slot %0d", bank, slot));
+  endtask
+
+  function automatic logic [3:0] one_pixel();
+    return 4'(1 << rng.below(4));
+  endfunction
+
+  // Each row of one bank holds quad 3 of a tile whose quads 0 to 2 are stored. Hits then
+  // raise the two rows to the coverage drawn, and a miss evicts the fullest row, the lower
+  // line address on a tie. The victim completes its tile, which must leave well before the
+  // flush (60 cycles against about 20), and the other tile must not leave before it.
+  task automatic victim_trial();
+    int bank;
+    int tile_x [2];
+    int tile_y [2];
+    int filler_x;
+    int filler_y;
+    int taken [$];
+    longint unsigned tile [2];
+    logic [3:0] coverage [2];
+    logic [3:0] target [2];
+    logic [3:0] part;
+    quad_t hits [$];
+    int full_row;
+    int victim;
+    int seen;
+
+    bank = int'(rng.below(8));
+    for (int t = 0; t < 2; t++) begin
+      pick_tile(bank, -1, taken, 16, 32, tile_x[t], tile_y[t]);
+      taken.push_back(slot_of(0, tile_x[t], tile_y[t]));
+      tile[t] = longint'(model.tile_address(0, 12'(2 * tile_x[t]), 12'(2 * tile_y[t])));
+      tile_beats.delete(tile[t]);
+    end
+    pick_tile(bank, -1, taken, 16, 32, filler_x, filler_y);
+
+    // quads 0 to 2 of both tiles stored, and single pixels of both quads 3 left in the rows
+    for (int t = 0; t < 2; t++)
+      for (int q = 0; q < 3; q++)
+        offer(make_quad(2 * tile_x[t] + (q & 1), 2 * tile_y[t] + (q >> 1), 4'b1111, 8'h01));
+    for (int t = 0; t < 2; t++) begin
+      coverage[t] = one_pixel();
+      offer(make_quad(2 * tile_x[t] + 1, 2 * tile_y[t] + 1, coverage[t], 8'h01));
+    end
+    wait_offers();
+    wait_cycles(int'(rng.below(12)));
+
+    // hits up to the drawn coverage, one row full at least
+    full_row = int'(rng.below(3));
+    for (int t = 0; t < 2; t++) begin
+      if (full_row == 2 || full_row == t)
+        target[t] = 4'b1111;
+      else
+        do
+          target[t] = coverage[t] | 4'(rng.below(16));
+        while (target[t] == 4'b1111);
+      while (coverage[t] != target[t]) begin
+        part = target[t] & 4'(rng.below(16));
+        if (rng.chance(40))
+          part = target[t] & ~coverage[t];
+        coverage[t] |= part;
+        hits.insert(int'(rng.below(hits.size() + 1)), make_quad(2 * tile_x[t] + 1, 2 * tile_y[t] + 1, part, 8'h01));
+      end
+    end
+    foreach (hits[i])
+      offer(hits[i], rng.chance(25) ? int'(rng.range(1, 3)) : 0);
+
+    // the miss
+    offer(make_quad(2 * filler_x, 2 * filler_y, one_pixel(), 8'h01), rng.chance(50) ? 0 : int'(rng.range(1, 3)));
+    wait_offers();
+    wait_cycles(60);
+    if ($countones(coverage[0]) != $countones(coverage[1]))
+      victim = $countones(coverage[0]) > $countones(coverage[1]) ? 0 : 1;
+    else
+      victim = tile[0] < tile[1] ? 0 : 1;
+    if (trace)
+      $display("%0d victim: rows %b and %b, tiles 0x%09h and 0x%09h, victim %0d", cycle, coverage[0], coverage[1],
+               tile[0], tile[1], victim);
+    for (int t = 0; t < 2; t++) begin
+      seen = tile_beats.exists(tile[t]) ? tile_beats[tile[t]] : 0;
+      if (t == victim && seen != 2)
+        fail($sformatf("victim: tile 0x%09h sent %0d beats, not 2, after a miss evicted its quad 3 (rows %b and %b)",
+                       tile[t], seen, coverage[0], coverage[1]));
+      if (t != victim && seen != 0)
+        fail($sformatf("victim: tile 0x%09h sent %0d beats although the miss should have evicted the other row (rows %b and %b)",
+                       tile[t], seen, coverage[0], coverage[1]));
+    end
+    flush();
+  endtask
+
   // full quads overdrawn by partial ones, with other lines of the bank between
   task automatic run_overdraw();
     int tile_x;
@@ -907,6 +1013,10 @@ module tb_mangabey_rop;
     end
     wait_offers();
     flush();
+    // victim choice of the combine rows
+    for (int trial = 0; trial < 24; trial++)
+      victim_trial();
+
     // dense random overdraw on a few tiles of both layers
     offer_random(600, 3, 2, 8'h03, 3);
     wait_offers();
@@ -915,6 +1025,57 @@ module tb_mangabey_rop;
     wait_offers();
     flush();
     check_idle_registers();
+  endtask
+
+  // With two rows a bank, single-pixel filler lines are never the fullest, so each filler
+  // request evicts the full line beside it. A follower (an overdraw of quad 0 of tile A, or
+  // quad 0 of tile B in A's slot) evicts A's last quad and so completes A, and the next
+  // filler evicts the follower 1 to 4 cycles later, while A drains. The other of the two
+  // then meets the slot held by the follower's tile.
+  task automatic conflict_draining(bit overdraw_first, int spacing, bit full);
+    int bank;
+    int slot;
+    int a_x;
+    int a_y;
+    int b_x;
+    int b_y;
+    int filler_x [3];
+    int filler_y [3];
+    int taken [$];
+    logic [3:0] coverage;
+    quad_t overdraw;
+    quad_t second;
+
+    bank = int'(rng.below(8));
+    pick_tile(bank, -1, taken, 64, 32, a_x, a_y);
+    slot = slot_of(0, a_x, a_y);
+    do
+      pick_tile(bank, slot, taken, 64, 32, b_x, b_y);
+    while (b_x == a_x && b_y == a_y);
+    taken.push_back(slot);
+    for (int f = 0; f < 3; f++) begin
+      pick_tile(bank, -1, taken, 64, 32, filler_x[f], filler_y[f]);
+      taken.push_back(slot_of(0, filler_x[f], filler_y[f]));
+    end
+    coverage = full ? 4'b1111 : (rng.chance(50) ? 4'b0110 : 4'b1001);
+    overdraw = make_quad(2 * a_x, 2 * a_y, coverage, 8'h01);
+    second = make_quad(2 * b_x, 2 * b_y, coverage, 8'h01);
+
+    // quads 0 to 2 of A stored, quad 3 in a row beside the first filler
+    for (int q = 0; q < 4; q++)
+      offer(make_quad(2 * a_x + (q & 1), 2 * a_y + (q >> 1), 4'b1111, 8'h01));
+    offer(make_quad(2 * filler_x[0], 2 * filler_y[0], one_pixel(), 8'h01));
+    wait_offers();
+    wait_cycles(16);
+
+    // completing eviction, the follower behind it, then the other line of the slot
+    offer(overdraw_first ? overdraw : second);
+    offer(make_quad(2 * filler_x[1], 2 * filler_y[1], one_pixel(), 8'h01), spacing - 1);
+    offer(overdraw_first ? second : overdraw);
+    offer(make_quad(2 * filler_x[2], 2 * filler_y[2], one_pixel(), 8'h01));
+    wait_offers();
+    wait_cycles(30);
+    flush();
   endtask
 
   // tiles of one bank that meet in one slot, and completed tiles overdrawn behind their eviction
@@ -982,6 +1143,12 @@ module tb_mangabey_rop;
       end
     wait_offers();
     flush();
+
+    // evictions that meet a draining slot
+    for (int follower = 0; follower < 2; follower++)
+      for (int spacing = 1; spacing <= 4; spacing++)
+        for (int full = 0; full < 2; full++)
+          conflict_draining(follower == 0, spacing, full == 1);
 
     // full overdraw lines still in the rows when the flush starts
     for (int round = 0; round < 4; round++) begin
