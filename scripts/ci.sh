@@ -36,7 +36,7 @@ verdict() {
 
 function_checks() {
   mkdir -p build/ci
-  signoff run signoff/mangabey_rop.toml --only lock,design,bench,mutants -j 8 --out build/ci/function 2>&1 | tee build/ci/function.log
+  signoff run signoff/mangabey_rop.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function 2>&1 | tee build/ci/function.log
   verdict build/ci/function.log
 }
 
@@ -46,7 +46,7 @@ early_checks() {
   verdict build/ci/early.log
 }
 
-step "sign-off lock, design, bench and mutants" function_checks
+step "sign-off lock, design, bench, coverage and mutants" function_checks
 step "synthesis" make synth
 step "flow through global placement" make place-global
 step "equivalence of the placed netlist" make equiv-place
