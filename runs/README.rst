@@ -18,3 +18,43 @@ Each run's record is the file named in the first column.
      - DRC count
      - Cell area (um2)
      - Notes
+   * - route_joints.rst
+     - Four eviction queue entries, first run of the chain through make
+     - Detailed routing
+     - +47.2
+     - 0
+     - +4.7
+     - 0
+     - 8
+     - 13,070 (placement)
+     - Clock pin moved onto its track; the markers lay between the line macros of each pair
+   * - final_first.rst
+     - Six entries, first finished database
+     - Final
+     - +52.7
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 15,626
+     - Hold at FF +8.1 ps; sign-off failed slew (4 pins), 56 ports without a buffer and shift hold (-252.6 ps)
+   * - final_first.rst
+     - Six entries, sign-off fixes
+     - Final
+     - +19.7
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 15,598
+     - Hold at FF +1.6 ps; sign-off slack and slew passed, 32 scan outputs without a buffer
+   * - final_first.rst
+     - Six entries, scan_out buffers
+     - Final
+     - +49.1
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 15,676
+     - Hold at FF +6.9 ps; not yet through sign-off
