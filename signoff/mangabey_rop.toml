@@ -1,5 +1,7 @@
 include = "signoff/mangabey_rop.limits.toml"
 design = "design.json"
+# the timing audits of this size run past the default time-outs
+patience = 3
 
 [files]
 synth = "build/synth/mangabey_rop.v"
@@ -68,28 +70,29 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 # First estimate of the bump map, to be replaced by the package's. Bumps stand in rows
-# 50 um apart, VDD and VSS alternating about 21.6 um apart along a row, so each rail has a
-# bump every 43.2 um. Each bump feeds its M9 strap at two points 12 um apart, under a 16 um
-# pad. The points lie on the M9 straps (10.8 um pitch) of the 222.3 x 148.2 um floorplan
-# and must move with them.
+# 50 um apart; along a row a VDD bump every 43.2 um with a VSS bump 16.2 um east of it,
+# and the rows staggered by 21.6 um. Each bump feeds its M9 strap at two points 12 um
+# apart, under a 16 um pad. The points lie on the M9 straps of the 229.824 x 153.36 um
+# outline (VDD from x = 11.88, VSS from x = 6.48, both at a 10.8 um pitch).
 [power]
 sources.VDD = [
-  ["M9", 22.68, 18.0], ["M9", 22.68, 30.0], ["M9", 65.88, 18.0], ["M9", 65.88, 30.0],
-  ["M9", 109.08, 18.0], ["M9", 109.08, 30.0], ["M9", 152.28, 18.0], ["M9", 152.28, 30.0],
-  ["M9", 195.48, 18.0], ["M9", 195.48, 30.0], ["M9", 44.28, 68.0], ["M9", 44.28, 80.0],
-  ["M9", 87.48, 68.0], ["M9", 87.48, 80.0], ["M9", 130.68, 68.0], ["M9", 130.68, 80.0],
-  ["M9", 173.88, 68.0], ["M9", 173.88, 80.0], ["M9", 217.08, 68.0], ["M9", 217.08, 80.0],
-  ["M9", 22.68, 118.0], ["M9", 22.68, 130.0], ["M9", 65.88, 118.0], ["M9", 65.88, 130.0],
-  ["M9", 109.08, 118.0], ["M9", 109.08, 130.0], ["M9", 152.28, 118.0], ["M9", 152.28, 130.0],
-  ["M9", 195.48, 118.0], ["M9", 195.48, 130.0],
+  ["M9", 11.88, 14.0], ["M9", 55.08, 14.0], ["M9", 98.28, 14.0], ["M9", 141.48, 14.0],
+  ["M9", 184.68, 14.0], ["M9", 227.88, 14.0], ["M9", 11.88, 26.0], ["M9", 55.08, 26.0],
+  ["M9", 98.28, 26.0], ["M9", 141.48, 26.0], ["M9", 184.68, 26.0], ["M9", 227.88, 26.0],
+  ["M9", 33.48, 64.0], ["M9", 76.68, 64.0], ["M9", 119.88, 64.0], ["M9", 163.08, 64.0],
+  ["M9", 206.28, 64.0], ["M9", 33.48, 76.0], ["M9", 76.68, 76.0], ["M9", 119.88, 76.0],
+  ["M9", 163.08, 76.0], ["M9", 206.28, 76.0], ["M9", 11.88, 114.0], ["M9", 55.08, 114.0],
+  ["M9", 98.28, 114.0], ["M9", 141.48, 114.0], ["M9", 184.68, 114.0], ["M9", 227.88, 114.0],
+  ["M9", 11.88, 126.0], ["M9", 55.08, 126.0], ["M9", 98.28, 126.0], ["M9", 141.48, 126.0],
+  ["M9", 184.68, 126.0], ["M9", 227.88, 126.0],
 ]
 sources.VSS = [
-  ["M9", 38.88, 18.0], ["M9", 38.88, 30.0], ["M9", 82.08, 18.0], ["M9", 82.08, 30.0],
-  ["M9", 125.28, 18.0], ["M9", 125.28, 30.0], ["M9", 168.48, 18.0], ["M9", 168.48, 30.0],
-  ["M9", 211.68, 18.0], ["M9", 211.68, 30.0], ["M9", 17.28, 68.0], ["M9", 17.28, 80.0],
-  ["M9", 60.48, 68.0], ["M9", 60.48, 80.0], ["M9", 103.68, 68.0], ["M9", 103.68, 80.0],
-  ["M9", 146.88, 68.0], ["M9", 146.88, 80.0], ["M9", 190.08, 68.0], ["M9", 190.08, 80.0],
-  ["M9", 38.88, 118.0], ["M9", 38.88, 130.0], ["M9", 82.08, 118.0], ["M9", 82.08, 130.0],
-  ["M9", 125.28, 118.0], ["M9", 125.28, 130.0], ["M9", 168.48, 118.0], ["M9", 168.48, 130.0],
-  ["M9", 211.68, 118.0], ["M9", 211.68, 130.0],
+  ["M9", 28.08, 14.0], ["M9", 71.28, 14.0], ["M9", 114.48, 14.0], ["M9", 157.68, 14.0],
+  ["M9", 200.88, 14.0], ["M9", 28.08, 26.0], ["M9", 71.28, 26.0], ["M9", 114.48, 26.0],
+  ["M9", 157.68, 26.0], ["M9", 200.88, 26.0], ["M9", 49.68, 64.0], ["M9", 92.88, 64.0],
+  ["M9", 136.08, 64.0], ["M9", 179.28, 64.0], ["M9", 222.48, 64.0], ["M9", 49.68, 76.0],
+  ["M9", 92.88, 76.0], ["M9", 136.08, 76.0], ["M9", 179.28, 76.0], ["M9", 222.48, 76.0],
+  ["M9", 28.08, 114.0], ["M9", 71.28, 114.0], ["M9", 114.48, 114.0], ["M9", 157.68, 114.0],
+  ["M9", 200.88, 114.0], ["M9", 28.08, 126.0], ["M9", 71.28, 126.0], ["M9", 114.48, 126.0],
+  ["M9", 157.68, 126.0], ["M9", 200.88, 126.0],
 ]
