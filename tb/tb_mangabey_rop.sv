@@ -899,8 +899,7 @@ module tb_mangabey_rop;
   // raise the two rows to the coverage drawn, and a miss evicts the fullest row, the lower
   // line address on a tie. The victim completes its tile, which must leave well before the
   // flush (60 cycles against about 20), and the other tile must not leave before it.
-  task automatic victim_trial();
-    int bank;
+  task automatic victim_trial(int bank, int full_row);
     int tile_x [2];
     int tile_y [2];
     int filler_x;
@@ -911,11 +910,11 @@ module tb_mangabey_rop;
     logic [3:0] target [2];
     logic [3:0] part;
     quad_t hits [$];
-    int full_row;
+    quad_t setup [$];
     int victim;
     int seen;
+    int first;
 
-    bank = int'(rng.below(8));
     for (int t = 0; t < 2; t++) begin
       pick_tile(bank, -1, taken, 16, 32, tile_x[t], tile_y[t]);
       taken.push_back(slot_of(0, tile_x[t], tile_y[t]));
@@ -924,19 +923,25 @@ module tb_mangabey_rop;
     end
     pick_tile(bank, -1, taken, 16, 32, filler_x, filler_y);
 
-    // quads 0 to 2 of both tiles stored, and single pixels of both quads 3 left in the rows
+    // quads 0 to 2 of both tiles stored in a random order, which varies the row that each
+    // quad 3 lands in, then single pixels of both quads 3 left in the rows
     for (int t = 0; t < 2; t++)
       for (int q = 0; q < 3; q++)
-        offer(make_quad(2 * tile_x[t] + (q & 1), 2 * tile_y[t] + (q >> 1), 4'b1111, 8'h01));
-    for (int t = 0; t < 2; t++) begin
+        setup.insert(int'(rng.below(setup.size() + 1)),
+                     make_quad(2 * tile_x[t] + (q & 1), 2 * tile_y[t] + (q >> 1), 4'b1111, 8'h01));
+    foreach (setup[i])
+      offer(setup[i]);
+    first = int'(rng.below(2));
+    for (int k = 0; k < 2; k++) begin
+      int t;
+      t = k ^ first;
       coverage[t] = one_pixel();
       offer(make_quad(2 * tile_x[t] + 1, 2 * tile_y[t] + 1, coverage[t], 8'h01));
     end
     wait_offers();
     wait_cycles(int'(rng.below(12)));
 
-    // hits up to the drawn coverage, one row full at least
-    full_row = int'(rng.below(3));
+    // hits up to the drawn coverage, one row full at least (2 for both)
     for (int t = 0; t < 2; t++) begin
       if (full_row == 2 || full_row == t)
         target[t] = 4'b1111;
@@ -1014,8 +1019,8 @@ module tb_mangabey_rop;
     wait_offers();
     flush();
     // victim choice of the combine rows
-    for (int trial = 0; trial < 24; trial++)
-      victim_trial();
+    for (int trial = 0; trial < 48; trial++)
+      victim_trial(trial % 8, (trial / 8) % 3);
 
     // dense random overdraw on a few tiles of both layers
     offer_random(600, 3, 2, 8'h03, 3);
