@@ -80,6 +80,9 @@ module tb_mangabey_rop;
   real pclk_period = 5.0;
   real clk_high;
   longint unsigned watchdog_cycles = 200000;
+  // Inputs on clk change 200 ps after the edge. A routed netlist's clock tree has no delay
+  // in simulation, and inputs that changed on the edge itself raced it there.
+  real drive_delay = 0.2;
   bit trace = 0;
 
   rop_random rng;
@@ -442,18 +445,18 @@ module tb_mangabey_rop;
     if (!credit_block && credit_hold && credit_grant > 0 && credit_due.size() > 0) begin
       credit_grant--;
       void'(credit_due.pop_front());
-      l2_credit <= 1'b1;
+      l2_credit <= #(drive_delay) 1'b1;
     end else if (!credit_block && !credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
       void'(credit_due.pop_front());
-      l2_credit <= 1'b1;
+      l2_credit <= #(drive_delay) 1'b1;
     end else begin
-      l2_credit <= 1'b0;
+      l2_credit <= #(drive_delay) 1'b0;
     end
 
     // quad offer
     if (!rst_n) begin
       offer_active = 0;
-      quad_valid <= 1'b0;
+      quad_valid <= #(drive_delay) 1'b0;
     end else if (!offer_active || accepted) begin
       offer_active = 0;
       if (offer_queue.size() > 0 && offer_gap == 0)
@@ -462,16 +465,16 @@ module tb_mangabey_rop;
         quad = offer_queue[0].quad;
         void'(offer_queue.pop_front());
         offer_active = 1;
-        quad_valid <= 1'b1;
-        {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask} <= quad;
+        quad_valid <= #(drive_delay) 1'b1;
+        {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask} <= #(drive_delay) quad;
       end else begin
         if (offer_gap > 0) begin
           offer_gap--;
           if (offer_gap == 0 && offer_queue.size() > 0)
             offer_queue[0].gap = 0;
         end
-        quad_valid <= 1'b0;
-        {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask} <= {rng.color(), 36'(rng.next())};
+        quad_valid <= #(drive_delay) 1'b0;
+        {quad_color, quad_coverage, quad_x, quad_y, quad_layer_mask} <= #(drive_delay) {rng.color(), 36'(rng.next())};
       end
     end
   end
@@ -519,12 +522,12 @@ module tb_mangabey_rop;
   task automatic flush(int hold_cycles = 0);
     int done_before;
     @(posedge clk);
-    flush_req <= 1'b1;
+    flush_req <= #(drive_delay) 1'b1;
     done_before = flushes_done;
     while (flushes_done == done_before)
       @(posedge clk);
     repeat (hold_cycles) @(posedge clk);
-    flush_req <= 1'b0;
+    flush_req <= #(drive_delay) 1'b0;
     @(posedge clk);
     @(posedge clk);
   endtask
@@ -1232,7 +1235,7 @@ module tb_mangabey_rop;
     flushes_before = flushes_done;
     offer_random(100, 20, 10, 8'h03);
     @(posedge clk);
-    flush_req <= 1'b1;
+    flush_req <= #(drive_delay) 1'b1;
     while (flushes_done == flushes_before)
       @(posedge clk);
     offer_random(100, 20, 10, 8'h03);
@@ -1240,7 +1243,7 @@ module tb_mangabey_rop;
     wait_cycles(20);
     if (flushes_done != flushes_before + 1)
       fail("a flush request held high started another flush");
-    flush_req <= 1'b0;
+    flush_req <= #(drive_delay) 1'b0;
     wait_cycles(2);
     flush();
 
@@ -1407,7 +1410,7 @@ module tb_mangabey_rop;
 
     // a flush request raised in reset starts nothing until it has been low
     @(posedge clk);
-    flush_req <= 1'b1;
+    flush_req <= #(drive_delay) 1'b1;
     wait_cycles(4);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1419,7 +1422,7 @@ module tb_mangabey_rop;
     wait_cycles(40);
     if (flushes_done != flushes_before)
       fail("a flush request held through reset started a flush");
-    flush_req <= 1'b0;
+    flush_req <= #(drive_delay) 1'b0;
     wait_cycles(2);
     flush();
 
