@@ -45,6 +45,33 @@ in a cycle.
 Sizes and margins
 -----------------
 
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist with ROWS = 2 and six
+eviction queue entries: 12,015 um2 of standard cells and 6,323 um2 of macros
+over 53% give 34,602 um2 of core. At 3:2 and on the ASAP7 site and row grid
+that is 4,216 sites by 562 rows.
+
+========================= ======================= =============
+Item                      Width x height (um)     Area (um2)
+========================= ======================= =============
+Core                      227.664 x 151.74        34,545
+Die                       229.824 x 153.36        35,246
+========================= ======================= =============
+
+The die adds 1.08 um at the sides and 0.81 um at the top and bottom. The
+synthesized netlist holds 72,383 cells and 29,415 registers (the run record
+of the first synthesis gives the count by unit), against the estimate of
+about 50,000 instances. The banks' input FIFOs and eviction queues account
+for most of the difference.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with this outline. Later changes to it go through an ECO
+with its own sign-off configuration.
+
 Logic budgets
 ~~~~~~~~~~~~~
 
