@@ -17,9 +17,17 @@ foreach corner {SS FF} {
   write_spef $flow_dir/4_route_$corner.spef
   read_spef -corner $corner $flow_dir/4_route_$corner.spef
 }
+
+# Both modes hold scan_en and test_mode constant, so the timer checks no slew on their trees,
+# but sign-off does. Counts and design rule repair lift that case analysis for a moment.
+set test_ports [get_ports {scan_en test_mode}]
 proc electrical_violations {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  global test_ports
+  unset_case_analysis $test_ports
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 $test_ports
+  return $count
 }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -48,8 +56,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # A hold buffer in front of the three macro pins of one net can break the slew limit, so
-# slew and load are mended ahead of the timing repairs.
-if {$electrical_before > 0} { repair_design }
+# slew and load are mended ahead of the timing repairs. The margin covers the gap between
+# estimated and routed wire on the nets that the repair touches.
+unset_case_analysis $test_ports
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 $test_ports
 if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -126,8 +126,13 @@ set layer_adjustment 0.25
 set route_setup_floor -20
 set route_threads 8
 
+# eco
+set hold_buffer HB2xp67_ASAP7_75t_R
+set eco_hold_margin 5
+# Sign-off extracts the routed nets again and read up to 0.6 ps more slew than the flow, so
+# the ECO repairs to 10% under the limit.
+set eco_slew_margin 10
+
 # finishing
 set corners {SS TT FF}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-set hold_buffer HB2xp67_ASAP7_75t_R
-set eco_hold_margin 5
