@@ -4,24 +4,63 @@ Mangabey-ROP is one render-output slice of a headset GPU. It takes shaded 2x2
 quads, writes each quad into every layer of a layered render target (two eye
 views and up to six more layers), combines partial writes into lines and 4x4
 tiles in eight banks, and sends the tiles to its L2 slice over a 256-bit credit
-link with byte enables. It is built as one flat block, `mangabey_rop`, in ASAP7
-on the yield-approved cell list at 1.06 GHz, with 24 SRAM macros.
+link with byte enables. It is one flat block, `mangabey_rop`, in ASAP7 on the
+yield-approved cell list at 1.06 GHz (943 ps), with 24 SRAM macros.
 
-The block is **not signed off**. The status of each target is in the table
-below and the open items in `signoff/pending`.
+![routed layout](doc/images/routed.png)
+
+The block is **not signed off**. The RTL is frozen with a 229.824 x 153.36 um
+die. The items still open are listed in `signoff/pending` and below.
 
 ## Targets
 
+Figures come from the whole sign-off run recorded in `runs/signoff_first.rst`
+unless the run column names another.
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, SS, all modes | >= 0 | not yet run | |
-| Hold slack, SS and FF | >= 0 | not yet run | |
-| Clock insertion delay | <= 350 ps | not yet run | |
-| Clock skew | <= 80 ps | not yet run | |
-| SLVT share | <= 35% | not yet run | |
-| Cells outside the approved list | 0 | not yet run | |
-| Static IR drop per rail | <= 3% | not yet run | |
-| Throughput, stereo workload | >= 900 quads per 1,000 cycles | not yet run | |
+| Setup slack, every mode, SS TT FF | >= 0 | +56.9 ps (func, SS) | whole run |
+| Hold slack, every mode, SS TT FF | >= 0 | +3.6 ps (shift, FF); +6.9 ps (func, FF) | whole run |
+| Clock insertion delay, SS TT FF | <= 350 ps | 259 ps mean arrival at SS; 295 ps largest at SS by the project's clock report | whole run; `runs/final_first.rst` |
+| Clock skew | <= 80 ps | 26.7 ps | whole run |
+| Port registers from the mean arrival | <= 40 ps (plan), 30 ps (sign-off) | 13.4 ps | whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 31 scan enable pins over 320 ps by up to 2.7 ps (open) | whole run |
+| SLVT share | <= 35% | 4.5% | project's cell check, `runs/final_first.rst` |
+| Cells outside the approved list | 0 | 0 | project's cell check, `runs/final_first.rst` |
+| Static IR drop per rail | <= 3% | 2.79% (19.6 mV), on an estimated bump map | `build/so_gates_power`, `runs/signoff_first.rst` |
+| Throughput, stereo workload | >= 900 quads per 1,000 cycles | 915 | whole run |
+| DRC and router markers | 0 | 0 and 0 | whole run |
+| LVS, equivalence, crossings, coverage, mutants | pass | pass | whole run |
+
+## Open items
+
+- The whole sign-off run ended SIGNOFF FAIL. Slew on 31 scan enable pins
+  missed 320 ps by up to 2.7 ps at SS. The ECO stage now repairs slew with
+  the scan case analysis lifted, which brought the worst pin to 276.7 ps on a
+  copy of the routed database, but the rebuilt database has not been
+  through a whole sign-off run. No `runs/signoff.csv` has been recorded yet,
+  so the record check fails.
+- In the whole run, gatesim, power and IR drop failed because the bench
+  changed its inputs on the clock edge and raced the routed clock tree. With
+  the bench fixed, a run of those three checks on the same database passed
+  (24 of 24 gate-level runs, 89.7 mW, 2.79% drop).
+- The synthesized netlist holds 72,359 cells and 29,415 registers, and the
+  routed block 91,254 cells with 14,108 hold buffers, against the estimate of
+  about 50,000 instances. ROWS is 2, the smallest allowed value.
+- A bank takes about 316 evictions per 1,000 cycles when full tiles all go to
+  it, below the plan's one eviction every two cycles, because the drain's
+  reads share the macro ports. The block's workload target is met (915).
+  This was measured by a variant of the bench's merge run and is not a
+  committed check.
+- Mutants 2 and 91 (victim order in the combine rows) survive. Mutant 102 (an
+  extra line read in the tile store) is believed to change no output, which
+  has not been proved.
+- Timing and power that touch the SRAM macros rest on typical-only views and
+  are estimates. The IR drop rests on an estimated bump map.
+- The RTL check proves all but 36 of 90,230 compare points. Those 36 rest on
+  20,000 random cycles.
+- The hand-off views (`make handoff`) have not been built from the final
+  database.
 
 ## Use
 
@@ -34,19 +73,22 @@ below and the open items in `signoff/pending`.
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 
 Build results go to `build/`, which should be a link to a folder under
-`/var/cache`.
+`/var/cache`. Each stage restarts from the database of the one before and is
+redone only when the content of its inputs changes.
 
 ## Required tools
 
-The sign-off command `signoff` (only `SIGNOFF PASS` is signed off), OpenROAD,
-KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, plus the synthesis, place-and-route, simulation and equivalence
-tools listed with their versions in `tools/README.rst`. `make model` also needs
-rumur.
+The sign-off command `signoff` is the project's sign-off, and only its
+`SIGNOFF PASS` is signed off. The flow also needs OpenROAD, KLayout, Verilator
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The
+synthesis, place-and-route, simulation and equivalence tools, their versions
+and the step each one runs are listed in `tools/README.rst`. `make model` also
+needs rumur.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with its budgets, floorplan and clocking
+- `doc/plan.rst`: the specification, with its budgets, outline, floorplan and clocking
 - `doc/interface.rst`: everything seen at the ports and registers
+- `doc/models.rst`: the Murphi models, their decisions and counterexamples
 - `doc/design_review.rst`: the review findings and what covers them
 - `runs/`: the table of runs and a record of each run that decided something
