@@ -18,7 +18,92 @@ repair_design
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# second repair buffers scan_en and the new scan nets
+# scan enable tree
+# Left to repair, the scan_en loads became chains of buffers with each net loaded close to the
+# slew limit, and after routing one of them was over it. A tree by location bounds every net at
+# 32 loads on a leaf buffer and 16 on each buffer above it.
+proc split_by_location {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 $half-1] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# The first repair buffered the clock gates' scan_en pins. Those buffers and inverter pairs
+# come out, so that every load joins the tree.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
+set cone [list [list $scan_enable 0]]
+set scan_enable_loads {}
+while {[llength $cone] > 0} {
+  set cone [lassign $cone entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      if {$inverted} {
+        error "[$inst getName] takes scan_en inverted"
+      }
+      lappend scan_enable_loads $iterm
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend cone [list [$output getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+    }
+    $iterm disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+  }
+  if {$net ne $scan_enable} {
+    odb::dbNet_destroy $net
+  }
+}
+set loads {}
+foreach iterm $scan_enable_loads {
+  $iterm connect $scan_enable
+  set box [[$iterm getInst] getBBox]
+  lappend loads [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set scan_tree_cells {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_tree_loads [llength $loads]
+set scan_tree_buffers {}
+while {[llength $loads] > 1} {
+  set level [llength $scan_tree_buffers]
+  set cell [lindex $scan_tree_cells [expr {min($level, 2)}]]
+  set next {}
+  foreach group [split_by_location $loads [expr {$level == 0 ? 32 : 16}]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    # the root stands at the pin, so that it drives the long wire to the die centre
+    if {[llength $group] == [llength $loads]} {
+      set core [$block getCoreArea]
+      lassign [$scan_enable_port getFirstPinLocation] found pin_x pin_y
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu) - 2 * $row_height}]
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name scan_en_tree -net_name scan_en_tree]
+    lappend next [list [get_pins "[get_full_name $buffer]/A"] $x $y]
+  }
+  lappend scan_tree_buffers [llength $next]
+  set loads $next
+}
+puts "scan_en tree: $scan_tree_loads loads, buffers by level from the leaves [join $scan_tree_buffers {, }]"
+
+# second repair buffers the new scan nets
 estimate_parasitics -placement
 repair_design
 detailed_placement
