@@ -129,8 +129,8 @@ set route_threads 8
 # eco
 set hold_buffer HB2xp67_ASAP7_75t_R
 set eco_hold_margin 5
-# Sign-off extracts the routed nets again and read up to 0.6 ps more slew than the flow, so
-# the ECO repairs to 10% under the limit.
+# The ECO repairs slew to 10% under the limit, because the nets that it buffers are judged on
+# estimated wire and only routed afterwards.
 set eco_slew_margin 10
 
 # finishing
