@@ -24,7 +24,7 @@ unless the run column names another.
 | Clock insertion delay, SS TT FF | <= 350 ps | 259 ps mean arrival at SS; 295 ps largest at SS by the project's clock report | whole run; `runs/final_first.rst` |
 | Clock skew | <= 80 ps | 26.7 ps | whole run |
 | Port registers from the mean arrival | <= 40 ps (plan), 30 ps (sign-off) | 13.4 ps | whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | 31 scan enable pins over 320 ps by up to 2.7 ps (open) | whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass on the rebuilt database (31 scan enable pins up to 2.7 ps over in the whole run) | `runs/eco_slew.rst` |
 | SLVT share | <= 35% | 4.5% | project's cell check, `runs/final_first.rst` |
 | Cells outside the approved list | 0 | 0 | project's cell check, `runs/final_first.rst` |
 | Static IR drop per rail | <= 3% | 2.79% (19.6 mV), on an estimated bump map | `build/so_gates_power`, `runs/signoff_first.rst` |
@@ -35,11 +35,13 @@ unless the run column names another.
 ## Open items
 
 - The whole sign-off run ended SIGNOFF FAIL. Slew on 31 scan enable pins
-  missed 320 ps by up to 2.7 ps at SS. The ECO stage now repairs slew with
-  the scan case analysis lifted, which brought the worst pin to 276.7 ps on a
-  copy of the routed database, but the rebuilt database has not been
-  through a whole sign-off run. No `runs/signoff.csv` has been recorded yet,
-  so the record check fails.
+  missed 320 ps by up to 2.7 ps at SS. A scan_en buffer tree built after the
+  stitch and a slew repair in the ECO stage fixed it, and the rebuilt
+  database passed slack (36 of 36) and electrical in a later run of those
+  checks (`runs/eco_slew.rst`). The rebuilt database has not been through a
+  whole sign-off run, so the other figures in the table belong to the
+  database before it. `runs/signoff.csv` holds only the figures of that later
+  run, so the record check stays open.
 - In the whole run, gatesim, power and IR drop failed because the bench
   changed its inputs on the clock edge and raced the routed clock tree. With
   the bench fixed, a run of those three checks on the same database passed
