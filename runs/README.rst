@@ -58,3 +58,13 @@ Each run's record is the file named in the first column.
      - 0
      - 15,676
      - Hold at FF +6.9 ps; not yet through sign-off
+   * - eco_slew.rst
+     - Six entries, scan_en tree at placement and ECO slew repair with the scan case analysis lifted
+     - Final
+     - +14.5
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 15,655
+     - Sign-off slew 244.2 ps worst (was 31 pins over 320 ps), setup +22.7 ps, hold +6.1 ps
