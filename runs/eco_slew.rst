@@ -99,7 +99,7 @@ removed buffers changed. It has not been traced further.
 
 The pending list still held the two slew items when sign-off ran on the
 rebuilt database, and sign-off failed them because nothing fails under them.
-Those rows must go. The whole sign-off run also failed gatesim,
+The rows have since been removed. The whole sign-off run also failed gatesim,
 power and ir, where the testbench stopped on ``quad_ready high during a
 flush`` on the final netlist, and the record item. These lie outside the
 layout and were not looked at here. The whole sign-off has not been run again
