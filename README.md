@@ -14,22 +14,23 @@ die. The items still open are listed in `signoff/pending` and below.
 
 ## Targets
 
-Figures come from the whole sign-off run recorded in `runs/signoff_first.rst`
-unless the run column names another.
+"Whole run" is the whole sign-off run recorded in `runs/signoff_first.rst`.
+"Rebuilt" is the present database, with the scan enable tree, which passed
+slack, electrical and DRC in later runs of those checks alone.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, every mode, SS TT FF | >= 0 | +56.9 ps (func, SS) | whole run |
-| Hold slack, every mode, SS TT FF | >= 0 | +3.6 ps (shift, FF); +6.9 ps (func, FF) | whole run |
-| Clock insertion delay, SS TT FF | <= 350 ps | 259 ps mean arrival at SS; 295 ps largest at SS by the project's clock report | whole run; `runs/final_first.rst` |
-| Clock skew | <= 80 ps | 26.7 ps | whole run |
-| Port registers from the mean arrival | <= 40 ps (plan), 30 ps (sign-off) | 13.4 ps | whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass on the rebuilt database (31 scan enable pins up to 2.7 ps over in the whole run) | `runs/eco_slew.rst` |
-| SLVT share | <= 35% | 4.5% | project's cell check, `runs/final_first.rst` |
-| Cells outside the approved list | 0 | 0 | project's cell check, `runs/final_first.rst` |
-| Static IR drop per rail | <= 3% | 2.79% (19.6 mV), on an estimated bump map | `build/so_gates_power`, `runs/signoff_first.rst` |
+| Setup slack, every mode, SS TT FF | >= 0 | +22.7 ps (rebuilt); +56.9 ps (whole run) | `runs/eco_slew.rst`; whole run |
+| Hold slack, every mode, SS TT FF | >= 0 | +6.1 ps (rebuilt); +3.6 ps (whole run, shift, FF) | `runs/eco_slew.rst`; whole run |
+| Clock insertion delay, SS TT FF | <= 350 ps | at most 286.5 ps by the project's clock report (rebuilt); 259 ps mean arrival at SS (whole run) | `runs/eco_slew.rst`; whole run |
+| Clock skew | <= 80 ps | 25.9 ps at SS by the clock report (rebuilt); 26.7 ps (whole run) | `runs/eco_slew.rst`; whole run |
+| Port registers from the mean arrival | <= 40 ps (plan), 30 ps (sign-off) | 8.1 ps (rebuilt); 13.4 ps (whole run) | `runs/eco_slew.rst`; whole run |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 244.2 ps (rebuilt); 31 scan enable pins up to 2.7 ps over (whole run) | `runs/eco_slew.rst`; whole run |
+| SLVT share | <= 35% | 3.48% | project's cell check on the rebuilt netlist |
+| Cells outside the approved list | 0 | 0 | project's cell check on the rebuilt netlist |
+| Static IR drop per rail | <= 3% | 2.79% (19.6 mV), on an estimated bump map | `runs/signoff_first.rst` (database of the whole run) |
 | Throughput, stereo workload | >= 900 quads per 1,000 cycles | 915 | whole run |
-| DRC and router markers | 0 | 0 and 0 | whole run |
+| DRC and router markers | 0 | 0 and 0 (rebuilt and whole run) | whole run; `build/so_final` |
 | LVS, equivalence, crossings, coverage, mutants | pass | pass | whole run |
 
 ## Open items
