@@ -75,3 +75,17 @@ Notes
   output.
 - Crossings in shift mode were not searched by the command, and the test
   mode reset entry is taken on its reason.
+
+Later runs on the rebuilt database
+----------------------------------
+
+After the scan enable fix (``runs/eco_slew.rst``) the flow was rebuilt from
+the floorplan, and slack, electrical, routing and DRC were run alone on the
+new database with ``--record``, which wrote ``runs/signoff.csv``. Slack passed
+36 of 36 (setup +22.7 ps, hold +6.1 ps), routing 6 of 6 with no open or
+short, and DRC 3 of 3 on 74 of 368 windows. Electrical showed only the two
+pending slew rows, which nothing failed under any more and which were then
+removed. Record failed because the file did not exist when the run started.
+The lines are kept in ``runs/excerpts/signoff_rebuilt.txt``. Gatesim, power,
+IR drop, LVS, clocks and the other checks have not been run on this
+database.
