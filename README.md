@@ -9,8 +9,9 @@ yield-approved cell list at 1.06 GHz (943 ps), with 24 SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-The block is **not signed off**. The RTL is frozen with a 229.824 x 153.36 um
-die. The items still open are listed in `signoff/pending` and below.
+The block is **not signed off**: its last whole sign-off run failed, and the
+rebuilt database has passed only some checks since. The RTL is frozen with a
+229.824 x 153.36 um die. The open items are listed below.
 
 ## Targets
 
@@ -41,8 +42,7 @@ slack, electrical and DRC in later runs of those checks alone.
   database passed slack (36 of 36) and electrical in a later run of those
   checks (`runs/eco_slew.rst`). The rebuilt database has not been through a
   whole sign-off run, so the other figures in the table belong to the
-  database before it. `runs/signoff.csv` holds only the figures of that later
-  run, so the record check stays open.
+  database before it. `runs/signoff.csv` holds the figures of that later run.
 - In the whole run, gatesim, power and IR drop failed because the bench
   changed its inputs on the clock edge and raced the routed clock tree. With
   the bench fixed, a run of those three checks on the same database passed
@@ -64,6 +64,8 @@ slack, electrical and DRC in later runs of those checks alone.
   20,000 random cycles.
 - The hand-off views (`make handoff`) have not been built from the final
   database.
+- Gatesim, power, IR drop, LVS and the clocks check have not been run on the
+  rebuilt database. The project's clock report passed on it.
 
 ## Use
 
