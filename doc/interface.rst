@@ -96,8 +96,10 @@ line address    {T, q} (36 bits), in 16-byte units
 byte address    {T, q, p[1:0], b[1:0]} for byte b of pixel p
 =============== ===========================================================
 
-The swizzle modes exchange low bits of the linear index with a function of
-higher bits, so that each mode is a permutation of the index:
+The swizzle modes replace the low bits of the linear index by their
+exclusive or with the next higher bits. The bits above the replaced ones are
+unchanged, so each mode maps every aligned group of 8, 16 or 32 indices onto
+itself, one to one, and the surface keeps its tiles' order between groups:
 
 ==== =======================================================
 swz  swizzle(swz, I)
@@ -107,6 +109,25 @@ swz  swizzle(swz, I)
 2    I with bits [3:0] replaced by I[3:0] xor I[7:4]
 3    I with bits [4:0] replaced by I[4:0] xor I[9:5]
 ==== =======================================================
+
+The mapping is part of the block's contract with every unit that reads its
+surfaces, and those units use the same four modes bit for bit. A surface of
+``pitch[L]`` by H tiles has linear indices 0 to N - 1, with N = pitch x H, and
+its tiles lie at base + 0 to base + N' - 1, where N' is N rounded up to a
+multiple of 8, 16 or 32 tiles in mode 1, 2 or 3 (N itself in mode 0). Base and
+pitch need no alignment for the mapping to be one to one; the surfaces of the
+layers must not overlap over N' tiles each. Worked addresses, for base 0x100
+(tiles), pitch 64 and tile (9, 3), so I = 3 x 64 + 9 = 201 = 0b11001001, and
+quad (19, 7), which is quad index 3 of that tile:
+
+==== ============================================== ======= ==================================
+swz  swizzle(swz, 201)                              T       Byte address of the quad's pixel 0
+==== ============================================== ======= ==================================
+0    201                                            0x1C9   0x7270
+1    [2:0] = 001 xor [5:3] 001 = 000, so 200        0x1C8   0x7230
+2    [3:0] = 1001 xor [7:4] 1100 = 0101, so 197     0x1C5   0x7170
+3    [4:0] = 01001 xor [9:5] 00110 = 01111, so 207  0x1CF   0x73F0
+==== ============================================== ======= ==================================
 
 The quad is combined and stored in one of eight banks, chosen from the tile
 position and the layer:
@@ -164,7 +185,8 @@ Flush and status
 ----------------
 
 A flush starts at the first rising edge of ``clk`` at which ``flush_req`` is
-sampled high after having been sampled low (or after reset). ``quad_ready``
+sampled high after having been sampled low, or at the first rising edge at
+which it is sampled at all after ``rst_n`` (see Resets), if it is high then. ``quad_ready``
 is low from the second rising edge after that at the latest, and stays low
 until ``flush_done``. The block then writes every quad that it has accepted
 into L2: every combine row is evicted, every tile slot drains, and every
@@ -248,8 +270,13 @@ While ``rst_n`` is low, and for three ``clk`` cycles after it rises:
 - APB accesses complete normally, with ``apb_pslverr`` high and no effect.
 
 The credit count is 16 again when the reset ends, so the L2 slice must reset
-its side of the link with the block. A flush request that is high when
-``rst_n`` ends does not start a flush until it has been seen low.
+its side of the link with the block. ``flush_req`` is first sampled at the
+fourth to fifth rising edge of ``clk`` after ``rst_n`` rises. A flush request
+that is still high then starts a new flush. It has nothing to send, since the
+reset discarded everything held, and it ends with ``flush_done`` like any
+other, so a command front end that raised ``flush_req`` before the reset and
+holds it until ``flush_done`` is answered and never left waiting. ``flush_req``
+must then fall before the next flush, as always.
 
 While ``presetn`` is low, and for three ``pclk`` cycles after it rises,
 ``apb_pready`` and ``apb_pslverr`` are low and the APB slave ignores its
@@ -286,6 +313,9 @@ APB write against traffic                              Takes effect at once; a q
 APB write of BASE_LO, quads, then BASE_HI              Quads between the two writes use the old base in full
 APB access while rst_n is low                          Completes with apb_pslverr and no effect
 rst_n alone in mid-traffic                             All held data lost; APB keeps working; credits restart at 16
+rst_n alone while banks hold data and are idle         All held data lost all the same; the next flush sends nothing from before it
+rst_n alone during a flush, flush_req held high        The reset ends the flush unsent; the held request starts a new, empty flush
+Copies of one quad while a target bank has no credit   Both copies wait and leave together; later quads stay behind them
 presetn alone in mid-access                            That access is abandoned; the clk domain and its registers are unaffected
 ====================================================== =========================================================================
 

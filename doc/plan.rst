@@ -38,7 +38,13 @@ ICG cell), rop_sync and rop_reset_sync. Every bank holds two line macros and
 one tag macro, 24 macros in all.
 
 A quad with k layers takes ceil(k/2) cycles in the replicator, so the stereo
-case (mask 0x03) runs at one quad a cycle. Every stage stalls through a
+case (mask 0x03) runs at one quad a cycle. The two copies issued in one cycle
+form one entry of the lane queue and one lane register, and the lane register
+sends both copies in the same cycle, once both of their banks hold a credit.
+The two lanes therefore never stall apart: no copy passes a copy of an earlier
+quad, and each bank receives at most one request a cycle without an arbiter.
+The copies of one quad always go to different banks, because the layer enters
+the bank hash. Every stage stalls through a
 registered ready or a credit, so no stall signal crosses more than one stage
 in a cycle.
 
@@ -190,6 +196,15 @@ t+1 and waits until the drain has read all four lines. The drain starts after
 the completing line is written, reads the four lines into the bank's beat
 buffer as two beats, and clears the valid flop.
 
+Evictions of a bank keep their order through replays. An eviction leaves the
+eviction queue only when it is accepted at t+2. One that finds its slot
+draining, or held by another tile, stays at the queue's head and is issued
+again at t+1 when the slot allows, and no younger eviction of the bank is
+issued in the meantime. Only one eviction is between t+1 and t+2 at a time,
+so a replay never meets a younger eviction in the pipeline, and two evictions
+of one line reach the tile store in the order in which the rows gave them up.
+The bank pipeline model replays from the head of its queue in the same way.
+
 Link and flush
 --------------
 
@@ -241,9 +256,16 @@ so the tree balances one kind of branch. Pixel gates carry the row and bank
 enables. Other bank registers have the bank gate. Front-end, crossbar, link
 and register-file registers have gates enabled by their stage's valid or
 write strobe, and registers that must see every edge (synchronizers,
-counters) sit behind an always-enabled gate of the same cell. The macro clock
-pins are taken off the tree before clock tree synthesis and hung on the
-register tree after it.
+counters) sit behind an always-enabled gate of the same cell. Every gate
+that clocks registers with a reset has the domain's synchronized reset in its
+enable (the combine rows, the bank FIFOs, the slot flags, the layer, counter
+and hold registers), or is always enabled, so a reset reaches an idle bank or
+an unwritten register: the synchronized reset is low for at least one cycle,
+and the gate passes the edge at which the register samples it. Registers without
+a reset (pixel data, payloads, pipeline data, the rows' pairwise order bits)
+are written whenever the valid flag that guards them is set, and read only
+under it. The macro clock pins are taken off the
+tree before clock tree synthesis and hung on the register tree after it.
 
 The root buffer stands at the northeast corner and a trunk on M6 and M7
 reaches the core centre, with a balanced tree below it. Clock buffers,

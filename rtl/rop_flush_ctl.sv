@@ -38,8 +38,9 @@ module rop_flush_ctl
   );
 
   // request edge
-  // The request register resets high, so a request that is already high when reset
-  // ends has to be seen low before it can start a flush.
+  // The request register resets low and the edge detector resets armed, so a
+  // request that is still high when reset ends starts a flush, which ends with
+  // flush_done. The request is first sampled one cycle after the domain leaves reset.
   assign start = state == WAIT_REQUEST && armed && request;
   assign block = start || state != WAIT_REQUEST;
   assign all_idle = front_idle && bank_idle == '1 && link_idle;
@@ -47,11 +48,11 @@ module rop_flush_ctl
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       awake <= 1'b0;
-      request <= 1'b1;
-      armed <= 1'b0;
+      request <= 1'b0;
+      armed <= 1'b1;
     end else begin
       awake <= 1'b1;
-      request <= flush_req || !awake;
+      request <= flush_req && awake;
       if (start) begin
         armed <= 1'b0;
       end else if (!request) begin
