@@ -324,7 +324,7 @@ module tb_mangabey_rop;
     beats_since_reset = 0;
     quads_since_reset = 0;
     flush_active = 0;
-    flush_armed = 0;
+    flush_armed = 1;
     idle_after_done = 1;
   endtask
 
@@ -389,8 +389,10 @@ module tb_mangabey_rop;
     end
 
     // flush start
+    // A reset arms the edge detector, so a request still high when flush_req is
+    // first sampled starts a flush of its own.
     if (credit_block) begin
-      flush_armed = 0;
+      flush_armed = 1;
     end else if (flush_req !== 1'b1) begin
       flush_armed = 1;
     end else if (flush_armed) begin
@@ -1340,6 +1342,80 @@ module tb_mangabey_rop;
     program_layer(1, 34'h0_0A00_0000, 12'd16, 2'd0);
   endtask
 
+  // after rst_n rises with flush_req high: one flush that sends nothing, then flush_done
+  task automatic expect_held_flush(int done_before);
+    longint unsigned beats_before;
+    beats_before = beats_total;
+    for (int i = 0; i < 40 && flushes_done == done_before; i++)
+      @(posedge clk);
+    if (flushes_done != done_before + 1)
+      fail("flush_req held high through a core reset was not answered with flush_done");
+    else if (beats_total != beats_before)
+      fail($sformatf("the flush that followed a core reset sent %0d beats", beats_total - beats_before));
+  endtask
+
+  // rst_n pulsed while a flush waits for credits with data unsent, flush_req held high throughout
+  task automatic reset_during_flush(int length);
+    int done_before;
+    setup_stereo();
+    offer_random(120, 16, 8, 8'h03);
+    wait_cycles(30);
+    credit_hold = 1;
+    @(posedge clk);
+    flush_req <= #(drive_delay) 1'b1;
+    for (int i = 0; i < 2000 && !(flush_active && outstanding == L2_CREDITS && held_pixels > 0); i++)
+      @(posedge clk);
+    if (!(flush_active && outstanding == L2_CREDITS && held_pixels > 0))
+      fail("no flush was left waiting for credits with data unsent");
+    done_before = flushes_done;
+    wait_cycles(int'(rng.below(6)));
+    core_reset(length);
+    offer_queue.delete();
+    credit_hold = 0;
+    expect_held_flush(done_before);
+    wait_cycles(10);
+    if (flushes_done > done_before + 1)
+      fail("flush_req held high after flush_done started another flush");
+    flush_req <= #(drive_delay) 1'b0;
+    wait_core_ready();
+    check_idle_registers();
+    setup_stereo();
+    offer_random(100, 16, 8, 8'h03);
+    wait_offers();
+    flush();
+  endtask
+
+  // Every layer is set away from its reset values, and partial quads on six tiles of
+  // all eight layers leave each bank two rows and four partial tiles. The bank clock
+  // gates then stay closed until rst_n, which must still clear every row and slot.
+  task automatic reset_idle_banks(int length);
+    quad_t quad;
+    longint unsigned beats_before;
+    for (int layer = 0; layer < LAYERS; layer++)
+      program_layer(layer, 34'h1_0000_0000 + (34'(layer + 1) << 20), 12'(16 + layer), 2'(layer % 3 + 1));
+    check_layer_registers();
+    for (int tile_x = 0; tile_x < 6; tile_x++) begin
+      quad = make_quad(2 * tile_x + (tile_x & 1), (tile_x >> 1) & 1, tile_x % 2 == 0 ? 4'b0111 : 4'b1110, 8'hFF);
+      offer(quad);
+    end
+    wait_offers();
+    wait_cycles(int'(rng.range(50, 70)));
+    if (held_pixels != 6 * 3 * LAYERS || status_busy !== 1'b1)
+      fail($sformatf("idle banks hold %0d pixels before the reset, not %0d", held_pixels, 6 * 3 * LAYERS));
+    beats_before = beats_total;
+    core_reset(length);
+    wait_core_ready();
+    check_layer_registers();
+    flush();
+    if (beats_total != beats_before)
+      fail($sformatf("%0d beats sent after a core reset that found the banks idle with data", beats_total - beats_before));
+    check_idle_registers();
+    setup_stereo();
+    offer_random(100, 16, 8, 8'h03);
+    wait_offers();
+    flush();
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     int length;
@@ -1408,23 +1484,32 @@ module tb_mangabey_rop;
     apb_read(ADDR_ID, value, 0);
     apb_read(layer_register(0, 2), value, 0);
 
-    // a flush request raised in reset starts nothing until it has been low
+    // a flush request raised in reset starts a flush of its own when the reset ends
     @(posedge clk);
     flush_req <= #(drive_delay) 1'b1;
     wait_cycles(4);
     @(negedge clk);
     rst_n = 1'b1;
+    expect_held_flush(flushes_before);
     wait_core_ready();
     check_layer_registers();
     setup_stereo();
     offer_random(60, 16, 8, 8'h03);
     wait_offers();
     wait_cycles(40);
-    if (flushes_done != flushes_before)
-      fail("a flush request held through reset started a flush");
+    if (flushes_done > flushes_before + 1)
+      fail("a flush request held high after flush_done started another flush");
     flush_req <= #(drive_delay) 1'b0;
     wait_cycles(2);
     flush();
+
+    // a flush cut by a reset, the request held high, short and long pulses
+    for (int round = 0; round < 2; round++)
+      reset_during_flush(round == 0 ? 1 : int'(rng.range(8, 30)));
+
+    // idle banks that hold rows and partial tiles, short and long pulses
+    for (int round = 0; round < 2; round++)
+      reset_idle_banks(round == 0 ? 1 : int'(rng.range(8, 30)));
 
     // the first access after the pulses sees reset values
     setup_stereo();
