@@ -207,6 +207,17 @@ module tb_mangabey_rop;
     return int'(tile[4:0] ^ tile[9:5]);
   endfunction
 
+  // the L2 image must hold a colour at one pixel of a layer
+  task automatic expect_pixel(int layer, logic [11:0] x, logic [11:0] y, int pixel, logic [31:0] color, string what);
+    longint unsigned address;
+    logic [31:0] seen;
+    address = model.pixel_address(layer, x, y, pixel) << 2;
+    for (int b = 0; b < 4; b++)
+      seen[8 * b +: 8] = l2_image.exists(address + longint'(b)) ? l2_image[address + longint'(b)] : 8'hxx;
+    if (seen !== color)
+      fail($sformatf("%s: pixel 0x%010h holds 0x%08h, expected 0x%08h", what, address, seen, color));
+  endtask
+
   // scoreboard of owed pixels
   function automatic void owe_quad(quad_t quad);
     longint unsigned pixel;
@@ -1088,6 +1099,79 @@ module tb_mangabey_rop;
     flush();
   endtask
 
+  // A one-pixel line F holds one row, so full quads pass through the other row and leave
+  // it in the order sent. Line L's eviction finds its slot draining, because tile A has
+  // just completed or because A holds the slot that L's tile needs. M, a newer full quad
+  // L' on line L and N queue behind it, and L' must reach memory after L.
+  task automatic replay_order(int bank, bit conflict_drain);
+    int taken [$];
+    int a_x;
+    int a_y;
+    int l_x;
+    int l_y;
+    int other_x [3];
+    int other_y [3];
+    int quad_index;
+    quad_t first;
+    quad_t newer;
+    longint unsigned tile_a;
+    longint unsigned tile_l;
+
+    pick_tile(bank, -1, taken, 64, 32, a_x, a_y);
+    taken.push_back(slot_of(0, a_x, a_y));
+    l_x = a_x;
+    l_y = a_y;
+    if (conflict_drain)
+      while (l_x == a_x && l_y == a_y)
+        pick_tile(bank, taken[0], taken, 64, 32, l_x, l_y);
+    for (int i = 0; i < 3; i++) begin
+      pick_tile(bank, -1, taken, 64, 32, other_x[i], other_y[i]);
+      taken.push_back(slot_of(0, other_x[i], other_y[i]));
+    end
+    tile_a = longint'(model.tile_address(0, 12'(2 * a_x), 12'(2 * a_y)));
+    tile_l = longint'(model.tile_address(0, 12'(2 * l_x), 12'(2 * l_y)));
+    tile_beats.delete(tile_a);
+    tile_beats.delete(tile_l);
+    // L needs two pixels at least, or the tie with F could pick F as the victim
+    quad_index = int'(rng.below(4));
+    first = make_quad(2 * l_x + (quad_index & 1), 2 * l_y + (quad_index >> 1), 4'b1111, 8'h01);
+    while ($countones(first.coverage) < 2 || first.coverage == 4'b1111)
+      first.coverage = random_coverage();
+    if (rng.chance(50))
+      first.coverage = 4'b1111;
+    newer = first;
+    newer.coverage = 4'b1111;
+    newer.color = rng.color();
+
+    // F, then A: one line of it, or all four with L's quad first so that another completes A
+    offer(make_quad(2 * other_x[0] + int'(rng.below(2)), 2 * other_y[0] + int'(rng.below(2)), one_pixel(), 8'h01));
+    if (conflict_drain) begin
+      offer(make_quad(2 * a_x + int'(rng.below(2)), 2 * a_y + int'(rng.below(2)), 4'b1111, 8'h01));
+    end else begin
+      for (int k = 0; k < 4; k++)
+        offer(make_quad(2 * a_x + ((quad_index ^ k) & 1), 2 * a_y + ((quad_index ^ k) >> 1), 4'b1111, 8'h01));
+    end
+
+    // L, M, L', N back to back
+    offer(first);
+    offer(make_quad(2 * other_x[1] + int'(rng.below(2)), 2 * other_y[1] + int'(rng.below(2)), 4'b1111, 8'h01));
+    offer(newer);
+    offer(make_quad(2 * other_x[2] + int'(rng.below(2)), 2 * other_y[2] + int'(rng.below(2)), 4'b1111, 8'h01));
+    wait_offers();
+    wait_cycles(30);
+
+    // A left before the flush, whole or as its one line, and L's tile did not
+    if (!tile_beats.exists(tile_a) || tile_beats[tile_a] != (conflict_drain ? 1 : 2))
+      fail($sformatf("bank %0d: tile 0x%09h sent %0d beats before the flush, not %0d", bank, tile_a,
+                     tile_beats.exists(tile_a) ? tile_beats[tile_a] : 0, conflict_drain ? 1 : 2));
+    if (conflict_drain && tile_beats.exists(tile_l))
+      fail($sformatf("bank %0d: tile 0x%09h sent before the flush", bank, tile_l));
+    flush();
+    for (int p = 0; p < 4; p++)
+      expect_pixel(0, newer.x, newer.y, p, newer.color[32 * p +: 32],
+                   $sformatf("replay in bank %0d after a %s drain", bank, conflict_drain ? "conflict" : "completion"));
+  endtask
+
   // tiles of one bank that meet in one slot, and completed tiles overdrawn behind their eviction
   task automatic run_conflict();
     int pair [$];
@@ -1159,6 +1243,10 @@ module tb_mangabey_rop;
       for (int spacing = 1; spacing <= 4; spacing++)
         for (int full = 0; full < 2; full++)
           conflict_draining(follower == 0, spacing, full == 1);
+
+    // replays keep the order of evictions, in every bank
+    for (int trial = 0; trial < 16; trial++)
+      replay_order(trial / 2, trial % 2);
 
     // full overdraw lines still in the rows when the flush starts
     for (int round = 0; round < 4; round++) begin
