@@ -1264,12 +1264,105 @@ module tb_mangabey_rop;
     check_idle_registers();
   endtask
 
+  // Credits are withheld while two tiles of one bank are written over and over in layer 1,
+  // so that this bank stops taking requests and the other lane's bank stays free. Quads
+  // on one quad of the first tile with changing masks then send copies of consecutive
+  // quads to the stopped bank from both lanes. With lead below zero the stream runs until
+  // quad_ready stays low and the quads behind it wait in the front end; otherwise lead
+  // quads of the stream go ahead of them, and count returns how many the block took.
+  task automatic lanes_together(int tile_x, int tile_y, int other_x, int other_y, int lead, output int count);
+    int stalled;
+    int sent;
+    int quad_index;
+    longint unsigned quads_before;
+    logic [7:0] masks [5];
+    quad_t quad;
+    quad_t last [2];
+
+    wait_credits();
+    credit_hold = 1;
+    quads_before = quads_total;
+    stalled = 0;
+    sent = 0;
+    if (lead >= 0) begin
+      for (int i = 0; i < lead; i++)
+        offer(make_quad(2 * ((i & 4) != 0 ? other_x : tile_x) + (i & 1),
+                        2 * ((i & 4) != 0 ? other_y : tile_y) + ((i >> 1) & 1), 4'b1111, 8'h02));
+    end else begin
+      for (int i = 0; i < 4000 && stalled < 40; i++) begin
+        if (offer_queue.size() < 2) begin
+          offer(make_quad(2 * ((sent & 4) != 0 ? other_x : tile_x) + (sent & 1),
+                          2 * ((sent & 4) != 0 ? other_y : tile_y) + ((sent >> 1) & 1), 4'b1111, 8'h02));
+          sent++;
+        end
+        @(posedge clk);
+        stalled = (quad_valid === 1'b1 && quad_ready === 1'b0) ? stalled + 1 : 0;
+      end
+      if (stalled < 40)
+        fail("the block kept taking quads with every credit withheld");
+      offer_queue.delete();
+    end
+    count = int'(quads_total - quads_before);
+
+    // copies of consecutive quads meet in one bank from different lanes
+    masks = '{8'h03, 8'h02, 8'h01, 8'h03, 8'h02};
+    quad_index = int'(rng.below(4));
+    foreach (masks[i]) begin
+      quad = make_quad(2 * tile_x + (quad_index & 1), 2 * tile_y + (quad_index >> 1), 4'b1111, masks[i]);
+      offer(quad);
+      for (int layer = 0; layer < 2; layer++)
+        if (masks[i][layer])
+          last[layer] = quad;
+    end
+    stalled = 0;
+    while (stalled < 40 && (offer_queue.size() > 0 || offer_active)) begin
+      @(posedge clk);
+      stalled = (quad_valid === 1'b1 && quad_ready === 1'b0) ? stalled + 1 : 0;
+    end
+    wait_cycles(20);
+    credit_hold = 0;
+    wait_offers();
+    flush();
+    for (int layer = 0; layer < 2; layer++)
+      for (int p = 0; p < 4; p++)
+        expect_pixel(layer, last[layer].x, last[layer].y, p, last[layer].color[32 * p +: 32],
+                     $sformatf("layer %0d after copies that waited for a bank (lead %0d)", layer, lead));
+  endtask
+
+  // The stream first runs until the block stops, which gives the number of quads it takes.
+  // Leads just short of that number leave a stereo quad in the lane register with one of
+  // its banks stopped and the other free.
+  task automatic run_lanes_together();
+    int tile_x;
+    int tile_y;
+    int other_x;
+    int other_y;
+    int count;
+    int taken;
+    tile_x = int'(rng.below(24));
+    tile_y = int'(rng.below(12));
+    do begin
+      other_x = int'(rng.below(24));
+      other_y = int'(rng.below(12));
+    end while (bank_of(1, other_x, other_y) != bank_of(1, tile_x, tile_y) || (other_x == tile_x && other_y == tile_y));
+    count = 0;
+    for (int round = 0; round < 8; round++) begin
+      lanes_together(tile_x, tile_y, other_x, other_y, round == 0 ? -1 : count - 13 + round, taken);
+      if (round == 0) begin
+        count = taken;
+        if (trace)
+          $display("%0d lanes: the block took %0d quads with every credit withheld", cycle, count);
+      end
+    end
+  endtask
+
   // credits withheld, returned in bursts and with random delays
   task automatic run_starve();
     program_layer(0, 34'h0_0100_0000, 12'd24, 2'd2);
     program_layer(1, 34'h0_0200_0000, 12'd24, 2'd0);
     credit_delay_min = 1;
     credit_delay_max = 40;
+    run_lanes_together();
     offer_random(400, 24, 12, 8'h03);
     fork
       wait_offers();
