@@ -121,6 +121,12 @@ module tb_mangabey_rop;
   int held_pixels = 0;
   longint unsigned held_since = 0;
 
+  // beats kept for cases that check them one by one
+  bit beat_logging = 0;
+  logic [39:5] logged_addr [$];
+  logic [31:0] logged_byte_en [$];
+  logic [255:0] logged_data [$];
+
   // L2 slice image and the pixels still owed by the block
   logic [7:0] l2_image [longint unsigned];
   int tile_beats [longint unsigned];
@@ -283,6 +289,11 @@ module tb_mangabey_rop;
     if ($isunknown(l2_byte_en) || $isunknown(l2_addr)) begin
       fail("beat with unknown address or byte enables");
       return;
+    end
+    if (beat_logging) begin
+      logged_addr.push_back(l2_addr);
+      logged_byte_en.push_back(l2_byte_en);
+      logged_data.push_back(l2_data);
     end
     if (tile_beats.exists(longint'(l2_addr[39:6])))
       tile_beats[longint'(l2_addr[39:6])]++;
@@ -883,6 +894,8 @@ module tb_mangabey_rop;
     end
     flush();
 
+    swizzle_table();
+
     // empty quads alone must leave nothing to send
     for (int i = 0; i < 8; i++)
       offer(make_quad(int'(rng.below(16)), int'(rng.below(16)), 4'(rng.below(16)), 8'h00));
@@ -891,6 +904,38 @@ module tb_mangabey_rop;
     wait_offers();
     flush();
     check_idle_registers();
+  endtask
+
+  // Worked addresses of the addressing table (base 0x100 tiles, pitch 64, quad (19, 7)),
+  // typed in rather than taken from the model, so that the model cannot share a wrong map.
+  task automatic swizzle_table();
+    logic [39:0] pixel_zero [4];
+    logic [39:0] model_address;
+    quad_t quad;
+    pixel_zero = '{40'h72_70, 40'h72_30, 40'h71_70, 40'h73_F0};
+    for (int mode = 0; mode < 4; mode++) begin
+      program_layer(5, 34'h100, 12'd64, 2'(mode));
+      model_address = 40'(model.pixel_address(5, 12'd19, 12'd7, 0) << 2);
+      if (model_address !== pixel_zero[mode])
+        fail($sformatf("swizzle mode %0d: the model puts pixel 0 of quad (19, 7) at 0x%010h, not 0x%010h", mode,
+                       model_address, pixel_zero[mode]));
+      quad = make_quad(19, 7, 4'b1111, 8'h20);
+      logged_addr.delete();
+      logged_byte_en.delete();
+      logged_data.delete();
+      beat_logging = 1;
+      offer(quad);
+      wait_offers();
+      flush();
+      beat_logging = 0;
+      if (logged_addr.size() != 1)
+        fail($sformatf("swizzle mode %0d: %0d beats for one quad", mode, logged_addr.size()));
+      else if (logged_addr[0] !== pixel_zero[mode][39:5] || logged_byte_en[0] !== 32'hFFFF << pixel_zero[mode][4:0] ||
+               logged_data[0][8 * pixel_zero[mode][4:0] +: 128] !== quad.color)
+        fail($sformatf("swizzle mode %0d: beat to 0x%010h with enables %08h, expected 0x%010h with %08h", mode,
+                       {logged_addr[0], 5'd0}, logged_byte_en[0], {pixel_zero[mode][39:5], 5'd0},
+                       32'hFFFF << pixel_zero[mode][4:0]));
+    end
   endtask
 
   // a tile of layer 0 in a bank, in the slot given, or with slot -1 in none of the slots listed
