@@ -739,11 +739,13 @@ module tb_mangabey_rop;
     end
   endtask
 
+  // Register accesses go through one call site each, because the simulator build copies a
+  // task into every place that calls it.
   task automatic program_layer(int layer, logic [33:0] base, logic [11:0] pitch, logic [1:0] swizzle);
-    apb_write(layer_register(layer, 0), base[31:0]);
-    apb_write(layer_register(layer, 1), {30'd0, base[33:32]});
-    apb_write(layer_register(layer, 2), {20'd0, pitch});
-    apb_write(layer_register(layer, 3), {30'd0, swizzle});
+    logic [31:0] values [4];
+    values = '{base[31:0], {30'd0, base[33:32]}, {20'd0, pitch}, {30'd0, swizzle}};
+    for (int index = 0; index < 4; index++)
+      apb_write(layer_register(layer, index), values[index]);
   endtask
 
   task automatic check_idle_registers();
@@ -752,9 +754,8 @@ module tb_mangabey_rop;
       flush();
     wait_credits();
     wait_cycles(4);
-    apb_check(ADDR_STATUS);
-    apb_check(ADDR_QUADS);
-    apb_check(ADDR_BEATS);
+    for (int index = 1; index < 4; index++)
+      apb_check(12'(index * 4));
   endtask
 
   task automatic check_layer_registers();
@@ -1564,8 +1565,8 @@ module tb_mangabey_rop;
 
   // stereo traffic for reset runs, with surfaces set up after each reset
   task automatic setup_stereo();
-    program_layer(0, 34'h0_0900_0000, 12'd16, 2'd1);
-    program_layer(1, 34'h0_0A00_0000, 12'd16, 2'd0);
+    for (int layer = 0; layer < 2; layer++)
+      program_layer(layer, layer == 0 ? 34'h0_0900_0000 : 34'h0_0A00_0000, 12'd16, layer == 0 ? 2'd1 : 2'd0);
   endtask
 
   // after rst_n rises with flush_req high: one flush that sends nothing, then flush_done
