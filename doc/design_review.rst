@@ -1,10 +1,12 @@
 Mangabey-ROP design review
 ==========================
 
-The plan was reviewed once before design work, against the requirements
-alone. Each finding below comes with the case that fails, the change made to the plan, and the test or run that covers
-it. No requirement was eased. Later changes to the architecture get the same
-review.
+The plan was reviewed before design work, against the requirements alone
+(DR1 to DR9), and again after the first full pass, by reading the plan and the
+requirements (DR10 to DR14). Each finding below comes with the case that
+fails, the change made to the plan or the design, and the test or run that
+covers it. No requirement was eased. Later changes to the architecture get the
+same review.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +62,28 @@ review.
      - Registering the macro outputs at t+2 moved the write to t+5, six cycles against five.
      - The tag is compared on the raw macro output at t+2, the line is registered at t+2, merged at t+3 and written at t+4.
      - Assertion in the tile store that an uncontended eviction writes at t+4, checked in every bench run; placed timing of the t+2 path
+   * - DR10
+     - high
+     - Resets are synchronous and the clock gates open on a bank, stage or write enable. A bank that holds rows and partial slots and sits idle has its gates closed, so a reset would leave its valid flops set and the next flush would send pixels from before the reset. The layer registers, gated by a write strobe that reset refuses, would never reset.
+     - Already in the design: every gate that clocks reset registers has the synchronized reset in its enable or is always enabled, so a reset of one cycle reaches them. The plan now says so.
+     - Bench run test=reset_core (one-cycle and long rst_n pulses on idle banks that hold rows and partial slots, layer registers read back, then a flush that must send nothing)
+   * - DR11
+     - high
+     - An eviction that finds its slot draining returns to t+1. The plan gave replays no rank, so a newer eviction of the same line could issue first and leave the older colour in memory, or two replays could meet at t+1.
+     - Already in the design: an eviction leaves the queue only when accepted at t+2, one eviction is between t+1 and t+2 at a time, and a replay stays at the queue head, so replays keep eviction order. The plan now says so. The bank pipeline model replays from its queue head and cancels the t+1 issue in the cycle of a replay.
+     - Bench run test=conflict (evictions L, M, L' and N with L's slot draining, for a completion drain and a conflict drain, in every bank); bank pipeline model
+   * - DR12
+     - high
+     - The copies of one quad go to different banks, but if the two lanes stalled apart, a copy of a later quad on the other lane could reach the same bank in the same cycle or pass an older copy of the same line.
+     - Already in the design: both copies of an issue cycle share one lane queue entry and one lane register, which sends them together once both banks hold a credit. The plan now says so.
+     - Bench run test=starve (one pixel with changing layer masks while banks are out of credits)
+   * - DR13
+     - high
+     - A flush request still high when a reset of the clk domain ends could be read as a new edge or as one already seen. Under the second reading, which the block followed, a front end that holds flush_req until flush_done waits forever after a reset during a flush.
+     - Fixed in the design: the edge detector resets armed, so the held request starts a new flush after the reset. It has nothing to send and ends with flush_done. The interface specification states it.
+     - Bench run test=reset_core (rst_n pulsed during a flush with flush_req held high)
+   * - DR14
+     - medium
+     - The plan named four swizzle modes but gave no mapping, so the RTL and the reference model could agree on one while the units that read the surfaces expect another.
+     - Already specified in the interface specification as exact bit mappings. Worked addresses for each mode and the surface footprint rule were added.
+     - Bench run test=layers (the worked addresses, written as constants in the bench, for all four modes)
