@@ -36,6 +36,7 @@
     "files": [
       "tb/rop_ref_model.sv",
       "tb/rop_tb_pkg.sv",
+      "tb/rop_bank_model.sv",
       "tb/tb_mangabey_rop.sv"
     ],
     "inc": [],
