@@ -12,7 +12,7 @@ BENCH_RTL := rtl/rop_pkg.sv $(filter-out rtl/rop_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_TB)),)
-BENCH_TB := tb/rop_ref_model.sv tb/rop_tb_pkg.sv tb/tb_mangabey_rop.sv
+BENCH_TB := tb/rop_ref_model.sv tb/rop_tb_pkg.sv tb/rop_bank_model.sv tb/tb_mangabey_rop.sv
 endif
 BENCH_FILES := $(BENCH_RTL) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard tb/macros/*.sv)) $(BENCH_TB)
 BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'

@@ -1579,7 +1579,42 @@ module tb_mangabey_rop;
     if (figure < 450)
       fail($sformatf("one bank sustains %0d merged evictions per thousand cycles, short of one every two cycles", figure));
     flush();
+    run_victim_case();
     check_idle_registers();
+  endtask
+
+  // the combine rows' victim choice in every bank, beat for beat against a model of the bank
+  rop_bank_pkg::rop_victim_case victim_case;
+  bit victim_listen = 0;
+
+  always @(posedge clk)
+    if (victim_listen && core_up && !core_quiet && l2_valid === 1'b1)
+      victim_case.take_beat(l2_addr, l2_byte_en, l2_data);
+
+  task automatic run_victim_case();
+    string messages [$];
+    int round;
+    longint unsigned start_cycle;
+    program_layer(0, 34'h0_0E00_0000, 12'd64, 2'd1);
+    victim_case = new(model, seed);
+    start_cycle = cycle;
+    round = 0;
+    while (victim_case.more_rounds(round)) begin
+      victim_case.build_round();
+      foreach (victim_case.offers[i])
+        offer(victim_case.offers[i]);
+      victim_listen = 1;
+      wait_offers();
+      flush();
+      victim_listen = 0;
+      victim_case.check_round(round, messages);
+      round++;
+    end
+    victim_case.check_goals(messages);
+    foreach (messages[i])
+      fail(messages[i]);
+    $display("victim: %0d decisions in %0d rounds and %0d cycles, %0d beats compared", victim_case.decision_total(),
+             round, cycle - start_cycle, victim_case.beats_total);
   endtask
 
   // protocol model counterexamples, one event a line: layer L base B pitch P swizzle S,
