@@ -68,3 +68,13 @@ Each run's record is the file named in the first column.
      - 0
      - 15,655
      - Sign-off slew 244.2 ps worst (was 31 pins over 320 ps), setup +22.7 ps, hold +6.1 ps
+   * - signoff_second.rst
+     - Flush request edge detector reset armed, rebuilt from synthesis with the same scripts
+     - Final, whole sign-off
+     - +86.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 15,818 (sign-off)
+     - SIGNOFF PASS; sign-off setup +91.3 ps, hold +5.3 ps (shift, FF), IR 2.80%, 90.1 mW
