@@ -57,7 +57,10 @@ tile store forced on for a full evicted line) survives. By reading the RTL
 it changes no output: the extra read happens only for a full line, whose
 merge takes no stored pixel, and the beat registers load the line data only
 in the cycle after a drain read, which never shares a cycle with an eviction
-read. This reasoning has not been proved by a tool.
+read. This reasoning has not been proved by a tool. The command's own
+equivalence proof for this mutant, and its search for reads that no output
+uses, both stopped at their time limits with empty logs, so it stays a
+survivor.
 
 Bench changes seen failing
 --------------------------

@@ -47,7 +47,8 @@ the last column names another source.
   full-tile figure was measured by a variant of the merge run on an earlier
   database and is not a committed check.
 - Mutant 102 (an extra line read in the tile store) survives. By reading the
-  RTL it changes no output, which has not been proved by a tool.
+  RTL it changes no output, which has not been proved by a tool: the sign-off
+  command's own proof stopped at its time limit.
 - Timing and power that touch the SRAM macros rest on typical-only views and
   are estimates. The IR drop rests on an estimated bump map.
 - The RTL check proves all but 36 of 90,230 compare points. Those 36 rest on
