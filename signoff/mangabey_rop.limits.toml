@@ -103,3 +103,9 @@ macro_mw.fakeram_32x46 = 0.8
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 900
+
+# outline frozen at RTL freeze: 229.824 x 153.36 um die, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35245
+max = 35246
