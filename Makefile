@@ -31,6 +31,11 @@ ci:
 # every level from the RTL to GDS, the whole sign-off run, then the project's own checks
 # Each step runs even when an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/mangabey_rop
+SIGNOFF_JOBS ?= 8
+
+# RELEASE=1 holds the run to the release bars, where nothing may be open
+# RECORD=1 writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 .PHONY: signoff
 signoff:
@@ -38,7 +43,7 @@ signoff:
 	$(MAKE) libs synth floorplan place cts route eco final || { echo "signoff: the build stopped"; exit 1; }
 	failed=""
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/mangabey_rop.toml -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || failed="$$failed sign-off"
+	signoff run signoff/mangabey_rop.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log || failed="$$failed sign-off"
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off-verdict"
 	$(MAKE) check-cells || failed="$$failed check-cells"
 	$(MAKE) checks RESET_NETLIST=$(BUILD)/flow/5_final.v || failed="$$failed checks"
