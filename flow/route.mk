@@ -68,15 +68,47 @@ clock-report-fault: $(FLOW_OUT)/5_final.odb
 	grep '^FAIL' $(REPORT_OUT)/clock_fault.rpt
 
 # hand-off views, each corner's Liberty in a session of its own
-handoff: $(VIEW_OUT)/mangabey_rop.lef
+VIEW_WORK := $(FLOW_OUT)/views
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEW_OUT)/mangabey_rop,.gds .lef .v $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+
+handoff: $(VIEW_OUT)/checksums.txt
+
+$(VIEW_FILES) $(VIEW_OUT)/mangabey_rop_pins.txt: $(VIEW_OUT)/checksums.txt ;
 
 $(STAMPS)/views.sum: | $(FLOW_OUT)/5_final.odb
 
-$(VIEW_OUT)/mangabey_rop.lef: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl)
+$(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl flow/view_sdc.tcl scripts/read_abstract.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
 	set -e
-	mkdir -p $(VIEW_OUT)
+	rm -rf $(VIEW_OUT)
+	mkdir -p $(VIEW_OUT) $(VIEW_WORK)
 	for corner in FF TT SS; do
-	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_OUT)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_OUT)/views_$$corner.log; exit 1; }
+	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_WORK)/views_$$corner.log; exit 1; }
 	done
-	ls $(VIEW_OUT)
+	grep '^supply' $(VIEW_WORK)/views_SS.log
+
+	# plain SDC for each mode, its -min delays from the FF session
+	for mode in $(VIEW_MODES); do
+	  for corner in FF SS; do
+	    log=$(VIEW_WORK)/sdc_$${mode}_$$corner.log
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/view_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }
+	  done
+	  grep '^wrote' $(VIEW_WORK)/sdc_$${mode}_SS.log
+	done
+
+	# abstract read back alone
+	$(PNR) scripts/read_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -30 $(VIEW_WORK)/abstract.log; exit 1; }
+	grep -A 3 '^supply pins' $(VIEW_OUT)/mangabey_rop_pins.txt
+
+	# sizes and checksums
+	cd $(VIEW_OUT)
+	{
+	  printf '%-24s %12s  %s\n' file bytes sha256
+	  for file in $(notdir $(VIEW_FILES)) mangabey_rop_pins.txt; do
+	    [ -f $$file ] || { echo "handoff: $$file was not written" >&2; exit 1; }
+	    printf '%-24s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)
+	  done
+	} > checksums.txt.new
+	mv checksums.txt.new checksums.txt
+	cat checksums.txt

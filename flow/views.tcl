@@ -2,11 +2,12 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set corner $::env(VIEW_CORNER)
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$root/build/views"}]
-file mkdir $view_dir
+set work_dir $flow_dir/views
+file mkdir $view_dir $work_dir
 
 # The timing model would count the ports' driving cells into every arc, so the views are
 # timed from a copy of the SDC without them.
-set view_sdc $view_dir/mangabey_rop.sdc
+set view_sdc $work_dir/timing_model.sdc
 set source [open $func_sdc]
 set target [open $view_sdc w]
 foreach line [split [read $source] \n] {
@@ -25,6 +26,26 @@ write_timing_model -library_name mangabey_rop_$corner $view_dir/mangabey_rop_$co
 report_clock_latency
 
 if {$corner eq "SS"} {
+  # supply straps on the pin layer, against the block pins that the abstract takes
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no block pin $name" }
+    set pin_shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { lappend pin_shapes [[$box getTechLayer] getName] }
+    }
+    foreach layer [lsort -unique $pin_shapes] {
+      set straps 0
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach shape [$swire getWires] {
+          if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} { incr straps }
+        }
+      }
+      puts "supply $name [$bterm getSigType] $layer: [llength [lsearch -all $pin_shapes $layer]] pin shapes, $straps straps"
+    }
+  }
+
   write_abstract_lef -bloat_occupied_layers $view_dir/mangabey_rop.lef
   write_verilog -remove_cells $filler_cells $view_dir/mangabey_rop.v
   foreach spef_corner $corners {
