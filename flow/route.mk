@@ -112,3 +112,34 @@ $(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views
 	} > checksums.txt.new
 	mv checksums.txt.new checksums.txt
 	cat checksums.txt
+
+# The plain SDC of each mode, read alone, must give the committed constraints' worst slack,
+# setup at SS and hold at FF. CHECK_VIEW_DIR can point at another copy of the views.
+CHECK_VIEW_DIR ?= $(VIEW_OUT)
+SLACK_TOLERANCE ?= 1
+
+.PHONY: handoff-check
+handoff-check: $(VIEW_OUT)/checksums.txt
+	set -u
+	mkdir -p $(VIEW_WORK)/check
+	results=$(VIEW_WORK)/check/slack.txt
+	rm -f $$results
+	status=0
+	for mode in $(VIEW_MODES); do
+	  for corner in SS FF; do
+	    log=$(VIEW_WORK)/check/$${mode}_committed_$$corner.log
+	    SLACK_LABEL="$$mode committed" SLACK_CORNER=$$corner SLACK_SDC=constraints/$$mode.sdc CLOCK_TREE_BUILT=1 \
+	      SLACK_RESULTS=$$results $(PNR) scripts/view_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }
+	    log=$(VIEW_WORK)/check/$${mode}_view_$$corner.log
+	    SLACK_LABEL="$$mode view" SLACK_CORNER=$$corner SLACK_SDC=$(CHECK_VIEW_DIR)/mangabey_rop_$$mode.sdc \
+	      SLACK_RESULTS=$$results $(PNR) scripts/view_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }
+	    if grep -E '^\[(WARNING|ERROR)' $$log; then
+	      echo "handoff-check: mangabey_rop_$$mode.sdc is not read cleanly at $$corner"
+	      status=1
+	    fi
+	  done
+	done
+	python3 scripts/compare_slack.py $$results --modes $(VIEW_MODES) --tolerance $(SLACK_TOLERANCE) \
+	  | tee $(VIEW_WORK)/check/slack_compare.txt
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1
+	exit $$status
