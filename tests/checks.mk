@@ -7,7 +7,7 @@ KIT_R_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(KIT
 APPROVED_LIST := build/lib/approved_cells.txt
 CHECK_TIMEOUT := 1800
 
-CELLS_NETLIST ?= build/flow/5_final.v
+CELLS_NETLIST ?= $(VIEW_OUT)/mangabey_rop.v
 RESET_NETLIST ?= build/synth/mangabey_rop.v
 SCAN_NETLIST ?= build/flow/5_final.v
 SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
@@ -39,11 +39,13 @@ $(CHECKS)/cells/models.f: $(KIT_R_MODELS)
 	done
 	ls $(KIT_R_MODELS) $(@D)/*.v > $@
 
-# approved cell list
-check-cells:
+# approved cell list, by default on the delivered netlist
+# The delivered netlist is brought up to date first. Any other path is checked as it
+# stands, and a missing file fails the check.
+check-cells: $(APPROVED_LIST) $(filter $(VIEW_OUT)/mangabey_rop.v,$(CELLS_NETLIST))
 	python3 scripts/check_cells.py $(CELLS_NETLIST) --list $(APPROVED_LIST)
 
-check-cells-fault:
+check-cells-fault: $(APPROVED_LIST)
 	@set -u
 	mkdir -p $(CHECKS)/fault
 	log=$(CHECKS)/fault/cells_banned.log
