@@ -77,13 +77,13 @@ foreach mterm [$master getMTerms] {
       if {[dict exists $supplies $name]} continue
       set edge inside
       if {[$box xMin] <= 0} {
-        set edge left
+        set edge west
       } elseif {[$box xMax] >= $width} {
-        set edge right
+        set edge east
       } elseif {[$box yMax] >= $height} {
-        set edge top
+        set edge north
       } elseif {[$box yMin] <= 0} {
-        set edge bottom
+        set edge south
       }
       if {$edge eq "inside"} { lappend errors "$name has a shape on $layer away from the boundary" }
       lappend places $layer,$edge
@@ -125,8 +125,8 @@ set missing {}
 foreach port $ports { if {$port ni $signal_pins} { lappend missing $port } }
 set extra {}
 foreach pin $signal_pins { if {$pin ni $ports} { lappend extra $pin } }
-if {[llength $missing]} { lappend errors "[llength $missing] ports without a pin: [lrange $missing 0 4]" }
-if {[llength $extra]} { lappend errors "[llength $extra] pins that are not ports: [lrange $extra 0 4]" }
+if {[llength $missing]} { lappend errors "ports without a pin ([llength $missing]): [lrange $missing 0 4]" }
+if {[llength $extra]} { lappend errors "pins that are not ports ([llength $extra]): [lrange $extra 0 4]" }
 
 # obstructions
 set obstruction_count {}
@@ -150,8 +150,8 @@ puts $target [format "macro %s, %.3f x %.3f um, %d signal pins, %d ports in %s" 
   [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength $signal_pins] [llength $ports] [shown $view_netlist]]
 puts $target ""
 puts $target "signal pins by layer and edge"
-puts $target [format "%-8s %6s %6s %6s %6s %6s" layer left right top bottom total]
-set edges {left right top bottom}
+puts $target [format "%-8s %6s %6s %6s %6s %6s" layer west east north south total]
+set edges {west east north south}
 foreach layer [lsort -unique $signal_layers] {
   set row [lmap edge $edges { expr {[dict exists $signal_count $layer,$edge] ? [dict get $signal_count $layer,$edge] : 0} }]
   puts $target [format "%-8s %6d %6d %6d %6d %6d" $layer {*}$row [tcl::mathop::+ {*}$row]]
