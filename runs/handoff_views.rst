@@ -1,0 +1,213 @@
+Hand-off views
+==============
+
+The chip integration team takes the block from ``make handoff``, which writes
+every view into ``build/views`` from the final database. The views in this
+record were written from the clean rebuild of commit
+da07878ad0d5ab6bf2af598a335961761d6ebe1f, in which every stage from synthesis
+to ``5_final.odb`` had been run by ``make``. ``make handoff`` started from that
+database and ran no earlier stage.
+
+======================================= ==========================================
+View                                    File in ``build/views``
+======================================= ==========================================
+Layout                                  ``mangabey_rop.gds``
+Abstract                                ``mangabey_rop.lef``
+Netlist                                 ``mangabey_rop.v``
+Timing models at SS, TT and FF          ``mangabey_rop_SS.lib`` and so on
+Parasitics at SS, TT and FF             ``mangabey_rop_SS.spef`` and so on
+Constraints of the two modes            ``mangabey_rop_func.sdc``, ``mangabey_rop_shift.sdc``
+Pins of the abstract by layer           ``mangabey_rop_pins.txt``
+Sizes and SHA-256 of the files above    ``checksums.txt``
+======================================= ==========================================
+
+Logs, the raw SDC files and the SDC copy for the timing models are kept in
+``build/flow/views``, out of the delivered folder.
+
+Commands
+--------
+
+The figures below come from these commands, each run once on the database
+above after the last change to the scripts::
+
+  make handoff                  (76 s)
+  make handoff-check            (47 s)
+  make check-cells
+  make check-cells-fault
+
+Each timing model is still written in a session with one corner. The SS
+Liberty view, the abstract and the netlist are the same byte for byte as
+those written by the previous hand-off rule on the same database.
+
+Constraints for each mode
+-------------------------
+
+Both committed SDC files set every port delay against the mean clock arrival
+through the sign-off command's helper, which names a register near the mean
+as ``-reference_pin``. A parent has neither the helper nor that register.
+``flow/view_sdc.tcl`` reads each committed SDC on the final database with the
+SPEF of one corner, writes it out with ``write_sdc`` and replaces every
+reference pin by the register's clock arrival. Input delays add the late
+arrival to ``-max`` and the early arrival to ``-min``. Output delays subtract
+the early arrival from ``-max`` and the late arrival from ``-min``, because
+the reference register then stands for the capturing one. The ``-max``
+delays are taken from the SS session and the ``-min`` delays from the FF
+session, since setup binds at SS and hold at FF. In the functional mode, for
+example, the 380 ps input budget of ``quad_valid`` becomes 679.949 ps, and
+the 380 ps output budget of ``quad_ready`` becomes 121.741 ps.
+
+``make handoff-check`` reads each written SDC alone (nothing sourced, and
+``::clock_tree_built`` unset) in a fresh session of the flow's timer on the
+final database, with the flow's SPEF of the corner. The committed SDC is read
+the same way in a session of its own. The rule fails if a gated figure
+differs by more than 1 ps, if a file is missing or if the timer warns while
+reading a written SDC. Slack is in ps.
+
+====== ====================== ====== ========== ========= ========== =====
+Mode   Figure                 Corner Committed  Hand-off  Difference Gated
+====== ====================== ====== ========== ========= ========== =====
+func   setup                  SS     +86.684    +86.684   0.000      yes
+func   hold                   FF     +7.009     +7.009    0.000      yes
+func   setup from inputs      SS     +139.170   +139.171  +0.001     yes
+func   hold from inputs       FF     +11.834    +11.834   0.000      yes
+func   setup to outputs       SS     +139.966   +116.321  -23.645    no
+func   hold to outputs        FF     +46.196    +34.114   -12.082    no
+shift  setup                  SS     +5195.045  +5195.045 0.000      yes
+shift  hold                   FF     +7.009     +7.009    0.000      yes
+shift  setup from inputs      SS     +5195.046  +5195.046 0.000      yes
+shift  hold from inputs       FF     +8.180     +8.180    0.000      yes
+shift  setup to outputs       SS     +5517.269  +5504.370 -12.899    no
+shift  hold to outputs        FF     +46.196    +34.114   -12.082    no
+====== ====================== ====== ========== ========= ========== =====
+
+The worst setup and hold slack of both modes agree, and so do the paths from
+inputs, which the timer gives no reconvergence credit against the reference
+register. The worst setup in shift mode is such a path, from ``rst_n``. The
+difference of 0.001 ps comes from writing the delays to 1 fs.
+
+Paths to outputs do not agree, and no plain SDC can make them. Against a
+reference pin the timer credits the clock path that the launching register
+shares with the reference register, and a delay against the ideal clock
+edge carries no such credit. The worst output path at SS in the functional
+mode (``u_flush_ctl.status_busy`` to ``status_busy``) shows the whole
+difference::
+
+  committed    23.645 1194.904   clock reconvergence pessimism
+                      139.966   slack (MET)
+  hand-off      0.000  913.000   clock reconvergence pessimism
+                      116.321   slack (MET)
+
+The hand-off SDC is therefore tighter than the committed constraints on
+output paths. On this database the worst output slack is 23.6 ps lower for
+setup at SS and 12.1 ps lower for hold at FF in the functional mode.
+
+Abstract
+--------
+
+The grid (``flow/pdn.tcl``) has rails on M1 and M2 and straps on M5 to M9,
+and is defined with its pins on M9, so the grid generator makes the VDD and
+VSS block pins from the M9 straps. These straps are the ones a parent
+connects to. ``write_abstract_lef`` already writes them as ``PIN VDD`` with
+``USE POWER`` and ``PIN VSS`` with ``USE GROUND``, one port shape for each
+strap, so no pin had to be added in the view step. The SS view session counts
+them against the database::
+
+  supply VDD POWER M9: 21 pin shapes, 21 straps
+  supply VSS GROUND M9: 21 pin shapes, 21 straps
+
+``scripts/read_abstract.tcl`` reads the technology LEF and the abstract alone
+and writes ``mangabey_rop_pins.txt``. It fails if a supply pin is missing,
+has the wrong use or has no shape, if a signal pin has no shape or lies away
+from the boundary, or if the signal pins and the ports of the delivered
+netlist differ. All 645 ports have a pin.
+
+======= ====== ====== ====== ======= =======
+Layer   West   East   North  South   Total
+======= ====== ====== ====== ======= =======
+M4      93     0      0      0       93
+M5      0      0      87     185     272
+M6      73     0      0      0       73
+M7      0      0      67     140     207
+======= ====== ====== ====== ======= =======
+
+===== ====== ===== ====== ======== ======== =============== =========
+Pin   Use    Layer Shapes Width    Pitch    First strap (x) Direction
+===== ====== ===== ====== ======== ======== =============== =========
+VDD   POWER  M9    21     1.600 um 10.8 um  11.080 um       vertical
+VSS   GROUND M9    21     1.600 um 10.8 um  5.680 um        vertical
+===== ====== ===== ====== ======== ======== =============== =========
+
+The obstructions are one rectangle over the whole die on each of M1 to M9
+and on the six threshold-voltage implant layers, so every pin lies inside
+the obstruction of its own layer.
+
+Checksums
+---------
+
+``checksums.txt`` lists the 12 files above with their sizes and SHA-256. It
+is written last, so a folder without it is incomplete. The three SPEF files
+have the same checksum, because a single set of extraction rules serves every
+ASAP7 corner.
+
+Approved cells
+--------------
+
+``make check-cells`` now checks the delivered netlist by default, which it
+brings up to date first, and ``CELLS_NETLIST`` points it at any other copy.
+The delivered netlist is the same byte for byte as ``build/flow/5_final.v``::
+
+  netlist build/views/mangabey_rop.v, top mangabey_rop
+  flavour    instances
+  R              85787
+  L               3013
+  SL              4879
+  macro             24
+  physical        4804
+  other              0
+  off list           0
+  SLVT share 5.21% of 93679 standard cells (limit 35%)
+  check_cells: PASS
+
+``make check-cells-fault`` still passes on the two committed bad netlists.
+
+Bad inputs
+----------
+
+Each check was run once on a bad input in a scratch folder, which was then
+removed.
+
+=================================================================== ====================================================================
+Input                                                               Result
+=================================================================== ====================================================================
+Shift SDC with the ``rst_n`` input ``-max`` delay raised by 5 ps    ``handoff-check`` failed, shift setup and setup from inputs -5.000 ps
+Shift SDC with the same delay rounded up by 0.051 ps                ``handoff-check`` passed, -0.050 ps
+Functional SDC removed                                              ``handoff-check`` failed, file not found and six figures missing
+Functional SDC with a ``set_load`` on a port that does not exist    ``handoff-check`` failed, timer warning STA-0366 at SS and FF
+Abstract without ``PIN VSS``                                        read-back failed, no supply pin VSS
+Abstract with ``USE SIGNAL`` on VDD                                 read-back failed, VDD is USE SIGNAL, not POWER
+Abstract without the ``quad_valid`` pin                             read-back failed, port without a pin (quad_valid)
+View netlist with one ``INVx1`` changed to ``INVxp33``              ``check-cells`` failed, INVxp33_ASAP7_75t_R off the approved list
+``tests/cases/cells_banned.v``, ``tests/cases/cells_slvt.v``        ``check-cells`` failed on the banned cells and on the SLVT share
+Missing netlist                                                     ``check-cells`` failed, file not found
+=================================================================== ====================================================================
+
+The abstract read-back was run directly on the bad LEF files with
+``ABSTRACT_LEF``, not through ``make handoff``.
+
+Not checked
+-----------
+
+No parent has read these views. Whether a parent's router accepts pins that
+lie inside the whole-die obstructions, and reaches the M9 supply straps
+through V9 from above, has not been tried.
+
+The hand-off SDC was compared only for setup at SS and hold at FF. A hold run
+at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
+arrivals. The written SDC carries none of the committed comments, so the
+reasons for the case analysis, the derates and the exceptions stand only in
+the committed constraints.
+
+All figures here come from the flow's timer and extraction, not from the
+sign-off command. The timing models are made from the functional constraints
+alone, and were not compared with flat timing. The GDS was copied from the
+final stage and not checked again.
