@@ -43,8 +43,9 @@ Constraints for each mode
 -------------------------
 
 Both committed SDC files set every port delay against the mean clock arrival
-through the sign-off command's helper, which names a register near the mean
-as ``-reference_pin``. A parent has neither the helper nor that register.
+with ``at_mean_arrival``, a procedure that they source from the sign-off
+command and that names a register near the mean as ``-reference_pin``. A
+parent has neither the procedure nor that register.
 ``flow/view_sdc.tcl`` reads each committed SDC on the final database with the
 SPEF of one corner, writes it out with ``write_sdc`` and replaces every
 reference pin by the register's clock arrival. Input delays add the late
