@@ -60,7 +60,7 @@ the 380 ps output budget of ``quad_ready`` becomes 121.741 ps.
 ``make handoff-check`` reads each written SDC alone (nothing sourced, and
 ``::clock_tree_built`` unset) in a fresh session of the flow's timer on the
 final database, with the flow's SPEF of the corner. The committed SDC is read
-the same way in a session of its own. The rule fails if a gated figure
+in a session of its own, with ``::clock_tree_built`` set as in the flow. The rule fails if a gated figure
 differs by more than 1 ps, if a file is missing or if the timer warns while
 reading a written SDC. Slack is in ps.
 
