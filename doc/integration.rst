@@ -1,0 +1,404 @@
+Mangabey-ROP integration
+========================
+
+Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
+headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
+of 93,679 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
+outline. ``clk`` runs the block at 1.06 GHz (943 ps) and ``pclk`` its APB
+slave. The port behaviour is specified in Mangabey-ROP interface, and the
+budgets, floorplan and clocking are derived in Mangabey-ROP plan. Neither is
+repeated here.
+
+Figures come from two runs, and each table names the one behind it, so that
+the release run's figures can replace them row by row. The clean rebuild of
+commit da07878 took every stage from synthesis to GDS with ``make`` and gave
+the flow figures recorded for the signed-off database (setup +86.7 ps and
+hold +7.0 ps by the flow's own timer after the ECO, and the same clock
+report). The second whole sign-off run, recorded in
+``runs/signoff_second.rst``, ended SIGNOFF PASS.
+
+.. figure:: images/layout.png
+
+   The clean rebuild of commit da07878, drawn by ``make doc-picture``. Each
+   colour is the closed area of one unit's named cells, and the rest of the
+   logic is dark grey. The macros are numbered by bank. Pins are drawn as
+   ticks outside their edge, and the white line runs from the ``clk`` pin to
+   the root buffer and along the trunk to the core centre.
+
+Outline and layers
+------------------
+
+================================ ============================================ ======================================
+Item                             Value                                        Source
+================================ ============================================ ======================================
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the clean rebuild
+Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``
+                                 three per bank at the north and south edges
+Standard cells                   93,679, of which 5.21% SLVT                  ``make check-cells``, clean rebuild
+Tap and end cells                4,804                                        ``make check-cells``, clean rebuild
+Utilization after routing        64.5%                                        ``runs/signoff_second.rst``
+================================ ============================================ ======================================
+
+Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
+and the block's supply pins are its M9 straps. The abstract that
+``make handoff`` writes today obstructs every layer from M1 to M9 over the
+whole outline, with the signal pins at the die edge and the VDD and VSS
+straps on M9 as pins. The parent therefore places nothing over the block and
+routes no signal across it.
+
+======== ===================================================== ==========================================================
+Layer    Inside the block                                      Use by the parent above the block
+======== ===================================================== ==========================================================
+M1, M2   cell pins, supply rails on every row, signal routes   none
+M3 to M7 signal and clock routes, supply straps on M5 to M7,   none
+         signal pins on M4 to M7 at the die edge
+M8       horizontal supply straps                              none with the present abstract
+M9       vertical supply straps, which are the supply pins     connections onto the VDD and VSS strap pins only
+Pad      not used                                              bumps and their vias onto the M9 straps
+======== ===================================================== ==========================================================
+
+The straps take 3.2 um of every 10.8 um on M8 and on M9. The 7.6 um between
+them could carry parent signals across the block, but only with an abstract
+that leaves those tracks open, which the present hand-off does not write.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on M5 and M7 at the north and south
+edges and on M4 and M6 at the west edge. Pin shapes are 24 nm wide on M4 and
+M5 and 32 nm wide on M6 and M7. Positions are pin centres along the edge, as
+``make doc-picture`` prints them from ``build/flow/5_final.def`` of the clean
+rebuild. The register column follows each port through its buffers to the
+first registers in the clean rebuild's final database.
+
+==================================== ===== ====== ======================== ================================================
+Ports                                Edge  Layers Position (um)            Register behind the pins
+==================================== ===== ====== ======================== ================================================
+quad_valid, quad_color,              west  M4, M6 y 61.712 to 91.664       input stage skid buffer entries
+quad_coverage, quad_x, quad_y,                                             (``u_quad_in.u_skid``)
+quad_layer_mask
+quad_ready                           west  M4     y 89.292                 skid buffer ready flop (``u_quad_in.u_skid``)
+l2_valid, l2_addr, l2_data,          south M5, M7 x 104.940 to 144.876     link output register (``u_link``)
+l2_byte_en
+l2_credit                            south M7     x 107.152                link credit input register (``u_link``)
+flush_req                            north M7     x 21.008                 flush request register (``u_flush_ctl``)
+flush_done, status_busy              north M5     x 20.076 to 21.036       flush control (``u_flush_ctl``)
+apb_psel, apb_penable, apb_pwrite,   north M5, M7 x 7.824 to 20.940        APB slave (``u_apb``), on pclk
+apb_paddr, apb_pwdata, apb_prdata,
+apb_pready, apb_pslverr
+pclk                                 north M5     x 14.316                 first of 13 delay buffers (``pclk_delay``)
+rst_n                                north M5     x 16.524                 ``u_core_reset_sync``
+presetn                              north M7     x 16.400                 ``u_apb_reset_sync``, ``u_apb_core_reset_sync``
+scan_in                              north M5, M7 x 1.164 to 20.368        first flop of each chain
+scan_out                             north M5, M7 x 10.512 to 12.876       last flop of each chain, through an AND with
+                                                                           scan_en and a pin buffer
+scan_en                              north M7     x 20.624                 SE of every flop and clock gate, through a tree
+test_mode                            north M7     x 16.656                 bypass of the three reset synchronizers
+clk                                  north M7     x 227.856                root buffer ``clk_root`` (BUFx24_ASAP7_75t_SL)
+==================================== ===== ====== ======================== ================================================
+
+The north pins are not in bus order. From west to east the scan pins run
+scan_in[9] down to scan_in[3], scan_in[31], scan_in[30], scan_in[2],
+scan_in[29] down to scan_in[20], the 32 scan_out pins in no index order,
+scan_in[1], scan_in[19] down to scan_in[10], and scan_in[0]. The position of
+every bit is in the abstract.
+
+The port budgets of ``constraints/func.sdc`` count from the mean clock
+arrival at the block's registers, not from the clock pin. At SS that mean is
+299.6 ps after the ``clk`` pin (see Clocks). Every minimum delay is 0.
+
+==================================== ===== ================= ==================
+Ports                                Clock Input delay (ps)  Output delay (ps)
+==================================== ===== ================= ==================
+quad inputs, quad_ready              clk   380               380
+l2_valid, l2_addr, l2_data,          clk                     340
+l2_byte_en
+l2_credit                            clk   400
+flush_req, flush_done, status_busy   clk   515               515
+APB                                  pclk  2,000             2,000
+scan_in, scan_out 0 to 30            clk   471               471
+scan_in[31], scan_out[31]            pclk  2,500             2,500
+==================================== ===== ================= ==================
+
+rst_n and presetn are held to 943 ps from the pin with no hold check. The
+timing assumes a BUFx2_ASAP7_75t_R driving every input, a BUFx4_ASAP7_75t_R
+driving ``clk`` and ``pclk``, and 10 fF on every output. In shift mode every
+port has 4,000 ps of input and output delay against a 10 ns period.
+
+Power
+-----
+
+The block has one supply pair, VDD at 0.7 V nominal and VSS. Both nets are
+pins on their M9 straps, which run over the height of the core.
+
+===== ====== ========== ======================================= =====================
+Net   Straps Width (um) Centres (x, um)                         Extent (y, um)
+===== ====== ========== ======================================= =====================
+VDD   21     1.6        11.88 to 227.88, every 10.8             0.801 to 152.81
+VSS   21     1.6        6.48 to 222.48, every 10.8              0.801 to 152.559
+===== ====== ========== ======================================= =====================
+
+The pins are read from the abstract of ``make handoff`` and the strap layers
+below them from ``build/flow/5_final.def``, both of the clean rebuild. Widths
+and pitches are set in ``flow/settings.tcl``.
+
+======== ========== ========== ======================== =================================
+Layer    Direction  Width (um) Pitch per net (um)       First VDD and VSS centres (um)
+======== ========== ========== ======================== =================================
+M1, M2   horizontal 0.018      0.54 (every row)         y 1.08 and 0.81
+M5       vertical   0.12       2.16                     x 3.16 and 2.08
+M6       horizontal 0.288      4.32                     y 4.47 and 2.31
+M7       vertical   0.544      5.4                      x 6.48 and 3.78
+M8       horizontal 1.6        10.8                     y 11.61 and 6.21
+M9       vertical   1.6        10.8                     x 11.88 and 6.48
+======== ========== ========== ======================== =================================
+
+The static drop was computed in the whole sign-off run with ideal supplies at
+feed points on the M9 straps, which an estimated bump map gives
+(``[power]`` sources in ``signoff/mangabey_rop.toml``). Bumps stand in rows
+50 um apart, and each feeds its strap at two points 12 um apart. That makes
+17 VDD bumps with 34 feed points and 15 VSS bumps with 30.
+
+=================== =============================================== ==========================================
+Feed points (y, um) VDD bumps (x, um)                               VSS bumps (x, um)
+=================== =============================================== ==========================================
+14 and 26           11.88, 55.08, 98.28, 141.48, 184.68, 227.88     28.08, 71.28, 114.48, 157.68, 200.88
+64 and 76           33.48, 76.68, 119.88, 163.08, 206.28            49.68, 92.88, 136.08, 179.28, 222.48
+114 and 126         11.88, 55.08, 98.28, 141.48, 184.68, 227.88     28.08, 71.28, 114.48, 157.68, 200.88
+=================== =============================================== ==========================================
+
+===== ================= =============== ======================= ==========================
+Rail  Drop in the block Budget per rail Left for the parent     Source
+===== ================= =============== ======================= ==========================
+VDD   2.80% (19.6 mV)   3%              0.20% (1.4 mV)          ``runs/signoff_second.rst``
+VSS   2.07%             3%              0.93%                   ``runs/signoff_second.rst``
+===== ================= =============== ======================= ==========================
+
+The drops of the two levels add. The block's 2.80% on VDD was computed with
+ideal supplies at its feed points, so the parent's grid, from the bumps to the
+block's M9 straps, may drop no more than the remaining 0.20% of the 3% per
+rail, and 0.93% on VSS. The parent's budget is therefore known. A change of
+the block's grid for more headroom is a later job. Both figures rest on the
+estimated bump map and move with the package's own.
+
+The same run gives 90.1 mW on the stereo workload at TT, 70.4 mW of it in the
+macros. The macro power is what their Liberty views and the limits state, so
+it is an estimate.
+
+Clocks
+------
+
+``clk`` enters at the northeast corner, where the clock spine taps the slice.
+The pin drives one root buffer through about 3.5 fF of wire, and a trunk on M6
+and M7 with double width and spacing runs from that buffer to a second one of
+the same size at the core centre. A balanced tree with one level of clock
+gate per register hangs below it, and the 24 macro clock pins are on the
+register tree. ``pclk`` enters on the north edge above the front end and
+passes 13 delay buffers at the pin, which bring its registers to the mean
+``clk`` arrival, because shift mode times the APB crossing as one domain.
+
+===== ================= ===================== ===================== ===================== =====================
+Pin   Driver assumed    Load, SS / TT / FF    Slew rise/fall, SS    Slew rise/fall, TT    Slew rise/fall, FF
+                        (fF)                  (ps)                  (ps)                  (ps)
+===== ================= ===================== ===================== ===================== =====================
+clk   BUFx4_ASAP7_75t_R 5.3-5.9 / 5.5-6.1 /   32.2 / 29.1           21.5 / 19.6           15.9 / 14.9
+                        5.8-6.4
+pclk  BUFx4_ASAP7_75t_R 0.9-1.0 / 0.9-1.1 /   14.6 / 15.9           9.8 / 10.1            7.2 / 7.1
+                        1.0-1.1
+===== ================= ===================== ===================== ===================== =====================
+
+The driver is set in ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+the limits of ``signoff/mangabey_rop.limits.toml``. Loads and slews are the
+timer's on the clean rebuild, with ``constraints/func.sdc`` and each corner's
+SPEF (``report_net`` and the slew at the port). The block was closed with
+these edges and with 30 ps of setup and 10 ps of hold uncertainty on each
+clock. A spine that delivers a slower edge, or more jitter than that
+uncertainty covers, needs the block's timing rerun with its own figures.
+
+====== ===== ======= ========= ========== ========= ========== ===================
+Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
+                                                               the mean (ps)
+====== ===== ======= ========= ========== ========= ========== ===================
+SS     clk   29,352  279.2     299.6      324.6     45.4       9.4
+SS     pclk  87      309.7     310.3      310.9     1.2        0.6
+TT     clk   29,352  217.6     235.6      252.9     35.3       9.7
+TT     pclk  87      225.6     226.0      226.5     1.0        0.5
+FF     clk   29,352  185.5     202.4      215.4     29.9       10.3
+FF     pclk  87      176.4     177.0      177.4     1.0        0.5
+====== ===== ======= ========= ========== ========= ========== ===================
+
+The insertion delays are those of ``make clock-report`` on the clean rebuild,
+from the clock pin to the clock pins of the registers and macros, with each
+corner's SPEF. They carry the late derate of 1.05 from
+``constraints/func.sdc``. The same report at TT from a copy of the SDC
+without the derate lines gives 207.2, 224.4 and 240.9 ps for ``clk``. The
+mean is the figure to balance against at the spine, since the port budgets
+count from it.
+
+In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
+(Mangabey-ROP interface, section Ports). In shift mode both clocks come from
+the tester at 100 MHz and in phase, with ``scan_en`` and ``test_mode`` high
+(``constraints/shift.sdc``), so the tester must drive the two pins from one
+edge. Shift hold closed with +5.3 ps at FF in the whole sign-off run.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at their pins, and each enters
+every domain that it resets through a two-flop reset synchronizer. In the
+functional mode the path from each pin to its synchronizers is held to 943 ps
+with no hold check, so the parent may assert and release either reset at any
+time and in any relation to the clocks.
+
+======== ===================================== ============================ ======================================
+Pin      Domain                                Synchronizer                 Clock of the synchronizer
+======== ===================================== ============================ ======================================
+rst_n    clk domain                            ``u_core_reset_sync``        clk, through the always-enabled gate
+                                                                            ``u_sync_gate``
+presetn  pclk domain                           ``u_apb_reset_sync``         pclk
+presetn  clk half of the APB crossing          ``u_apb_core_reset_sync``    clk, through ``u_sync_gate``
+======== ===================================== ============================ ======================================
+
+After power-up each reset may be applied alone. What the block does then,
+including the reset that the L2 slice must apply to its side of the link
+with ``rst_n``, is given in Mangabey-ROP interface, sections Resets and
+Where requests meet. With ``test_mode`` high an AO22 cell of the kit bypasses
+each synchronizer, so both pins act directly, and in shift mode the tester
+drives them as inputs timed against the shift clocks.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH), swapped in after the floorplan and stitched
+by location after global placement into 32 chains, each within one clock
+domain.
+
+=========================== ===== ====== ==================
+Chains                      Clock Flops  Data at scan_out
+=========================== ===== ====== ==================
+0 to 14 and 16 to 29        clk   946    true
+15 and 30                   clk   947    inverted
+31                          pclk  87     inverted
+=========================== ===== ====== ==================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every SDFH stage shifts
+through its inverting output QN, so a chain with an odd number of flops
+inverts its data. The stitch writes the shift order of every chain, from
+``scan_in``, to ``build/flow/reports/scan_chains.txt``. ``scan_out[i]`` is the
+last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
+``scan_en`` is low. No chain ends on the first stage of a synchronizer.
+
+``scan_en`` drives the SE pin of every flop and of every clock gate through a
+buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,766 loads, by
+the placement log), so every gate is open while ``scan_en`` is high.
+``test_mode`` reaches only the bypasses of the three reset synchronizers.
+Only the shift mode is constrained for test. Capture, with ``test_mode`` high
+and ``scan_en`` low, has no SDC of its own and has not been timed.
+
+============================================ ============================================= ====================================
+Check                                        Result                                        Command
+============================================ ============================================= ====================================
+Chain structure in the routed netlist        32 chains, 29,415 flops, longest 947, PASS    ``scripts/scan_chains.py`` on
+                                                                                           ``build/flow/5_final.v``
+Shift simulation of the routed netlist       32 of 32 chains flush in 1,075 shifts, PASS   ``make check-scan-shift``
+============================================ ============================================= ====================================
+
+Both checks ran on the clean rebuild.
+
+Views
+-----
+
+``make handoff`` writes the views from the final database into
+``build/views``.
+
+======================= ============================================================= ============================================
+View                    Content                                                       Built by
+======================= ============================================================= ============================================
+``mangabey_rop.gds``    the layout merged with the cells' own, the 24 macros as       the final stage (``flow/gds.py``)
+                        empty cells, since the kit ships no layout of its SRAMs
+``mangabey_rop.lef``    abstract with the signal pins, VDD and VSS on the M9 straps,  ``write_abstract_lef`` with every occupied
+                        and M1 to M9 obstructed over the outline                      layer covered
+``mangabey_rop_*.lib``  timing model per corner, SS, TT and FF                        ``write_timing_model``, one corner a session
+``mangabey_rop.v``      routed netlist without fill cells                             ``write_verilog``
+``mangabey_rop_*.spef`` parasitics per corner, from one extraction                    ``extract_parasitics`` with one rule file
+SDC per mode            plain SDC for func and shift, written by the timer            planned
+checksum list           a checksum of every view                                      planned
+======================= ============================================================= ============================================
+
+====== ====================== =====================================
+Corner Voltage, temperature   Libraries
+====== ====================== =====================================
+SS     0.63 V, 100 C          kit's SS cells, typical SRAM views
+TT     0.70 V, 25 C           kit's TT cells, typical SRAM views
+FF     0.77 V, 0 C            kit's FF cells, typical SRAM views
+====== ====================== =====================================
+
+Each corner's timing model is written in a session of its own, with only that
+corner's libraries loaded. With several corners loaded the fast view would
+take the slow corner's clock-to-output and hide hold misses at the next
+level. The model is timed from a copy of ``constraints/func.sdc`` without the
+ports' driving cells, so that no driver is counted into an arc.
+
+The model holds setup and hold arcs at every input against its clock,
+clock-to-output arcs at every output, the insertion delay of ``clk`` and
+``pclk`` as clock tree paths with their minimum period and pulse width, and
+each pin's capacitance and maximum transition. It leaves out power, the shift
+mode, and with it every arc at ``scan_en``, ``test_mode`` and ``scan_out``,
+which the functional mode holds constant, and the hold side of ``rst_n`` and
+``presetn``, which is a false path there. One extraction with one rule file
+serves all three corners, so the three SPEF files are identical and the
+corners differ in their cells only. This content was read from the views that
+``make handoff`` wrote on the clean rebuild.
+
+The following figures are estimates.
+
+================================================== ===================================================
+Figure                                             Rests on
+================================================== ===================================================
+Timing of every path through the macros, in the    typical-only SRAM Liberty views with a 10% derate
+views and in sign-off
+IR drop (2.80% and 2.07%) and the parent's share   estimated bump map
+Power (90.1 mW, 70.4 mW in the macros)             macro power from the Liberty views and the limits
+Wire delay at SS and FF                            one RC extraction for every corner
+================================================== ===================================================
+
+Cell list
+---------
+
+An integrator can check a delivered netlist against the approved cell list
+with ``make check-cells``, where ``CELLS_NETLIST`` names the netlist
+(``build/flow/5_final.v`` by default). The check needs
+``build/lib/approved_cells.txt``, which ``make libs`` derives from the
+installed kit. It fails on any cell off the list and on an SLVT share above
+35%, counted without fill, tap and end cells.
+
+============================== ======= ====== ====== ====== ======== ======== =========== ======
+Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
+============================== ======= ====== ====== ====== ======== ======== =========== ======
+``build/flow/5_final.v``       85,787  3,013  4,879  24     4,804    0        5.21%       PASS
+``build/views/mangabey_rop.v`` 85,787  3,013  4,879  24     4,804    0        5.21%       PASS
+============================== ======= ====== ====== ====== ======== ======== =========== ======
+
+Both rows are from the clean rebuild.
+
+Open items
+----------
+
+- The synthesized netlist holds 72,902 cells and 29,415 registers and the
+  routed block 93,679 placed cells, against the plan's estimate of about
+  50,000 instances, with ROWS at 2, its smallest allowed value.
+- A bank takes about 316 evictions per 1,000 cycles when full tiles all go to
+  it, below the plan's one eviction every two cycles, because the drain's
+  reads share the macro ports. The workload target is met (915 quads per
+  1,000 cycles). The full-tile figure comes from a variant of the bench's
+  merge run on an earlier database and is not a committed check.
+- Mutant 102, an extra line read in the tile store, survives. By reading the
+  RTL it changes no output, which no tool has proved.
+- Timing and power that touch the SRAM macros rest on typical-only views, and
+  the IR drop on an estimated bump map.
+- The RTL check proves all but 36 of 90,230 compare points, and those 36 rest
+  on 20,000 random cycles.
+- DRC ran on 74 of the die's 368 windows, as the sign-off command does for a
+  die of this size.
