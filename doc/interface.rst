@@ -43,8 +43,8 @@ apb_pwdata         in    32      APB3, on pclk
 apb_prdata         out   32      APB3, on pclk
 apb_pready         out   1       APB3, on pclk
 apb_pslverr        out   1       APB3, on pclk
-scan_en            in    1       scan shift enable
-test_mode          in    1       bypasses the reset synchronizers and opens clock gates
+scan_en            in    1       scan shift enable, opens every clock gate
+test_mode          in    1       bypasses the reset synchronizers
 scan_in            in    32      scan chain inputs
 scan_out           out   32      scan chain outputs, low in functional mode
 ================== ===== ======= ======================================================
@@ -288,9 +288,12 @@ Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
-and ``presetn`` act directly, and every clock gate is open. With ``scan_en``
-high as well, ``scan_in[i]`` shifts through chain i to ``scan_out[i]`` on the
-rising edge of the chain's clock. Chain lengths are given in the plan.
+and ``presetn`` act directly. With ``scan_en`` high every clock gate is open,
+and ``scan_in[i]`` shifts through chain i to ``scan_out[i]`` on the rising
+edge of the chain's clock. Shift is specified with both inputs high. Capture
+(``test_mode`` high and ``scan_en`` low) is not a specified mode: the clock
+gates then follow their functional enables. Chain lengths are given in the
+integration notes.
 
 Where requests meet
 -------------------
