@@ -60,6 +60,7 @@ module rop_tile_store
   // drain and beat buffer
   logic                 drain_active;
   logic                 drain_read;
+  logic                 drain_tag_read;
   logic                 drain_start;
   logic                 drain_last;
   logic [SLOT_W-1:0]    drain_slot;
@@ -118,13 +119,17 @@ module rop_tile_store
   // port priority: write, drain read, eviction read
   // The drain reads a tile as two pairs of lines, and a pair starts only when
   // the beat register is free, so an eviction can use the port in between.
+  // Only the drain's first read takes the tag macro, so a full line, which
+  // reads the tag alone, can issue beside the other three.
   assign beat_free = ~beat_valid & ~land_valid;
   assign drain_read = drain_active & ~p4_valid & (drain_index[0] | beat_free);
-  assign issue = evict_valid & ~p2_valid & ~p4_valid & ~drain_read & ~head_draining;
+  assign drain_tag_read = drain_read & (drain_index == 2'd0);
+  assign issue = evict_valid & ~p2_valid & ~p4_valid & ~head_draining
+               & ~drain_tag_read & ~(drain_read & ~&evict_pixels);
 
-  assign tag_ce = p4_valid | (drain_read & (drain_index == 2'd0)) | issue;
+  assign tag_ce = p4_valid | drain_tag_read | issue;
   assign tag_we = p4_valid;
-  assign tag_addr = p4_valid ? p4_addr[ADDR_W-1:2] : (drain_read ? drain_slot : evict_slot);
+  assign tag_addr = p4_valid ? p4_addr[ADDR_W-1:2] : (drain_tag_read ? drain_slot : evict_slot);
   assign tag_wdata = {1'b1, p4_tag, p4_coverage};
 
   // a full line needs no stored pixels
