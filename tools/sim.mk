@@ -1,2 +1,25 @@
 SIM ?= poppy sim --threads 4
 VERILATOR ?= verilator
+
+# every bench run in four states
+# tools/tools.mk reads this file before tb/tb.mk sets the bench paths, so the target is
+# defined on the second reading only. Make takes an indented else as its own directive in
+# a skipped block, so the recipe holds none.
+ifdef BENCH_DIR
+.PHONY: bench-4state
+
+bench-4state: $(BENCH_DIR)/files.f
+	@status=0
+	while IFS= read -r args; do
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g')
+	  log=$(BENCH_DIR)/$$name.4state.log
+	  if $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err \
+	    && ( $(call bench_check,$$log) ); then
+	    echo "pass $$name"
+	    continue
+	  fi
+	  echo "FAIL $$name, see $$log"
+	  status=1
+	done < <($(BENCH_RUNS))
+	exit $$status
+endif
