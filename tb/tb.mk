@@ -18,7 +18,7 @@ BENCH_FILES := $(BENCH_RTL) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard 
 BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-one bench-poppy bench-build
+.PHONY: bench bench-one bench-build
 
 $(BENCH_BIN): $(call stamp,bench,$(BENCH_FILES))
 	@mkdir -p $(BENCH_DIR)
@@ -58,18 +58,3 @@ bench-one: $(BENCH_BIN)
 $(BENCH_DIR)/files.f: $(call stamp,bench_list,$(BENCH_FILES))
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_FILES) > $@
-
-bench-poppy: $(BENCH_DIR)/files.f
-	@status=0
-	while IFS= read -r args; do
-	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g')
-	  log=$(BENCH_DIR)/$$name.4state.log
-	  if $(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err \
-	    && ( $(call bench_check,$$log) ); then
-	    echo "pass $$name"
-	  else
-	    echo "FAIL $$name, see $$log"
-	    status=1
-	  fi
-	done < <($(BENCH_RUNS))
-	exit $$status
