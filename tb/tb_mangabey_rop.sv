@@ -1849,7 +1849,7 @@ module tb_mangabey_rop;
     check_idle_registers();
   endtask
 
-  // partial quads into one bank, so every eviction merges with a partial tile
+  // eviction cadence of one bank, for merged lines and for whole tiles of full lines
   task automatic run_merge();
     int tiles_x [$];
     int tiles_y [$];
@@ -1892,7 +1892,133 @@ module tb_mangabey_rop;
       fail($sformatf("one bank sustains %0d merged evictions per thousand cycles, short of one every two cycles", figure));
     flush();
     run_victim_case();
+    full_tile_cadence();
     check_idle_registers();
+  endtask
+
+  // Whole tiles of full lines into bank 0, each tile drained once its fourth line is written.
+  // Two full rows tie on pixel count and the lower line leaves first, so tiles go in ascending
+  // address order with quads in line order. Lines then leave the rows in the order sent, and
+  // every tile reaches the tile store whole. After every eighth tile the next tile of the
+  // same slot follows, so that its first line finds the slot draining and waits.
+  task automatic full_tile_cadence();
+    int tiles_x [$];
+    int tiles_y [$];
+    longint unsigned tiles [$];
+    int width;
+    int height;
+    int count;
+    int warm_tiles;
+    int position;
+    int peak;
+    int figure;
+    bit window_open;
+    longint unsigned window_cycle;
+    longint unsigned window_quads;
+    longint unsigned window_beats;
+    longint unsigned span;
+    longint unsigned evictions;
+    longint unsigned last_tile;
+    longint unsigned start_quads;
+    longint unsigned start_beats;
+    int candidates_x [$];
+    int candidates_y [$];
+
+    width = 256;
+    height = 128;
+    count = 256;
+    warm_tiles = 32;
+    program_layer(0, 34'h0_0F00_0000, 12'(width), 2'd0);
+
+    // bank 0 tiles in address order
+    for (int tile_y = 0; tile_y < height; tile_y++)
+      for (int tile_x = 0; tile_x < width; tile_x++)
+        if (bank_of(0, tile_x, tile_y) == 0) begin
+          candidates_x.push_back(tile_x);
+          candidates_y.push_back(tile_y);
+        end
+
+    // the tile sequence, a same-slot successor after every eighth tile
+    position = 0;
+    while (tiles.size() < count && position < candidates_x.size()) begin
+      int tile_x;
+      int tile_y;
+      int next;
+      tile_x = candidates_x[position];
+      tile_y = candidates_y[position];
+      next = position + 1;
+      if (tiles.size() % 8 == 7)
+        while (next < candidates_x.size() && slot_of(0, candidates_x[next], candidates_y[next]) != slot_of(0, tile_x, tile_y))
+          next++;
+      tiles_x.push_back(tile_x);
+      tiles_y.push_back(tile_y);
+      tiles.push_back(longint'(model.tile_address(0, 12'(2 * tile_x), 12'(2 * tile_y))));
+      position = next;
+    end
+    if (tiles.size() < count) begin
+      fail($sformatf("full tiles: %0d tiles found in bank 0, %0d wanted", tiles.size(), count));
+      return;
+    end
+    last_tile = 0;
+    foreach (tiles[i]) begin
+      if (i > 0 && tiles[i] <= last_tile)
+        fail($sformatf("full tiles: tile 0x%09h follows 0x%09h", tiles[i], last_tile));
+      last_tile = tiles[i];
+      tile_beats.delete(tiles[i]);
+    end
+
+    // The credit round trip of 8 cycles and 16 credits carry far more beats than one bank
+    // sends, and the peak of credits in use shows that the link never held the bank back.
+    credit_delay_min = 8;
+    credit_delay_max = 8;
+    wait_credits();
+    start_quads = quads_total;
+    start_beats = beats_total;
+    foreach (tiles[i])
+      for (int q = 0; q < 4; q++)
+        offer(make_quad(2 * tiles_x[i] + (q & 1), 2 * tiles_y[i] + (q >> 1), 4'b1111, 8'h01));
+
+    // steady state, from the end of the warm-up tiles to the last quad taken
+    window_open = 0;
+    peak = 0;
+    while (offer_queue.size() > 0 || offer_active) begin
+      @(posedge clk);
+      if (!window_open && quads_total >= start_quads + longint'(4 * warm_tiles)) begin
+        window_open = 1;
+        window_cycle = last_accept_cycle;
+        window_quads = quads_total;
+        window_beats = beats_total;
+      end
+      if (window_open && outstanding > peak)
+        peak = outstanding;
+    end
+
+    // Every line is a new line, so each quad taken is one full-line eviction. The rows,
+    // the input FIFO and the eviction queue are full at both ends of the window, so the
+    // quads taken in it match the evictions that the tile store accepted.
+    span = last_accept_cycle - window_cycle;
+    evictions = quads_total - window_quads;
+    figure = int'((evictions * 1000) / span);
+    $display("full tiles: %0d full-line evictions into one bank in %0d cycles, %0d beats, %0d of %0d credits in use at most",
+             evictions, span, beats_total - window_beats, peak, L2_CREDITS);
+    $display("FIGURE full_tile_evictions_per_kcycle %0d", figure);
+    if (peak >= L2_CREDITS)
+      fail("full tiles: every credit was in use, so the link may have limited the cadence");
+    // A full line reads the tag macro alone, so only the drain's first read, which takes the
+    // tag, costs an issue slot: four evictions in five slots, 400 at best. The bar leaves 20%
+    // of that to the drain, whose reads yield to writes and whose second pair waits for the
+    // beat register, and to evictions held behind a draining slot.
+    if (figure < 320)
+      fail($sformatf("one bank sustains %0d full-line evictions per thousand cycles, short of 320", figure));
+    flush();
+
+    // each tile left as its two beats, drained once and whole
+    foreach (tiles[i])
+      if (!tile_beats.exists(tiles[i]) || tile_beats[tiles[i]] != 2)
+        fail($sformatf("full tiles: tile 0x%09h sent %0d beats, not 2", tiles[i],
+                       tile_beats.exists(tiles[i]) ? tile_beats[tiles[i]] : 0));
+    if (beats_total - start_beats != longint'(2 * count))
+      fail($sformatf("full tiles: %0d beats for %0d tiles", beats_total - start_beats, count));
   endtask
 
   // the combine rows' victim choice in every bank, beat for beat against a model of the bank
