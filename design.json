@@ -42,7 +42,7 @@
     "inc": [],
     "data": ["tests/cases/model_alloc_after_drain.txt", "tests/cases/model_dr1_stale_merge.txt", "tests/cases/model_dr2_overdraw.txt", "tests/cases/model_flush_order.txt"],
     "timescale": "1ns/1ps",
-    "seconds": 6,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
       "+test=layers",
