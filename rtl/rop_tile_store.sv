@@ -394,6 +394,13 @@ module rop_tile_store
   a_write_at_t4: assert property (@(posedge clk) disable iff (!rst_n)
     $past(accept, 2) && $past(rst_n, 1) && $past(rst_n, 2) |-> line_ce && line_we && (line_addr == $past(head_addr, 2)));
 
+  // t+1 line read only for a line with an invalid pixel
+  a_full_line_tag_only: assert property (@(posedge clk) disable iff (!rst_n)
+    issue && (&evict_pixels) && !p4_valid && !drain_read |-> !line_ce);
+
+  a_partial_line_read: assert property (@(posedge clk) disable iff (!rst_n)
+    issue && !(&evict_pixels) |-> line_ce && !line_we && (line_addr == head_addr));
+
   a_line_repeat: assert property (@(posedge clk) disable iff (!rst_n)
     p2_valid && p4_valid && (p4_addr == head_addr) |-> p4_tag != evict_tag);
 
