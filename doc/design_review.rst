@@ -2,8 +2,9 @@ Mangabey-ROP design review
 ==========================
 
 The plan was reviewed before design work, against the requirements alone
-(DR1 to DR9), and again after the first full pass, by reading the plan and the
-requirements (DR10 to DR14). Each finding below comes with the case that
+(DR1 to DR9), again after the first full pass, by reading the plan and the
+requirements (DR10 to DR14), and a third time on the signed-off design
+(DR15 and DR16). Each finding below comes with the case that
 fails, the change made to the plan or the design, and the test or run that
 covers it. No requirement was eased. Later changes to the architecture get the
 same review.
@@ -31,7 +32,7 @@ same review.
      - medium
      - Reads at t+2 and writes at t+4 collided on the line port for evictions two cycles apart, and each drained slot cost a tag write, giving 0.33 to 0.44 evictions a cycle.
      - Reads at t+1 and writes at t+4. Drained slots are cleared through the valid flop. The FIFO and eviction queue hold a tile's four quads.
-     - Bench run test=workload (bench_quads_per_kcycle at least 900); bench run test=merge for the eviction cadence
+     - Bench run test=workload (bench_quads_per_kcycle at least 900); bench run test=merge for the eviction cadence, merged (at least 450 per 1,000 cycles) and full-tile (at least 320, see DR16)
    * - DR4
      - high
      - rst_n pulsed during an APB write cleared the core's handshake state while the pclk side waited for an acknowledge that never came.
@@ -87,3 +88,13 @@ same review.
      - The plan named four swizzle modes but gave no mapping, so the RTL and the reference model could agree on one while the units that read the surfaces expect another.
      - Already specified in the interface specification as exact bit mappings. Worked addresses for each mode and the surface footprint rule were added.
      - Bench run test=layers (the worked addresses, written as constants in the bench, for all four modes)
+   * - DR15
+     - low
+     - The plan opened with about 50,000 instances while its outline section, the README and the run records gave three different synthesized counts.
+     - The plan gives one count, the frozen netlist of the closure run (72,989 cells and 24 macros), with the count by unit and its cause: the eviction queues and input FIFOs, whose entries shift on a pop, hold 45% of the cells. The estimate is replaced by the measurement.
+     - Synthesis of the closure run; ``make synth-units`` for the count by unit
+   * - DR16
+     - medium
+     - The plan claimed one eviction every two cycles for full and merged lines alike, and DR3 named the merge run as its cover, which measures merged evictions only. With whole tiles of full lines in one bank the tile store took 278 evictions per 1,000 cycles, because it held every eviction back while the drain read the line macros, although a full line reads only the tag macro. The bank pipeline model already issued an eviction whenever the macros it reads are free (its decision 10).
+     - Fixed in the design: a full line issues beside the drain's second to fourth reads. The plan now gives the full-line cadence, bounded at 400 per 1,000 cycles by the drain's tag read, and its cause.
+     - Bench run test=merge, full-tile phase (345 per 1,000 cycles, at least 320); assertions in the tile store that a full line issues without a line read and a partial line with one

@@ -7,8 +7,8 @@ every layer of a layered render target (two eye views and up to six more
 layers), combines partial writes into 128-bit lines and 4x4-pixel tiles, and
 sends the tiles to its L2 slice over a 256-bit credit link with byte enables.
 The block is one flat level, ``mangabey_rop``, built in ASAP7 on the
-yield-approved cell list at 1.06 GHz (943 ps), with about 50,000 instances
-and 24 SRAM macros. The port-level behaviour is given in the interface
+yield-approved cell list at 1.06 GHz (943 ps), with 72,989 standard cells
+and 24 SRAM macros in the frozen netlist (see Cell count). The port-level behaviour is given in the interface
 specification (Mangabey-ROP interface), which this plan does not repeat.
 
 Data flow
@@ -66,17 +66,58 @@ Core                      227.664 x 151.74        34,545
 Die                       229.824 x 153.36        35,246
 ========================= ======================= =============
 
-The die adds 1.08 um at the sides and 0.81 um at the top and bottom. The
-synthesized netlist holds 72,383 cells and 29,415 registers (the run record
-of the first synthesis gives the count by unit), against the estimate of
-about 50,000 instances. The banks' input FIFOs and eviction queues account
-for most of the difference.
+The die adds 1.08 um at the sides and 0.81 um at the top and bottom.
+
+Cell count
+~~~~~~~~~~
+
+The frozen netlist, synthesized by the closure run (run record "Closure
+run"), holds 72,989 standard cells, 29,415 of them registers, and the 24
+macros. The first estimate was about 50,000 instances. The count is the
+measurement and replaces that estimate.
+
+The count by unit comes from a synthesis of the same RTL that keeps every
+module (``make synth-units``), which comes to 77,112 cells, 5.6% more than
+the flat netlist. Bank figures are the sum of the eight banks.
+
+===================== ========= ========== ====================================
+Unit                  Cells     Registers  Content
+===================== ========= ========== ====================================
+Eviction queues       23,328    8,112      6 entries of 169 bits a bank
+Tile stores           15,424    7,088      pipeline t+1 to t+4, beat buffer,
+                                           slot flags
+Input FIFOs           11,376    5,568      4 entries of 174 bits a bank
+Banks, other          6,112     24         bank registers and gates
+Combine rows          5,480     2,784      2 rows of a line and address
+Link                  4,628     1,638      drain tree, output register
+Crossbar              4,120     2,759      lane queue and registers, credits
+Registers             2,059     741        layer registers, APB core half
+Address units (2)     1,817     222
+Input stage           353       335
+APB slave             207       85
+Replicator            108       43
+Flush control         39        10
+Reset synchronizers   18        6
+Top level             2,043
+Total                 77,112    29,415
+===================== ========= ========== ====================================
+
+The eviction queues and input FIFOs hold 45% of the cells. Each of their
+entries stores a whole 128-bit line with its address and pixel bits, and the
+entries shift toward the head on a pop, so every stored bit has its own
+input select as well as its flop. Without them the block would come to
+about 42,400 cells. Their depths are derived from throughput under Queues
+and credits, so the count stays as measured.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen with this outline. Later changes to it go through an ECO
-with its own sign-off configuration.
+The RTL is frozen with this outline. It changes only where a failing test or
+a finding gives the reason, which the run records state, and the block is
+then rebuilt from synthesis inside the same outline. A change asked for as an
+ECO is instead a script on the frozen database with its own sign-off
+configuration. Two changes were made under the freeze: the flush request's
+edge detector (DR13) and the tile store's issue rule (DR16).
 
 Logic budgets
 ~~~~~~~~~~~~~
@@ -112,7 +153,8 @@ Bank input FIFO             4      Credit loop of about four cycles (lane regist
 Eviction queue              6      A tile's four quads can evict four rows in four cycles while the
                                    pipeline takes one eviction every two cycles, and an entry stays
                                    until it passes t+2. The stereo workload gave 892, 904, 915 and
-                                   931 quads per 1,000 cycles at depths 4, 5, 6 and 8
+                                   931 quads per 1,000 cycles at depths 4, 5, 6 and 8,
+                                   before the issue rule of DR16
 L2 credits                  16     Round trip of about 12 cycles (output register, 8 cycles in the
                                    L2 slice, credit input register, counter, tree) under 16
 Beat buffer per bank        2      One tile, two beats
@@ -123,10 +165,13 @@ Throughput
 
 A stereo quad is eight pixels, 32 bytes, which is one beat. The link carries
 one beat a cycle, so it bounds the sustained rate at one quad a cycle into two
-layers. Each bank sees on average a quarter of the requests and can take one
-eviction every two cycles, which leaves the link as the only limit. Partial
-edge tiles still cost whole beats, so the workload's figure sits a little
-under one quad a cycle. The target is 0.9.
+layers. Each bank sees on average a quarter of the requests, so at most a
+quarter of an eviction a cycle. A bank takes one merged eviction every two
+cycles and 0.345 full-line evictions a cycle while its tiles drain (see Tile
+store), which leaves the link as the only limit. Partial edge tiles still
+cost whole beats, so the workload's figure sits a little under one quad a
+cycle: 934 quads per 1,000 cycles in the bench's workload run of the closure
+run. The target is 0.9.
 
 Write combining
 ---------------
@@ -183,10 +228,20 @@ t+4    Line and entry written
 
 Each macro has one port, so a cycle can read or write it, not both. With
 reads at t+1 and writes at t+4, evictions two cycles apart never meet on a
-port, so a bank sustains one eviction every two cycles, full or merged.
-Writes go first, then drain reads, then new eviction reads. A read that
-follows a write in flight to the same slot or line takes the pending value by
+port, so a bank sustains one merged eviction every two cycles. Writes go
+first, then drain reads, then new eviction reads, each macro on its own: an
+eviction issues when every macro that it reads is free. A read that follows
+a write in flight to the same slot or line takes the pending value by
 bypass.
+
+Full lines run slower, because they complete tiles and every completed tile
+drains. The drain's first read takes the tag macro and so an issue slot. Its
+other three reads take only the line macros, and a full line, which reads
+only the tag, issues beside them. Four full-line evictions and their drain
+therefore need at least five issue slots of two cycles, 400 evictions per
+1,000 cycles. The merge run's full-tile phase measures 345 per 1,000 cycles
+(closure run), because the drain's reads give way to writes and its second
+pair of reads waits for the beat register.
 
 On a tag hit the line is merged. On a miss into an empty slot the slot is
 allocated. On a miss into a slot that holds another tile, the old tile drains
@@ -325,5 +380,6 @@ About 175 bits fanned to eight banks             Lane register at the source and
 Link at up to 100% on full quads                 Round-robin tree with no bubbles, 16 credits against a round
                                                  trip of about 12 cycles
 Direct-mapped slots and single-port macros       Tiles in raster order touch spread slots; a conflict drains the
-                                                 old tile and replays; one eviction every two cycles
+                                                 old tile and replays; one merged eviction every two
+                                                 cycles, 345 full-line evictions per 1,000 cycles
 ================================================ ================================================================
