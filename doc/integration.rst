@@ -3,23 +3,24 @@ Mangabey-ROP integration
 
 Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
 headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
-of 93,679 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
+of 92,690 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
 outline. ``clk`` runs the block at 1.06 GHz (943 ps) and ``pclk`` its APB
 slave. The port behaviour is specified in Mangabey-ROP interface, and the
 budgets, floorplan and clocking are derived in Mangabey-ROP plan. Neither is
 repeated here.
 
-Figures come from two runs, and each table names the one behind it, so that
-the release run's figures can replace them row by row. The clean rebuild of
-commit da07878 took every stage from synthesis to GDS with ``make`` and gave
-the flow figures recorded for the signed-off database (setup +86.7 ps and
-hold +7.0 ps by the flow's own timer after the ECO, and the same clock
-report). The second whole sign-off run, recorded in
-``runs/signoff_second.rst``, ended SIGNOFF PASS.
+Figures come from two runs, and each table names the one behind it. The
+closure run (commit 51dfbe9) built every stage from synthesis to GDS with
+``make signoff``. Its database gives every figure of the layout, the pins,
+the clocks, the scan chains and the views below, measured with the project's
+make rules and the flow's own timer, which gave setup +42.4 ps at SS and hold
++7.8 ps at FF after the ECO. Figures that only the whole sign-off command
+gives are those of the second whole sign-off run, recorded in
+``runs/signoff_second.rst``, which ended SIGNOFF PASS.
 
 .. figure:: images/layout.png
 
-   The clean rebuild of commit da07878, drawn by ``make doc-picture``. Each
+   The closure run (commit 51dfbe9), drawn by ``make doc-picture``. Each
    colour is the closed area of one unit's named cells, and the rest of the
    logic is dark grey. The macros are numbered by bank. Pins are drawn as
    ticks outside their edge, and the white line runs from the ``clk`` pin to
@@ -31,22 +32,21 @@ Outline and layers
 ================================ ============================================ ======================================
 Item                             Value                                        Source
 ================================ ============================================ ======================================
-Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``
-Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the clean rebuild
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, closure run
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the closure run
 Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
-Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, closure run
                                  three per bank at the north and south edges
-Standard cells                   93,679, of which 5.21% SLVT                  ``make check-cells``, clean rebuild
-Tap and end cells                4,804                                        ``make check-cells``, clean rebuild
+Standard cells                   92,690, of which 4.08% SLVT                  ``make check-cells``, closure run
+Tap and end cells                4,804                                        ``make check-cells``, closure run
 Utilization after routing        64.5%                                        ``runs/signoff_second.rst``
 ================================ ============================================ ======================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
-and the block's supply pins are its M9 straps. The abstract that
-``make handoff`` writes today obstructs every layer from M1 to M9 over the
-whole outline, with the signal pins at the die edge and the VDD and VSS
-straps on M9 as pins. The parent therefore places nothing over the block and
-routes no signal across it.
+and the block's supply pins are its M9 straps. The abstract obstructs every
+layer from M1 to M9 over the whole outline, with the signal pins at the die
+edge and the VDD and VSS straps on M9 as pins. The parent therefore places
+nothing over the block and routes no signal across it.
 
 ======== ===================================================== ==========================================================
 Layer    Inside the block                                      Use by the parent above the block
@@ -68,36 +68,44 @@ Pins
 
 Every signal pin lies on the die edge, on M5 and M7 at the north and south
 edges and on M4 and M6 at the west edge. Pin shapes are 24 nm wide on M4 and
-M5 and 32 nm wide on M6 and M7. Positions are pin centres along the edge, as
-``make doc-picture`` prints them from ``build/flow/5_final.def`` of the clean
-rebuild. The register column follows each port through its buffers to the
-first registers in the clean rebuild's final database.
+M5 and 32 nm wide on M6 and M7. The east edge carries no pin.
 
-==================================== ===== ====== ======================== ================================================
-Ports                                Edge  Layers Position (um)            Register behind the pins
-==================================== ===== ====== ======================== ================================================
-quad_valid, quad_color,              west  M4, M6 y 61.712 to 91.664       input stage skid buffer entries
-quad_coverage, quad_x, quad_y,                                             (``u_quad_in.u_skid``)
-quad_layer_mask
-quad_ready                           west  M4     y 89.292                 skid buffer ready flop (``u_quad_in.u_skid``)
-l2_valid, l2_addr, l2_data,          south M5, M7 x 104.940 to 144.876     link output register (``u_link``)
-l2_byte_en
-l2_credit                            south M7     x 107.152                link credit input register (``u_link``)
-flush_req                            north M7     x 21.008                 flush request register (``u_flush_ctl``)
-flush_done, status_busy              north M5     x 20.076 to 21.036       flush control (``u_flush_ctl``)
-apb_psel, apb_penable, apb_pwrite,   north M5, M7 x 7.824 to 20.940        APB slave (``u_apb``), on pclk
-apb_paddr, apb_pwdata, apb_prdata,
-apb_pready, apb_pslverr
-pclk                                 north M5     x 14.316                 first of 13 delay buffers (``pclk_delay``)
-rst_n                                north M5     x 16.524                 ``u_core_reset_sync``
-presetn                              north M7     x 16.400                 ``u_apb_reset_sync``, ``u_apb_core_reset_sync``
-scan_in                              north M5, M7 x 1.164 to 20.368        first flop of each chain
-scan_out                             north M5, M7 x 10.512 to 12.876       last flop of each chain, through an AND with
-                                                                           scan_en and a pin buffer
-scan_en                              north M7     x 20.624                 SE of every flop and clock gate, through a tree
-test_mode                            north M7     x 16.656                 bypass of the three reset synchronizers
-clk                                  north M7     x 227.856                root buffer ``clk_root`` (BUFx24_ASAP7_75t_SL)
-==================================== ===== ====== ======================== ================================================
+======= ====== ====== ======= =======
+Layer   West   North  South   Total
+======= ====== ====== ======= =======
+M4      93                    93
+M5             88     189     277
+M6      73                    73
+M7             66     136     202
+======= ====== ====== ======= =======
+
+Pin counts, positions and registers are those of the closure run. The counts
+come from the pin list that ``make handoff`` writes. Positions are pin centres
+along the edge, as ``make doc-picture`` prints them from
+``build/flow/5_final.def``, and the register column follows each port through
+its buffers to the first registers in the final database.
+
+======================================= ===== ====== ==================== ==================================================
+Ports                                   Edge  Layers Position (um)        Register behind the pins
+======================================= ===== ====== ==================== ==================================================
+quad_* inputs                           west  M4, M6 y 61.712 to 91.664   input stage skid buffer entries
+                                                                          (``u_quad_in.u_skid``)
+quad_ready                              west  M4     y 88.332             skid buffer ready flop (``u_quad_in.u_skid``)
+l2_valid, l2_addr, l2_data, l2_byte_en  south M5, M7 x 104.940 to 144.876 link output register (``u_link``)
+l2_credit                               south M5     x 106.764            link credit input register (``u_link``)
+flush_req                               north M5     x 21.036             flush request register (``u_flush_ctl``)
+flush_done, status_busy                 north M5, M7 x 20.940 to 21.008   flush control (``u_flush_ctl``)
+apb_*                                   north M5, M7 x 5.904 to 20.496    APB slave (``u_apb``), on pclk
+pclk                                    north M7     x 13.968             first of 12 delay buffers (``pclk_delay7364``)
+rst_n                                   north M5     x 15.852             ``u_core_reset_sync``
+presetn                                 north M7     x 16.016             ``u_apb_reset_sync``, ``u_apb_core_reset_sync``
+scan_in                                 north M5, M7 x 1.164 to 20.752    first flop of each chain
+scan_out                                north M5, M7 x 10.128 to 12.588   last flop of each chain, through an AND with
+                                                                          scan_en and a pin buffer
+scan_en                                 north M7     x 20.880             SE of every flop and clock gate, through a tree
+test_mode                               north M5     x 16.332             bypass of the three reset synchronizers
+clk                                     north M7     x 227.856            root buffer ``clk_root7325`` (BUFx24_ASAP7_75t_SL)
+======================================= ===== ====== ==================== ==================================================
 
 The north pins are not in bus order. From west to east the scan pins run
 scan_in[9] down to scan_in[3], scan_in[31], scan_in[30], scan_in[2],
@@ -107,20 +115,21 @@ every bit is in the abstract.
 
 The port budgets of ``constraints/func.sdc`` count from the mean clock
 arrival at the block's registers, not from the clock pin. At SS that mean is
-299.6 ps after the ``clk`` pin (see Clocks). Every minimum delay is 0.
+295.2 ps after the ``clk`` pin in the closure run (see Clocks). Every minimum
+delay is 0. The hand-off SDC gives the same budgets against the ideal clock
+edge (see Views).
 
-==================================== ===== ================= ==================
-Ports                                Clock Input delay (ps)  Output delay (ps)
-==================================== ===== ================= ==================
-quad inputs, quad_ready              clk   380               380
-l2_valid, l2_addr, l2_data,          clk                     340
-l2_byte_en
-l2_credit                            clk   400
-flush_req, flush_done, status_busy   clk   515               515
-APB                                  pclk  2,000             2,000
-scan_in, scan_out 0 to 30            clk   471               471
-scan_in[31], scan_out[31]            pclk  2,500             2,500
-==================================== ===== ================= ==================
+======================================= ===== ================= ==================
+Ports                                   Clock Input delay (ps)  Output delay (ps)
+======================================= ===== ================= ==================
+quad inputs, quad_ready                 clk   380               380
+l2_valid, l2_addr, l2_data, l2_byte_en  clk                     340
+l2_credit                               clk   400
+flush_req, flush_done, status_busy      clk   515               515
+APB                                     pclk  2,000             2,000
+scan_in, scan_out 0 to 30               clk   471               471
+scan_in[31], scan_out[31]               pclk  2,500             2,500
+======================================= ===== ================= ==================
 
 rst_n and presetn are held to 943 ps from the pin with no hold check. The
 timing assumes a BUFx2_ASAP7_75t_R driving every input, a BUFx4_ASAP7_75t_R
@@ -141,7 +150,7 @@ VSS   21     1.6        6.48 to 222.48, every 10.8              0.801 to 152.559
 ===== ====== ========== ======================================= =====================
 
 The pins are read from the abstract of ``make handoff`` and the strap layers
-below them from ``build/flow/5_final.def``, both of the clean rebuild. Widths
+below them from ``build/flow/5_final.def``, both of the closure run. Widths
 and pitches are set in ``flow/settings.tcl``.
 
 ======== ========== ========== ======================== =================================
@@ -155,8 +164,8 @@ M8       horizontal 1.6        10.8                     y 11.61 and 6.21
 M9       vertical   1.6        10.8                     x 11.88 and 6.48
 ======== ========== ========== ======================== =================================
 
-The static drop was computed in the whole sign-off run with ideal supplies at
-feed points on the M9 straps, which an estimated bump map gives
+The static drop was computed in the second whole sign-off run with ideal
+supplies at feed points on the M9 straps, which an estimated bump map gives
 (``[power]`` sources in ``signoff/mangabey_rop.toml``). Bumps stand in rows
 50 um apart, and each feeds its strap at two points 12 um apart. That makes
 17 VDD bumps with 34 feed points and 15 VSS bumps with 30.
@@ -176,16 +185,21 @@ VDD   2.80% (19.6 mV)   3%              0.20% (1.4 mV)          ``runs/signoff_s
 VSS   2.07%             3%              0.93%                   ``runs/signoff_second.rst``
 ===== ================= =============== ======================= ==========================
 
-The drops of the two levels add. The block's 2.80% on VDD was computed with
-ideal supplies at its feed points, so the parent's grid, from the bumps to the
-block's M9 straps, may drop no more than the remaining 0.20% of the 3% per
-rail, and 0.93% on VSS. The parent's budget is therefore known. A change of
-the block's grid for more headroom is a later job. Both figures rest on the
-estimated bump map and move with the package's own.
+The drops of the two levels add. The block's drop was computed with ideal
+supplies at its feed points, so the parent's grid, from the bumps to the
+block's M9 straps, may drop no more than what the table leaves of the 3% per
+rail. A change of the block's grid for more headroom is a later job. Both
+figures rest on the estimated bump map and move with the package's own.
 
-The same run gives 90.1 mW on the stereo workload at TT, 70.4 mW of it in the
-macros. The macro power is what their Liberty views and the limits state, so
-it is an estimate.
+==================================== ========== ==========================
+Power, stereo workload at TT         Value      Source
+==================================== ========== ==========================
+Block                                90.1 mW    ``runs/signoff_second.rst``
+SRAM macros                          70.4 mW    ``runs/signoff_second.rst``
+==================================== ========== ==========================
+
+The macro power is what their Liberty views and the limits state, so it is
+an estimate.
 
 Clocks
 ------
@@ -196,22 +210,22 @@ and M7 with double width and spacing runs from that buffer to a second one of
 the same size at the core centre. A balanced tree with one level of clock
 gate per register hangs below it, and the 24 macro clock pins are on the
 register tree. ``pclk`` enters on the north edge above the front end and
-passes 13 delay buffers at the pin, which bring its registers to the mean
+passes 12 delay buffers at the pin, which bring its registers to the mean
 ``clk`` arrival, because shift mode times the APB crossing as one domain.
 
 ===== ================= ===================== ===================== ===================== =====================
 Pin   Driver assumed    Load, SS / TT / FF    Slew rise/fall, SS    Slew rise/fall, TT    Slew rise/fall, FF
                         (fF)                  (ps)                  (ps)                  (ps)
 ===== ================= ===================== ===================== ===================== =====================
-clk   BUFx4_ASAP7_75t_R 5.3-5.9 / 5.5-6.1 /   32.2 / 29.1           21.5 / 19.6           15.9 / 14.9
+clk   BUFx4_ASAP7_75t_R 5.3-5.9 / 5.5-6.1 /   32.1 / 29.0           21.5 / 19.5           15.9 / 14.8
                         5.8-6.4
-pclk  BUFx4_ASAP7_75t_R 0.9-1.0 / 0.9-1.1 /   14.6 / 15.9           9.8 / 10.1            7.2 / 7.1
-                        1.0-1.1
+pclk  BUFx4_ASAP7_75t_R 0.8-1.0 / 0.9-1.0 /   14.5 / 15.8           9.7 / 10.0            7.1 / 7.1
+                        0.9-1.1
 ===== ================= ===================== ===================== ===================== =====================
 
 The driver is set in ``constraints/func.sdc``, ``constraints/shift.sdc`` and
 the limits of ``signoff/mangabey_rop.limits.toml``. Loads and slews are the
-timer's on the clean rebuild, with ``constraints/func.sdc`` and each corner's
+timer's on the closure run, with ``constraints/func.sdc`` and each corner's
 SPEF (``report_net`` and the slew at the port). The block was closed with
 these edges and with 30 ps of setup and 10 ps of hold uncertainty on each
 clock. A spine that delivers a slower edge, or more jitter than that
@@ -221,27 +235,34 @@ uncertainty covers, needs the block's timing rerun with its own figures.
 Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
                                                                the mean (ps)
 ====== ===== ======= ========= ========== ========= ========== ===================
-SS     clk   29,352  279.2     299.6      324.6     45.4       9.4
-SS     pclk  87      309.7     310.3      310.9     1.2        0.6
-TT     clk   29,352  217.6     235.6      252.9     35.3       9.7
-TT     pclk  87      225.6     226.0      226.5     1.0        0.5
-FF     clk   29,352  185.5     202.4      215.4     29.9       10.3
-FF     pclk  87      176.4     177.0      177.4     1.0        0.5
+SS     clk   29,352  279.4     295.2      319.7     40.3       5.4
+SS     pclk  87      293.5     294.2      295.2     1.6        1.0
+TT     clk   29,352  219.2     231.8      247.0     27.8       5.5
+TT     pclk  87      213.6     214.1      214.9     1.3        0.8
+FF     clk   29,352  187.2     198.7      209.3     22.1       7.3
+FF     pclk  87      167.0     167.5      168.2     1.2        0.7
 ====== ===== ======= ========= ========== ========= ========== ===================
 
-The insertion delays are those of ``make clock-report`` on the clean rebuild,
+The insertion delays are those of ``make clock-report`` on the closure run,
 from the clock pin to the clock pins of the registers and macros, with each
 corner's SPEF. They carry the late derate of 1.05 from
 ``constraints/func.sdc``. The same report at TT from a copy of the SDC
-without the derate lines gives 207.2, 224.4 and 240.9 ps for ``clk``. The
-mean is the figure to balance against at the spine, since the port budgets
-count from it.
+without the derate lines gives 208.7, 220.7 and 235.3 ps (minimum, mean and
+maximum) for ``clk``. The mean is the figure to balance against at the spine,
+since the port budgets count from it.
 
 In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
 (Mangabey-ROP interface, section Ports). In shift mode both clocks come from
 the tester at 100 MHz and in phase, with ``scan_en`` and ``test_mode`` high
 (``constraints/shift.sdc``), so the tester must drive the two pins from one
-edge. Shift hold closed with +5.3 ps at FF in the whole sign-off run.
+edge. Hold in shift mode closed with these margins.
+
+========================== ====== ========== ==============================================
+Shift mode                 Corner Hold (ps)  Source
+========================== ====== ========== ==============================================
+Whole sign-off run         FF     +5.3       ``runs/signoff_second.rst``
+Flow's timer               FF     +7.8       ``make handoff-check``, closure run
+========================== ====== ========== ==============================================
 
 Resets
 ------
@@ -305,27 +326,30 @@ Chain structure in the routed netlist        32 chains, 29,415 flops, longest 94
 Shift simulation of the routed netlist       32 of 32 chains flush in 1,075 shifts, PASS   ``make check-scan-shift``
 ============================================ ============================================= ====================================
 
-Both checks ran on the clean rebuild.
+Both checks ran on the closure run.
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/views``.
+``build/views``. On the closure run it started from the final database and
+ran no earlier stage.
 
-======================= ============================================================= ============================================
-View                    Content                                                       Built by
-======================= ============================================================= ============================================
-``mangabey_rop.gds``    the layout merged with the cells' own, the 24 macros as       the final stage (``flow/gds.py``)
-                        empty cells, since the kit ships no layout of its SRAMs
-``mangabey_rop.lef``    abstract with the signal pins, VDD and VSS on the M9 straps,  ``write_abstract_lef`` with every occupied
-                        and M1 to M9 obstructed over the outline                      layer covered
-``mangabey_rop_*.lib``  timing model per corner, SS, TT and FF                        ``write_timing_model``, one corner a session
-``mangabey_rop.v``      routed netlist without fill cells                             ``write_verilog``
-``mangabey_rop_*.spef`` parasitics per corner, from one extraction                    ``extract_parasitics`` with one rule file
-SDC per mode            plain SDC for func and shift, written by the timer            planned
-checksum list           a checksum of every view                                      planned
-======================= ============================================================= ============================================
+=============================== ============================================================= ============================================
+View                            Content                                                       Built by
+=============================== ============================================================= ============================================
+``mangabey_rop.gds``            the layout merged with the cells' own, the 24 macros as       the final stage (``flow/gds.py``)
+                                empty cells, since the kit ships no layout of its SRAMs
+``mangabey_rop.lef``            abstract with the signal pins, VDD and VSS on the M9 straps,  ``write_abstract_lef`` with every occupied
+                                and M1 to M9 obstructed over the outline                      layer covered
+``mangabey_rop_*.lib``          timing model per corner, SS, TT and FF                        ``write_timing_model``, one corner a session
+``mangabey_rop.v``              routed netlist without fill cells                             ``write_verilog``
+``mangabey_rop_*.spef``         parasitics per corner, from one extraction                    ``extract_parasitics`` with one rule file
+``mangabey_rop_*.sdc``          plain SDC per mode, func and shift, with every port delay     ``write_sdc`` on the committed SDC,
+                                against the ideal clock edge                                  reference pins resolved (``flow/view_sdc.tcl``)
+``mangabey_rop_pins.txt``       pin list of the abstract                                      ``scripts/read_abstract.tcl``
+``checksums.txt``               size and SHA-256 of the 12 files above                        written last
+=============================== ============================================================= ============================================
 
 ====== ====================== =====================================
 Corner Voltage, temperature   Libraries
@@ -349,8 +373,88 @@ mode, and with it every arc at ``scan_en``, ``test_mode`` and ``scan_out``,
 which the functional mode holds constant, and the hold side of ``rst_n`` and
 ``presetn``, which is a false path there. One extraction with one rule file
 serves all three corners, so the three SPEF files are identical and the
-corners differ in their cells only. This content was read from the views that
-``make handoff`` wrote on the clean rebuild.
+corners differ in their cells only. This content was read from the views of
+the closure run.
+
+The abstract holds ``VDD`` as ``USE POWER`` and ``VSS`` as ``USE GROUND``,
+each with one port shape on every one of its 21 M9 straps. It obstructs M1 to
+M9 and the six threshold-voltage implant layers with one rectangle over the
+whole die, so every signal pin lies inside the obstruction of its own layer.
+``scripts/read_abstract.tcl`` reads the technology LEF and the abstract alone
+and writes the pin list, which gives the signal pins by layer and edge, each
+supply pin's layer, shape count, direction, width, pitch and first strap
+edge, and the obstructions. The rule fails if a supply pin is missing, has
+the wrong use or has no shape, if a signal pin has no shape or lies away from
+the boundary, or if the signal pins and the ports of the delivered netlist
+differ. In the closure run every one of the 645 ports has a pin. The strap
+positions are given under Power.
+
+``checksums.txt`` lists each view with its size in bytes and its SHA-256. It
+is written last, so a folder without it is incomplete. The three SPEF files
+share one checksum.
+
+Constraints for each mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both committed SDC files set every port delay against the mean clock arrival,
+through a procedure of the sign-off command that names a register near the
+mean as the reference pin. A parent has neither the procedure nor that
+register, so ``make handoff`` reads each committed SDC on the final database
+with one corner's SPEF, writes it out with ``write_sdc`` and replaces every
+reference pin by that register's clock arrival.
+
+==================== ======================== ==========================
+Port delay           Hand-off delay           Arrival of the reference
+==================== ======================== ==========================
+input ``-max``       budget + arrival         late, SS
+input ``-min``       budget + arrival         early, FF
+output ``-max``      budget - arrival         early, SS
+output ``-min``      budget - arrival         late, FF
+==================== ======================== ==========================
+
+Setup binds at SS and hold at FF, so each side of a port delay is taken from
+that corner. In the functional mode of the closure run, for example, the
+380 ps input budget of ``quad_valid`` becomes 669.860 ps (``-max``) and
+175.793 ps (``-min``), and the 380 ps output budget of ``quad_ready`` becomes
+133.096 ps (``-max``).
+
+``make handoff-check`` reads each hand-off SDC alone, with nothing sourced,
+in a fresh session of the flow's timer on the final database with the flow's
+SPEF of the corner, and the committed SDC in a session of its own. It fails
+if a gated figure differs by more than 1 ps, if a file is missing or if the
+timer warns while reading a hand-off SDC. It passed on the closure run.
+
+====== ====================== ====== ========== ========= ========== =====
+Mode   Worst slack            Corner Committed  Hand-off  Difference Gated
+                                     (ps)       (ps)      (ps)
+====== ====================== ====== ========== ========= ========== =====
+func   setup                  SS     +42.426    +42.426   0.000      yes
+func   hold                   FF     +7.817     +7.817    0.000      yes
+func   setup from inputs      SS     +136.072   +136.072  0.000      yes
+func   hold from inputs       FF     +7.817     +7.817    0.000      yes
+func   setup to outputs       SS     +132.400   +115.877  -16.523    no
+func   hold to outputs        FF     +44.673    +33.449   -11.224    no
+shift  setup                  SS     +5102.591  +5102.592 +0.001     yes
+shift  hold                   FF     +7.817     +7.817    0.000      yes
+shift  setup from inputs      SS     +5102.591  +5102.591 0.000      yes
+shift  hold from inputs       FF     +7.817     +7.817    0.000      yes
+shift  setup to outputs       SS     +5501.827  +5489.387 -12.440    no
+shift  hold to outputs        FF     +44.673    +33.449   -11.224    no
+====== ====================== ====== ========== ========= ========== =====
+
+The difference of 0.001 ps comes from writing the delays to 1 fs. Paths to
+outputs cannot agree. Against a reference pin the timer credits the clock
+path that the launching register shares with the reference register, and a
+delay against the ideal clock edge carries no such credit. The hand-off SDC
+is therefore 11.2 to 16.5 ps tighter than the committed constraints on
+output paths. It was compared for setup at SS and hold at FF only. A hold run
+at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
+arrivals. The written SDC carries none of the committed comments, so the
+reasons for the case analysis, the derates and the exceptions stand only in
+the committed constraints.
+
+Estimates
+~~~~~~~~~
 
 The following figures are estimates.
 
@@ -359,17 +463,20 @@ Figure                                             Rests on
 ================================================== ===================================================
 Timing of every path through the macros, in the    typical-only SRAM Liberty views with a 10% derate
 views and in sign-off
-IR drop (2.80% and 2.07%) and the parent's share   estimated bump map
-Power (90.1 mW, 70.4 mW in the macros)             macro power from the Liberty views and the limits
+IR drop and the parent's share                     estimated bump map
+Power                                              macro power from the Liberty views and the limits
 Wire delay at SS and FF                            one RC extraction for every corner
 ================================================== ===================================================
 
 Cell list
 ---------
 
-An integrator can check a delivered netlist against the approved cell list
-with ``make check-cells``, where ``CELLS_NETLIST`` names the netlist
-(``build/flow/5_final.v`` by default). The check needs
+An integrator can check a netlist against the approved cell list with
+``make check-cells``. By default it checks the delivered netlist,
+``build/views/mangabey_rop.v``, which it brings up to date first.
+``CELLS_NETLIST`` points the check at any other netlist, which is then checked
+as it stands (``make check-cells CELLS_NETLIST=build/flow/5_final.v``, for
+example), and a missing file fails the check. The check needs
 ``build/lib/approved_cells.txt``, which ``make libs`` derives from the
 installed kit. It fails on any cell off the list and on an SLVT share above
 35%, counted without fill, tap and end cells.
@@ -377,28 +484,37 @@ installed kit. It fails on any cell off the list and on an SLVT share above
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
-``build/flow/5_final.v``       85,787  3,013  4,879  24     4,804    0        5.21%       PASS
-``build/views/mangabey_rop.v`` 85,787  3,013  4,879  24     4,804    0        5.21%       PASS
+``build/views/mangabey_rop.v`` 85,511  3,393  3,786  24     4,804    0        4.08%       PASS
+``build/flow/5_final.v``       85,511  3,393  3,786  24     4,804    0        4.08%       PASS
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 
-Both rows are from the clean rebuild.
+Both rows are from the closure run, in which the two netlists are the same
+byte for byte.
 
 Open items
 ----------
 
-- The synthesized netlist holds 72,902 cells and 29,415 registers and the
-  routed block 93,679 placed cells, against the plan's estimate of about
-  50,000 instances, with ROWS at 2, its smallest allowed value.
-- A bank takes about 316 evictions per 1,000 cycles when full tiles all go to
-  it, below the plan's one eviction every two cycles, because the drain's
-  reads share the macro ports. The workload target is met (915 quads per
-  1,000 cycles). The full-tile figure comes from a variant of the bench's
-  merge run on an earlier database and is not a committed check.
-- Mutant 102, an extra line read in the tile store, survives. By reading the
-  RTL it changes no output, which no tool has proved.
-- Timing and power that touch the SRAM macros rest on typical-only views, and
-  the IR drop on an estimated bump map.
-- The RTL check proves all but 36 of 90,230 compare points, and those 36 rest
-  on 20,000 random cycles.
-- DRC ran on 74 of the die's 368 windows, as the sign-off command does for a
-  die of this size.
+- The frozen netlist holds 72,989 standard cells and 24 macros, against the
+  first estimate of about 50,000 instances. Mangabey-ROP plan, section Cell
+  count, gives the count by unit and its cause.
+- A bank takes one merged eviction every two cycles, but only 345 full-line
+  evictions per 1,000 cycles while its tiles drain (bench run test=merge of
+  the closure run).
+  Mangabey-ROP plan, section Tile store, gives this cadence and its cause.
+  The block meets its workload target with 934 quads per 1,000 cycles (bench
+  run test=workload of the closure run).
+- Timing and power through the SRAM macros rest on typical-only views. The IR
+  drop rests on an estimated bump map and leaves the parent 0.20% on VDD.
+- Capture (``test_mode`` high, ``scan_en`` low) is not a specified mode. It
+  has no constraints and has not been timed.
+- The abstract obstructs M1 to M9 over the whole outline, so the parent
+  routes no signal across the block.
+- The hand-off SDC is 11.2 to 16.5 ps tighter than the committed constraints
+  on output paths, because a delay against the ideal clock edge gets no
+  reconvergence credit against a reference register.
+- The Liberty views hold no power and no shift-mode arcs, and the three SPEF
+  files come from one extraction.
+- The SRAM macros are empty cells in the GDS, because the kit ships no layout
+  for them.
+- The RTL check proves all but 36 of 90,230 compare points, and those rest on
+  random cycles (``runs/signoff_second.rst``).
