@@ -78,3 +78,23 @@ Each run's record is the file named in the first column.
      - 0
      - 15,818 (sign-off)
      - SIGNOFF PASS; sign-off setup +91.3 ps, hold +5.3 ps (shift, FF), IR 2.80%, 90.1 mW
+   * - tile_store_issue.rst
+     - Full line issues beside the drain's line reads; trial rebuild of the change
+     - Final, slack and electrical
+     - +42.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 15,716 (sign-off)
+     - Full-tile evictions 278 -> 345 per 1,000 cycles, workload 915 -> 934; sign-off setup +50.0 ps, hold +8.2 ps
+   * - signoff_closure.rst
+     - Closure run: make signoff RECORD=1 in a fresh clone of commit 51dfbe9
+     - Final, whole sign-off and project checks
+     - +42.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 15,716 (sign-off)
+     - SIGNOFF PASS; setup +50.0 ps, hold +8.2 ps (FF), IR 2.67%, 86.4 mW, SLVT 4.08%
