@@ -15,8 +15,8 @@ closure run (commit 51dfbe9) built every stage from synthesis to GDS with
 the clocks, the scan chains and the views below, measured with the project's
 make rules and the flow's own timer, which gave setup +42.4 ps at SS and hold
 +7.8 ps at FF after the ECO. Figures that only the whole sign-off command
-gives are those of the second whole sign-off run, recorded in
-``runs/signoff_second.rst``, which ended SIGNOFF PASS.
+gives come from the same run's sign-off, recorded in
+``runs/signoff_closure.rst``, which ended SIGNOFF PASS.
 
 .. figure:: images/layout.png
 
@@ -39,7 +39,7 @@ Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``
                                  three per bank at the north and south edges
 Standard cells                   92,690, of which 4.08% SLVT                  ``make check-cells``, closure run
 Tap and end cells                4,804                                        ``make check-cells``, closure run
-Utilization after routing        64.5%                                        ``runs/signoff_second.rst``
+Utilization after routing        64.2%                                        ``runs/signoff_closure.rst``
 ================================ ============================================ ======================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
@@ -181,8 +181,8 @@ Feed points (y, um) VDD bumps (x, um)                               VSS bumps (x
 ===== ================= =============== ======================= ==========================
 Rail  Drop in the block Budget per rail Left for the parent     Source
 ===== ================= =============== ======================= ==========================
-VDD   2.80% (19.6 mV)   3%              0.20% (1.4 mV)          ``runs/signoff_second.rst``
-VSS   2.07%             3%              0.93%                   ``runs/signoff_second.rst``
+VDD   2.67% (18.7 mV)   3%              0.33% (2.3 mV)          ``runs/signoff_closure.rst``
+VSS   1.99% (13.9 mV)   3%              1.01% (7.1 mV)          ``runs/signoff_closure.rst``
 ===== ================= =============== ======================= ==========================
 
 The drops of the two levels add. The block's drop was computed with ideal
@@ -194,8 +194,8 @@ figures rest on the estimated bump map and move with the package's own.
 ==================================== ========== ==========================
 Power, stereo workload at TT         Value      Source
 ==================================== ========== ==========================
-Block                                90.1 mW    ``runs/signoff_second.rst``
-SRAM macros                          70.4 mW    ``runs/signoff_second.rst``
+Block                                86.4 mW    ``runs/signoff_closure.rst``
+SRAM macros                          67.4 mW    ``runs/signoff_closure.rst``
 ==================================== ========== ==========================
 
 The macro power is what their Liberty views and the limits state, so it is
@@ -260,7 +260,7 @@ edge. Hold in shift mode closed with these margins.
 ========================== ====== ========== ==============================================
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
-Whole sign-off run         FF     +5.3       ``runs/signoff_second.rst``
+Whole sign-off run         FF     +8.2       ``runs/signoff_closure.rst``
 Flow's timer               FF     +7.8       ``make handoff-check``, closure run
 ========================== ====== ========== ==============================================
 
@@ -504,7 +504,7 @@ Open items
   The block meets its workload target with 934 quads per 1,000 cycles (bench
   run test=workload of the closure run).
 - Timing and power through the SRAM macros rest on typical-only views. The IR
-  drop rests on an estimated bump map and leaves the parent 0.20% on VDD.
+  drop rests on an estimated bump map and leaves the parent 0.33% on VDD.
 - Capture (``test_mode`` high, ``scan_en`` low) is not a specified mode. It
   has no constraints and has not been timed.
 - The abstract obstructs M1 to M9 over the whole outline, so the parent
@@ -517,4 +517,4 @@ Open items
 - The SRAM macros are empty cells in the GDS, because the kit ships no layout
   for them.
 - The RTL check proves all but 36 of 90,230 compare points, and those rest on
-  random cycles (``runs/signoff_second.rst``).
+  random cycles (``runs/signoff_closure.rst``).
