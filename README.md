@@ -5,71 +5,92 @@ quads, writes each quad into every layer of a layered render target (two eye
 views and up to six more layers), combines partial writes into lines and 4x4
 tiles in eight banks, and sends the tiles to its L2 slice over a 256-bit credit
 link with byte enables. It is one flat block, `mangabey_rop`, in ASAP7 on the
-yield-approved cell list at 1.06 GHz (943 ps), with 24 SRAM macros.
+yield-approved cell list at 1.06 GHz (943 ps), with 24 SRAM macros in a
+229.824 x 153.36 um outline.
 
-![routed layout](doc/images/routed.png)
+![layout of the block: bank areas, macros, pins by edge and the clock entry](doc/images/layout.png)
 
-The block is signed off: the whole sign-off run on the present database
-ended SIGNOFF PASS (`runs/signoff_second.rst`). The RTL is frozen with a
-229.824 x 153.36 um die. Estimates and items not checked are listed below.
+The picture is drawn by `make doc-picture` from the final database: each
+colour is one unit's cells, the macros are numbered by bank, pins are ticks
+outside their edge, and the white line runs from the `clk` pin at the
+northeast corner to the root buffer and the core centre.
+
+## Status
+
+The block is signed off. The closure run, one `make signoff RECORD=1` in a
+fresh clone of commit 51dfbe9, rebuilt every stage to GDS and ended SIGNOFF
+PASS with every project check passing (`runs/signoff_closure.rst`). The RTL
+is frozen with the outline above. The chip integration team's reference is
+`doc/integration.rst`.
 
 ## Targets
 
-Figures are from the whole sign-off run in `runs/signoff_second.rst`, unless
-the last column names another source.
+Figures are from the closure run (commit 51dfbe9): the whole sign-off run
+unless the last column names a project check of the same run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup slack, every mode, SS TT FF | >= 0 | +91.3 ps (func, SS) | whole run |
-| Hold slack, every mode, SS TT FF | >= 0 | +5.3 ps (shift, FF) | whole run |
-| Clock insertion delay, SS TT FF | <= 350 ps | 280 ps mean arrival at SS; at most 324.6 ps by the project's clock report | whole run; `make clock-report` |
-| Clock skew | <= 80 ps | 39.2 ps; 45.4 ps at SS by the clock report | whole run; `make clock-report` |
-| Port registers from the mean arrival | <= 40 ps (plan), 47 ps (sign-off) | 10.8 ps | whole run |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 265.1 ps | whole run |
-| SLVT share | <= 35% | 5.21% | `make check-cells` on the routed netlist |
-| Cells outside the approved list | 0 | 0 | `make check-cells` on the routed netlist |
-| Static IR drop per rail | <= 3% | 2.80% (19.6 mV), on an estimated bump map | whole run |
-| Throughput, stereo workload | >= 900 quads per 1,000 cycles | 915 | whole run |
-| DRC and router markers | 0 | 0 and 0 | whole run |
-| LVS, equivalence, crossings, gate-level runs | pass | pass | whole run |
-| Coverage, lines and branches | >= 90% | 100% and 100% | whole run |
-| Mutants caught, all and control | >= 85%, 70% | 100% (30 of 30), 95% (19 of 20) | whole run |
+| Setup slack, every mode, SS TT FF | >= 0 | +50.0 ps (func, SS) | sign-off |
+| Hold slack, every mode, SS TT FF | >= 0 | +8.2 ps (func and shift, FF) | sign-off |
+| Clock insertion delay, SS TT FF | <= 350 ps | 274 ps mean arrival at SS; 279.4 to 319.7 ps at SS | sign-off; `make clock-report` |
+| Clock skew | <= 80 ps | 33.3 ps; 40.3 ps at SS by the clock report | sign-off; `make clock-report` |
+| Port registers from the mean arrival | <= 40 ps (plan), 47 ps (sign-off) | 14.1 ps (func, SS) | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 257.7 ps | sign-off |
+| SLVT share | <= 35% | 4.08% | `make check-cells` on the delivered netlist |
+| Cells outside the approved list | 0 | 0 | `make check-cells` |
+| Static IR drop per rail | <= 3% | 2.67% VDD, 1.99% VSS, on an estimated bump map | sign-off |
+| Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 | sign-off bench run test=workload |
+| Die area, frozen outline | 35,245 to 35,246 um2 | 35,246 um2 | sign-off |
+| Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 | sign-off bench run test=merge |
+| DRC and router markers | 0 | 0 and 0 | sign-off |
+| LVS, equivalence, crossings, gate-level runs | pass | pass | sign-off |
+| Coverage, lines and branches | >= 90% | 100% and 100% | sign-off |
+| Mutants caught, all and control | >= 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off |
+| Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | `make checks` |
+| Power, stereo workload at TT | | 86.4 mW, 67.4 mW of it in the macros | sign-off |
 
 ## Open items
 
-- The synthesized netlist holds 72,902 cells and 29,415 registers, and the
-  routed block 93,679 placed cells, against the estimate of about 50,000
-  instances. ROWS is 2, the smallest allowed value.
-- A bank takes about 316 evictions per 1,000 cycles when full tiles all go to
-  it, below the plan's one eviction every two cycles, because the drain's
-  reads share the macro ports. The block's workload target is met (915), and
-  merged evictions reach 504 per 1,000 cycles in the bench's merge run. The
-  full-tile figure was measured by a variant of the merge run on an earlier
-  database and is not a committed check.
-- Mutant 102 (an extra line read in the tile store) survives. By reading the
-  RTL it changes no output, which has not been proved by a tool: the sign-off
-  command's own proof stopped at its time limit.
-- Timing and power that touch the SRAM macros rest on typical-only views and
-  are estimates. The IR drop rests on an estimated bump map.
+- The frozen netlist holds 72,989 cells and 24 macros, against the first
+  estimate of about 50,000 instances. The plan's Cell count section gives the
+  count by unit and its cause, the eviction queues and input FIFOs.
+- Timing and power through the SRAM macros rest on typical-only views, and
+  the IR drop on an estimated bump map. The block's 2.67% on VDD leaves the
+  parent's grid 0.33% of the 3% per rail (integration notes, Power).
+- Capture (`test_mode` high, `scan_en` low) is not a specified mode, has no
+  constraints and has not been timed.
+- The sign-off command counts mutant 101 (the line macros' read enable of one
+  tile store forced on) as a survivor. The tile store's assertions on the t+1
+  rule fail on it in every bench run on the RTL, but the command's mutant runs
+  simulate a synthesized copy without assertions, and no output changes.
 - The RTL check proves all but 36 of 90,230 compare points. Those 36 rest on
   20,000 random cycles.
-- DRC ran on 74 of the die's 368 windows, as the command does for a die of
-  this size.
+- DRC ran on the command's sample of 74 of the die's 368 windows. Four more
+  draws on the same database are recorded in `runs/drc_seeds.rst`.
+- A fault that changes only the reset value of the flush request register is
+  masked by the first cycle after reset, and no test can see it.
+- The abstract obstructs M1 to M9 over the outline, the hand-off SDC is
+  stricter than the committed constraints on output paths, and the Liberty
+  views hold no power and no shift arcs. The integration notes give the
+  details.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | every testbench run on the RTL |
+| `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
 | `make ci` | the test command: function checks, synthesis, the flow through global placement, equivalence, early sign-off and the floorplan checks |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes `runs/signoff.csv` |
+| `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode, a pin list and a checksum list |
+| `make handoff-check` | reads each hand-off SDC alone and compares its worst slack with the committed constraints' |
+| `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
+| `make clock-report` | insertion delay, skew and port registers at SS, TT and FF |
+| `make doc-picture` | the layout picture above |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 
 `make handoff` writes each corner's Liberty view in a session of its own,
 because with several corners loaded the fast view would take the slow
-corner's clock-to-output and hide hold misses at the next level. The views of
-the present database were built this way.
+corner's clock-to-output and hide hold misses at the next level.
 
 Build results go to `build/`, which should be a link to a folder under
 `/var/cache`. Each stage restarts from the database of the one before and is
@@ -90,4 +111,5 @@ needs rumur.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/models.rst`: the Murphi models, their decisions and counterexamples
 - `doc/design_review.rst`: the review findings and what covers them
+- `doc/integration.rst`: the integration notes, with pins, power, clocks, resets, scan, views and the parent's budgets
 - `runs/`: the table of runs and a record of each run that decided something
