@@ -1,3 +1,7 @@
+package fakeram7_128x64_activity;
+  int reads = 0;
+endpackage
+
 module fakeram7_128x64 (
   input         clk,
   input         ce_in,
@@ -21,6 +25,13 @@ module fakeram7_128x64 (
   always @(posedge clk) begin
     if (ce_in && !we_in) begin
       read_data <= memory[addr_in];
+    end
+  end
+
+  // read count over every instance
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      fakeram7_128x64_activity::reads++;
     end
   end
 
