@@ -1849,7 +1849,7 @@ module tb_mangabey_rop;
     check_idle_registers();
   endtask
 
-  // eviction cadence of one bank, for merged lines and for whole tiles of full lines
+  // eviction cadence of one bank, for merged lines and for whole tiles of full lines, and line reads in every bank
   task automatic run_merge();
     int tiles_x [$];
     int tiles_y [$];
@@ -1858,6 +1858,7 @@ module tb_mangabey_rop;
     longint unsigned start_cycle;
     longint unsigned start_quads;
     int figure;
+    int merged_reads;
     quad_t quad;
     program_layer(0, 34'h0_0B00_0000, 12'd64, 2'd0);
     for (int tile_x = 0; tile_x < 64 && tiles_x.size() < 8; tile_x++)
@@ -1879,21 +1880,68 @@ module tb_mangabey_rop;
     wait_cycles(20);
     start_cycle = cycle;
     start_quads = quads_total;
+    merged_reads = fakeram7_128x64_activity::reads;
     line_count = 0;
     for (int pass = 0; pass < 40; pass++)
       for (int line = 0; line < 24; line++)
         offer(make_quad(2 * tiles_x[line / 4] + (line & 1), 2 * tiles_y[line / 4] + ((line >> 1) & 1),
                         pass % 2 == 0 ? 4'b0010 : 4'b0001, 8'h01));
     wait_offers();
+    merged_reads = fakeram7_128x64_activity::reads - merged_reads;
     figure = int'(((quads_total - start_quads) * 1000) / (last_accept_cycle - start_cycle + 1));
     $display("merge: %0d quads into one bank in %0d cycles", quads_total - start_quads, last_accept_cycle - start_cycle + 1);
     $display("FIGURE merge_evictions_per_kcycle %0d", figure);
     if (figure < 450)
       fail($sformatf("one bank sustains %0d merged evictions per thousand cycles, short of one every two cycles", figure));
+    if (merged_reads == 0)
+      fail("no line macro read during merged evictions, so the read count does not work");
     flush();
+    full_line_reads(merged_reads);
     run_victim_case();
     full_tile_cadence();
     check_idle_registers();
+  endtask
+
+  // Two full lines of each of six tiles in every bank, the tiles of a bank in distinct slots.
+  // No tile completes and no slot conflicts, so nothing drains. Each bank's two rows keep
+  // their last two lines until the flush, and every line ahead of them leaves as a full-line
+  // eviction, which reads the tag macro alone. Any line macro read in the window fails.
+  task automatic full_line_reads(int merged_reads);
+    int tile_x;
+    int tile_y;
+    int tiles;
+    int reads;
+    longint unsigned start_beats;
+    quad_t lines [$];
+
+    tiles = 6;
+    program_layer(0, 34'h0_0D80_0000, 12'd64, 2'd0);
+    for (int bank = 0; bank < 8; bank++) begin
+      int taken [$];
+      for (int t = 0; t < tiles; t++) begin
+        pick_tile(bank, -1, taken, 64, 32, tile_x, tile_y);
+        taken.push_back(slot_of(0, tile_x, tile_y));
+        for (int q = 0; q < 2; q++)
+          lines.push_back(make_quad(2 * tile_x + q, 2 * tile_y, 4'b1111, 8'h01));
+      end
+    end
+
+    wait_credits();
+    start_beats = beats_total;
+    reads = fakeram7_128x64_activity::reads;
+    foreach (lines[i])
+      offer(lines[i]);
+    wait_offers();
+    wait_cycles(40);
+    reads = fakeram7_128x64_activity::reads - reads;
+
+    $display("line macro reads: %0d in merged evictions, %0d in %0d full-line evictions", merged_reads, reads,
+             8 * (2 * tiles - 2));
+    if (beats_total != start_beats)
+      fail($sformatf("full lines: %0d beats before the flush, so a slot drained", beats_total - start_beats));
+    if (reads != 0)
+      fail($sformatf("full lines: %0d line macro reads, where a full line reads the tag alone", reads));
+    flush();
   endtask
 
   // Whole tiles of full lines into bank 0, each tile drained once its fourth line is written.
