@@ -75,3 +75,32 @@ The figure depends on the mix of the phase. With a tile of the same slot
 after every fourth tile, scratch runs gave 313 after the change and 271
 before; with none forced, 349. The phase has no conflict with a slot held by
 another tile that is not draining; test=conflict covers those.
+
+Line reads seen at the macros
+-----------------------------
+
+The closure run's mutant check still counted the forced line read (its
+mutant 101, the line macros' read enable of bank 2's tile store stuck on) as
+a survivor, because it simulates a synthesized copy of the design without
+assertions. The line macro model therefore counts its reads in a package
+that the bench imports, and the merge run adds a phase after a flush: in
+every bank two full lines of each of six tiles at distinct slots, 80
+full-line evictions that neither drain nor conflict, during which no line
+macro may be read. The merged phase before it must show reads, so the count
+is seen to work. The run prints::
+
+  line macro reads: 1900 in merged evictions, 0 in 80 full-line evictions
+
+With the assertions switched off at run time (``+verilator+noassert``), the
+two scratch faults fail the new phase on its own::
+
+  line_ce = p4_valid | drain_read | issue   160 reads (80 evictions, two macros)
+  line_ce = 1'b1                            2016 reads
+
+``signoff run --only design,bench,mutants`` with this bench caught all 30
+mutants and all 20 control mutants, mutant 101 by test=merge::
+
+  BENCH FAIL ... full lines: 252 line macro reads, where a full line reads the tag alone
+
+The design check passed, so the count does not reach inside the design.
+

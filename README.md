@@ -59,10 +59,6 @@ unless the last column names a project check of the same run.
   parent's grid 0.33% of the 3% per rail (integration notes, Power).
 - Capture (`test_mode` high, `scan_en` low) is not a specified mode, has no
   constraints and has not been timed.
-- The sign-off command counts mutant 101 (the line macros' read enable of one
-  tile store forced on) as a survivor. The tile store's assertions on the t+1
-  rule fail on it in every bench run on the RTL, but the command's mutant runs
-  simulate a synthesized copy without assertions, and no output changes.
 - The RTL check proves all but 36 of 90,230 compare points. Those 36 rest on
   20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows. Four more
