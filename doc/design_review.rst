@@ -97,4 +97,4 @@ same review.
      - medium
      - The plan claimed one eviction every two cycles for full and merged lines alike, and DR3 named the merge run as its cover, which measures merged evictions only. With whole tiles of full lines in one bank the tile store took 278 evictions per 1,000 cycles, because it held every eviction back while the drain read the line macros, although a full line reads only the tag macro. The bank pipeline model already issued an eviction whenever the macros it reads are free (its decision 10).
      - Fixed in the design: a full line issues beside the drain's second to fourth reads. The plan now gives the full-line cadence, bounded at 400 per 1,000 cycles by the drain's tag read, and its cause.
-     - Bench run test=merge, full-tile phase (345 per 1,000 cycles, at least 320); assertions in the tile store that a full line issues without a line read and a partial line with one
+     - Bench run test=merge, full-tile phase (345 per 1,000 cycles, at least 320); assertions in the tile store that a full line issues without a line read and a partial line with one; the line macro model's read count in test=merge, which must stay still over 80 full-line evictions
