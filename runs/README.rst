@@ -98,3 +98,13 @@ Each run's record is the file named in the first column.
      - 0
      - 15,716 (sign-off)
      - SIGNOFF PASS; setup +50.0 ps, hold +8.2 ps (FF), IR 2.67%, 86.4 mW, SLVT 4.08%
+   * - drc_seeds.rst
+     - DRC with seeds 1 to 4 on the closure run's database
+     - Final, drc only
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 74 windows a draw, 224 of 368 over five draws; stock markers only
