@@ -108,3 +108,13 @@ Each run's record is the file named in the first column.
      - 0
      -
      - 74 windows a draw, 224 of 368 over five draws; stock markers only
+   * - release_1_0.rst
+     - Release run: make signoff RELEASE=1 in a clean clone of commit 3ebbf83, tagged 1.0
+     - Final, whole sign-off under the release bars and project checks
+     - +42.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 15,716 (sign-off)
+     - SIGNOFF PASS (29 passed, lock and record compared); the closure run's database figure for figure

@@ -2,11 +2,12 @@ Hand-off views
 ==============
 
 The chip integration team takes the block from ``make handoff``, which writes
-every view into ``build/views`` from the final database. The views in this
-record were written from the clean rebuild of commit
-da07878ad0d5ab6bf2af598a335961761d6ebe1f, in which every stage from synthesis
-to ``5_final.odb`` had been run by ``make``. ``make handoff`` started from that
-database and ran no earlier stage.
+every view into ``build/views`` from the final database. The rules were
+first run on a clean rebuild of commit da07878. The figures in this record are
+those of the release database: the release run, ``make signoff RELEASE=1`` in
+a clean clone of commit 3ebbf83 (tag 1.0), built every stage and then the
+views, since ``make check-cells`` takes the delivered netlist. The release
+database is the same as the closure run's, figure for figure.
 
 ======================================= ==========================================
 View                                    File in ``build/views``
@@ -27,17 +28,18 @@ Logs, the raw SDC files and the SDC copy for the timing models are kept in
 Commands
 --------
 
-The figures below come from these commands, each run once on the database
-above after the last change to the scripts::
+The figures below come from these commands, run in the release clone after
+the release run::
 
-  make handoff                  (76 s)
-  make handoff-check            (47 s)
+  make handoff                  (run by make signoff, through make check-cells)
+  make handoff-check            (about 45 s)
   make check-cells
-  make check-cells-fault
 
-Each timing model is still written in a session with one corner. The SS
-Liberty view, the abstract and the netlist are the same byte for byte as
-those written by the previous hand-off rule on the same database.
+``make check-cells-fault`` was run on the clean rebuild of da07878.
+
+Each timing model is still written in a session with one corner. On the
+clean rebuild of da07878 the SS Liberty view, the abstract and the netlist
+were the same byte for byte as those written by the previous hand-off rule.
 
 Constraints for each mode
 -------------------------
@@ -54,8 +56,9 @@ the early arrival from ``-max`` and the late arrival from ``-min``, because
 the reference register then stands for the capturing one. The ``-max``
 delays are taken from the SS session and the ``-min`` delays from the FF
 session, since setup binds at SS and hold at FF. In the functional mode, for
-example, the 380 ps input budget of ``quad_valid`` becomes 679.949 ps, and
-the 380 ps output budget of ``quad_ready`` becomes 121.741 ps.
+example, the 380 ps input budget of ``quad_valid`` becomes 669.860 ps
+(``-max``) and 175.793 ps (``-min``), and the 380 ps output budget of
+``quad_ready`` becomes 133.096 ps (``-max``).
 
 ``make handoff-check`` reads each written SDC alone (nothing sourced, and
 ``::clock_tree_built`` unset) in a fresh session of the flow's timer on the
@@ -67,19 +70,21 @@ reading a written SDC. Slack is in ps.
 ====== ====================== ====== ========== ========= ========== =====
 Mode   Figure                 Corner Committed  Hand-off  Difference Gated
 ====== ====================== ====== ========== ========= ========== =====
-func   setup                  SS     +86.684    +86.684   0.000      yes
-func   hold                   FF     +7.009     +7.009    0.000      yes
-func   setup from inputs      SS     +139.170   +139.171  +0.001     yes
-func   hold from inputs       FF     +11.834    +11.834   0.000      yes
-func   setup to outputs       SS     +139.966   +116.321  -23.645    no
-func   hold to outputs        FF     +46.196    +34.114   -12.082    no
-shift  setup                  SS     +5195.045  +5195.045 0.000      yes
-shift  hold                   FF     +7.009     +7.009    0.000      yes
-shift  setup from inputs      SS     +5195.046  +5195.046 0.000      yes
-shift  hold from inputs       FF     +8.180     +8.180    0.000      yes
-shift  setup to outputs       SS     +5517.269  +5504.370 -12.899    no
-shift  hold to outputs        FF     +46.196    +34.114   -12.082    no
+func   setup                  SS     +42.426    +42.426   0.000      yes
+func   hold                   FF     +7.817     +7.817    0.000      yes
+func   setup from inputs      SS     +136.072   +136.072  0.000      yes
+func   hold from inputs       FF     +7.817     +7.817    0.000      yes
+func   setup to outputs       SS     +132.400   +115.877  -16.523    no
+func   hold to outputs        FF     +44.673    +33.449   -11.224    no
+shift  setup                  SS     +5102.591  +5102.592 +0.001     yes
+shift  hold                   FF     +7.817     +7.817    0.000      yes
+shift  setup from inputs      SS     +5102.591  +5102.591 0.000      yes
+shift  hold from inputs       FF     +7.817     +7.817    0.000      yes
+shift  setup to outputs       SS     +5501.827  +5489.387 -12.440    no
+shift  hold to outputs        FF     +44.673    +33.449   -11.224    no
 ====== ====================== ====== ========== ========= ========== =====
+
+``make handoff-check`` ended ``compare_slack: PASS (tolerance 1 ps)``.
 
 The worst setup and hold slack of both modes agree, and so do the paths from
 inputs, which the timer gives no reconvergence credit against the reference
@@ -89,9 +94,9 @@ difference of 0.001 ps comes from writing the delays to 1 fs.
 Paths to outputs do not agree, and no plain SDC can make them. Against a
 reference pin the timer credits the clock path that the launching register
 shares with the reference register, and a delay against the ideal clock
-edge carries no such credit. The worst output path at SS in the functional
-mode (``u_flush_ctl.status_busy`` to ``status_busy``) shows the whole
-difference::
+edge carries no such credit. On the clean rebuild of da07878 the worst
+output path at SS in the functional mode (``u_flush_ctl.status_busy`` to
+``status_busy``) showed the whole difference as that credit::
 
   committed    23.645 1194.904   clock reconvergence pessimism
                       139.966   slack (MET)
@@ -99,8 +104,9 @@ difference::
                       116.321   slack (MET)
 
 The hand-off SDC is therefore tighter than the committed constraints on
-output paths. On this database the worst output slack is 23.6 ps lower for
-setup at SS and 12.1 ps lower for hold at FF in the functional mode.
+output paths. On the release database the worst output slack is 16.5 ps
+lower for setup at SS and 11.2 ps lower for hold at FF in the functional
+mode.
 
 Abstract
 --------
@@ -126,9 +132,9 @@ netlist differ. All 645 ports have a pin.
 Layer   West   East   North  South   Total
 ======= ====== ====== ====== ======= =======
 M4      93     0      0      0       93
-M5      0      0      87     185     272
+M5      0      0      88     189     277
 M6      73     0      0      0       73
-M7      0      0      67     140     207
+M7      0      0      66     136     202
 ======= ====== ====== ====== ======= =======
 
 ===== ====== ===== ====== ======== ======== =============== =========
@@ -159,14 +165,14 @@ The delivered netlist is the same byte for byte as ``build/flow/5_final.v``::
 
   netlist build/views/mangabey_rop.v, top mangabey_rop
   flavour    instances
-  R              85787
-  L               3013
-  SL              4879
+  R              85511
+  L               3393
+  SL              3786
   macro             24
   physical        4804
   other              0
   off list           0
-  SLVT share 5.21% of 93679 standard cells (limit 35%)
+  SLVT share 4.08% of 92690 standard cells (limit 35%)
   check_cells: PASS
 
 ``make check-cells-fault`` still passes on the two committed bad netlists.
