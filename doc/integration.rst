@@ -16,7 +16,11 @@ the clocks, the scan chains and the views below, measured with the project's
 make rules and the flow's own timer, which gave setup +42.4 ps at SS and hold
 +7.8 ps at FF after the ECO. Figures that only the whole sign-off command
 gives come from the same run's sign-off, recorded in
-``runs/signoff_closure.rst``, which ended SIGNOFF PASS.
+``runs/signoff_closure.rst``, which ended SIGNOFF PASS. Release 1.0 (commit
+3ebbf83, tag 1.0) was rebuilt from a clean clone by its release run, which
+gave the same database, figure for figure, and ended SIGNOFF PASS under the
+release bars (``runs/release_1_0.rst``). Its views are those described
+below.
 
 .. figure:: images/layout.png
 

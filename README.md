@@ -15,17 +15,29 @@ colour is one unit's cells, the macros are numbered by bank, pins are ticks
 outside their edge, and the white line runs from the `clk` pin at the
 northeast corner to the root buffer and the core centre.
 
-## Status
+## Release 1.0
 
-The block is signed off. The closure run, one `make signoff RECORD=1` in a
-fresh clone of commit 51dfbe9, rebuilt every stage to GDS and ended SIGNOFF
-PASS with every project check passing (`runs/signoff_closure.rst`). The RTL
-is frozen with the outline above. The chip integration team's reference is
-`doc/integration.rst`.
+Release 1.0 is commit 3ebbf83, tagged `1.0`. Its release run, one
+`make signoff RELEASE=1` in a clean clone of that commit, rebuilt every stage
+to GDS, ended `SIGNOFF PASS mangabey_rop: 29 passed` under the release bars,
+where no item may be open, and passed every project check
+(`runs/release_1_0.rst`). The closure run of commit 51dfbe9
+(`runs/signoff_closure.rst`) had built the same database and written
+`runs/signoff.csv`, which the release run matched. Later commits change
+documents, run records and the script that lists DRC windows, none of which
+the build reads. The chip integration team's reference is
+`doc/integration.rst`, and the views come from `make handoff`.
+
+Closed in this release: the block meets every target below, the lock is
+equal, the plan states the measured cell count and eviction cadence, the
+tile store issues full lines beside the drain's reads, the hand-off views
+carry plain SDC per mode and supply pins in the abstract, and the cell-list
+check runs on the delivered netlist. What stays open is listed under Open
+items.
 
 ## Targets
 
-Figures are from the closure run (commit 51dfbe9): the whole sign-off run
+Figures are from the release run of commit 3ebbf83: the whole sign-off run
 unless the last column names a project check of the same run.
 
 | Target | Limit | Measured | Source |
@@ -45,7 +57,7 @@ unless the last column names a project check of the same run.
 | DRC and router markers | 0 | 0 and 0 | sign-off |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off |
-| Mutants caught, all and control | >= 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off |
+| Mutants caught, all and control | >= 85%, 70% | 100% (30 of 30), 100% (20 of 20) | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | `make checks` |
 | Power, stereo workload at TT | | 86.4 mW, 67.4 mW of it in the macros | sign-off |
 
@@ -62,7 +74,8 @@ unless the last column names a project check of the same run.
 - The RTL check proves all but 36 of 90,230 compare points. Those 36 rest on
   20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows. Four more
-  draws on the same database are recorded in `runs/drc_seeds.rst`.
+  draws on the same database, all without a violation, bring the windows
+  checked to 224 (`runs/drc_seeds.rst`).
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The abstract obstructs M1 to M9 over the outline, the hand-off SDC is
