@@ -127,40 +127,68 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# Every signal pin stays where release 1.0 put it, as listed in the table written off that
+# release's final database, so the block remains a drop-in for the parent's abstract.
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "$root/flow/pins_1_0.csv"}]
+set source [open $pin_table]
+set pin_rows [lrange [split [string trim [read $source]] \n] 2 end]
+close $source
+
+set misses {}
+set listed {}
+foreach row $pin_rows {
+  set fields [split $row ,]
+  set name [lindex $fields 0]
+  if {[llength $fields] != 8} {
+    lappend misses "row not understood: $row"
+  } elseif {[$block findBTerm $name] eq "NULL"} {
+    lappend misses "$name is in the pin table but is no port"
   }
-  return $names
+  dict set listed $name $fields
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $listed [$bterm getName]]} {
+    lappend misses "port [$bterm getName] has no row in the pin table"
+  }
 }
 
-set front_end_centre [expr {($core_y + $core_ury) / 2.0}]
-set quad_span 30.0
-set_io_pin_constraint -pin_names [ports_matching quad_*] \
-  -region left:[expr {$front_end_centre - $quad_span / 2}]-[expr {$front_end_centre + $quad_span / 2}]
+# clk enters at the northeast corner, where the clock spine taps the slice.
+if {[dict exists $listed clk] && [lindex [dict get $listed clk] 2] ne $clock_pin_layer} {
+  lappend misses "clk is on [lindex [dict get $listed clk] 2] in the pin table, not $clock_pin_layer"
+}
+if {[llength $misses]} {
+  foreach miss $misses { puts "error: $miss" }
+  puts "error: [llength $misses] misses against $pin_table"
+  exit 1
+}
 
-# The drain tree's root, and so the link register, sits at the middle of the bank array, in the
-# gap between the south macros of banks 5 and 6.
-set link_centre [expr {$core_x + $front_end_width + 2 * $bank_width}]
-set link_span 40.0
-set_io_pin_constraint -pin_names [ports_matching {l2_*}] \
-  -region bottom:[expr {$link_centre - $link_span / 2}]-[expr {$link_centre + $link_span / 2}]
-
-set_io_pin_constraint -pin_names [ports_matching {flush_* status_* apb_* rst_n presetn pclk scan_* test_mode}] \
-  -region top:$core_x-[expr {$core_x + $front_end_width}]
-
-# clk enters at the northeast corner, where the clock spine taps the slice. The pin is moved
-# onto the nearest M7 track, since the router finds no access to a pin between tracks.
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width - 2.0}] $die_height] \
-  -force_to_die_boundary
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
+# place_pin rounds a pin's length up to an even number of database units, but the table holds
+# M6 and M7 pins of 69 units. Such a box is cut back to the table's rectangle, and any other
+# difference stops the floorplan.
+set tech [[ord::get_db] getTech]
+set trimmed 0
+dict for {name fields} $listed {
+  lassign $fields name direction layer x_min y_min x_max y_max
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  set wanted [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$placed eq $wanted} continue
+  set overhang [lmap have $placed want $wanted sign {1 1 -1 -1} {expr {($want - $have) * $sign}}]
+  if {[llength [$bpin getBoxes]] != 1 || [[$box getTechLayer] getName] ne $layer
+      || [tcl::mathfunc::min {*}$overhang] < 0 || [tcl::mathfunc::max {*}$overhang] > 1} {
+    puts "error: $name placed at $placed on [[$box getTechLayer] getName], table $wanted on $layer"
+    exit 1
+  }
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}$wanted
+  incr trimmed
+}
+puts "pins placed: [dict size $listed] from [file tail $pin_table], $trimmed cut to an odd length"
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]

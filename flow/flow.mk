@@ -8,11 +8,11 @@ floorplan: $(FLOW_OUT)/1_floorplan.odb
 
 $(STAMPS)/floorplan.sum: | $(NETLIST_FILE)
 
-$(FLOW_OUT)/1_floorplan.odb: $(call stamp,floorplan,$(NETLIST_FILE) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/1_floorplan.odb: $(call stamp,floorplan,$(NETLIST_FILE) flow/floorplan.tcl flow/pins_1_0.csv flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl constraints/func.sdc)
 	set -e
 	mkdir -p $(FLOW_OUT)/reports
 	$(PNR) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || { tail -30 $(FLOW_OUT)/floorplan.log; exit 1; }
-	grep -E '^(macros placed|scan swap)|IFP-010[0-4]|TAP-000|PSM-0040' $(FLOW_OUT)/floorplan.log
+	grep -E '^(macros placed|pins placed|scan swap)|IFP-010[0-4]|TAP-000|PSM-0040' $(FLOW_OUT)/floorplan.log
 
 place place-global: $(FLOW_OUT)/2_place.odb
 
