@@ -51,11 +51,14 @@ equiv-place: $(FLOW_OUT)/2_place.odb
 	$(MAKE) eq EQ_NETLIST=$(FLOW_OUT)/2_place.v
 
 check-floorplan: $(FLOW_OUT)/2_place.odb
+	status=0
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/2_place.def --settings flow/settings.tcl \
-	  --floorplan-def $(FLOW_OUT)/1_floorplan.def --chains $(FLOW_OUT)/reports/scan_chains.txt
+	  --floorplan-def $(FLOW_OUT)/1_floorplan.def --chains $(FLOW_OUT)/reports/scan_chains.txt || status=1
+	$(PIN_CHECK) --def $(FLOW_OUT)/1_floorplan.def || status=1
+	exit $$status
 
 # the check must fail on a floorplan that breaks its targets
-check-floorplan-fault:
+check-floorplan-fault: check-pins-fault
 	set -e
 	mkdir -p $(FLOW_OUT)/checks
 	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/placed.def --settings flow/settings.tcl \
@@ -65,3 +68,32 @@ check-floorplan-fault:
 	grep -E '^FAIL (aspect|macro place|macro halos|pin side|clock pin|signal pin|supply pin|scan flops|chain 0)' \
 	  $(FLOW_OUT)/checks/floorplan_fault.log
 	grep -q '^FAIL check_floorplan' $(FLOW_OUT)/checks/floorplan_fault.log
+
+# signal pins of the floorplan against release 1.0
+PIN_TABLE := flow/pins_1_0.csv
+PIN_CHECK = python3 scripts/pin_table.py check --table $(PIN_TABLE)
+
+.PHONY: check-pins check-pins-fault
+
+check-pins: $(FLOW_OUT)/1_floorplan.odb
+	$(PIN_CHECK) --def $(FLOW_OUT)/1_floorplan.def
+
+# a copy of the table with quad_color[0] one M4 track north must fail on that pin alone
+check-pins-fault: $(FLOW_OUT)/1_floorplan.odb
+	set -u
+	mkdir -p $(FLOW_OUT)/checks
+	moved=$(FLOW_OUT)/checks/pins_moved.csv
+	log=$(FLOW_OUT)/checks/pins_fault.log
+	awk -F, -v OFS=, '$$1 == "quad_color[0]" { $$5 = sprintf("%.3f", $$5 + 0.048); $$7 = sprintf("%.3f", $$7 + 0.048) } 1' \
+	  $(PIN_TABLE) > $$moved
+	[ $$(diff $(PIN_TABLE) $$moved | grep -c '^>') -eq 1 ] || { echo "check-pins-fault: the pin was not moved"; exit 1; }
+	if python3 scripts/pin_table.py check --table $$moved --def $(FLOW_OUT)/1_floorplan.def > $$log 2>&1; then
+	  cat $$log
+	  echo "check-pins-fault: the check passed a floorplan against a moved pin"
+	  exit 1
+	fi
+	cat $$log
+	grep -q '^FAIL pin quad_color\[0\]: ' $$log && [ $$(grep -c '^FAIL pin ' $$log) -eq 1 ] &&
+	  grep -q '^FAIL pins: .* 1 differ$$' $$log ||
+	  { echo "check-pins-fault: failed, but not on quad_color[0] alone"; exit 1; }
+	echo "check-pins-fault: PASS (moved pin found)"
