@@ -142,4 +142,49 @@ handoff-check: $(VIEW_OUT)/checksums.txt
 	python3 scripts/compare_slack.py $$results --modes $(VIEW_MODES) --tolerance $(SLACK_TOLERANCE) \
 	  | tee $(VIEW_WORK)/check/slack_compare.txt
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1
+	python3 scripts/pin_table.py check --table flow/pins_1_0.csv --listing $(CHECK_VIEW_DIR)/mangabey_rop_pins.txt \
+	  > $(VIEW_WORK)/check/pins_compare.txt
+	[ $$? -eq 0 ] || status=1
+	grep -E '^FAIL pin |pins:' $(VIEW_WORK)/check/pins_compare.txt | head -20
 	exit $$status
+
+# The pins of any abstract, read back alone, against release 1.0. ABSTRACT_LEF and ABSTRACT_NETLIST
+# name the views; the fault run moves apb_paddr[0] by one M5 track in a copy of the abstract.
+ABSTRACT_LEF ?= $(VIEW_OUT)/mangabey_rop.lef
+ABSTRACT_NETLIST ?= $(VIEW_OUT)/mangabey_rop.v
+ABSTRACT_CHECK := $(VIEW_WORK)/check
+
+define abstract_pins_run
+	mkdir -p $(ABSTRACT_CHECK)
+	ABSTRACT_LEF=$(1) ABSTRACT_NETLIST=$(ABSTRACT_NETLIST) ABSTRACT_PINS=$(2).txt $(PNR) scripts/read_abstract.tcl \
+	  > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+	python3 scripts/pin_table.py check --table flow/pins_1_0.csv --listing $(2).txt > $(2)_compare.txt
+endef
+
+.PHONY: abstract-pins abstract-pins-fault
+
+abstract-pins:
+	set -u
+	$(call abstract_pins_run,$(ABSTRACT_LEF),$(ABSTRACT_CHECK)/abstract_pins)
+	status=$$?
+	cat $(ABSTRACT_CHECK)/abstract_pins_compare.txt
+	exit $$status
+
+abstract-pins-fault:
+	set -u
+	mkdir -p $(ABSTRACT_CHECK)
+	moved=$(ABSTRACT_CHECK)/moved.lef
+	awk '/^  PIN apb_paddr\[0\]$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; inside = 0; $$0 = "        " $$0 } 1' \
+	  $(ABSTRACT_LEF) > $$moved
+	[ $$(diff $(ABSTRACT_LEF) $$moved | grep -c '^>') -eq 1 ] || { echo "abstract-pins-fault: the pin was not moved"; exit 1; }
+	$(call abstract_pins_run,$$moved,$(ABSTRACT_CHECK)/moved_pins)
+	status=$$?
+	cat $(ABSTRACT_CHECK)/moved_pins_compare.txt
+	if [ $$status -eq 0 ]; then
+	  echo "abstract-pins-fault: the check passed an abstract with a moved pin"
+	  exit 1
+	fi
+	log=$(ABSTRACT_CHECK)/moved_pins_compare.txt
+	grep -q '^FAIL pin apb_paddr\[0\]: ' $$log && [ $$(grep -c '^FAIL pin ' $$log) -eq 1 ] ||
+	  { echo "abstract-pins-fault: failed, but not on apb_paddr[0] alone"; exit 1; }
+	echo "abstract-pins-fault: PASS (moved pin found)"

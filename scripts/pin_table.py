@@ -162,22 +162,23 @@ def read_listing(path):
         start = lines.index("signal pins by name")
     except ValueError:
         sys.exit(f"error: {path}: no section 'signal pins by name'")
-    if lines[start + 1].split() != ["pin", "direction", "layer", "x_min", "y_min", "x_max", "y_max"]:
+    if start + 1 == len(lines) or lines[start + 1].split() != ["pin", "direction", "layer", "x_min", "y_min", "x_max", "y_max"]:
         sys.exit(f"error: {path}: the section's column line is not understood")
     for number, line in enumerate(lines[start + 2:], start=start + 3):
         if not line.strip():
             break
         fields = line.split()
-        if len(fields) < 3 or (len(fields) - 3) % 4:
+        if len(fields) != 7:
             sys.exit(f"error: {path}:{number}: line not understood: {line}")
         try:
-            values = [round(float(value) * 1000) for value in fields[3:]]
+            box = (fields[2], *(round(float(value) * 1000) for value in fields[3:]))
         except ValueError:
             sys.exit(f"error: {path}:{number}: rectangle not numeric: {line}")
-        boxes = [(fields[2], *values[index:index + 4]) for index in range(0, len(values), 4)]
-        if fields[0] in rows:
-            sys.exit(f"error: {path}:{number}: pin {fields[0]} listed twice")
-        rows[fields[0]] = (fields[1], boxes)
+        name, direction = fields[:2]
+        # a pin of several shapes takes a line for each
+        if name in rows and rows[name][0] != direction:
+            sys.exit(f"error: {path}:{number}: pin {name} listed with two directions")
+        rows.setdefault(name, (direction, []))[1].append(box)
     if not rows:
         sys.exit(f"error: {path}: the section 'signal pins by name' is empty")
     return rows

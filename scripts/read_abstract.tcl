@@ -61,6 +61,7 @@ set signal_layers {}
 set signal_pins {}
 set signal_count {}
 set supply_found {}
+set pin_shapes {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   set use [$mterm getSigType]
@@ -88,6 +89,8 @@ foreach mterm [$master getMTerms] {
       if {$edge eq "inside"} { lappend errors "$name has a shape on $layer away from the boundary" }
       lappend places $layer,$edge
       lappend signal_layers $layer
+      lappend pin_shapes [format "%-24s %-9s %-6s %9s %9s %9s %9s" $name [$mterm getIoType] $layer \
+        {*}[lmap value [lindex $boxes end] { format %.3f [expr {double($value) / $dbu}] }]]
     }
   }
   foreach place [lsort -unique $places] { dict incr signal_count $place }
@@ -169,6 +172,10 @@ puts $target [format "%-8s %10s %10s" layer rectangles "die area"]
 dict for {layer count} $obstruction_count {
   puts $target [format "%-8s %10d %9.1f%%" $layer $count [expr {100.0 * [dict get $obstruction_area $layer] / ($width * $height)}]]
 }
+puts $target ""
+puts $target "signal pins by name"
+puts $target [format "%-24s %-9s %-6s %9s %9s %9s %9s" pin direction layer x_min y_min x_max y_max]
+foreach line $pin_shapes { puts $target $line }
 close $target
 
 set source [open $listing]
