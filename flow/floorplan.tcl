@@ -143,6 +143,8 @@ foreach row $pin_rows {
     lappend misses "row not understood: $row"
   } elseif {[$block findBTerm $name] eq "NULL"} {
     lappend misses "$name is in the pin table but is no port"
+  } elseif {[[$block findBTerm $name] getIoType] ne [lindex $fields 1]} {
+    lappend misses "port $name is [[$block findBTerm $name] getIoType], [lindex $fields 1] in the pin table"
   }
   dict set listed $name $fields
 }
@@ -153,7 +155,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# clk enters at the northeast corner, where the clock spine taps the slice.
+# clk enters at the northeast corner on the clock pin layer, where the clock spine taps the slice
 if {[dict exists $listed clk] && [lindex [dict get $listed clk] 2] ne $clock_pin_layer} {
   lappend misses "clk is on [lindex [dict get $listed clk] 2] in the pin table, not $clock_pin_layer"
 }
