@@ -24,7 +24,7 @@ module rop_fifo #(
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] read_slot;
   logic [WIDTH-1:0] slot_data [SLOTS];
-  logic [WIDTH-1:0] slot_read;
+  logic [WIDTH-1:0] head_next;
   logic             taken;
   logic             accepted;
   logic             stored;
@@ -92,11 +92,13 @@ module rop_fifo #(
     end
   end
 
-  // read select
+  // next head
+  // Push data is one more term of the AND-OR select, rather than a second
+  // multiplexer after it, which maps to about a cell less per bit.
   always_comb begin
-    slot_read = '0;
+    head_next = push_data & {WIDTH{~stored}};
     for (int k = 0; k < SLOTS; k++) begin
-      slot_read |= slot_data[k] & {WIDTH{read_slot[k]}};
+      head_next |= slot_data[k] & {WIDTH{read_slot[k] & stored}};
     end
   end
 
@@ -109,7 +111,7 @@ module rop_fifo #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= stored ? slot_read : push_data;
+    head_data <= head_next;
   end
 
   // checks

@@ -96,3 +96,14 @@ sources.VSS = [
   ["M9", 200.88, 114.0], ["M9", 28.08, 126.0], ["M9", 71.28, 126.0], ["M9", 114.48, 126.0],
   ["M9", 157.68, 126.0], ["M9", 200.88, 126.0],
 ]
+
+# Release 1.1: the queues' storage written in place. Cells at least 15% under release
+# 1.0's 72,989, and logic power on the stereo workload at TT 10% under 1.0's 19.0 mW,
+# beside 67.4 mW of macro power.
+[[goal]]
+figure = "synth_cells"
+max = 62000
+
+[[goal]]
+figure = "power_mw"
+max = 84.5
