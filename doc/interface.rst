@@ -295,6 +295,12 @@ edge of the chain's clock. Shift is specified with both inputs high. Capture
 gates then follow their functional enables. Chain lengths are given in the
 integration notes.
 
+Shift leaves every register with the value shifted into it, and functional
+state is not recovered from that by itself: the crossbar and link credits, the
+slot flags and the queue pointers keep what was shifted in. ``rst_n`` and
+``presetn`` must therefore be applied after shift and before functional
+operation.
+
 Where requests meet
 -------------------
 

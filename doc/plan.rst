@@ -164,13 +164,23 @@ Queue storage
 ~~~~~~~~~~~~~
 
 The bank input FIFO (DEPTH 4, 174 bits) and the eviction queue (DEPTH 6,
-169 bits) are one module, rop_fifo. Its head is a register of its own, which
-the consumer reads straight from a flop. The other DEPTH-1 entries are slots
-written in place at a one-hot write pointer and read at a one-hot read
-pointer, which selects the next head. Each slot has its own clock gate, which
-opens only on that slot's write, and the head has one that opens only when it
-loads. A pop therefore clocks the head, the occupancy and the pointers, and a
-push clocks one slot or the head.
+169 bits) are one module, rop_fifo. Entries are slots written in place at a
+one-hot write pointer, and each slot has its own clock gate, which opens only
+on that slot's write. Nothing shifts on a pop.
+
+================ ======== ============================================================
+Queue            Head     Storage
+================ ======== ============================================================
+Eviction queue   register A head register and five slots. The slot at the one-hot read
+                          pointer, or push data when no slot is held, loads the head
+                          through its own clock gate when the head is empty or popped
+Input FIFO       select   Four slots. head_data is the slot at the one-hot read
+                          pointer, through an AND-OR select
+================ ======== ============================================================
+
+A pop therefore clocks the occupancy and the pointers, and in the eviction
+queue the head, and a push clocks one slot, or the eviction queue's head when
+it is empty.
 
 The port behaviour is that of release 1.0, whose entries shifted toward the
 head on a pop. With n entries held (0 to DEPTH) at a rising edge:
@@ -185,8 +195,7 @@ push           Is accepted when n is under DEPTH, or at n = DEPTH together
                with a pop; otherwise the entry is dropped
 head_data      The oldest entry while head_valid is high. An entry pushed into
                an empty queue is at the head one cycle later. While head_valid
-               is low, head_data keeps the last entry that left the head, and
-               it is unknown after a reset until the first entry arrives
+               is low, head_data has no meaning and no consumer reads it
 rst_n          Sampled at a rising edge (synchronous, active low): n becomes 0
                and the pointers return to slot 0. Entry data is not reset
 test_en        Opens every clock gate of the module (scan shift)
@@ -195,19 +204,25 @@ test_en        Opens every clock gate of the module (scan shift)
 n changes by the accepted push less the effective pop. The producers never
 push into a full queue without a pop (credits in front of the input FIFO, the
 full flag in front of the eviction queue), so no entry is ever dropped in the
-block.
+block. With a head register, head_data while head_valid is low holds the last
+value loaded into the head, as in 1.0: the last entry that left it, or push
+data sampled in a reset cycle, and unknown after power-up until the first
+load. The select form shows an older slot instead. Every consumer qualifies
+head data with head_valid, so neither reaches a port.
 
-The registered head follows from the paths of release 1.0. In a timing session
+The choice of head follows from the paths of release 1.0. In a timing session
 at SS on its final database, the worst path of the block (+42.4 ps) ran from a
 bit of the eviction queue's head through the tile store's issue decision to a
-slot flag. A read multiplexer of six entries in front of that decision would
-have cost more than that margin. The worst path from the input FIFO's head
-(+92.5 ps) ran through the combine decision into the victim order bits. The
-paths into the heads had more room: +133 to +141 ps for push data and
-+114 ps for the head's clock-gate enable. With a registered head the select
-of the next head comes from the pointers and the occupancy, which are all
-registers, and push data passes through one multiplexer of DEPTH inputs, where
-it passed through a two-input select before.
+slot flag, so a read select of six entries in front of that decision would
+have cost more than the margin. That queue keeps a registered head, whose
+next value is selected by registers (pointers and occupancy), and push data
+passes through one select of six inputs, where it passed through a two-input
+select before. The paths into the heads had the room for it: +133 to +141 ps
+for push data and +114 ps for the head's clock-gate enable. The worst path
+from the input FIFO's head (+92.5 ps) ran through the combine decision into
+the victim order bits, which leaves room for a select of four slots (about
+40 ps at SS), and a plain select of four slots maps to fewer cells than the
+select in front of a head register, which also takes push data.
 
 Throughput
 ~~~~~~~~~~

@@ -36,9 +36,11 @@ module rop_bank
   logic [LINE_BITS-1:0] head_color;
   logic [3:0]           head_coverage;
 
+  // The combine decision has room for the read select, so the FIFO has no head register.
   rop_fifo #(
     .WIDTH(REQUEST_W),
-    .DEPTH(BANK_FIFO_DEPTH)
+    .DEPTH(BANK_FIFO_DEPTH),
+    .HEAD_REGISTER(0)
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
@@ -95,7 +97,8 @@ module rop_bank
 
   rop_fifo #(
     .WIDTH(EVICT_W),
-    .DEPTH(EVICT_QUEUE_DEPTH)
+    .DEPTH(EVICT_QUEUE_DEPTH),
+    .HEAD_REGISTER(1)
   ) u_evict_queue (
     .clk(clk),
     .rst_n(rst_n),
