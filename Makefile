@@ -61,3 +61,4 @@ signoff:
 -include flow/flow.mk
 -include flow/route.mk
 -include tests/checks.mk
+-include tests/queue/queue.mk

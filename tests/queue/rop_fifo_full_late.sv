@@ -1,0 +1,124 @@
+// deliberate fault: full follows the occupancy a cycle late
+module rop_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             full
+);
+
+  // The head is a register of its own, so the consumer reads it straight from a
+  // flop. The other DEPTH-1 entries are written in place and read through a
+  // one-hot pointer into the head, so a pop clocks only the head and the state.
+  localparam int SLOTS = DEPTH - 1;
+
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] remaining;
+  logic [DEPTH-1:0] write_select;
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] read_slot;
+  logic [WIDTH-1:0] slot_data [SLOTS];
+  logic [WIDTH-1:0] slot_read;
+  logic             taken;
+  logic             accepted;
+  logic             stored;
+  logic             head_load;
+  logic             slot_write;
+  logic             slot_pop;
+  logic             state_clk;
+  logic             head_clk;
+
+  // occupancy, as a thermometer code
+  assign remaining = pop ? (occupied >> 1) : occupied;
+  assign write_select = push ? (~remaining & {remaining[DEPTH-2:0], 1'b1}) : '0;
+
+  assign head_valid = occupied[0];
+  always_ff @(posedge clk) begin
+    full <= occupied[DEPTH-1];
+  end
+  assign stored = occupied[1];
+
+  // moves
+  assign taken = pop & occupied[0];
+  assign accepted = |write_select;
+  assign head_load = (taken | ~occupied[0]) & (stored | accepted);
+  assign slot_pop = head_load & stored;
+  assign slot_write = accepted & ~(head_load & ~stored);
+
+  // state
+  rop_clock_gate u_gate_state (
+    .clk(clk),
+    .en(push | pop | ~rst_n),
+    .test_en(test_en),
+    .gclk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+      write_slot <= SLOTS'(1);
+      read_slot <= SLOTS'(1);
+    end else begin
+      occupied <= remaining | write_select;
+      if (slot_write) begin
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+      end
+      if (slot_pop) begin
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      end
+    end
+  end
+
+  // slots
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic slot_clk;
+    logic [WIDTH-1:0] stored_data;
+
+    assign slot_data[k] = stored_data;
+
+    rop_clock_gate u_gate (
+      .clk(clk),
+      .en(slot_write & write_slot[k]),
+      .test_en(test_en),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_data <= push_data;
+    end
+  end
+
+  // read select
+  always_comb begin
+    slot_read = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_read |= slot_data[k] & {WIDTH{read_slot[k]}};
+    end
+  end
+
+  // head
+  rop_clock_gate u_gate_head (
+    .clk(clk),
+    .en(head_load),
+    .test_en(test_en),
+    .gclk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= stored ? slot_read : push_data;
+  end
+
+  // checks
+  a_slots_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot(write_slot) && $onehot(read_slot));
+  a_slots_follow_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    occupied[1] == (read_slot != write_slot || occupied[DEPTH-1]));
+
+endmodule
