@@ -22,4 +22,26 @@ bench-4state: $(BENCH_DIR)/files.f
 	  status=1
 	done < <($(BENCH_RUNS))
 	exit $$status
+
+# queue unit bench in four states, at every size and seed
+.PHONY: queue-bench-4state
+
+queue-bench-4state:
+	@status=0
+	for size in $(QUEUE_SIZES) $(QUEUE_SMALL_SIZES); do
+	  mkdir -p $(QUEUE_DIR)/$$size
+	  for seed in $(QUEUE_SEEDS); do
+	    log=$(QUEUE_DIR)/$$size/seed$$seed.4state.log
+	    if timeout 120 $(SIM) --timescale 1ns/1ps --top tb_queue -GDEPTH=$${size%x*} -GWIDTH=$${size#*x} \
+	      rtl/rop_fifo.sv $(QUEUE_COMMON) +seed=$$seed +cycles=$(QUEUE_CYCLES) > $$log 2>&1 \
+	      && grep -q "^queue bench: PASS$$" $$log; then
+	      echo "pass $$size seed $$seed"
+	      continue
+	    fi
+	    echo "FAIL $$size seed $$seed, see $$log"
+	    grep -E "^(mismatch|queue bench)" $$log | head -3
+	    status=1
+	  done
+	done
+	exit $$status
 endif
