@@ -62,3 +62,4 @@ signoff:
 -include flow/route.mk
 -include tests/checks.mk
 -include tests/queue/queue.mk
+-include tests/ports/ports.mk

@@ -50,6 +50,8 @@ step "sign-off lock, design, bench, coverage and mutants" function_checks
 step "queue unit bench" make queue-bench
 step "queue unit bench at depths 2 and 3" make queue-bench-small
 step "queue unit bench fails on a broken queue" make queue-bench-fault
+step "port trace equals release 1.0" make -j 2 port-trace
+step "port trace fails on a late full flag" make -j 2 port-trace-fault
 step "synthesis" make synth
 step "flow through global placement" make place-global
 step "equivalence of the placed netlist" make equiv-place
