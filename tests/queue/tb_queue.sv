@@ -40,13 +40,15 @@ module tb_queue #(
 
   // run settings
   int unsigned seed = 1;
-  int cycles = 4000;
+  int cycles = 10000;
   int cycle = 0;
   int mismatches = 0;
   int first_mismatch = -1;
-  bit checking = 1'b1;
   bit test_phase_done = 1'b0;
   int unsigned sequence_number = 0;
+  logic seen_valid;
+  logic seen_full;
+  logic [WIDTH-1:0] seen_data;
 
   // traffic
   typedef enum {RANDOM, FILL, DRAIN, BUSY, RESET, SCAN} mode_t;
@@ -67,6 +69,7 @@ module tb_queue #(
   int long_resets = 0;
   int held_checks = 0;
   int data_checks = 0;
+  int scan_cycles = 0;
 
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
@@ -211,14 +214,29 @@ module tb_queue #(
 
     for (cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      checking = mode != SCAN && !test_en;
-      if (checking)
+      if (mode != SCAN)
         compare();
       if (entries.size() == DEPTH)
         full_cycles++;
       if (entries.size() == 0)
         empty_cycles++;
+      if (mode == SCAN)
+        scan_cycles++;
+      seen_valid = head_valid;
+      seen_full = full;
+      seen_data = head_data;
       drive();
+
+      // registered outputs must not follow the new inputs ahead of the edge
+      #4;
+      if (mode != SCAN) begin
+        if (head_valid !== seen_valid)
+          mismatch("head_valid between edges", WIDTH'(seen_valid), WIDTH'(head_valid));
+        if (full !== seen_full)
+          mismatch("full between edges", WIDTH'(seen_full), WIDTH'(full));
+        if (head_data !== seen_data)
+          mismatch("head_data between edges", seen_data, head_data);
+      end
       @(posedge clk);
       step_model();
     end
@@ -229,6 +247,7 @@ module tb_queue #(
              both_at_empty, both_in_middle, both_at_full);
     $display("pops at empty %0d, pushes dropped at full %0d, resets of one cycle %0d, of several %0d",
              pops_at_empty, drops_at_full, short_resets, long_resets);
+    $display("unchecked cycles with test_en high %0d", scan_cycles);
 
     // a case the run never reached is a failure too
     if (full_cycles == 0 || empty_cycles == 0 || both_at_empty == 0 || both_in_middle == 0 ||
