@@ -61,3 +61,5 @@ signoff:
 -include flow/flow.mk
 -include flow/route.mk
 -include tests/checks.mk
+-include tests/queue/queue.mk
+-include tests/ports/ports.mk
