@@ -1,7 +1,8 @@
-// release 1.0 queue (commit 3ebbf83), kept as the reference for the port trace comparison
+// release 1.0 queue (commit 3ebbf83), kept as the reference for the port trace comparison; HEAD_REGISTER is accepted and unused, so that the current bank instantiates it
 module rop_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_REGISTER = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,

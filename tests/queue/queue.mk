@@ -4,9 +4,10 @@ QUEUE_SEEDS ?= 1 2 3 4 5
 QUEUE_CYCLES ?= 10000
 QUEUE_THREADS ?= 4
 
-# the block's two sizes gate the bench, the small ones are listed apart
-QUEUE_SIZES := 4x174 6x169
-QUEUE_SMALL_SIZES := 2x8 3x8
+# DEPTHxWIDTHxHEAD_REGISTER: the block's input FIFO and eviction queue gate the bench, the
+# other forms and small sizes are listed apart
+QUEUE_SIZES := 4x174x0 6x169x1
+QUEUE_SMALL_SIZES := 4x174x1 6x169x0 2x8x0 2x8x1 3x8x0 3x8x1
 QUEUE_COMMON := rtl/rop_clock_gate.sv $(sort $(wildcard tb/cells/*.sv)) tests/queue/tb_queue.sv
 QUEUE_SOURCES := rtl/rop_fifo.sv $(wildcard tests/queue/rop_fifo_*.sv) $(QUEUE_COMMON)
 
@@ -21,7 +22,8 @@ $(QUEUE_DIR)/%/obj/Vtb_queue: $(QUEUE_SOURCES)
 	[ "$$size" = "$$name" ] || source=tests/queue/rop_fifo_$${name%%.*}.sv
 	mkdir -p $(QUEUE_DIR)/$*
 	$(VERILATOR) --binary --timing --assert -j $(QUEUE_THREADS) -Wno-fatal --timescale 1ns/1ps \
-	  --top-module tb_queue -GDEPTH=$${size%x*} -GWIDTH=$${size#*x} --Mdir $(@D) \
+	  --top-module tb_queue -GDEPTH=$${size%%x*} -GWIDTH=$$(echo $$size | cut -dx -f2) \
+	  -GHEAD_REGISTER=$${size##*x} --Mdir $(@D) \
 	  $$source $(QUEUE_COMMON) > $(QUEUE_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(QUEUE_DIR)/$*/build.log; echo "queue bench: $* did not build"; exit 1; }
 
@@ -70,8 +72,8 @@ queue-bench-small:
 
 # $(call queue_fault,BREAK,PATTERN): the bench must fail on the broken copy with the given first mismatch
 define queue_fault
-	log=$(QUEUE_DIR)/$(1).4x174/seed1.log
-	timeout 60 $(QUEUE_DIR)/$(1).4x174/obj/Vtb_queue +seed=1 +cycles=$(QUEUE_CYCLES) > $$log 2>&1
+	log=$(QUEUE_DIR)/$(1)/seed1.log
+	timeout 60 $(QUEUE_DIR)/$(1)/obj/Vtb_queue +seed=1 +cycles=$(QUEUE_CYCLES) > $$log 2>&1
 	code=$$?
 	echo "$(1):"
 	grep -E "^(mismatch|queue bench)" $$log | head -4
@@ -85,8 +87,8 @@ define queue_fault
 endef
 
 # a full flag a cycle late, and a head that skips the slot entry when push and pop meet at two held
-queue-bench-fault: $(QUEUE_DIR)/full_late.4x174/obj/Vtb_queue $(QUEUE_DIR)/head_skip.4x174/obj/Vtb_queue
+queue-bench-fault: $(QUEUE_DIR)/full_late.4x174x0/obj/Vtb_queue $(QUEUE_DIR)/head_skip.6x169x1/obj/Vtb_queue
 	@set -u
-	$(call queue_fault,full_late,full expected 1$(comma) actual 0 \(held 4\))
-	$(call queue_fault,head_skip,head_data expected [0-9a-f]+$(comma) actual [0-9a-f]+ \(held 2\))
+	$(call queue_fault,full_late.4x174x0,full expected 1$(comma) actual 0 \(held 4\))
+	$(call queue_fault,head_skip.6x169x1,head_data expected [0-9a-f]+$(comma) actual [0-9a-f]+ \(held 2\))
 	echo "queue-bench-fault: PASS (late full flag and skipped head entry found)"

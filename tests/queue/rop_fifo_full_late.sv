@@ -1,7 +1,8 @@
 // deliberate fault: full follows the occupancy a cycle late
 module rop_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_REGISTER = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,10 +15,11 @@ module rop_fifo #(
   output logic             full
 );
 
-  // The head is a register of its own, so the consumer reads it straight from a
-  // flop. The other DEPTH-1 entries are written in place and read through a
-  // one-hot pointer into the head, so a pop clocks only the head and the state.
-  localparam int SLOTS = DEPTH - 1;
+  // Entries are written in place at a one-hot write pointer, each slot behind its
+  // own clock gate, so a pop clocks only the state and, with HEAD_REGISTER, the
+  // head. With HEAD_REGISTER the head is a register of its own and DEPTH-1 slots
+  // feed it. Without it, head_data is the slot at the read pointer.
+  localparam int SLOTS = HEAD_REGISTER ? DEPTH - 1 : DEPTH;
 
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] remaining;
@@ -25,15 +27,11 @@ module rop_fifo #(
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] read_slot;
   logic [WIDTH-1:0] slot_data [SLOTS];
-  logic [WIDTH-1:0] slot_read;
   logic             taken;
   logic             accepted;
-  logic             stored;
-  logic             head_load;
   logic             slot_write;
   logic             slot_pop;
   logic             state_clk;
-  logic             head_clk;
 
   // occupancy, as a thermometer code
   assign remaining = pop ? (occupied >> 1) : occupied;
@@ -43,14 +41,9 @@ module rop_fifo #(
   always_ff @(posedge clk) begin
     full <= occupied[DEPTH-1];
   end
-  assign stored = occupied[1];
 
-  // moves
   assign taken = pop & occupied[0];
   assign accepted = |write_select;
-  assign head_load = (taken | ~occupied[0]) & (stored | accepted);
-  assign slot_pop = head_load & stored;
-  assign slot_write = accepted & ~(head_load & ~stored);
 
   // state
   rop_clock_gate u_gate_state (
@@ -95,30 +88,61 @@ module rop_fifo #(
     end
   end
 
-  // read select
-  always_comb begin
-    slot_read = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_read |= slot_data[k] & {WIDTH{read_slot[k]}};
+  if (HEAD_REGISTER) begin : g_head_register
+    logic             stored;
+    logic             head_load;
+    logic [WIDTH-1:0] head_next;
+    logic             head_clk;
+
+    // moves
+    assign stored = occupied[1];
+    assign head_load = (taken | ~occupied[0]) & (stored | accepted);
+    assign slot_pop = head_load & stored;
+    assign slot_write = accepted & ~(head_load & ~stored);
+
+    // next head
+    // Push data is one more term of the AND-OR select, rather than a second
+    // multiplexer after it, which maps to about a cell less per bit.
+    always_comb begin
+      head_next = push_data & {WIDTH{~stored}};
+      for (int k = 0; k < SLOTS; k++) begin
+        head_next |= slot_data[k] & {WIDTH{read_slot[k] & stored}};
+      end
     end
+
+    // head
+    rop_clock_gate u_gate_head (
+      .clk(clk),
+      .en(head_load),
+      .test_en(test_en),
+      .gclk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data <= head_next;
+    end
+
+    // checks
+    a_slots_follow_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      occupied[1] == (read_slot != write_slot || occupied[DEPTH-1]));
+  end else begin : g_head_select
+    assign slot_pop = taken;
+    assign slot_write = accepted;
+
+    // head
+    always_comb begin
+      head_data = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        head_data |= slot_data[k] & {WIDTH{read_slot[k]}};
+      end
+    end
+
+    // checks
+    a_slots_follow_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      occupied[0] == (read_slot != write_slot || occupied[DEPTH-1]));
   end
 
-  // head
-  rop_clock_gate u_gate_head (
-    .clk(clk),
-    .en(head_load),
-    .test_en(test_en),
-    .gclk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= stored ? slot_read : push_data;
-  end
-
-  // checks
   a_slots_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot(write_slot) && $onehot(read_slot));
-  a_slots_follow_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    occupied[1] == (read_slot != write_slot || occupied[DEPTH-1]));
 
 endmodule

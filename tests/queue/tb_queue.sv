@@ -1,6 +1,7 @@
 module tb_queue #(
   parameter int DEPTH = 4,
-  parameter int WIDTH = 174
+  parameter int WIDTH = 174,
+  parameter bit HEAD_REGISTER = 1
 );
 
   timeunit 1ns;
@@ -18,7 +19,8 @@ module tb_queue #(
 
   rop_fifo #(
     .WIDTH(WIDTH),
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .HEAD_REGISTER(HEAD_REGISTER)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -70,6 +72,8 @@ module tb_queue #(
   int held_checks = 0;
   int data_checks = 0;
   int scan_cycles = 0;
+  int shifted_states = 0;
+  bit state_shifted = 1'b0;
 
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
@@ -109,7 +113,7 @@ module tb_queue #(
       data_checks++;
       if (head_data !== entries[0])
         mismatch("head_data", entries[0], head_data);
-    end else if (last_left_known) begin
+    end else if (HEAD_REGISTER && last_left_known) begin
       held_checks++;
       if (head_data !== last_left)
         mismatch("head_data (held)", last_left, head_data);
@@ -163,7 +167,7 @@ module tb_queue #(
       mode = BUSY;
       push_percent = 85 + $urandom % 16;
       pop_percent = 85 + $urandom % 16;
-    end else if (pick < 98) begin
+    end else if (pick < 95) begin
       mode = RESET;
       mode_left = chance(50) ? 1 : 2 + $urandom % 5;
       if (mode_left == 1)
@@ -184,8 +188,14 @@ module tb_queue #(
   // inputs for the next rising edge
   task automatic drive();
     if (mode_left == 0) begin
-      // leave the scan phase through a reset, because open clock gates may have rewritten the slots
+      // leave the scan phase through a reset, because open clock gates may have rewritten the slots.
+      // A shift can leave any state, so the occupancy and pointers are given random values first.
       if (mode == SCAN) begin
+        dut.occupied = DEPTH'($urandom);
+        dut.write_slot = $bits(dut.write_slot)'($urandom);
+        dut.read_slot = $bits(dut.read_slot)'($urandom);
+        shifted_states++;
+        state_shifted = 1'b1;
         mode = RESET;
         mode_left = 2;
         long_resets++;
@@ -205,7 +215,7 @@ module tb_queue #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     void'($urandom(seed));
-    $display("queue bench: DEPTH %0d, WIDTH %0d, seed %0d, %0d cycles", DEPTH, WIDTH, seed, cycles);
+    $display("queue bench: DEPTH %0d, WIDTH %0d, HEAD_REGISTER %0d, seed %0d, %0d cycles", DEPTH, WIDTH, HEAD_REGISTER, seed, cycles);
 
     // reset from power-up
     repeat (3) @(posedge clk);
@@ -225,11 +235,12 @@ module tb_queue #(
       seen_valid = head_valid;
       seen_full = full;
       seen_data = head_data;
+      state_shifted = 1'b0;
       drive();
 
       // registered outputs must not follow the new inputs ahead of the edge
       #4;
-      if (mode != SCAN) begin
+      if (mode != SCAN && !state_shifted) begin
         if (head_valid !== seen_valid)
           mismatch("head_valid between edges", WIDTH'(seen_valid), WIDTH'(head_valid));
         if (full !== seen_full)
@@ -247,12 +258,12 @@ module tb_queue #(
              both_at_empty, both_in_middle, both_at_full);
     $display("pops at empty %0d, pushes dropped at full %0d, resets of one cycle %0d, of several %0d",
              pops_at_empty, drops_at_full, short_resets, long_resets);
-    $display("unchecked cycles with test_en high %0d", scan_cycles);
+    $display("unchecked cycles with test_en high %0d, shifted states reset %0d", scan_cycles, shifted_states);
 
     // a case the run never reached is a failure too
     if (full_cycles == 0 || empty_cycles == 0 || both_at_empty == 0 || both_in_middle == 0 ||
         both_at_full == 0 || pops_at_empty == 0 || drops_at_full == 0 || short_resets == 0 ||
-        long_resets == 0 || held_checks == 0) begin
+        long_resets == 0 || (HEAD_REGISTER && held_checks == 0) || shifted_states == 0) begin
       $display("queue bench: FAIL (a required case was not reached)");
       $fatal(1);
     end
