@@ -32,7 +32,8 @@ queue-bench-4state:
 	  mkdir -p $(QUEUE_DIR)/$$size
 	  for seed in $(QUEUE_SEEDS); do
 	    log=$(QUEUE_DIR)/$$size/seed$$seed.4state.log
-	    if timeout 120 $(SIM) --timescale 1ns/1ps --top tb_queue -GDEPTH=$${size%x*} -GWIDTH=$${size#*x} \
+	    if timeout 120 $(SIM) --timescale 1ns/1ps --top tb_queue -GDEPTH=$${size%%x*} -GWIDTH=$$(echo $$size | cut -dx -f2) \
+	      -GHEAD_REGISTER=$${size##*x} \
 	      rtl/rop_fifo.sv $(QUEUE_COMMON) +seed=$$seed +cycles=$(QUEUE_CYCLES) > $$log 2>&1 \
 	      && grep -q "^queue bench: PASS$$" $$log; then
 	      echo "pass $$size seed $$seed"
