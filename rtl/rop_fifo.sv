@@ -32,6 +32,10 @@ module rop_fifo #(
   logic             slot_pop;
   logic             state_clk;
 
+  function automatic logic [SLOTS-1:0] rotate(logic [SLOTS-1:0] value);
+    return (value << 1) | (value >> (SLOTS - 1));
+  endfunction
+
   // occupancy, as a thermometer code
   assign remaining = pop ? (occupied >> 1) : occupied;
   assign write_select = push ? (~remaining & {remaining[DEPTH-2:0], 1'b1}) : '0;
@@ -58,10 +62,10 @@ module rop_fifo #(
     end else begin
       occupied <= remaining | write_select;
       if (slot_write) begin
-        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+        write_slot <= rotate(write_slot);
       end
       if (slot_pop) begin
-        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+        read_slot <= rotate(read_slot);
       end
     end
   end
@@ -123,14 +127,37 @@ module rop_fifo #(
     a_slots_follow_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       occupied[1] == (read_slot != write_slot || occupied[DEPTH-1]));
   end else begin : g_head_select
+    // The read pointer has a copy for every group of bits, because one register
+    // driving the select of all of them took three buffer levels.
+    localparam int GROUPS = 8;
+
+    logic [SLOTS-1:0] read_group [GROUPS];
+
     assign slot_pop = taken;
     assign slot_write = accepted;
+    assign read_group[0] = read_slot;
+
+    // read pointer copies
+    for (genvar g = 1; g < GROUPS; g++) begin : g_group
+      always_ff @(posedge state_clk) begin
+        if (!rst_n) begin
+          read_group[g] <= SLOTS'(1);
+        end else if (slot_pop) begin
+          read_group[g] <= rotate(read_group[g]);
+        end
+      end
+
+      a_read_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        read_group[g] == read_slot);
+    end
 
     // head
     always_comb begin
       head_data = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        head_data |= slot_data[k] & {WIDTH{read_slot[k]}};
+      for (int i = 0; i < WIDTH; i++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          head_data[i] |= slot_data[k][i] & read_group[i * GROUPS / WIDTH][k];
+        end
       end
     end
 
