@@ -30,6 +30,7 @@ module rop_fifo #(
   logic             accepted;
   logic             slot_write;
   logic             slot_pop;
+  logic             slots_empty;
   logic             state_clk;
 
   function automatic logic [SLOTS-1:0] rotate(logic [SLOTS-1:0] value);
@@ -42,6 +43,12 @@ module rop_fifo #(
 
   assign head_valid = occupied[0];
   assign full = occupied[DEPTH-1];
+
+  // With no slot held after this edge both pointers return to slot 0, so a
+  // lightly loaded queue keeps writing one slot, and pointers left by a scan
+  // shift clear once the queue drains.
+  assign slots_empty = HEAD_REGISTER ? ~(remaining[1] | write_select[1])
+                                     : ~(remaining[0] | write_select[0]);
 
   assign taken = pop & occupied[0];
   assign accepted = |write_select;
@@ -61,11 +68,16 @@ module rop_fifo #(
       read_slot <= SLOTS'(1);
     end else begin
       occupied <= remaining | write_select;
-      if (slot_write) begin
-        write_slot <= rotate(write_slot);
-      end
-      if (slot_pop) begin
-        read_slot <= rotate(read_slot);
+      if (slots_empty) begin
+        write_slot <= SLOTS'(1);
+        read_slot <= SLOTS'(1);
+      end else begin
+        if (slot_write) begin
+          write_slot <= rotate(write_slot);
+        end
+        if (slot_pop) begin
+          read_slot <= rotate(read_slot);
+        end
       end
     end
   end
@@ -127,37 +139,14 @@ module rop_fifo #(
     a_slots_follow_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       occupied[1] == (read_slot != write_slot || occupied[DEPTH-1]));
   end else begin : g_head_select
-    // The read pointer has a copy for every group of bits, because one register
-    // driving the select of all of them took three buffer levels.
-    localparam int GROUPS = 8;
-
-    logic [SLOTS-1:0] read_group [GROUPS];
-
     assign slot_pop = taken;
     assign slot_write = accepted;
-    assign read_group[0] = read_slot;
-
-    // read pointer copies
-    for (genvar g = 1; g < GROUPS; g++) begin : g_group
-      always_ff @(posedge state_clk) begin
-        if (!rst_n) begin
-          read_group[g] <= SLOTS'(1);
-        end else if (slot_pop) begin
-          read_group[g] <= rotate(read_group[g]);
-        end
-      end
-
-      a_read_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        read_group[g] == read_slot);
-    end
 
     // head
     always_comb begin
       head_data = '0;
-      for (int i = 0; i < WIDTH; i++) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          head_data[i] |= slot_data[k][i] & read_group[i * GROUPS / WIDTH][k];
-        end
+      for (int k = 0; k < SLOTS; k++) begin
+        head_data |= slot_data[k] & {WIDTH{read_slot[k]}};
       end
     end
 

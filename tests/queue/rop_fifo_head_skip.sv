@@ -31,7 +31,12 @@ module rop_fifo #(
   logic             accepted;
   logic             slot_write;
   logic             slot_pop;
+  logic             slots_empty;
   logic             state_clk;
+
+  function automatic logic [SLOTS-1:0] rotate(logic [SLOTS-1:0] value);
+    return (value << 1) | (value >> (SLOTS - 1));
+  endfunction
 
   // occupancy, as a thermometer code
   assign remaining = pop ? (occupied >> 1) : occupied;
@@ -39,6 +44,12 @@ module rop_fifo #(
 
   assign head_valid = occupied[0];
   assign full = occupied[DEPTH-1];
+
+  // With no slot held after this edge both pointers return to slot 0, so a
+  // lightly loaded queue keeps writing one slot, and pointers left by a scan
+  // shift clear once the queue drains.
+  assign slots_empty = HEAD_REGISTER ? ~(remaining[1] | write_select[1])
+                                     : ~(remaining[0] | write_select[0]);
 
   assign taken = pop & occupied[0];
   assign accepted = |write_select;
@@ -58,11 +69,16 @@ module rop_fifo #(
       read_slot <= SLOTS'(1);
     end else begin
       occupied <= remaining | write_select;
-      if (slot_write) begin
-        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
-      end
-      if (slot_pop) begin
-        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      if (slots_empty) begin
+        write_slot <= SLOTS'(1);
+        read_slot <= SLOTS'(1);
+      end else begin
+        if (slot_write) begin
+          write_slot <= rotate(write_slot);
+        end
+        if (slot_pop) begin
+          read_slot <= rotate(read_slot);
+        end
       end
     end
   end
