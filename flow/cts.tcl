@@ -211,6 +211,8 @@ report_worst_slack -min
 
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+source [file join [file dirname [info script]] port_buffers.tcl]
+mend_port_buffers
 detailed_placement
 check_placement
 

@@ -15,7 +15,7 @@ cts: $(FLOW_OUT)/3_cts.odb
 
 $(STAMPS)/cts.sum: | $(FLOW_OUT)/2_place.odb
 
-$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc)
 	$(call run_stage,flow/cts.tcl,,$(FLOW_OUT)/cts.log)
 	grep -E '^(macro clock|mean register)|worst slack|^tns' $(FLOW_OUT)/cts.log
 
@@ -23,7 +23,7 @@ route: $(FLOW_OUT)/4_route.odb
 
 $(STAMPS)/groute.sum: | $(FLOW_OUT)/3_cts.odb
 
-$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
+$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
 	$(call run_stage,flow/route.tcl,ROUTE_STEP=global,$(FLOW_OUT)/groute.log)
 	grep -E 'worst slack|^tns|GRT-9010|overflow' $(FLOW_OUT)/groute.log | tail -8
 

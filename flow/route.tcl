@@ -46,6 +46,8 @@ if {$step eq "global"} {
   report_worst_slack -min
   repair_timing -hold -hold_margin $hold_margin
   report_worst_slack -min
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  mend_port_buffers
 
   global_route -start_incremental
   detailed_placement
