@@ -4,10 +4,16 @@ Mangabey-ROP design review
 The plan was reviewed before design work, against the requirements alone
 (DR1 to DR9), again after the first full pass, by reading the plan and the
 requirements (DR10 to DR14), and a third time on the signed-off design
-(DR15 and DR16). Each finding below comes with the case that
-fails, the change made to the plan or the design, and the test or run that
-covers it. No requirement was eased. Later changes to the architecture get the
-same review.
+(DR15 and DR16). The queue storage written in place for release 1.1 had a
+fourth review, independent of the change, which worked full and empty, push
+and pop in one cycle, a flush, a reset of each domain in mid-traffic and scan
+shift through the requirements, the plan's Queue storage section and the
+RTL (DR17 to DR19). It ran release 1.0's queue and the new one side by side
+in four-state simulation, 200,000 cycles at each depth with random resets,
+and found no difference at their outputs, unknown values included. Each
+finding below comes with the case that fails, the change made to the plan or
+the design, and the test or run that covers it. No requirement was eased.
+Later changes to the architecture get the same review.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +104,18 @@ same review.
      - The plan claimed one eviction every two cycles for full and merged lines alike, and DR3 named the merge run as its cover, which measures merged evictions only. With whole tiles of full lines in one bank the tile store took 278 evictions per 1,000 cycles, because it held every eviction back while the drain read the line macros, although a full line reads only the tag macro. The bank pipeline model already issued an eviction whenever the macros it reads are free (its decision 10).
      - Fixed in the design: a full line issues beside the drain's second to fourth reads. The plan now gives the full-line cadence, bounded at 400 per 1,000 cycles by the drain's tag read, and its cause.
      - Bench run test=merge, full-tile phase (345 per 1,000 cycles, at least 320); assertions in the tile store that a full line issues without a line read and a partial line with one; the line macro model's read count in test=merge, which must stay still over 80 full-line evictions
+   * - DR17
+     - low
+     - A scan shift leaves the queue pointers as shifted in: all zero, with several bits set, or out of step with the occupancy. Without a reset afterwards a zero write pointer never opens a slot again and a read pointer with several bits set merges slots into the head. Release 1.0's shifting queue recovered once it drained, but the credits, slot flags and link count keep shifted values in both releases, and the interface specification did not say that a reset must follow shift.
+     - The interface specification (Test mode) now requires rst_n and presetn after shift and before functional operation. The pointers are not made self-correcting, because the rest of the block needs the reset anyway.
+     - Queue unit bench, shifted-state phase (random pointers and occupancy, then rst_n, then checked traffic); the module's assertions a_slots_one_hot and a_slots_follow_occupancy, which fire on every such state in RTL simulation
+   * - DR18
+     - low
+     - The plan's rule that an empty queue's head data keeps the last entry that left did not hold across a reset: a push in the reset cycle still loads the head, in 1.0 as in the new queue, so the head then holds data that never was an entry.
+     - The plan's rule now says that head data has no meaning while head_valid is low, and describes what each form of the queue holds then. No consumer reads head data while head_valid is low.
+     - Queue unit bench (head compared while valid, resets with push and pop active); port trace of every bench run against release 1.0's queue
+   * - DR19
+     - low
+     - After the change the plan contradicted itself: its cell count still said that the queue entries shift and that every stored bit has its own select, the RTL freeze did not list the change, and register and scan figures were those of release 1.0, without the 144 pointer registers that the change adds.
+     - The plan's Cell count, RTL freeze and Queue storage sections and the integration notes give the figures of release 1.1's runs and the reason for the change.
+     - Synthesis of release 1.1's closure run and ``make synth-units``

@@ -7,8 +7,8 @@ every layer of a layered render target (two eye views and up to six more
 layers), combines partial writes into 128-bit lines and 4x4-pixel tiles, and
 sends the tiles to its L2 slice over a 256-bit credit link with byte enables.
 The block is one flat level, ``mangabey_rop``, built in ASAP7 on the
-yield-approved cell list at 1.06 GHz (943 ps), with 72,989 standard cells
-and 24 SRAM macros in the frozen netlist (see Cell count). The port-level behaviour is given in the interface
+yield-approved cell list at 1.06 GHz (943 ps), with 61,603 standard cells
+and 24 SRAM macros in release 1.1's netlist (see Cell count). The port-level behaviour is given in the interface
 specification (Mangabey-ROP interface), which this plan does not repeat.
 
 Data flow
@@ -57,7 +57,8 @@ Outline
 The outline is derived from the synthesized netlist with ROWS = 2 and six
 eviction queue entries: 12,015 um2 of standard cells and 6,323 um2 of macros
 over 53% give 34,602 um2 of core. At 3:2 and on the ASAP7 site and row grid
-that is 4,216 sites by 562 rows.
+that is 4,216 sites by 562 rows. Release 1.1 keeps this outline with fewer
+cells, so its utilization is lower.
 
 ========================= ======================= =============
 Item                      Width x height (um)     Area (um2)
@@ -71,43 +72,46 @@ The die adds 1.08 um at the sides and 0.81 um at the top and bottom.
 Cell count
 ~~~~~~~~~~
 
-The frozen netlist, synthesized by the closure run (run record "Closure
-run"), holds 72,989 standard cells, 29,415 of them registers, and the 24
-macros. The first estimate was about 50,000 instances. The count is the
-measurement and replaces that estimate.
+Release 1.1's netlist, synthesized by its closure run (run record "Release
+1.1 closure run"), holds 61,603 standard cells, 29,559 of them registers,
+and the 24 macros. Release 1.0 held 72,989 cells and 29,415 registers, and
+the first estimate was about 50,000 instances. The count is the measurement
+and replaces that estimate.
 
 The count by unit comes from a synthesis of the same RTL that keeps every
-module (``make synth-units``), which comes to 77,112 cells, 5.6% more than
-the flat netlist. Bank figures are the sum of the eight banks.
+module (``make synth-units``), which comes to 64,659 cells, 5.0% more than
+the flat netlist. Bank figures are the sum of the eight banks, and the
+release 1.0 column is the same count of its frozen RTL.
 
-===================== ========= ========== ====================================
-Unit                  Cells     Registers  Content
-===================== ========= ========== ====================================
-Eviction queues       23,328    8,112      6 entries of 169 bits a bank
-Tile stores           15,424    7,088      pipeline t+1 to t+4, beat buffer,
-                                           slot flags
-Input FIFOs           11,376    5,568      4 entries of 174 bits a bank
-Banks, other          6,112     24         bank registers and gates
-Combine rows          5,480     2,784      2 rows of a line and address
-Link                  4,628     1,638      drain tree, output register
-Crossbar              4,120     2,759      lane queue and registers, credits
-Registers             2,059     741        layer registers, APB core half
-Address units (2)     1,817     222
-Input stage           353       335
-APB slave             207       85
-Replicator            108       43
-Flush control         39        10
-Reset synchronizers   18        6
-Top level             2,043
-Total                 77,112    29,415
-===================== ========= ========== ====================================
+===================== ========= ========== ========= ====================================
+Unit                  Cells     Registers  1.0       Content
+===================== ========= ========== ========= ====================================
+Tile stores           15,176    7,088      15,424    pipeline t+1 to t+4, beat buffer,
+                                                     slot flags
+Eviction queues       14,120    8,192      23,328    6 entries of 169 bits a bank
+Combine rows          7,496     2,784      5,480     2 rows of a line and address
+Banks, other          6,448     24         6,112     bank registers and gates
+Input FIFOs           6,032     5,632      11,376    4 entries of 174 bits a bank
+Link                  4,720     1,638      4,628     drain tree, output register
+Crossbar              4,105     2,759      4,120     lane queue and registers, credits
+Registers             2,023     741        2,059     layer registers, APB core half
+Address units (2)     1,847     222        1,817
+Input stage           355       335        353
+APB slave             141       85         207
+Replicator            116       43         108
+Flush control         40        10         39
+Reset synchronizers   18        6          18
+Top level             2,022                2,043
+Total                 64,659    29,559     77,112
+===================== ========= ========== ========= ====================================
 
-The eviction queues and input FIFOs hold 45% of the cells. Each of their
-entries stores a whole 128-bit line with its address and pixel bits, and the
-entries shift toward the head on a pop, so every stored bit has its own
-input select as well as its flop. Without them the block would come to
-about 42,400 cells. Their depths are derived from throughput under Queues
-and credits, so the count stays as measured.
+The queues write their entries in place (see Queue storage), so a stored bit
+is a flop alone, and the select sits in front of the eviction queue's head
+and behind the input FIFO's slots. Together they fell from 34,704 to 20,152
+cells, and they gained 144 pointer registers. The FIFO's head select feeds
+the combine decision directly, and the count run maps the two across the
+module border, so part of that select is counted in the combine rows, which
+grew by 2,016 cells.
 
 RTL freeze
 ~~~~~~~~~~
@@ -116,8 +120,11 @@ The RTL is frozen with this outline. It changes only where a failing test or
 a finding gives the reason, which the run records state, and the block is
 then rebuilt from synthesis inside the same outline. A change asked for as an
 ECO is instead a script on the frozen database with its own sign-off
-configuration. Two changes were made under the freeze: the flush request's
-edge detector (DR13) and the tile store's issue rule (DR16).
+configuration. Two changes were made under the freeze for release 1.0: the
+flush request's edge detector (DR13) and the tile store's issue rule (DR16).
+Release 1.1 rewrote the queue storage (see Queue storage) to recover the
+area and power of the shifting entries, with the port behaviour unchanged,
+and keeps the outline, macro positions, pins and clock entry of 1.0.
 
 Logic budgets
 ~~~~~~~~~~~~~
@@ -180,7 +187,10 @@ Input FIFO       select   Four slots. head_data is the slot at the one-hot read
 
 A pop therefore clocks the occupancy and the pointers, and in the eviction
 queue the head, and a push clocks one slot, or the eviction queue's head when
-it is empty.
+it is empty. When no slot is held after an edge, both pointers return to slot
+0, so a lightly loaded queue keeps writing one slot, whose data then changes
+as little as the shifting queue's head did, and pointers left by a scan
+shift clear once the queue drains.
 
 The port behaviour is that of release 1.0, whose entries shifted toward the
 head on a pop. With n entries held (0 to DEPTH) at a rising edge:
@@ -195,7 +205,7 @@ push           Is accepted when n is under DEPTH, or at n = DEPTH together
                with a pop; otherwise the entry is dropped
 head_data      The oldest entry while head_valid is high. An entry pushed into
                an empty queue is at the head one cycle later. While head_valid
-               is low, head_data has no meaning and no consumer reads it
+               is low, head_data has no meaning
 rst_n          Sampled at a rising edge (synchronous, active low): n becomes 0
                and the pointers return to slot 0. Entry data is not reset
 test_en        Opens every clock gate of the module (scan shift)
@@ -207,8 +217,12 @@ full flag in front of the eviction queue), so no entry is ever dropped in the
 block. With a head register, head_data while head_valid is low holds the last
 value loaded into the head, as in 1.0: the last entry that left it, or push
 data sampled in a reset cycle, and unknown after power-up until the first
-load. The select form shows an older slot instead. Every consumer qualifies
-head data with head_valid, so neither reaches a port.
+load. The select form shows the slot at the read pointer, which is unknown
+after power-up until all four slots have been written. The combine rows load
+a free row's line and slot from the FIFO's head data in reset cycles and on a
+flush eviction, but a free row is masked by its busy flag and never chosen,
+so the value reaches no port. The port trace of every bench run against
+release 1.0's queue shows the ports equal.
 
 The choice of head follows from the paths of release 1.0. In a timing session
 at SS on its final database, the worst path of the block (+42.4 ps) ran from a
@@ -220,9 +234,13 @@ passes through one select of six inputs, where it passed through a two-input
 select before. The paths into the heads had the room for it: +133 to +141 ps
 for push data and +114 ps for the head's clock-gate enable. The worst path
 from the input FIFO's head (+92.5 ps) ran through the combine decision into
-the victim order bits, which leaves room for a select of four slots (about
-40 ps at SS), and a plain select of four slots maps to fewer cells than the
-select in front of a head register, which also takes push data.
+the victim order bits, which left room for a select of four slots, and a
+plain select of four slots maps to fewer cells than the select in front of a
+head register, which also takes push data. In the first layout of this form
+the FIFO's read pointer, through the buffers of its fanout of 174 and the
+select, gave the worst path in the flow's timer (+25.6 ps at SS). Copies of
+the pointer for groups of bits cost 0.5 mW without a better sign-off slack,
+and release 1.1 has none (run record "Queue storage written in place").
 
 Throughput
 ~~~~~~~~~~
