@@ -8,9 +8,13 @@ requirements (DR10 to DR14), and a third time on the signed-off design
 fourth review, independent of the change, which worked full and empty, push
 and pop in one cycle, a flush, a reset of each domain in mid-traffic and scan
 shift through the requirements, the plan's Queue storage section and the
-RTL (DR17 to DR19). It ran release 1.0's queue and the new one side by side
-in four-state simulation, 200,000 cycles at each depth with random resets,
-and found no difference at their outputs, unknown values included. Each
+RTL (DR17 to DR21), first on the registered head and then on the input
+FIFO's select form. It ran release 1.0's queue and the new one side by side
+in four-state simulation, 200,000 cycles at each depth with random resets:
+the registered head showed no difference at the outputs, unknown values
+included, and the select form none while head_valid was high. Those runs
+were scratch harnesses outside the repository; the queue unit bench and the
+port trace are the committed covers. Each
 finding below comes with the case that fails, the change made to the plan or
 the design, and the test or run that covers it. No requirement was eased.
 Later changes to the architecture get the same review.
@@ -107,7 +111,7 @@ Later changes to the architecture get the same review.
    * - DR17
      - low
      - A scan shift leaves the queue pointers as shifted in: all zero, with several bits set, or out of step with the occupancy. Without a reset afterwards a zero write pointer never opens a slot again and a read pointer with several bits set merges slots into the head. Release 1.0's shifting queue recovered once it drained, but the credits, slot flags and link count keep shifted values in both releases, and the interface specification did not say that a reset must follow shift.
-     - The interface specification (Test mode) now requires rst_n and presetn after shift and before functional operation. The pointers are not made self-correcting, because the rest of the block needs the reset anyway.
+     - The interface specification (Test mode) now requires rst_n and presetn after shift and before functional operation. The queue pointers also return to slot 0 whenever no slot is held, so a shifted pointer state clears once the queue drains, as the shifting queue's did.
      - Queue unit bench, shifted-state phase (random pointers and occupancy, then rst_n, then checked traffic); the module's assertions a_slots_one_hot and a_slots_follow_occupancy, which fire on every such state in RTL simulation
    * - DR18
      - low
@@ -119,3 +123,13 @@ Later changes to the architecture get the same review.
      - After the change the plan contradicted itself: its cell count still said that the queue entries shift and that every stored bit has its own select, the RTL freeze did not list the change, and register and scan figures were those of release 1.0, without the 144 pointer registers that the change adds.
      - The plan's Cell count, RTL freeze and Queue storage sections and the integration notes give the figures of release 1.1's runs and the reason for the change.
      - Synthesis of release 1.1's closure run and ``make synth-units``
+   * - DR20
+     - low
+     - The plan said that no consumer reads the queue head while head_valid is low. The combine rows load a free row's line and slot from the input FIFO's head in reset cycles and on a flush eviction, and with the select form that value stays unknown after power-up until all four slots have been written.
+     - By reading and in four-state simulation the value reaches nothing: a free row is masked by its busy flag and never chosen. The plan now states where the value goes and why it is harmless.
+     - Port trace of every bench run against release 1.0's queue; four-state bench runs (``make bench-4state``)
+   * - DR21
+     - medium
+     - The plan claimed room for the input FIFO's select from release 1.0's margin alone. In the synthesis estimate the FIFO's read pointer, driving the select of all 174 bits, gave the four worst paths, and in the first layout it gave the worst path of the flow's timer (+25.6 ps at SS).
+     - The layout was read before the form was kept. Pointer copies for groups of bits were tried and removed (0.5 mW, no better sign-off slack), and the final netlist's worst paths lie elsewhere. The plan gives the reading and the run record the trials.
+     - Sign-off slack of release 1.1's closure and release runs; run record "Queue storage written in place"
