@@ -51,12 +51,12 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical {*u_test_inverter *u_test_bypass}]
 
 if {$units eq "units"} {
-  synthesize -effort high -goal area -power 1
+  synthesize -effort high -goal area
   report_results
   set netlist_file $out_dir/units.v
   write_netlist -flat -paths $netlist_file
 } else {
-  synthesize -effort high -goal area -power 1 -stages $out_dir/stages
+  synthesize -effort high -goal area -stages $out_dir/stages
   report_results
   report_estimate -path_count 4 > $out_dir/estimate.txt
   report_checks -path_count 5 > $out_dir/paths.txt
