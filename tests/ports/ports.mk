@@ -2,7 +2,8 @@ PORTS_DIR := $(BUILD)/ports
 PORTS_THREADS ?= 2
 PORTS_FILES = $(BENCH_FILES) tests/ports/port_trace.sv
 PORTS_RELEASE_FILES = $(patsubst rtl/rop_fifo.sv,tests/ports/rop_fifo_1_0.sv,$(PORTS_FILES))
-PORTS_FAULT_FILES = $(patsubst rtl/rop_fifo.sv,tests/queue/rop_fifo_full_late.sv,$(PORTS_FILES))
+PORTS_FAULT_SOURCE = $(PORTS_DIR)/full_late/rop_fifo.sv
+PORTS_FAULT_FILES = $(patsubst rtl/rop_fifo.sv,$(PORTS_FAULT_SOURCE),$(PORTS_FILES))
 
 .PHONY: port-trace port-trace-fault
 
@@ -21,7 +22,11 @@ $(PORTS_DIR)/current/obj/Vtb_mangabey_rop: $(call stamp,ports_current,$(PORTS_FI
 $(PORTS_DIR)/release/obj/Vtb_mangabey_rop: $(call stamp,ports_release,$(PORTS_RELEASE_FILES))
 	$(call ports_build,release,$(PORTS_RELEASE_FILES))
 
-$(PORTS_DIR)/full_late/obj/Vtb_mangabey_rop: $(call stamp,ports_full_late,$(PORTS_FAULT_FILES))
+# the queue broken by the unit bench's late full flag
+$(PORTS_DIR)/full_late/obj/Vtb_mangabey_rop: $(call stamp,ports_full_late,$(PORTS_FILES) tests/queue/full_late.patch)
+	@mkdir -p $(PORTS_DIR)/full_late
+	patch -s -o $$(realpath -m $(PORTS_FAULT_SOURCE)) rtl/rop_fifo.sv tests/queue/full_late.patch \
+	  || { echo "port trace: tests/queue/full_late.patch does not apply"; exit 1; }
 	$(call ports_build,full_late,$(PORTS_FAULT_FILES))
 
 # $(call ports_run,NAME): every bench run of design.json on one build, each writing its trace

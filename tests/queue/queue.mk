@@ -9,18 +9,23 @@ QUEUE_THREADS ?= 4
 QUEUE_SIZES := 4x174x0 6x169x1
 QUEUE_SMALL_SIZES := 4x174x1 6x169x0 2x8x0 2x8x1 3x8x0 3x8x1
 QUEUE_COMMON := rtl/rop_clock_gate.sv $(sort $(wildcard tb/cells/*.sv)) tests/queue/tb_queue.sv
-QUEUE_SOURCES := rtl/rop_fifo.sv $(wildcard tests/queue/rop_fifo_*.sv) $(QUEUE_COMMON)
+QUEUE_SOURCES := rtl/rop_fifo.sv $(wildcard tests/queue/*.patch) $(QUEUE_COMMON)
 
 .PHONY: queue-bench queue-bench-small queue-bench-fault
 
-# one build a size, named DEPTHxWIDTH for the queue in rtl/ or BREAK.DEPTHxWIDTH for a broken copy
+# one build a size, named DEPTHxWIDTH for the queue in rtl/ or BREAK.DEPTHxWIDTH for a copy broken
+# by tests/queue/BREAK.patch, which must still apply to the module as it stands
 $(QUEUE_DIR)/%/obj/Vtb_queue: $(QUEUE_SOURCES)
 	@set -u
 	name=$*
 	size=$${name#*.}
 	source=rtl/rop_fifo.sv
-	[ "$$size" = "$$name" ] || source=tests/queue/rop_fifo_$${name%%.*}.sv
 	mkdir -p $(QUEUE_DIR)/$*
+	if [ "$$size" != "$$name" ]; then
+	  source=$$(realpath -m $(QUEUE_DIR)/$*/rop_fifo.sv)
+	  patch -s -o $$source rtl/rop_fifo.sv tests/queue/$${name%%.*}.patch \
+	    || { echo "queue bench: tests/queue/$${name%%.*}.patch does not apply"; exit 1; }
+	fi
 	$(VERILATOR) --binary --timing --assert -j $(QUEUE_THREADS) -Wno-fatal --timescale 1ns/1ps \
 	  --top-module tb_queue -GDEPTH=$${size%%x*} -GWIDTH=$$(echo $$size | cut -dx -f2) \
 	  -GHEAD_REGISTER=$${size##*x} --Mdir $(@D) \
