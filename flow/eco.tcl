@@ -33,24 +33,64 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set electrical_before [electrical_violations]
 puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps, slew, load and fanout violations $electrical_before"
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0} {
-  puts "no timing violation: nothing to change"
-  write_db $flow_dir/4_eco.odb
-  write_def $flow_dir/4_eco.def
-  exit 0
+set block [ord::get_db_block]
+set changed 0
+
+# cells with their master, place and nets
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
+  return $states
 }
 
-# record cells and their nets before the edits
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+# nets whose pins changed or moved lose their wires and are routed again
+proc reroute_changed {before} {
+  global report_dir route_threads signal_layers filler_cells
+  set touched {}
+  dict for {name now} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "nets rerouted: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  set_thread_count $route_threads
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  set_thread_count 4
+  filler_placement $filler_cells
+  global_connect
+  check_placement
 }
+
+# parasitics of the database as it stands, for both corners
+proc read_extracted {} {
+  global rc_rules flow_dir
+  extract_parasitics -ext_model_file $rc_rules
+  foreach corner {SS FF} {
+    write_spef $flow_dir/4_eco_$corner.spef
+    read_spef -corner $corner $flow_dir/4_eco_$corner.spef
+  }
+}
+
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0} {
+  puts "no functional timing violation: nothing to change in func"
+} else {
+set changed 1
+set before [cell_states]
 
 # repair on the routed database
 remove_fillers
@@ -75,44 +115,59 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
 puts "hold buffers inserted by hand: $leftover"
 detailed_placement
 
-# nets whose pins changed or moved lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  set now [list [[$inst getMaster] getName] [$inst getLocation] $pins]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "nets rerouted: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-
-set_thread_count $route_threads
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-set_thread_count 4
-
-filler_placement $filler_cells
-global_connect
-check_placement
-write_db $flow_dir/4_eco.odb
-write_def $flow_dir/4_eco.def
-
-extract_parasitics -ext_model_file $rc_rules
-foreach corner {SS FF} {
-  write_spef $flow_dir/4_eco_$corner.spef
-  read_spef -corner $corner $flow_dir/4_eco_$corner.spef
-}
+reroute_changed $before
+read_extracted
 puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, slew, load and fanout violations [electrical_violations]"
 report_tns
+}
+
+
+# shift mode hold
+# In shift mode the APB registers and the layer hold registers are timed as one clock, and
+# detailed routing can take the margin that global routing left those paths. The hold buffers
+# go in by hand, because the switch of mode drops the functional constraints.
+set_mode shift
+read_sdc $shift_sdc
+if {$changed} {
+  foreach corner {SS FF} { read_spef -corner $corner $flow_dir/4_eco_$corner.spef }
+} else {
+  read_extracted
+}
+# Sign-off read the crossing from the APB registers into the layer hold registers in shift
+# mode at FF up to about 10 ps tighter than this timer, so a crossing keeps a larger margin.
+set eco_crossing_hold_margin 20
+
+# endpoints under the margin, those of the crossing from pclk to clk under a margin of its own
+proc shift_hold_pins {} {
+  global eco_hold_margin eco_crossing_hold_margin
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -from [get_clocks pclk] -to [get_clocks clk] \
+    -slack_max $eco_crossing_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    dict set pins [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200] {
+    dict set pins [get_full_name [get_property $path endpoint]] 1
+  }
+  return [dict keys $pins]
+}
+set shift_pins [shift_hold_pins]
+puts "shift before: hold [format %.1f [sta::worst_slack -min]] ps, [llength $shift_pins] endpoints under the margins"
+if {[llength $shift_pins] > 0} {
+  set changed 1
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  foreach pin $shift_pins {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+      -buffer_name eco_shift_hold -net_name eco_shift_hold_net
+  }
+  puts "shift hold buffers inserted by hand: [llength $shift_pins]"
+  detailed_placement
+  reroute_changed $before
+  read_extracted
+  puts "shift after: hold [format %.1f [sta::worst_slack -min]] ps, [llength [shift_hold_pins]] endpoints under the margins"
+}
+
+write_db $flow_dir/4_eco.odb
+write_def $flow_dir/4_eco.def
+if {!$changed} { puts "no timing violation in either mode: nothing changed" }

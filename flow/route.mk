@@ -37,7 +37,7 @@ eco: $(FLOW_OUT)/4_eco.odb
 
 $(STAMPS)/eco.sum: | $(FLOW_OUT)/4_route.odb
 
-$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
 	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
 	grep -E '^(before|after|nets rerouted|hold buffers)|Violations left' $(FLOW_OUT)/eco.log
 
