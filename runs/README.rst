@@ -109,7 +109,7 @@ Each run's record is the file named in the first column.
      -
      - 74 windows a draw, 224 of 368 over five draws; stock markers only
    * - release_1_0.rst
-     - Release run: make signoff RELEASE=1 in a clean clone of commit 3ebbf83, tagged 1.0
+     - Release run: make signoff RELEASE=1 in a clean clone of commit 3ebbf83 (release 1.0)
      - Final, whole sign-off under the release bars and project checks
      - +42.4
      - 0
@@ -118,3 +118,53 @@ Each run's record is the file named in the first column.
      - 0
      - 15,716 (sign-off)
      - SIGNOFF PASS (29 passed, lock and record compared); the closure run's database figure for figure
+   * - queue_storage.rst
+     - Release 1.1, build 1: queues written in place, input FIFO read through a select
+     - Final, then sign-off slack and power
+     - +25.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     -
+     - Sign-off setup +44.0 ps, 85.97 mW; the FIFO's read pointer on the worst path of the flow's timer
+   * - queue_storage.rst
+     - Release 1.1, build 2: read pointer copies
+     - Final, then sign-off slack and power
+     - +23.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     -
+     - Sign-off setup +31.9 ps, 86.50 mW, rst_n without a port buffer; copies removed, port buffers mended in the flow
+   * - queue_storage.rst
+     - Release 1.1, builds 4 and 6: synthesis with a power weight
+     - Final, then sign-off slack and power
+     - +76.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+     - Sign-off setup +89.5 ps, 86.08 mW, but 11 inferred clock gates, 8 of them a second gate level; weight removed
+   * - signoff_1_1_closure.rst
+     - Release 1.1 first closure run: make signoff RECORD=1 in a fresh clone of commit b0eee19
+     - Final, whole sign-off and project checks
+     - +25.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 14,935 (sign-off)
+     - SIGNOFF OPEN (power goal); shift hold at FF +0.045 ps in sign-off, so the ECO now repairs shift-mode hold
+   * - signoff_1_1_closure.rst
+     - Release 1.1 second closure run: make signoff RECORD=1 in a fresh clone of commit ce72819
+     - Final, whole sign-off and project checks
+     - +25.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 14,944 (sign-off)
+     - SIGNOFF OPEN, 27 passed, power goal open (86.6 mW); setup +36.2 ps, hold +5.3 ps (FF) in sign-off; writes runs/signoff.csv

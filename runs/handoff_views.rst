@@ -5,7 +5,7 @@ The chip integration team takes the block from ``make handoff``, which writes
 every view into ``build/views`` from the final database. The rules were
 first run on a clean rebuild of commit da07878. The figures in this record are
 those of the release database: the release run, ``make signoff RELEASE=1`` in
-a clean clone of commit 3ebbf83 (tag 1.0), built every stage and then the
+a clean clone of commit 3ebbf83 (release 1.0), built every stage and then the
 views, since ``make check-cells`` takes the delivered netlist. The release
 database is the same as the closure run's, figure for figure.
 
@@ -218,3 +218,35 @@ All figures here come from the flow's timer and extraction, not from the
 sign-off command. The timing models are made from the functional constraints
 alone, and were not compared with flat timing. The GDS was copied from the
 final stage and not checked again.
+
+Release 1.1 views
+-----------------
+
+``make handoff`` and ``make handoff-check`` ran on release 1.1's final
+database, which the second 1.1 closure run (commit ce72819) rebuilt byte for
+byte (``5_final.def`` of both has the same MD5 sum). The pin list now has a
+section with every signal pin, read back from the abstract, and
+``handoff-check`` compares it with the table of release 1.0's final database
+(``flow/pins_1_0.csv``)::
+
+  PASS pins: 645 signal pins in build/views/mangabey_rop_pins.txt, 645 in flow/pins_1_0.csv, 0 differ
+
+The counts by layer and edge (M4 west 93; M5 north 88, south 189; M6 west
+73; M7 north 66, south 136) and the supply pins (21 M9 straps each for VDD
+and VSS, 1.6 um wide at a 10.8 um pitch from x = 11.08 and 5.68 um) equal
+release 1.0's. The same comparison on release 1.0's own abstract passes, and
+on a copy with ``apb_paddr[0]`` moved one M5 track it fails on that pin
+alone.
+
+=============== ====== ============ ============ ============
+Mode, figure    Corner Committed    View SDC     Difference
+=============== ====== ============ ============ ============
+func setup      SS     +25.032      +25.032      0
+func hold       FF     +5.743       +5.743       0
+shift setup     SS     +5,038.636   +5,038.637   +0.001
+shift hold      FF     +5.743       +5.743       0
+func outputs    SS     +121.225     +108.117     -13.108
+=============== ====== ============ ============ ============
+
+These are the flow's timer in ps. Output paths are again tighter with the
+hand-off SDC, for the reason given above, and are not gated.

@@ -6,7 +6,7 @@ The release run is one ``make signoff RELEASE=1`` in a clean clone of commit
 threads. It rebuilt every stage from the approved libraries to GDS, ran the
 whole sign-off command on eight cores under the release bars, in which no
 item may be open, wrote the hand-off views through ``make check-cells``, and
-ran the project's own checks. The commit is tagged 1.0.
+ran the project's own checks. The commit is release 1.0; a clone carries no tag, so the commit names it.
 
 The sign-off command ended::
 
