@@ -131,5 +131,5 @@ Later changes to the architecture get the same review.
    * - DR21
      - medium
      - The plan claimed room for the input FIFO's select from release 1.0's margin alone. In the synthesis estimate the FIFO's read pointer, driving the select of all 174 bits, gave the four worst paths, and in the first layout it gave the worst path of the flow's timer (+25.6 ps at SS).
-     - The layout was read before the form was kept. Pointer copies for groups of bits were tried and removed (0.5 mW, no better sign-off slack), and the final netlist's worst paths lie elsewhere. The plan gives the reading and the run record the trials.
-     - Sign-off slack of release 1.1's closure and release runs; run record "Queue storage written in place"
+     - The layout was read before the form was kept. Pointer copies for groups of bits were tried and removed (0.5 mW, no better sign-off slack). In release 1.1's closure runs the FIFO's read pointer still starts the worst path, at +36.2 ps at SS against release 1.0's +50.0 ps. A head register would win that back for about 1,200 cells, which the cell goal of 62,000 does not leave, so the select stays and the plan states the trade.
+     - Sign-off slack of release 1.1's closure runs; run record "Queue storage written in place"

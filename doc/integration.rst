@@ -17,18 +17,60 @@ make rules and the flow's own timer, which gave setup +42.4 ps at SS and hold
 +7.8 ps at FF after the ECO. Figures that only the whole sign-off command
 gives come from the same run's sign-off, recorded in
 ``runs/signoff_closure.rst``, which ended SIGNOFF PASS. Release 1.0 (commit
-3ebbf83, tag 1.0) was rebuilt from a clean clone by its release run, which
+3ebbf83) was rebuilt from a clean clone by its release run, which
 gave the same database, figure for figure, and ended SIGNOFF PASS under the
 release bars (``runs/release_1_0.rst``). Its views are those described
 below.
 
 .. figure:: images/layout.png
 
-   The closure run (commit 51dfbe9), drawn by ``make doc-picture``. Each
+   Release 1.1's second closure run (commit ce72819), drawn by ``make
+   doc-picture``. Release 1.0's layout has the same outline, macros, pins and
+   clock entry. Each
    colour is the closed area of one unit's named cells, and the rest of the
    logic is dark grey. The macros are numbered by bank. Pins are drawn as
    ticks outside their edge, and the white line runs from the ``clk`` pin to
    the root buffer and along the trunk to the core centre.
+
+Release 1.1
+-----------
+
+Release 1.1 rewrites the storage of the eviction queues and input FIFOs
+(Mangabey-ROP plan, Queue storage) and is built to drop into 1.0's place.
+Its closure run (commit ce72819, ``runs/signoff_1_1_closure.rst``)
+ended SIGNOFF OPEN: every limit of the block holds, but its own power goal
+is open, and release mode, where nothing may be open, cannot pass. Release
+1.0 therefore remains the release, and the rest of these notes describe its
+views. The table gives what 1.1 would change for the parent, from that
+closure run and ``make handoff`` and ``make handoff-check`` on its database.
+
+==================================== ====================== ======================
+Item                                 Release 1.0            Release 1.1 closure run
+==================================== ====================== ======================
+Synthesized cells                    72,989                 61,446
+Placed cells (no fill or tap)        92,690                 78,531
+Scan flops, longest of 32 chains     29,415, 947            29,559, 951
+Utilization after routing            64.2%                  62.0%
+Power, workload at TT                86.4 mW (67.4 macros)  86.6 mW (67.5 macros)
+Setup slack, func, SS                +50.0 ps               +36.2 ps
+Hold slack, func and shift, FF       +8.2 ps                +5.3 ps
+Clock insertion, mean at SS          274 ps                 282 ps
+Clock skew (sign-off)                33.3 ps                24.6 ps
+``clk`` arrival at SS, clock report  279.4 to 319.7 ps      282.2 to 321.6 ps
+``clk`` arrival at FF, clock report  187.2 to 209.3 ps      189.3 to 213.5 ps
+IR drop, VDD and VSS                 2.67% and 1.99%        2.67% and 1.99%
+==================================== ====================== ======================
+
+The outline, macro positions, supply straps, clock entry and the 645 signal
+pins are those of 1.0. The floorplan places every pin from a table of 1.0's
+final database (``flow/pins_1_0.csv``, written by ``scripts/pin_table.py``),
+and ``make handoff-check`` compares the pin list of the new abstract with
+that table: 645 of 645 pins equal, 0 differ. Every port behaves cycle for
+cycle as in 1.0, which the port trace of the twelve bench runs against 1.0's
+queue shows (``make port-trace``). A parent balanced to 1.0's views would
+see 1.1's ``clk`` registers about 8 ps later at SS on average and 1.1's hold
+margin inside the block 2.9 ps smaller at FF, which the parent's own
+hold margin must cover if it takes 1.1's views.
 
 Outline and layers
 ------------------
@@ -498,9 +540,10 @@ byte for byte.
 Open items
 ----------
 
-- The frozen netlist holds 72,989 standard cells and 24 macros, against the
-  first estimate of about 50,000 instances. Mangabey-ROP plan, section Cell
-  count, gives the count by unit and its cause.
+- Release 1.1, with 61,446 cells, is not released, because its power goal is
+  open (see Release 1.1). Release 1.0's netlist holds 72,989 standard cells
+  and 24 macros, against the first estimate of about 50,000 instances.
+  Mangabey-ROP plan, section Cell count, gives the count by unit for both.
 - A bank takes one merged eviction every two cycles, but only 345 full-line
   evictions per 1,000 cycles while its tiles drain (bench run test=merge of
   the closure run).

@@ -7,7 +7,7 @@ every layer of a layered render target (two eye views and up to six more
 layers), combines partial writes into 128-bit lines and 4x4-pixel tiles, and
 sends the tiles to its L2 slice over a 256-bit credit link with byte enables.
 The block is one flat level, ``mangabey_rop``, built in ASAP7 on the
-yield-approved cell list at 1.06 GHz (943 ps), with 61,603 standard cells
+yield-approved cell list at 1.06 GHz (943 ps), with 61,446 standard cells
 and 24 SRAM macros in release 1.1's netlist (see Cell count). The port-level behaviour is given in the interface
 specification (Mangabey-ROP interface), which this plan does not repeat.
 
@@ -73,45 +73,45 @@ Cell count
 ~~~~~~~~~~
 
 Release 1.1's netlist, synthesized by its closure run (run record "Release
-1.1 closure run"), holds 61,603 standard cells, 29,559 of them registers,
+1.1 closure run"), holds 61,446 standard cells, 29,559 of them registers,
 and the 24 macros. Release 1.0 held 72,989 cells and 29,415 registers, and
 the first estimate was about 50,000 instances. The count is the measurement
 and replaces that estimate.
 
 The count by unit comes from a synthesis of the same RTL that keeps every
-module (``make synth-units``), which comes to 64,659 cells, 5.0% more than
+module (``make synth-units``), which comes to 64,205 cells, 4.5% more than
 the flat netlist. Bank figures are the sum of the eight banks, and the
 release 1.0 column is the same count of its frozen RTL.
 
 ===================== ========= ========== ========= ====================================
 Unit                  Cells     Registers  1.0       Content
 ===================== ========= ========== ========= ====================================
-Tile stores           15,176    7,088      15,424    pipeline t+1 to t+4, beat buffer,
+Tile stores           15,016    7,088      15,424    pipeline t+1 to t+4, beat buffer,
                                                      slot flags
-Eviction queues       14,120    8,192      23,328    6 entries of 169 bits a bank
-Combine rows          7,496     2,784      5,480     2 rows of a line and address
+Eviction queues       14,168    8,192      23,328    6 entries of 169 bits a bank
+Combine rows          7,464     2,784      5,480     2 rows of a line and address
 Banks, other          6,448     24         6,112     bank registers and gates
-Input FIFOs           6,032     5,632      11,376    4 entries of 174 bits a bank
-Link                  4,720     1,638      4,628     drain tree, output register
-Crossbar              4,105     2,759      4,120     lane queue and registers, credits
-Registers             2,023     741        2,059     layer registers, APB core half
-Address units (2)     1,847     222        1,817
+Input FIFOs           6,008     5,632      11,376    4 entries of 174 bits a bank
+Link                  4,443     1,638      4,628     drain tree, output register
+Crossbar              4,113     2,759      4,120     lane queue and registers, credits
+Registers             2,008     741        2,059     layer registers, APB core half
+Address units (2)     1,770     222        1,817
 Input stage           355       335        353
-APB slave             141       85         207
-Replicator            116       43         108
-Flush control         40        10         39
+APB slave             221       85         207
+Replicator            115       43         108
+Flush control         39        10         39
 Reset synchronizers   18        6          18
-Top level             2,022                2,043
-Total                 64,659    29,559     77,112
+Top level             2,019                2,043
+Total                 64,205    29,559     77,112
 ===================== ========= ========== ========= ====================================
 
 The queues write their entries in place (see Queue storage), so a stored bit
 is a flop alone, and the select sits in front of the eviction queue's head
-and behind the input FIFO's slots. Together they fell from 34,704 to 20,152
+and behind the input FIFO's slots. Together they fell from 34,704 to 20,176
 cells, and they gained 144 pointer registers. The FIFO's head select feeds
 the combine decision directly, and the count run maps the two across the
 module border, so part of that select is counted in the combine rows, which
-grew by 2,016 cells.
+grew by 1,984 cells.
 
 RTL freeze
 ~~~~~~~~~~
@@ -240,7 +240,11 @@ head register, which also takes push data. In the first layout of this form
 the FIFO's read pointer, through the buffers of its fanout of 174 and the
 select, gave the worst path in the flow's timer (+25.6 ps at SS). Copies of
 the pointer for groups of bits cost 0.5 mW without a better sign-off slack,
-and release 1.1 has none (run record "Queue storage written in place").
+and release 1.1 has none (run record "Queue storage written in place"). In
+release 1.1's closure run that path is still the worst of the block, at
++36.2 ps at SS in sign-off against release 1.0's +50.0 ps. A head register in
+the FIFO would take it out for about 1,200 cells, which the cell goal of
+62,000 does not leave, so the margin is traded for the cells.
 
 Throughput
 ~~~~~~~~~~

@@ -10,72 +10,97 @@ yield-approved cell list at 1.06 GHz (943 ps), with 24 SRAM macros in a
 
 ![layout of the block: bank areas, macros, pins by edge and the clock entry](doc/images/layout.png)
 
-The picture is drawn by `make doc-picture` from the final database: each
+The picture is drawn by `make doc-picture` from the final database of
+release 1.1's second closure run: each
 colour is one unit's cells, the macros are numbered by bank, pins are ticks
 outside their edge, and the white line runs from the `clk` pin at the
 northeast corner to the root buffer and the core centre.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3ebbf83, tagged `1.0`. Its release run, one
-`make signoff RELEASE=1` in a clean clone of that commit, rebuilt every stage
-to GDS, ended `SIGNOFF PASS mangabey_rop: 29 passed` under the release bars,
-where no item may be open, and passed every project check
-(`runs/release_1_0.rst`). The closure run of commit 51dfbe9
-(`runs/signoff_closure.rst`) had built the same database and written
-`runs/signoff.csv`, which the release run matched. Later commits change
-documents, run records and the script that lists DRC windows, none of which
-the build reads. The chip integration team's reference is
-`doc/integration.rst`, and the views come from `make handoff`.
+Each release is named by the commit it was built from. A clone carries no
+tags, so the commit is the reference.
 
-Closed in this release: the block meets every target below, the lock is
-equal, the plan states the measured cell count and eviction cadence, the
-tile store issues full lines beside the drain's reads, the hand-off views
-carry plain SDC per mode and supply pins in the abstract, and the cell-list
-check runs on the delivered netlist. What stays open is listed under Open
-items.
+| Release | Commit | Status |
+| --- | --- | --- |
+| 1.0 | 3ebbf83 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_0.rst`) |
+| 1.1 | ce72819 | Not released: every limit holds, but the power goal of release 1.1 is open (`runs/signoff_1_1_closure.rst`) |
+
+Release 1.0 therefore remains the release, and its views are the ones to
+integrate. To rebuild it, clone the repository, check out commit 3ebbf83,
+make `build/` a link to an empty folder under `/var/cache`, and run
+`make signoff RELEASE=1`. The lock check compares the project with the
+locked files only where that folder sits beside the clone, and reports
+not applicable elsewhere.
+
+Release 1.1 replaces the shifting storage of the eviction queues and input
+FIFOs by entries written in place (plan, Queue storage). It keeps 1.0's
+outline, macro positions, power straps, clock entry and signal pins, whose
+positions the floorplan takes from a table of 1.0's final database
+(`flow/pins_1_0.csv`), and every port behaves cycle for cycle as in 1.0: the
+port trace of all twelve bench runs against 1.0's queue is equal. It
+synthesizes to 61,446 cells against 1.0's 72,989, under its goal of
+62,000. Its power on the stereo workload is 86.6 mW against 1.0's
+86.4 mW and the goal of 84.5 mW, which the queues cannot reach
+(`runs/queue_storage.rst`), so the goal stands in the sign-off pending list
+and release mode, where nothing may be open, cannot pass. The closure run
+of commit ce72819 (`runs/signoff_1_1_closure.rst`) ended
+`SIGNOFF OPEN mangabey_rop (not signed off): 27 passed; open: goals`,
+and `runs/release_1_1_compare.rst` sets its figures beside 1.0's.
 
 ## Targets
 
-Figures are from the release run of commit 3ebbf83: the whole sign-off run
-unless the last column names a project check of the same run.
+Release 1.1 had no release run, so the figures are from its second closure
+run, of commit ce72819: the whole sign-off run unless the last column names
+a project check of the same run. Release 1.0's release run gave the figures
+in brackets.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup slack, every mode, SS TT FF | >= 0 | +50.0 ps (func, SS) | sign-off |
-| Hold slack, every mode, SS TT FF | >= 0 | +8.2 ps (func and shift, FF) | sign-off |
-| Clock insertion delay, SS TT FF | <= 350 ps | 274 ps mean arrival at SS; 279.4 to 319.7 ps at SS | sign-off; `make clock-report` |
-| Clock skew | <= 80 ps | 33.3 ps; 40.3 ps at SS by the clock report | sign-off; `make clock-report` |
-| Port registers from the mean arrival | <= 40 ps (plan), 47 ps (sign-off) | 14.1 ps (func, SS) | sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 257.7 ps | sign-off |
-| SLVT share | <= 35% | 4.08% | `make check-cells` on the delivered netlist |
+| Setup slack, every mode, SS TT FF | >= 0 | +36.2 ps, func SS (+50.0) | sign-off |
+| Hold slack, every mode, SS TT FF | >= 0 | +5.3 ps, func and shift FF (+8.2) | sign-off |
+| Clock insertion delay, SS TT FF | <= 350 ps | 282 ps mean arrival at SS (274); 282.2 to 321.6 ps at SS | sign-off; `make clock-report` |
+| Clock skew | <= 80 ps | 24.6 ps (33.3); 39.3 ps at SS by the clock report | sign-off; `make clock-report` |
+| Port registers from the mean arrival | <= 40 ps (plan), 47 ps (sign-off) | 15.1 ps, worst mode (20.3) | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off |
+| SLVT share | <= 35% | 4.24% (4.08%) | `make check-cells` on the delivered netlist |
 | Cells outside the approved list | 0 | 0 | `make check-cells` |
-| Static IR drop per rail | <= 3% | 2.67% VDD, 1.99% VSS, on an estimated bump map | sign-off |
-| Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 | sign-off bench run test=workload |
+| Static IR drop per rail | <= 3% | 2.67% VDD, 1.99% VSS, on an estimated bump map (same) | sign-off |
+| Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 (934) | sign-off bench run test=workload |
 | Die area, frozen outline | 35,245 to 35,246 um2 | 35,246 um2 | sign-off |
-| Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 | sign-off bench run test=merge |
+| Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 (345) | sign-off bench run test=merge |
 | DRC and router markers | 0 | 0 and 0 | sign-off |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off |
-| Mutants caught, all and control | >= 85%, 70% | 100% (30 of 30), 100% (20 of 20) | sign-off |
+| Mutants caught, all and control | >= 85%, 70% | pass: 29 caught and 1 hung of 30, 19 and 1 of 20 | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | `make checks` |
-| Power, stereo workload at TT | | 86.4 mW, 67.4 mW of it in the macros | sign-off |
+| Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | `make handoff-check` |
+| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,446 (72,989) | sign-off |
+| Power, stereo workload at TT (release 1.1 goal) | <= 84.5 mW | 86.6 mW, 67.5 mW of it in the macros (86.4): open | sign-off |
 
 ## Open items
 
-- The frozen netlist holds 72,989 cells and 24 macros, against the first
-  estimate of about 50,000 instances. The plan's Cell count section gives the
-  count by unit and its cause, the eviction queues and input FIFOs.
+- Release 1.1's power goal (84.5 mW on the stereo workload at TT) is open in
+  `signoff/pending`: the block takes 86.6 mW, as much as release 1.0. The
+  queues' registers and clock gates burn 2.3 mW, so no form of their storage
+  can give the 1.9 mW asked (`runs/queue_storage.rst`). Release mode allows
+  nothing open, so release 1.1 has no release run and 1.0 stays the release.
+- The input FIFO's select of four slots starts the worst setup path of
+  release 1.1 (+36.2 ps at SS, against 1.0's +50.0 ps). A head register
+  would win the margin back for about 1,200 cells, more than the cell goal
+  leaves (plan, Queue storage).
+- The netlist holds 61,446 cells and 24 macros, against the first estimate of
+  about 50,000 instances. The plan's Cell count section gives the count by
+  unit.
 - Timing and power through the SRAM macros rest on typical-only views, and
   the IR drop on an estimated bump map. The block's 2.67% on VDD leaves the
   parent's grid 0.33% of the 3% per rail (integration notes, Power).
 - Capture (`test_mode` high, `scan_en` low) is not a specified mode, has no
   constraints and has not been timed.
-- The RTL check proves all but 36 of 90,230 compare points. Those 36 rest on
-  20,000 random cycles.
-- DRC ran on the command's sample of 74 of the die's 368 windows. Four more
-  draws on the same database, all without a violation, bring the windows
-  checked to 224 (`runs/drc_seeds.rst`).
+- The RTL check proves all but 36 of 90,662 compare points of release 1.1.
+  Those 36 rest on 20,000 random cycles.
+- DRC ran on the command's sample of 74 of the die's 368 windows in each
+  whole run. Further draws are listed in `runs/drc_seeds.rst`.
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The abstract obstructs M1 to M9 over the outline, the hand-off SDC is
@@ -93,9 +118,10 @@ unless the last column names a project check of the same run.
 | `make port-trace` | every bench run once with the current RTL and once with the release 1.0 queue, comparing each change at the design's ports; `port-trace-fault` shows it failing on a late full flag |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode, a pin list and a checksum list |
-| `make handoff-check` | reads each hand-off SDC alone and compares its worst slack with the committed constraints' |
+| `make handoff-check` | reads each hand-off SDC alone and compares its worst slack with the committed constraints', and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`) |
 | `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
 | `make clock-report` | insertion delay, skew and port registers at SS, TT and FF |
+| `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan; `check-floorplan-fault` shows it failing on bad inputs |
 | `make doc-picture` | the layout picture above |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 
