@@ -85,3 +85,24 @@ distinct::
   union: 224 distinct windows of 368
 
 The other 144 windows have not been checked on this database.
+
+Release 1.1
+-----------
+
+On release 1.1's final database, which the second 1.1 closure run (commit
+ce72819) rebuilt byte for byte, the drc check ran with seeds 1 and 2 beside
+that run's own draw (seed 0), with the same command. Each took about 53
+minutes on two cores.
+
+======= ======= ============ ========== ==================================
+Seed    Windows Violations   Stock      Stock rules with markers
+                             markers
+======= ======= ============ ========== ==================================
+0       74      0            113,586    14
+1       74      0            113,442    14
+2       74      0            112,045    14
+======= ======= ============ ========== ==================================
+
+The three draws cover 167 of the 368 windows (``scripts/drc_windows.py``).
+Seeds 3 and 4 were not run on this database, so 201 windows of release 1.1
+have had no DRC.
