@@ -72,7 +72,7 @@ in brackets.
 | DRC and router markers | 0 | 0 and 0 | sign-off |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off |
-| Mutants caught, all and control | >= 85%, 70% | pass: 29 caught and 1 hung of 30, 19 and 1 of 20 | sign-off |
+| Mutants caught, all and control | >= 85%, 70% | 100% and 100%: 29 caught and 1 hung of 30; 19 and 1 of 20 | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | `make checks` |
 | Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | `make handoff-check` |
 | Synthesized cells (release 1.1 goal) | <= 62,000 | 61,446 (72,989) | sign-off |
@@ -81,10 +81,11 @@ in brackets.
 ## Open items
 
 - Release 1.1's power goal (84.5 mW on the stereo workload at TT) is open in
-  `signoff/pending`: the block takes 86.6 mW, as much as release 1.0. The
-  queues' registers and clock gates burn 2.3 mW, so no form of their storage
-  can give the 1.9 mW asked (`runs/queue_storage.rst`). Release mode allows
-  nothing open, so release 1.1 has no release run and 1.0 stays the release.
+  `signoff/pending`: the block takes 86.6 mW, slightly more than release
+  1.0's 86.4 mW. The queues' registers and clock gates burn 2.3 mW, so no
+  form of their storage can give the 1.9 mW asked (`runs/queue_storage.rst`).
+  Release mode allows nothing open, so release 1.1 has no release run and 1.0
+  stays the release.
 - The input FIFO's select of four slots starts the worst setup path of
   release 1.1 (+36.2 ps at SS, against 1.0's +50.0 ps). A head register
   would win the margin back for about 1,200 cells, more than the cell goal
@@ -115,7 +116,7 @@ in brackets.
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
 | `make ci` | the test command: function checks, the queue unit bench, the port trace against release 1.0, synthesis, the flow through global placement, equivalence, early sign-off and the floorplan checks |
-| `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on two broken copies and `queue-bench-4state` runs it in the four-state simulator |
+| `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on two copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the release 1.0 queue, comparing each change at the design's ports; `port-trace-fault` shows it failing on a late full flag |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode, a pin list and a checksum list |
