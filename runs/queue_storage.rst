@@ -48,15 +48,15 @@ Push data as a term, high effort and area goal               62,516    -145 ps
 Push data as a term, maximum effort                          62,541    -124 ps
 Input FIFO as a select of four slots                         62,043    -139 ps
 Input FIFO as a select, high effort and area goal            61,340    -120 ps
+The same with pointers back to slot 0 (closure runs)         61,446    -112 ps
 ============================================================ ========= ==========
 
 Three kinds of attempt were made on the 62,000 goal: the form of the head
 select, the effort and goal of the mapping, and the form of the FIFO's head.
-Only the last one, with high effort and the area goal, met it. The select of
-six inputs in front of the eviction queue's head still maps to four cells a
-bit, and no form of the RTL brought it to the three that the library allows
-(two OA222 and a NAND2), because the mapper builds the select around the late
-push data.
+Only the last one, with high effort and the area goal, met it. In every
+form tried, the select of six inputs in front of the eviction queue's head
+mapped to four cells a bit, where the library would allow three (two OA222
+and a NAND2).
 
 Layout trials
 -------------
@@ -88,8 +88,9 @@ sign-off's port buffer rule: the repair after the clock tree had removed the
 buffer behind ``rst_n``. The flow now puts a buffer back behind every input
 port whose net reaches anything but one buffer, after the repairs of the
 clock tree and global route stages (20 ports in build 6, among them
-``rst_n``). Build 5 failed hold in shift mode at FF by 5.9 ps, on the APB
-write data into a layer hold register.
+``rst_n``; one, ``test_mode``, in build 9). Build 5 failed hold in shift mode
+at FF by 5.9 ps, on the APB write data into a layer hold register. Build 7
+was not taken to sign-off.
 
 The power weight also made synthesis turn register enables into clock gates:
 build 6 had 11 more, eight of them behind the tile stores' always-enabled
@@ -114,9 +115,12 @@ Power
 The goal of 84.5 mW asks for 10% less logic power than release 1.0's
 19.0 mW. The queues could not give it. In 1.0's power report on the stereo
 workload, the registers and clock gates of the eviction queues took 1.66 mW
-and those of the input FIFOs 0.76 mW. Build 9 takes 19.1 mW of logic power,
-and its queue registers and gates 2.34 mW, so even queues that burned
-nothing would leave the block above the goal. Most of the logic power is in
+and those of the input FIFOs 0.76 mW, 2.42 mW together, so the goal asked
+for 80% of that. Under the stereo workload the queues are mostly empty or
+nearly so, and 1.0's shifting entries rarely moved: a push into an empty
+queue wrote entry 0 and nothing shifted behind it. Both forms therefore
+write each entry about once, and build 9's queue registers and gates still
+take 2.34 mW. Build 9 takes 19.1 mW of logic power. Most of it is in
 the tile store's pipeline registers, the crossbar and link data registers
 and the clock tree (4.8 mW in buffers in build 9, about half of it in the
 ungated trunk to the 319 clock gates), none of which the queue storage

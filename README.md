@@ -82,8 +82,10 @@ in brackets.
 
 - Release 1.1's power goal (84.5 mW on the stereo workload at TT) is open in
   `signoff/pending`: the block takes 86.6 mW, slightly more than release
-  1.0's 86.4 mW. The queues' registers and clock gates burn 2.3 mW, so no
-  form of their storage can give the 1.9 mW asked (`runs/queue_storage.rst`).
+  1.0's 86.4 mW. The queues' registers and clock gates burned 2.4 mW in 1.0
+  and burn 2.3 mW in 1.1, since under the workload both forms write each
+  entry about once, so the 1.9 mW asked is out of their reach
+  (`runs/queue_storage.rst`).
   Release mode allows nothing open, so release 1.1 has no release run and 1.0
   stays the release.
 - The input FIFO's select of four slots starts the worst setup path of
