@@ -112,11 +112,11 @@ Later changes to the architecture get the same review.
      - low
      - A scan shift leaves the queue pointers as shifted in: all zero, with several bits set, or out of step with the occupancy. Without a reset afterwards a zero write pointer never opens a slot again and a read pointer with several bits set merges slots into the head. Release 1.0's shifting queue recovered once it drained, but the credits, slot flags and link count keep shifted values in both releases, and the interface specification did not say that a reset must follow shift.
      - The interface specification (Test mode) now requires rst_n and presetn after shift and before functional operation. The queue pointers also return to slot 0 whenever no slot is held, so a shifted pointer state clears once the queue drains, as the shifting queue's did.
-     - Queue unit bench, shifted-state phase (random pointers and occupancy, then rst_n, then checked traffic); the module's assertions a_slots_one_hot and a_slots_follow_occupancy, which fire on every such state in RTL simulation
+     - Queue unit bench, shifted-state phase (random pointers and occupancy, then rst_n, then checked traffic); the module's assertions a_slots_one_hot and a_slots_follow_occupancy, which fire on every such state in RTL simulation. The pointers' return after a drain without a reset has no test of its own
    * - DR18
      - low
      - The plan's rule that an empty queue's head data keeps the last entry that left did not hold across a reset: a push in the reset cycle still loads the head, in 1.0 as in the new queue, so the head then holds data that never was an entry.
-     - The plan's rule now says that head data has no meaning while head_valid is low, and describes what each form of the queue holds then. No consumer reads head data while head_valid is low.
+     - The plan's rule now says that head data has no meaning while head_valid is low, and describes what each form of the queue holds then. No consumer acts on head data while head_valid is low (DR20).
      - Queue unit bench (head compared while valid, resets with push and pop active); port trace of every bench run against release 1.0's queue
    * - DR19
      - low
