@@ -169,7 +169,7 @@ Each run's record is the file named in the first column.
      - 14,944 (sign-off)
      - SIGNOFF OPEN, 27 passed, power goal open (86.6 mW); setup +36.2 ps, hold +5.3 ps (FF) in sign-off; writes runs/signoff.csv
    * - drc_seeds.rst
-     - DRC with seeds 1 and 2 on release 1.1's closure database
+     - DRC with seeds 1 to 4 on release 1.1's closure database
      - Final, drc only
      -
      -
@@ -177,4 +177,4 @@ Each run's record is the file named in the first column.
      -
      - 0
      -
-     - 74 windows a draw, 167 of 368 over three draws; stock markers only
+     - 74 windows a draw, 222 of 368 over five draws; stock markers only

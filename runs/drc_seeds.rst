@@ -90,9 +90,9 @@ Release 1.1
 -----------
 
 On release 1.1's final database, which the second 1.1 closure run (commit
-ce72819) rebuilt byte for byte, the drc check ran with seeds 1 and 2 beside
-that run's own draw (seed 0), with the same command. Each took about 53
-minutes on two cores.
+ce72819) rebuilt byte for byte, the drc check ran with seeds 1 to 4 beside
+that run's own draw (seed 0), with the same command, two at a time. Each
+took about 50 minutes on two cores.
 
 ======= ======= ============ ========== ==================================
 Seed    Windows Violations   Stock      Stock rules with markers
@@ -101,8 +101,9 @@ Seed    Windows Violations   Stock      Stock rules with markers
 0       74      0            113,586    14
 1       74      0            113,442    14
 2       74      0            112,045    14
+3       74      0            113,771    13
+4       74      0            112,912    14
 ======= ======= ============ ========== ==================================
 
-The three draws cover 167 of the 368 windows (``scripts/drc_windows.py``).
-Seeds 3 and 4 were not run on this database, so 201 windows of release 1.1
-have had no DRC.
+The five draws cover 222 of the 368 windows (``scripts/drc_windows.py``), so
+146 windows of release 1.1 have had no DRC.

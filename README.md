@@ -103,7 +103,7 @@ in brackets.
 - The RTL check proves all but 36 of 90,662 compare points of release 1.1.
   Those 36 rest on 20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows in each
-  whole run. Three draws on release 1.1's database cover 167 windows, and
+  whole run. Five draws on release 1.1's database cover 222 windows, and
   five on 1.0's covered 224 (`runs/drc_seeds.rst`).
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
