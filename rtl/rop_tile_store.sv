@@ -83,7 +83,8 @@ module rop_tile_store
   logic [7:0]           beat_coverage;
 
   // macro ports
-  logic                 sram_clk;
+  logic                 tag_clk;
+  logic                 line_clk;
   logic                 tag_ce;
   logic                 tag_we;
   logic [SLOT_W-1:0]    tag_addr;
@@ -137,15 +138,25 @@ module rop_tile_store
   assign line_we = p4_valid;
   assign line_addr = p4_valid ? p4_addr : (drain_read ? {drain_slot, drain_index} : head_addr);
 
-  rop_clock_gate u_gate_sram (
+  // Each macro is clocked only in a cycle that accesses it: a full line reads
+  // the tag alone, and the drain's last three reads take the lines alone. The
+  // macros do nothing on an edge with ce low, so the gates change no data.
+  rop_clock_gate u_gate_tag (
     .clk(clk),
-    .en(tag_ce | line_ce),
+    .en(tag_ce),
     .test_en(test_en),
-    .gclk(sram_clk)
+    .gclk(tag_clk)
+  );
+
+  rop_clock_gate u_gate_line (
+    .clk(clk),
+    .en(line_ce),
+    .test_en(test_en),
+    .gclk(line_clk)
   );
 
   rop_sram_tag u_tag (
-    .clk(sram_clk),
+    .clk(tag_clk),
     .ce(tag_ce),
     .we(tag_we),
     .addr(tag_addr),
@@ -154,7 +165,7 @@ module rop_tile_store
   );
 
   rop_sram_line u_line_lo (
-    .clk(sram_clk),
+    .clk(line_clk),
     .ce(line_ce),
     .we(line_we),
     .addr(line_addr),
@@ -163,7 +174,7 @@ module rop_tile_store
   );
 
   rop_sram_line u_line_hi (
-    .clk(sram_clk),
+    .clk(line_clk),
     .ce(line_ce),
     .we(line_we),
     .addr(line_addr),
