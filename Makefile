@@ -63,3 +63,4 @@ signoff:
 -include tests/checks.mk
 -include tests/queue/queue.mk
 -include tests/ports/ports.mk
+-include tests/macro_clocks/macro_clocks.mk

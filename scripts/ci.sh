@@ -52,6 +52,8 @@ step "queue unit bench at depths 2 and 3" make queue-bench-small
 step "queue unit bench fails on a broken queue" make queue-bench-fault
 step "port trace equals release 1.0" make -j 2 port-trace
 step "port trace fails on a late full flag" make -j 2 port-trace-fault
+step "every macro clock edge carries an access" make macro-clocks
+step "macro clock count fails on one shared gate" make macro-clocks-fault
 step "synthesis" make synth
 step "flow through global placement" make place-global
 step "equivalence of the placed netlist" make equiv-place
