@@ -79,19 +79,19 @@ the first estimate was about 50,000 instances. The count is the measurement
 and replaces that estimate.
 
 The count by unit comes from a synthesis of the same RTL that keeps every
-module (``make synth-units``), which comes to 64,205 cells, 4.5% more than
+module (``make synth-units``), which comes to 64,389 cells, 4.9% more than
 the flat netlist. Bank figures are the sum of the eight banks, and the
 release 1.0 column is the same count of its frozen RTL.
 
 ===================== ========= ========== ========= ====================================
 Unit                  Cells     Registers  1.0       Content
 ===================== ========= ========== ========= ====================================
-Tile stores           15,016    7,088      15,424    pipeline t+1 to t+4, beat buffer,
+Tile stores           15,176    7,088      15,424    pipeline t+1 to t+4, beat buffer,
                                                      slot flags
-Eviction queues       14,168    8,192      23,328    6 entries of 169 bits a bank
+Eviction queues       14,128    8,192      23,328    6 entries of 169 bits a bank
 Combine rows          7,464     2,784      5,480     2 rows of a line and address
-Banks, other          6,448     24         6,112     bank registers and gates
-Input FIFOs           6,008     5,632      11,376    4 entries of 174 bits a bank
+Banks, other          6,472     24         6,112     bank registers and gates
+Input FIFOs           6,048     5,632      11,376    4 entries of 174 bits a bank
 Link                  4,443     1,638      4,628     drain tree, output register
 Crossbar              4,113     2,759      4,120     lane queue and registers, credits
 Registers             2,008     741        2,059     layer registers, APB core half
@@ -102,7 +102,7 @@ Replicator            115       43         108
 Flush control         39        10         39
 Reset synchronizers   18        6          18
 Top level             2,019                2,043
-Total                 64,205    29,559     77,112
+Total                 64,389    29,559     77,112
 ===================== ========= ========== ========= ====================================
 
 The queues write their entries in place (see Queue storage), so a stored bit
@@ -319,6 +319,13 @@ first, then drain reads, then new eviction reads, each macro on its own: an
 eviction issues when every macro that it reads is free. A read that follows
 a write in flight to the same slot or line takes the pending value by
 bypass.
+
+The tag macro and the line pair each have their own clock gate, which opens
+only on that macro's chip enable. The macro views charge clock energy on
+every edge, with the chip enable high or low, and a single gate for the
+three would clock the line macros on each full line's tag read and the tag
+macro on the drain's last three reads. In the bench runs that is 19% of all
+macro edges, and on the stereo workload 8.6 mW (run record "Macro clocks").
 
 Full lines run slower, because they complete tiles and every completed tile
 drains. The drain's first read takes the tag macro and so an issue slot. Its

@@ -178,3 +178,13 @@ Each run's record is the file named in the first column.
      - 0
      -
      - 74 windows a draw, 222 of 368 over five draws; stock markers only
+   * - macro_clocks.rst
+     - Release 1.1, tag macro and line pair on gates of their own, whole flow on a trial build
+     - Final, then sign-off power, slack and electrical
+     - +72.9
+     - 0
+     - +6.7
+     - 0
+     -
+     -
+     - Sign-off 77.9 mW (86.6), macros 58.9 mW (67.5), setup +80.1 ps, hold +6.3 ps (FF)
