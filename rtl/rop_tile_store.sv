@@ -138,9 +138,10 @@ module rop_tile_store
   assign line_we = p4_valid;
   assign line_addr = p4_valid ? p4_addr : (drain_read ? {drain_slot, drain_index} : head_addr);
 
-  // Each macro is clocked only in a cycle that accesses it: a full line reads
-  // the tag alone, and the drain's last three reads take the lines alone. The
-  // macros do nothing on an edge with ce low, so the gates change no data.
+  // Outside scan shift a macro is clocked only in a cycle that accesses it: a
+  // full line reads the tag alone, and the drain's last three reads take the
+  // lines alone. The macros do nothing on an edge with ce low, so the gates
+  // change no data.
   rop_clock_gate u_gate_tag (
     .clk(clk),
     .en(tag_ce),
