@@ -19,6 +19,13 @@ finding below comes with the case that fails, the change made to the plan or
 the design, and the test or run that covers it. No requirement was eased.
 Later changes to the architecture get the same review.
 
+The tile store's split macro clock gates of release 1.1 were reviewed the
+same way (DR22 and DR23). The review ran the old and new tile store side by
+side on the same inputs in two-state and four-state simulation, with resets,
+flushes and scan-shift spans, comparing outputs, read data, state and every
+macro word each cycle, and found no difference. That harness also was a
+scratch run outside the repository; it failed on five wrong gate enables.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -133,3 +140,13 @@ Later changes to the architecture get the same review.
      - The plan claimed room for the input FIFO's select from release 1.0's margin alone. In the synthesis estimate the FIFO's read pointer, driving the select of all 174 bits, gave the four worst paths, and in the first layout it gave the worst path of the flow's timer (+25.6 ps at SS).
      - The layout was read before the form was kept. Pointer copies for groups of bits were tried and removed (0.5 mW, no better sign-off slack). In release 1.1's closure runs the FIFO's read pointer still starts the worst path, at +36.2 ps at SS against release 1.0's +50.0 ps. A head register would win that back for about 1,200 cells, which the cell goal of 62,000 does not leave, so the select stays and the plan states the trade.
      - Sign-off slack of release 1.1's closure runs; run record "Queue storage written in place"
+   * - DR22
+     - low
+     - No test observed the macro clock edges, so a gate that stays open, or a return to one gate for the three macros, would have passed every bench run and every functional check, and the power saving would have been lost unseen.
+     - ``make macro-clocks`` binds a counter into both macro models, runs every bench run and requires every macro clock edge to carry an access. ``make macro-clocks-fault`` opens both gates on either enable and must find edges without an access. Macro clocking during scan shift, where both gates are open, has no test.
+     - ``make macro-clocks`` and ``make macro-clocks-fault`` in CI (263,520 edges with an access on both copies, 63,477 without on the shared gate)
+   * - DR23
+     - low
+     - The tile store's comment said that a macro is clocked only in a cycle that accesses it, which does not hold during scan shift, where test_en opens both gates. The gates' enables are each a part of the former enable, so no enable path grows, but the clock tree now holds 16 macro-only gates in place of 8, each with its own drive buffer.
+     - The comment now excludes scan shift. Timing of the new gates' enables and of the macro inputs is taken from the closure run of the changed design.
+     - Sign-off slack and electrical checks of release 1.1's closure run after the change
