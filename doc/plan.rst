@@ -7,7 +7,7 @@ every layer of a layered render target (two eye views and up to six more
 layers), combines partial writes into 128-bit lines and 4x4-pixel tiles, and
 sends the tiles to its L2 slice over a 256-bit credit link with byte enables.
 The block is one flat level, ``mangabey_rop``, built in ASAP7 on the
-yield-approved cell list at 1.06 GHz (943 ps), with 61,446 standard cells
+yield-approved cell list at 1.06 GHz (943 ps), with 61,338 standard cells
 and 24 SRAM macros in release 1.1's netlist (see Cell count). The port-level behaviour is given in the interface
 specification (Mangabey-ROP interface), which this plan does not repeat.
 
@@ -72,14 +72,14 @@ The die adds 1.08 um at the sides and 0.81 um at the top and bottom.
 Cell count
 ~~~~~~~~~~
 
-Release 1.1's netlist, synthesized by its closure run (run record "Release
-1.1 closure run"), holds 61,446 standard cells, 29,559 of them registers,
+Release 1.1's netlist, synthesized by its third closure run (run record
+"Release 1.1 closure run"), holds 61,338 standard cells, 29,559 of them registers,
 and the 24 macros. Release 1.0 held 72,989 cells and 29,415 registers, and
 the first estimate was about 50,000 instances. The count is the measurement
 and replaces that estimate.
 
 The count by unit comes from a synthesis of the same RTL that keeps every
-module (``make synth-units``), which comes to 64,389 cells, 4.9% more than
+module (``make synth-units``), which comes to 64,389 cells, 5.0% more than
 the flat netlist. Bank figures are the sum of the eight banks, and the
 release 1.0 column is the same count of its frozen RTL.
 

@@ -188,3 +188,13 @@ Each run's record is the file named in the first column.
      -
      -
      - Sign-off 77.9 mW (86.6), macros 58.9 mW (67.5), setup +80.1 ps, hold +6.3 ps (FF)
+   * - signoff_1_1_closure.rst
+     - Release 1.1 third closure run: make signoff RECORD=1 in a fresh clone of commit 42e254e, macros on gates of their own
+     - Final, whole sign-off and project checks
+     - +72.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,169 (sign-off)
+     - SIGNOFF PASS, 28 passed; 77.9 mW; setup +80.1 ps, hold +6.3 ps (FF) in sign-off; writes runs/signoff.csv
