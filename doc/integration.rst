@@ -3,62 +3,66 @@ Mangabey-ROP integration
 
 Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
 headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
-of 92,690 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
+of 81,765 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
 outline. ``clk`` runs the block at 1.06 GHz (943 ps) and ``pclk`` its APB
 slave. The port behaviour is specified in Mangabey-ROP interface, and the
 budgets, floorplan and clocking are derived in Mangabey-ROP plan. Neither is
 repeated here.
 
-Figures come from two runs, and each table names the one behind it. The
-closure run (commit 51dfbe9) built every stage from synthesis to GDS with
-``make signoff``. Its database gives every figure of the layout, the pins,
-the clocks, the scan chains and the views below, measured with the project's
-make rules and the flow's own timer, which gave setup +42.4 ps at SS and hold
-+7.8 ps at FF after the ECO. Figures that only the whole sign-off command
-gives come from the same run's sign-off, recorded in
-``runs/signoff_closure.rst``, which ended SIGNOFF PASS. Release 1.0 (commit
-3ebbf83) was rebuilt from a clean clone by its release run, which
-gave the same database, figure for figure, and ended SIGNOFF PASS under the
-release bars (``runs/release_1_0.rst``). Its views are those described
-below.
+Figures come from release 1.1's release run (commit 5e48217), which built
+every stage from a clean clone to GDS with ``make signoff RELEASE=1`` and
+ended SIGNOFF PASS under the release bars (``runs/release_1_1.rst``). Its
+database gives every figure of the layout, the pins, the clocks, the scan
+chains and the views below, measured with the project's make rules and the
+flow's own timer, which gave setup +72.9 ps at SS and hold +6.7 ps at FF
+after the ECO. Figures that only the whole sign-off command gives come from
+the same run's sign-off report, and each table names the source behind it.
+The database is the same, figure for figure, as that of release 1.1's third
+closure run (commit 42e254e, ``runs/signoff_1_1_closure.rst``), whose RTL
+differs from the release's in one comment only. Its views are those
+described below.
+
+Release 1.1 replaces release 1.0 (commit 3ebbf83, ``runs/release_1_0.rst``).
+Where these notes give 1.0's figures, they come from 1.0's closure run
+(commit 51dfbe9), whose database its release run rebuilt figure for figure.
 
 .. figure:: images/layout.png
 
-   Release 1.1's second closure run (commit ce72819), drawn by ``make
-   doc-picture``. Release 1.0's layout has the same outline, macros, pins and
-   clock entry. Each
-   colour is the closed area of one unit's named cells, and the rest of the
-   logic is dark grey. The macros are numbered by bank. Pins are drawn as
-   ticks outside their edge, and the white line runs from the ``clk`` pin to
-   the root buffer and along the trunk to the core centre.
+   Release 1.1's release run (commit 5e48217), drawn by ``make
+   doc-picture`` from its final database. Release 1.0's layout has the same
+   outline, macros, pins and clock entry. Each colour is the closed area of
+   one unit's named cells, and the rest of the logic is dark grey. The
+   macros are numbered by bank. Pins are drawn as ticks outside their edge,
+   and the white line runs from the ``clk`` pin to the root buffer and along
+   the trunk to the core centre.
 
 Release 1.1
 -----------
 
-Release 1.1 rewrites the storage of the eviction queues and input FIFOs
-(Mangabey-ROP plan, Queue storage) and is built to drop into 1.0's place.
-Its closure run (commit ce72819, ``runs/signoff_1_1_closure.rst``)
-ended SIGNOFF OPEN: every limit of the block holds, but its own power goal
-is open, and release mode, where nothing may be open, cannot pass. Release
-1.0 therefore remains the release, and the rest of these notes describe its
-views. The table gives what 1.1 would change for the parent, from that
-closure run and ``make handoff`` and ``make handoff-check`` on its database.
+Release 1.1 is released and is built to drop into 1.0's place. It makes
+two changes. The eviction queues and input FIFOs write their entries in
+place instead of shifting them (Mangabey-ROP plan, Queue storage). Each
+tile store clocks its tag macro and its pair of line macros through clock
+gates of their own, which open only on that macro's chip enable, so 16 gates
+clock only macros where 1.0 had 8 (Mangabey-ROP plan, Tile store). The
+table sets the two releases side by side, each from its own database, by
+the sign-off report, ``make clock-report`` and the scan check.
 
 ==================================== ====================== ======================
-Item                                 Release 1.0            Release 1.1 closure run
+Item                                 Release 1.0            Release 1.1
 ==================================== ====================== ======================
-Synthesized cells                    72,989                 61,446
-Placed cells (no fill or tap)        92,690                 78,531
+Synthesized cells                    72,989                 61,338
+Placed cells (no fill or tap)        92,690                 81,765
 Scan flops, longest of 32 chains     29,415, 947            29,559, 951
-Utilization after routing            64.2%                  62.0%
-Power, workload at TT                86.4 mW (67.4 macros)  86.6 mW (67.5 macros)
-Setup slack, func, SS                +50.0 ps               +36.2 ps
-Hold slack, func and shift, FF       +8.2 ps                +5.3 ps
-Clock insertion, mean at SS          274 ps                 282 ps
-Clock skew (sign-off)                33.3 ps                24.6 ps
-``clk`` arrival at SS, clock report  279.4 to 319.7 ps      282.2 to 321.6 ps
-``clk`` arrival at FF, clock report  187.2 to 209.3 ps      189.3 to 213.5 ps
-IR drop, VDD and VSS                 2.67% and 1.99%        2.67% and 1.99%
+Utilization after routing            64.2%                  62.6%
+Power, workload at TT                86.4 mW (67.4 macros)  77.9 mW (58.9 macros)
+Setup slack, func, SS                +50.0 ps               +80.1 ps
+Hold slack, func and shift, FF       +8.2 ps                +6.3 ps
+Clock insertion, mean at SS          274 ps                 288 ps
+Clock skew (sign-off)                33.3 ps                27.4 ps
+``clk`` arrival at SS, clock report  279.4 to 319.7 ps      291.7 to 327.4 ps
+``clk`` arrival at FF, clock report  187.2 to 209.3 ps      197.9 to 216.9 ps
+IR drop, VDD and VSS                 2.67% and 1.99%        2.39% and 1.75%
 ==================================== ====================== ======================
 
 The outline, macro positions, supply straps, clock entry and the 645 signal
@@ -67,10 +71,12 @@ final database (``flow/pins_1_0.csv``, written by ``scripts/pin_table.py``),
 and ``make handoff-check`` compares the pin list of the new abstract with
 that table: 645 of 645 pins equal, 0 differ. Every port behaves cycle for
 cycle as in 1.0, which the port trace of the twelve bench runs against 1.0's
-queue shows (``make port-trace``). A parent balanced to 1.0's views would
-see 1.1's ``clk`` registers about 8 ps later at SS on average and 1.1's hold
-margin inside the block 2.9 ps smaller at FF, which the parent's own
-hold margin must cover if it takes 1.1's views.
+queue shows (``make port-trace``). A parent balanced to 1.0's views sees
+1.1's ``clk`` registers 10.7 ps later at SS on average (a mean arrival of
+305.9 ps against 295.2 ps by the clock report) and 7.3 ps later at FF (206.0
+against 198.7 ps). The hold margin inside the block is 1.9 ps smaller at FF
+(+6.3 against +8.2 ps), which the parent's own hold margin must cover unless
+the parent is balanced again to 1.1's views.
 
 Outline and layers
 ------------------
@@ -78,14 +84,14 @@ Outline and layers
 ================================ ============================================ ======================================
 Item                             Value                                        Source
 ================================ ============================================ ======================================
-Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, closure run
-Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the closure run
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, release run
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the release run
 Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
-Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, closure run
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, release run
                                  three per bank at the north and south edges
-Standard cells                   92,690, of which 4.08% SLVT                  ``make check-cells``, closure run
-Tap and end cells                4,804                                        ``make check-cells``, closure run
-Utilization after routing        64.2%                                        ``runs/signoff_closure.rst``
+Standard cells                   81,765, of which 5.12% SLVT                  ``make check-cells``, release run
+Tap and end cells                4,804                                        ``make check-cells``, release run
+Utilization after routing        62.6%                                        sign-off report, release run
 ================================ ============================================ ======================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
@@ -125,7 +131,7 @@ M6      73                    73
 M7             66     136     202
 ======= ====== ====== ======= =======
 
-Pin counts, positions and registers are those of the closure run. The counts
+Pin counts, positions and registers are those of the release run. The counts
 come from the pin list that ``make handoff`` writes. Positions are pin centres
 along the edge, as ``make doc-picture`` prints them from
 ``build/flow/5_final.def``, and the register column follows each port through
@@ -142,7 +148,7 @@ l2_credit                               south M5     x 106.764            link c
 flush_req                               north M5     x 21.036             flush request register (``u_flush_ctl``)
 flush_done, status_busy                 north M5, M7 x 20.940 to 21.008   flush control (``u_flush_ctl``)
 apb_*                                   north M5, M7 x 5.904 to 20.496    APB slave (``u_apb``), on pclk
-pclk                                    north M7     x 13.968             first of 12 delay buffers (``pclk_delay7364``)
+pclk                                    north M7     x 13.968             first of 12 delay buffers (``pclk_delay7016``)
 rst_n                                   north M5     x 15.852             ``u_core_reset_sync``
 presetn                                 north M7     x 16.016             ``u_apb_reset_sync``, ``u_apb_core_reset_sync``
 scan_in                                 north M5, M7 x 1.164 to 20.752    first flop of each chain
@@ -150,7 +156,7 @@ scan_out                                north M5, M7 x 10.128 to 12.588   last f
                                                                           scan_en and a pin buffer
 scan_en                                 north M7     x 20.880             SE of every flop and clock gate, through a tree
 test_mode                               north M5     x 16.332             bypass of the three reset synchronizers
-clk                                     north M7     x 227.856            root buffer ``clk_root7325`` (BUFx24_ASAP7_75t_SL)
+clk                                     north M7     x 227.856            root buffer ``clk_root6959`` (BUFx24_ASAP7_75t_SL)
 ======================================= ===== ====== ==================== ==================================================
 
 The north pins are not in bus order. From west to east the scan pins run
@@ -161,7 +167,7 @@ every bit is in the abstract.
 
 The port budgets of ``constraints/func.sdc`` count from the mean clock
 arrival at the block's registers, not from the clock pin. At SS that mean is
-295.2 ps after the ``clk`` pin in the closure run (see Clocks). Every minimum
+305.9 ps after the ``clk`` pin in the release run (see Clocks). Every minimum
 delay is 0. The hand-off SDC gives the same budgets against the ideal clock
 edge (see Views).
 
@@ -196,7 +202,7 @@ VSS   21     1.6        6.48 to 222.48, every 10.8              0.801 to 152.559
 ===== ====== ========== ======================================= =====================
 
 The pins are read from the abstract of ``make handoff`` and the strap layers
-below them from ``build/flow/5_final.def``, both of the closure run. Widths
+below them from ``build/flow/5_final.def``, both of the release run. Widths
 and pitches are set in ``flow/settings.tcl``.
 
 ======== ========== ========== ======================== =================================
@@ -210,7 +216,7 @@ M8       horizontal 1.6        10.8                     y 11.61 and 6.21
 M9       vertical   1.6        10.8                     x 11.88 and 6.48
 ======== ========== ========== ======================== =================================
 
-The static drop was computed in the second whole sign-off run with ideal
+The static drop was computed in the release run's whole sign-off with ideal
 supplies at feed points on the M9 straps, which an estimated bump map gives
 (``[power]`` sources in ``signoff/mangabey_rop.toml``). Bumps stand in rows
 50 um apart, and each feeds its strap at two points 12 um apart. That makes
@@ -227,8 +233,8 @@ Feed points (y, um) VDD bumps (x, um)                               VSS bumps (x
 ===== ================= =============== ======================= ==========================
 Rail  Drop in the block Budget per rail Left for the parent     Source
 ===== ================= =============== ======================= ==========================
-VDD   2.67% (18.7 mV)   3%              0.33% (2.3 mV)          ``runs/signoff_closure.rst``
-VSS   1.99% (13.9 mV)   3%              1.01% (7.1 mV)          ``runs/signoff_closure.rst``
+VDD   2.39% (16.8 mV)   3%              0.61% (4.2 mV)          sign-off report, release run
+VSS   1.75% (12.2 mV)   3%              1.25% (8.8 mV)          sign-off report, release run
 ===== ================= =============== ======================= ==========================
 
 The drops of the two levels add. The block's drop was computed with ideal
@@ -240,8 +246,8 @@ figures rest on the estimated bump map and move with the package's own.
 ==================================== ========== ==========================
 Power, stereo workload at TT         Value      Source
 ==================================== ========== ==========================
-Block                                86.4 mW    ``runs/signoff_closure.rst``
-SRAM macros                          67.4 mW    ``runs/signoff_closure.rst``
+Block                                77.9 mW    sign-off report, release run
+SRAM macros                          58.9 mW    sign-off report, release run
 ==================================== ========== ==========================
 
 The macro power is what their Liberty views and the limits state, so it is
@@ -256,8 +262,9 @@ and M7 with double width and spacing runs from that buffer to a second one of
 the same size at the core centre. A balanced tree with one level of clock
 gate per register hangs below it, and the 24 macro clock pins are on the
 register tree. ``pclk`` enters on the north edge above the front end and
-passes 12 delay buffers at the pin, which bring its registers to the mean
-``clk`` arrival, because shift mode times the APB crossing as one domain.
+passes 12 delay buffers at the pin, which bring its registers to within
+10 ps of the mean ``clk`` arrival at SS, because shift mode times the APB
+crossing as one domain.
 
 ===== ================= ===================== ===================== ===================== =====================
 Pin   Driver assumed    Load, SS / TT / FF    Slew rise/fall, SS    Slew rise/fall, TT    Slew rise/fall, FF
@@ -265,35 +272,35 @@ Pin   Driver assumed    Load, SS / TT / FF    Slew rise/fall, SS    Slew rise/fa
 ===== ================= ===================== ===================== ===================== =====================
 clk   BUFx4_ASAP7_75t_R 5.3-5.9 / 5.5-6.1 /   32.1 / 29.0           21.5 / 19.5           15.9 / 14.8
                         5.8-6.4
-pclk  BUFx4_ASAP7_75t_R 0.8-1.0 / 0.9-1.0 /   14.5 / 15.8           9.7 / 10.0            7.1 / 7.1
-                        0.9-1.1
+pclk  BUFx4_ASAP7_75t_R 0.9-1.0 / 0.9-1.0 /   14.5 / 15.8           9.8 / 10.0            7.1 / 7.1
+                        1.0-1.1
 ===== ================= ===================== ===================== ===================== =====================
 
 The driver is set in ``constraints/func.sdc``, ``constraints/shift.sdc`` and
 the limits of ``signoff/mangabey_rop.limits.toml``. Loads and slews are the
-timer's on the closure run, with ``constraints/func.sdc`` and each corner's
-SPEF (``report_net`` and the slew at the port). The block was closed with
-these edges and with 30 ps of setup and 10 ps of hold uncertainty on each
-clock. A spine that delivers a slower edge, or more jitter than that
+timer's on the release run's final database, with ``constraints/func.sdc``
+and each corner's SPEF (``report_net`` and the slew at the port). The block
+was closed with these edges and with 30 ps of setup and 10 ps of hold
+uncertainty on each clock. A spine that delivers a slower edge, or more jitter than that
 uncertainty covers, needs the block's timing rerun with its own figures.
 
 ====== ===== ======= ========= ========== ========= ========== ===================
 Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
                                                                the mean (ps)
 ====== ===== ======= ========= ========== ========= ========== ===================
-SS     clk   29,352  279.4     295.2      319.7     40.3       5.4
-SS     pclk  87      293.5     294.2      295.2     1.6        1.0
-TT     clk   29,352  219.2     231.8      247.0     27.8       5.5
-TT     pclk  87      213.6     214.1      214.9     1.3        0.8
-FF     clk   29,352  187.2     198.7      209.3     22.1       7.3
-FF     pclk  87      167.0     167.5      168.2     1.2        0.7
+SS     clk   29,496  291.7     305.9      327.4     35.7       9.1
+SS     pclk  87      314.2     315.1      315.7     1.4        0.9
+TT     clk   29,496  230.8     240.5      255.3     24.5       6.1
+TT     pclk  87      228.7     229.4      230.0     1.4        0.7
+FF     clk   29,496  197.9     206.0      216.9     19.0       5.0
+FF     pclk  87      178.9     179.5      180.2     1.3        0.7
 ====== ===== ======= ========= ========== ========= ========== ===================
 
-The insertion delays are those of ``make clock-report`` on the closure run,
+The insertion delays are those of ``make clock-report`` on the release run,
 from the clock pin to the clock pins of the registers and macros, with each
 corner's SPEF. They carry the late derate of 1.05 from
 ``constraints/func.sdc``. The same report at TT from a copy of the SDC
-without the derate lines gives 208.7, 220.7 and 235.3 ps (minimum, mean and
+without the derate lines gives 219.8, 229.0 and 243.1 ps (minimum, mean and
 maximum) for ``clk``. The mean is the figure to balance against at the spine,
 since the port budgets count from it.
 
@@ -306,8 +313,8 @@ edge. Hold in shift mode closed with these margins.
 ========================== ====== ========== ==============================================
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
-Whole sign-off run         FF     +8.2       ``runs/signoff_closure.rst``
-Flow's timer               FF     +7.8       ``make handoff-check``, closure run
+Whole sign-off run         FF     +6.3       sign-off report, release run
+Flow's timer               FF     +6.7       ``make handoff-check``, release run
 ========================== ====== ========== ==============================================
 
 Resets
@@ -342,13 +349,14 @@ Every flop is a scan flop (SDFH), swapped in after the floorplan and stitched
 by location after global placement into 32 chains, each within one clock
 domain.
 
-=========================== ===== ====== ==================
-Chains                      Clock Flops  Data at scan_out
-=========================== ===== ====== ==================
-0 to 14 and 16 to 29        clk   946    true
-15 and 30                   clk   947    inverted
-31                          pclk  87     inverted
-=========================== ===== ====== ==================
+====== ===== ================ ==============================================
+Flops  Clock Data at scan_out Chains
+====== ===== ================ ==============================================
+950    clk   true             0, 3, 6, 10, 13, 17, 20, 24 and 27
+951    clk   inverted         1, 2, 4, 5, 7 to 9, 11, 12, 14 to 16, 18, 19,
+                              21 to 23, 25, 26 and 28 to 30
+87     pclk  inverted         31
+====== ===== ================ ==============================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every SDFH stage shifts
 through its inverting output QN, so a chain with an odd number of flops
@@ -358,7 +366,7 @@ last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
 ``scan_en`` is low. No chain ends on the first stage of a synchronizer.
 
 ``scan_en`` drives the SE pin of every flop and of every clock gate through a
-buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,766 loads, by
+buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,918 loads, by
 the placement log), so every gate is open while ``scan_en`` is high.
 ``test_mode`` reaches only the bypasses of the three reset synchronizers.
 Only the shift mode is constrained for test. Capture, with ``test_mode`` high
@@ -367,18 +375,18 @@ and ``scan_en`` low, has no SDC of its own and has not been timed.
 ============================================ ============================================= ====================================
 Check                                        Result                                        Command
 ============================================ ============================================= ====================================
-Chain structure in the routed netlist        32 chains, 29,415 flops, longest 947, PASS    ``scripts/scan_chains.py`` on
+Chain structure in the routed netlist        32 chains, 29,559 flops, longest 951, PASS    ``scripts/scan_chains.py`` on
                                                                                            ``build/flow/5_final.v``
-Shift simulation of the routed netlist       32 of 32 chains flush in 1,075 shifts, PASS   ``make check-scan-shift``
+Shift simulation of the routed netlist       32 of 32 chains flush in 1,079 shifts, PASS   ``make check-scan-shift``
 ============================================ ============================================= ====================================
 
-Both checks ran on the closure run.
+Both checks ran on the release run.
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/views``. On the closure run it started from the final database and
+``build/views``. On the release run it started from the final database and
 ran no earlier stage.
 
 =============================== ============================================================= ============================================
@@ -420,7 +428,7 @@ which the functional mode holds constant, and the hold side of ``rst_n`` and
 ``presetn``, which is a false path there. One extraction with one rule file
 serves all three corners, so the three SPEF files are identical and the
 corners differ in their cells only. This content was read from the views of
-the closure run.
+the release run.
 
 The abstract holds ``VDD`` as ``USE POWER`` and ``VSS`` as ``USE GROUND``,
 each with one port shape on every one of its 21 M9 straps. It obstructs M1 to
@@ -432,7 +440,7 @@ supply pin's layer, shape count, direction, width, pitch and first strap
 edge, and the obstructions. The rule fails if a supply pin is missing, has
 the wrong use or has no shape, if a signal pin has no shape or lies away from
 the boundary, or if the signal pins and the ports of the delivered netlist
-differ. In the closure run every one of the 645 ports has a pin. The strap
+differ. In the release run every one of the 645 ports has a pin. The strap
 positions are given under Power.
 
 ``checksums.txt`` lists each view with its size in bytes and its SHA-256. It
@@ -459,40 +467,40 @@ output ``-min``      budget - arrival         late, FF
 ==================== ======================== ==========================
 
 Setup binds at SS and hold at FF, so each side of a port delay is taken from
-that corner. In the functional mode of the closure run, for example, the
-380 ps input budget of ``quad_valid`` becomes 669.860 ps (``-max``) and
-175.793 ps (``-min``), and the 380 ps output budget of ``quad_ready`` becomes
-133.096 ps (``-max``).
+that corner. In the functional mode of the release run, for example, the
+380 ps input budget of ``quad_valid`` becomes 684.700 ps (``-max``) and
+178.703 ps (``-min``), and the 380 ps output budget of ``quad_ready`` becomes
+118.205 ps (``-max``).
 
 ``make handoff-check`` reads each hand-off SDC alone, with nothing sourced,
 in a fresh session of the flow's timer on the final database with the flow's
 SPEF of the corner, and the committed SDC in a session of its own. It fails
 if a gated figure differs by more than 1 ps, if a file is missing or if the
-timer warns while reading a hand-off SDC. It passed on the closure run.
+timer warns while reading a hand-off SDC. It passed on the release run.
 
 ====== ====================== ====== ========== ========= ========== =====
 Mode   Worst slack            Corner Committed  Hand-off  Difference Gated
                                      (ps)       (ps)      (ps)
 ====== ====================== ====== ========== ========= ========== =====
-func   setup                  SS     +42.426    +42.426   0.000      yes
-func   hold                   FF     +7.817     +7.817    0.000      yes
-func   setup from inputs      SS     +136.072   +136.072  0.000      yes
-func   hold from inputs       FF     +7.817     +7.817    0.000      yes
-func   setup to outputs       SS     +132.400   +115.877  -16.523    no
-func   hold to outputs        FF     +44.673    +33.449   -11.224    no
-shift  setup                  SS     +5102.591  +5102.592 +0.001     yes
-shift  hold                   FF     +7.817     +7.817    0.000      yes
-shift  setup from inputs      SS     +5102.591  +5102.591 0.000      yes
-shift  hold from inputs       FF     +7.817     +7.817    0.000      yes
-shift  setup to outputs       SS     +5501.827  +5489.387 -12.440    no
-shift  hold to outputs        FF     +44.673    +33.449   -11.224    no
+func   setup                  SS     +72.880    +72.880   0.000      yes
+func   hold                   FF     +6.722     +6.722    0.000      yes
+func   setup from inputs      SS     +134.742   +134.743  +0.001     yes
+func   hold from inputs       FF     +7.257     +7.257    0.000      yes
+func   setup to outputs       SS     +130.732   +117.852  -12.880    no
+func   hold to outputs        FF     +43.087    +34.196   -8.891     no
+shift  setup                  SS     +5275.281  +5275.281 0.000      yes
+shift  hold                   FF     +6.722     +6.722    0.000      yes
+shift  setup from inputs      SS     +5275.281  +5275.282 +0.001     yes
+shift  hold from inputs       FF     +7.257     +7.257    0.000      yes
+shift  setup to outputs       SS     +5499.889  +5487.009 -12.880    no
+shift  hold to outputs        FF     +43.087    +34.196   -8.891     no
 ====== ====================== ====== ========== ========= ========== =====
 
 The difference of 0.001 ps comes from writing the delays to 1 fs. Paths to
 outputs cannot agree. Against a reference pin the timer credits the clock
 path that the launching register shares with the reference register, and a
 delay against the ideal clock edge carries no such credit. The hand-off SDC
-is therefore 11.2 to 16.5 ps tighter than the committed constraints on
+is therefore 8.9 to 12.9 ps tighter than the committed constraints on
 output paths. It was compared for setup at SS and hold at FF only. A hold run
 at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
 arrivals. The written SDC carries none of the committed comments, so the
@@ -530,38 +538,37 @@ installed kit. It fails on any cell off the list and on an SLVT share above
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
-``build/views/mangabey_rop.v`` 85,511  3,393  3,786  24     4,804    0        4.08%       PASS
-``build/flow/5_final.v``       85,511  3,393  3,786  24     4,804    0        4.08%       PASS
+``build/views/mangabey_rop.v`` 74,403  3,172  4,190  24     4,804    0        5.12%       PASS
+``build/flow/5_final.v``       74,403  3,172  4,190  24     4,804    0        5.12%       PASS
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 
-Both rows are from the closure run, in which the two netlists are the same
+Both rows are from the release run, in which the two netlists are the same
 byte for byte.
 
 Open items
 ----------
 
-- Release 1.1, with 61,446 cells, is not released, because its power goal is
-  open (see Release 1.1). Release 1.0's netlist holds 72,989 standard cells
-  and 24 macros, against the first estimate of about 50,000 instances.
+- Release 1.1's netlist holds 61,338 standard cells and 24 macros, against
+  the first estimate of about 50,000 instances (release 1.0's held 72,989).
   Mangabey-ROP plan, section Cell count, gives the count by unit for both.
 - A bank takes one merged eviction every two cycles, but only 345 full-line
   evictions per 1,000 cycles while its tiles drain (bench run test=merge of
-  the closure run).
+  the release run).
   Mangabey-ROP plan, section Tile store, gives this cadence and its cause.
   The block meets its workload target with 934 quads per 1,000 cycles (bench
-  run test=workload of the closure run).
+  run test=workload of the release run).
 - Timing and power through the SRAM macros rest on typical-only views. The IR
-  drop rests on an estimated bump map and leaves the parent 0.33% on VDD.
+  drop rests on an estimated bump map and leaves the parent 0.61% on VDD.
 - Capture (``test_mode`` high, ``scan_en`` low) is not a specified mode. It
   has no constraints and has not been timed.
 - The abstract obstructs M1 to M9 over the whole outline, so the parent
   routes no signal across the block.
-- The hand-off SDC is 11.2 to 16.5 ps tighter than the committed constraints
+- The hand-off SDC is 8.9 to 12.9 ps tighter than the committed constraints
   on output paths, because a delay against the ideal clock edge gets no
   reconvergence credit against a reference register.
 - The Liberty views hold no power and no shift-mode arcs, and the three SPEF
   files come from one extraction.
 - The SRAM macros are empty cells in the GDS, because the kit ships no layout
   for them.
-- The RTL check proves all but 36 of 90,230 compare points, and those rest on
-  random cycles (``runs/signoff_closure.rst``).
+- The RTL check proves all but 36 of 90,670 compare points, and those rest on
+  random cycles (sign-off report of the release run).
