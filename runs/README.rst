@@ -198,3 +198,13 @@ Each run's record is the file named in the first column.
      - 0
      - 15,169 (sign-off)
      - SIGNOFF PASS, 28 passed; 77.9 mW; setup +80.1 ps, hold +6.3 ps (FF) in sign-off; writes runs/signoff.csv
+   * - release_1_1.rst
+     - Release run: make signoff RELEASE=1 in a clean clone of commit 5e48217 (release 1.1)
+     - Final, whole sign-off under the release bars and project checks
+     - +72.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,169 (sign-off)
+     - SIGNOFF PASS (29 passed, lock and record compared); the third closure run's database, byte for byte

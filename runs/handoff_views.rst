@@ -250,3 +250,31 @@ func outputs    SS     +121.225     +108.117     -13.108
 
 These are the flow's timer in ps. Output paths are again tighter with the
 hand-off SDC, for the reason given above, and are not gated.
+
+Release 1.1 views, macro clock gates
+------------------------------------
+
+After the macros were put on gates of their own, ``make handoff`` and
+``make handoff-check`` ran on the database of the third 1.1 closure run
+(commit 42e254e), which the release run (commit 5e48217) rebuilt byte for
+byte (``5_final.def`` of both has the MD5 sum d21c70d8...). The pin list
+again equals release 1.0's::
+
+  PASS pins: 645 signal pins in build/views/mangabey_rop_pins.txt, 645 in flow/pins_1_0.csv, 0 differ
+
+The supply pins are unchanged (21 M9 straps each for VDD and VSS, 1.6 um
+wide at a 10.8 um pitch from x = 11.08 and 5.68 um).
+
+=============== ====== ============ ============ ============
+Mode, figure    Corner Committed    View SDC     Difference
+=============== ====== ============ ============ ============
+func setup      SS     +72.880      +72.880      0
+func hold       FF     +6.722       +6.722       0
+shift setup     SS     +5,275.281   +5,275.281   0
+shift hold      FF     +6.722       +6.722       0
+func outputs    SS     +130.732     +117.852     -12.880
+=============== ====== ============ ============ ============
+
+These are the flow's timer in ps, and ``compare_slack`` passed with a
+tolerance of 1 ps on the gated figures. Output paths are tighter with the
+hand-off SDC, as before, and are not gated.

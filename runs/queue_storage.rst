@@ -125,8 +125,10 @@ the tile store's pipeline registers, the crossbar and link data registers
 and the clock tree (4.8 mW in buffers in build 9, about half of it in the
 ungated trunk to the 319 clock gates), none of which the queue storage
 touches. Build 9's clock tree took 0.3 mW more than 1.0's, so the block's
-power rose slightly. The goal stays open in the sign-off pending list with
-build 9's figure.
+power rose slightly. The goal stood open in the sign-off pending list with
+build 9's figure until the tile store's macros got gates of their own, which
+met it in the macros (run record "Macro clocks"). Logic power stays at
+release 1.0's level.
 
 Not run
 -------

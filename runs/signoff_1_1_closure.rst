@@ -170,9 +170,10 @@ Check                                        Result
 
 The worst setup path now runs from the replicator's layer register into an
 address unit's index (+80.1 ps at SS), beside the combine rows' pixel flags
-into the tile store's draining flags (+83.1 ps). The input FIFO's select no
-longer appears among the worst paths of the report. The setup gain is a
-placement result: the RTL of those paths is unchanged.
+into the tile store's draining flags (+83.1 ps). The input FIFO's select
+now has +111.1 ps from its read pointer, by the flow's timer at SS on the
+same database (which reads the replicator path at +72.9 ps). The setup gain
+is a placement result: the RTL of those paths is unchanged.
 
 The layout holds 3,234 more placed cells than the second run's, nearly all
 of them hold buffers. After routing, functional hold stood at +2.5 ps, under
@@ -185,8 +186,9 @@ drive buffer, and the clock tree came out different. Why the routed hold
 margin fell from +5.7 to +2.5 ps was not traced further. Utilization rose
 from 62.0% to 62.6%, still under release 1.0's 64.2%.
 
-No release run
---------------
+Release run
+-----------
 
-Release mode allows nothing open, and the power goal is open, so no release
-run was made of release 1.1 and release 1.0 remains the release.
+Release mode allows nothing open, so no release run was made after the
+first two closure runs, whose power goal was open. After the third, the
+release run of commit 5e48217 is recorded in ``runs/release_1_1.rst``.
