@@ -138,7 +138,7 @@ scratch run outside the repository; it failed on five wrong gate enables.
    * - DR21
      - medium
      - The plan claimed room for the input FIFO's select from release 1.0's margin alone. In the synthesis estimate the FIFO's read pointer, driving the select of all 174 bits, gave the four worst paths, and in the first layout it gave the worst path of the flow's timer (+25.6 ps at SS).
-     - The layout was read before the form was kept. Pointer copies for groups of bits were tried and removed (0.5 mW, no better sign-off slack). In release 1.1's closure runs the FIFO's read pointer still starts the worst path, at +36.2 ps at SS against release 1.0's +50.0 ps. A head register would win that back for about 1,200 cells, which the cell goal of 62,000 does not leave, so the select stays and the plan states the trade.
+     - The layout was read before the form was kept. Pointer copies for groups of bits were tried and removed (0.5 mW, no better sign-off slack). In release 1.1's first two closure runs the FIFO's read pointer still started the worst path, at +36.2 ps at SS against release 1.0's +50.0 ps. In the release run its paths have +111.1 ps by the flow's timer and the worst path lies elsewhere (+80.1 ps), a placement result. A head register would fix the path for about 1,200 cells, which the cell goal of 62,000 does not leave, so the select stays and the plan states the trade.
      - Sign-off slack of release 1.1's closure runs; run record "Queue storage written in place"
    * - DR22
      - low

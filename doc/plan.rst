@@ -241,10 +241,12 @@ the FIFO's read pointer, through the buffers of its fanout of 174 and the
 select, gave the worst path in the flow's timer (+25.6 ps at SS). Copies of
 the pointer for groups of bits cost 0.5 mW without a better sign-off slack,
 and release 1.1 has none (run record "Queue storage written in place"). In
-release 1.1's closure run that path is still the worst of the block, at
-+36.2 ps at SS in sign-off against release 1.0's +50.0 ps. A head register in
-the FIFO would take it out for about 1,200 cells, which the cell goal of
-62,000 does not leave, so the margin is traded for the cells.
+release 1.1's second closure run that path was still the worst of the block,
+at +36.2 ps at SS in sign-off against release 1.0's +50.0 ps. In its release
+run it has +111.1 ps by the flow's timer, and the block's worst path lies
+elsewhere (+80.1 ps in sign-off), but the margin of this path follows the
+placement. A head register in the FIFO would fix it for about 1,200 cells,
+which the cell goal of 62,000 does not leave, so the select stays.
 
 Throughput
 ~~~~~~~~~~

@@ -11,7 +11,7 @@ yield-approved cell list at 1.06 GHz (943 ps), with 24 SRAM macros in a
 ![layout of the block: bank areas, macros, pins by edge and the clock entry](doc/images/layout.png)
 
 The picture is drawn by `make doc-picture` from the final database of
-release 1.1's second closure run: each
+release 1.1's release run: each
 colour is one unit's cells, the macros are numbered by bank, pins are ticks
 outside their edge, and the white line runs from the `clk` pin at the
 northeast corner to the root buffer and the core centre.
@@ -23,90 +23,99 @@ tags, so the commit is the reference.
 
 | Release | Commit | Status |
 | --- | --- | --- |
-| 1.0 | 3ebbf83 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_0.rst`) |
-| 1.1 | ce72819 | Not released: every limit holds, but the power goal of release 1.1 is open (`runs/signoff_1_1_closure.rst`) |
+| 1.0 | 3ebbf83 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_0.rst`); replaced by 1.1 |
+| 1.1 | 5e48217 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_1.rst`) |
 
-Release 1.0 therefore remains the release, and its views are the ones to
-integrate. To rebuild it, clone the repository, check out commit 3ebbf83,
-make `build/` a link to an empty folder under `/var/cache`, and run
+Release 1.1 is the current release, and its views are the ones to
+integrate. To rebuild a release, clone the repository, check out its
+commit, make `build/` a link to an empty folder under `/var/cache`, and run
 `make signoff RELEASE=1`. The lock check compares the project with the
-locked files only where that folder sits beside the clone, and reports
-not applicable elsewhere.
+locked files only where that folder sits beside the clone, and reports not
+applicable elsewhere.
 
-Release 1.1 replaces the shifting storage of the eviction queues and input
-FIFOs by entries written in place (plan, Queue storage). It keeps 1.0's
-outline, macro positions, power straps, clock entry and signal pins, whose
-positions the floorplan takes from a table of 1.0's final database
-(`flow/pins_1_0.csv`), and every port behaves cycle for cycle as in 1.0: the
-port trace of all twelve bench runs against 1.0's queue is equal. It
-synthesizes to 61,446 cells against 1.0's 72,989, under its goal of
-62,000. Its power on the stereo workload is 86.6 mW against 1.0's
-86.4 mW and the goal of 84.5 mW, which the queues cannot reach
-(`runs/queue_storage.rst`), so the goal stands in the sign-off pending list
-and release mode, where nothing may be open, cannot pass. The closure run
-of commit ce72819 (`runs/signoff_1_1_closure.rst`) ended
-`SIGNOFF OPEN mangabey_rop (not signed off): 27 passed; open: goals`,
-and `runs/release_1_1_compare.rst` sets its figures beside 1.0's.
+Release 1.1 drops into release 1.0's place. It keeps 1.0's outline, macro
+positions, power straps, clock entry and signal pins, whose positions the
+floorplan takes from a table of 1.0's final database
+(`flow/pins_1_0.csv`), and every port behaves cycle for cycle as in 1.0:
+the port trace of all twelve bench runs against 1.0's queue is equal. It
+makes two changes:
+
+- The eviction queues and input FIFOs write their entries in place rather
+  than shifting them (plan, Queue storage). The netlist holds 61,338
+  cells against 1.0's 72,989, under the release goal of 62,000
+  (`runs/queue_storage.rst`).
+- Each tile store clocks its tag macro and its pair of line macros through
+  gates of their own, so that a macro is clocked only on its own access
+  (plan, Tile store). The block takes 77.9 mW on the stereo workload
+  against 1.0's 86.4 mW and the goal of 84.5 mW (`runs/macro_clocks.rst`).
+  The whole saving is in the macros, whose views charge every clock edge;
+  logic power is 19.0 mW, as in 1.0.
+
+`runs/release_1_1.rst` records the release run and sets its figures beside
+1.0's, and `runs/signoff_1_1_closure.rst` the closure runs before it.
 
 ## Targets
 
-Release 1.1 had no release run, so the figures are from its second closure
-run, of commit ce72819: the whole sign-off run unless the last column names
-a project check of the same run. Release 1.0's release run gave the figures
-in brackets.
+Figures are from release 1.1's release run, of commit 5e48217: the whole
+sign-off run unless the last column names a project check of the same run.
+Release 1.0's release run gave the figures in brackets.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup slack, every mode, SS TT FF | >= 0 | +36.2 ps, func SS (+50.0) | sign-off |
-| Hold slack, every mode, SS TT FF | >= 0 | +5.3 ps, func and shift FF (+8.2) | sign-off |
-| Clock insertion delay, SS TT FF | <= 350 ps | 282 ps mean arrival at SS (274); 282.2 to 321.6 ps at SS | sign-off; `make clock-report` |
-| Clock skew | <= 80 ps | 24.6 ps (33.3); 39.3 ps at SS by the clock report | sign-off; `make clock-report` |
-| Port registers from the mean arrival | <= 40 ps (plan), 47 ps (sign-off) | 15.1 ps, worst mode (20.3) | sign-off |
+| Setup slack, every mode, SS TT FF | >= 0 | +80.1 ps, func SS (+50.0) | sign-off |
+| Hold slack, every mode, SS TT FF | >= 0 | +6.3 ps, func and shift FF (+8.2) | sign-off |
+| Clock insertion delay, SS TT FF | <= 350 ps | 288 ps mean arrival at SS (274); 291.7 to 327.4 ps at SS | sign-off; `make clock-report` |
+| Clock skew | <= 80 ps | 27.4 ps (33.3); 35.7 ps at SS by the clock report | sign-off; `make clock-report` |
+| Port registers from the mean arrival | <= 40 ps (plan), 47 ps (sign-off) | 14.4 ps, worst mode (20.3) | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off |
-| SLVT share | <= 35% | 4.24% (4.08%) | `make check-cells` on the delivered netlist |
+| SLVT share | <= 35% | 5.12% (4.08%) | `make check-cells` on the delivered netlist |
 | Cells outside the approved list | 0 | 0 | `make check-cells` |
-| Static IR drop per rail | <= 3% | 2.67% VDD, 1.99% VSS, on an estimated bump map (same) | sign-off |
+| Static IR drop per rail | <= 3% | 2.39% VDD, 1.75% VSS, on an estimated bump map (2.67%, 1.99%) | sign-off |
 | Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 (934) | sign-off bench run test=workload |
 | Die area, frozen outline | 35,245 to 35,246 um2 | 35,246 um2 | sign-off |
 | Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 (345) | sign-off bench run test=merge |
 | DRC and router markers | 0 | 0 and 0 | sign-off |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off |
-| Mutants caught, all and control | >= 85%, 70% | 100% and 100%: 29 caught and 1 hung of 30; 19 and 1 of 20 | sign-off |
+| Mutants caught, all and control | >= 85%, 70% | 100% and 100%: 30 of 30 and 20 of 20 | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | `make checks` |
 | Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | `make handoff-check` |
-| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,446 (72,989) | sign-off |
-| Power, stereo workload at TT (release 1.1 goal) | <= 84.5 mW | 86.6 mW, 67.5 mW of it in the macros (86.4): open | sign-off |
+| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,338 (72,989) | sign-off |
+| Power, stereo workload at TT (release 1.1 goal) | <= 84.5 mW | 77.9 mW, 58.9 mW of it in the macros (86.4, 67.4) | sign-off |
 
 ## Open items
 
-- Release 1.1's power goal (84.5 mW on the stereo workload at TT) is open in
-  `signoff/pending`: the block takes 86.6 mW, slightly more than release
-  1.0's 86.4 mW. The queues' registers and clock gates burned 2.4 mW in 1.0
-  and burn 2.3 mW in 1.1, since under the workload both forms write each
-  entry about once, so the 1.9 mW asked is out of their reach
-  (`runs/queue_storage.rst`).
-  Release mode allows nothing open, so release 1.1 has no release run and 1.0
-  stays the release.
-- The input FIFO's select of four slots starts the worst setup path of
-  release 1.1 (+36.2 ps at SS, against 1.0's +50.0 ps). A head register
-  would win the margin back for about 1,200 cells, more than the cell goal
-  leaves (plan, Queue storage).
-- The netlist holds 61,446 cells and 24 macros, against the first estimate of
+- Release 1.1 meets its power goal in the macros alone. Logic takes 19.0 mW,
+  as in release 1.0, so the 10% cut in logic power from which the goal was
+  derived was not made; the queues' registers and gates burn about as much
+  as before, because under the workload both forms write each entry about
+  once (`runs/queue_storage.rst`). The macros' saving rests on their
+  typical-only views, which charge each clock edge whether or not the macro
+  is accessed.
+- Macro clocking during scan shift, where both gates of a tile store are
+  open, has no test of its own.
+- Release 1.1 places 81,765 cells, 3,234 more than its second closure run,
+  nearly all hold buffers: hold after routing was +2.5 ps, under the ECO's
+  5 ps margin, and the ECO's repair put in 2,212 buffers. The cause of the
+  lower routed margin was not traced.
+- The netlist holds 61,338 cells and 24 macros, against the first estimate of
   about 50,000 instances. The plan's Cell count section gives the count by
   unit.
 - Timing and power through the SRAM macros rest on typical-only views, and
-  the IR drop on an estimated bump map. The block's 2.67% on VDD leaves the
-  parent's grid 0.33% of the 3% per rail (integration notes, Power).
+  the IR drop on an estimated bump map. The block's 2.39% on VDD leaves the
+  parent's grid 0.61% of the 3% per rail (integration notes, Power).
 - Capture (`test_mode` high, `scan_en` low) is not a specified mode, has no
   constraints and has not been timed.
-- The RTL check proves all but 36 of 90,662 compare points of release 1.1.
+- The RTL check proves all but 36 of 90,670 compare points of release 1.1.
   Those 36 rest on 20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows in each
-  whole run. Five draws on release 1.1's database cover 222 windows, and
-  five on 1.0's covered 224 (`runs/drc_seeds.rst`).
+  whole run. Five draws on 1.1's second closure database covered 222
+  windows, and five on 1.0's covered 224 (`runs/drc_seeds.rst`); release
+  1.1's own database had the release run's draw alone.
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
+- The bench program exits 0 even after BENCH FAIL, so every make target that
+  runs it reads the log's last line.
 - The abstract obstructs M1 to M9 over the outline, the hand-off SDC is
   stricter than the committed constraints on output paths, and the Liberty
   views hold no power and no shift arcs. The integration notes give the
@@ -117,9 +126,10 @@ in brackets.
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
-| `make ci` | the test command: function checks, the queue unit bench, the port trace against release 1.0, synthesis, the flow through global placement, equivalence, early sign-off and the floorplan checks |
+| `make ci` | the test command: function checks, the queue unit bench, the port trace against release 1.0, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off and the floorplan checks |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on two copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the release 1.0 queue, comparing each change at the design's ports; `port-trace-fault` shows it failing on a late full flag |
+| `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode, a pin list and a checksum list |
 | `make handoff-check` | reads each hand-off SDC alone and compares its worst slack with the committed constraints', and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`) |
