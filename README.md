@@ -51,8 +51,9 @@ makes two changes:
   The whole saving is in the macros, whose views charge every clock edge;
   logic power is 19.0 mW, as in 1.0.
 
-`runs/release_1_1.rst` records the release run and sets its figures beside
-1.0's, and `runs/signoff_1_1_closure.rst` the closure runs before it.
+`runs/release_1_1.rst` records the release run,
+`runs/release_1_1_compare.rst` sets its figures beside 1.0's, and
+`runs/signoff_1_1_closure.rst` records the closure runs before it.
 
 ## Targets
 
