@@ -91,9 +91,12 @@ define queue_fault
 	  { echo "queue-bench-fault: $(1) failed, but not on the expected mismatch"; exit 1; }
 endef
 
-# a full flag a cycle late, and a head that skips the slot entry when push and pop meet at two held
-queue-bench-fault: $(QUEUE_DIR)/full_late.4x174x0/obj/Vtb_queue $(QUEUE_DIR)/head_skip.6x169x1/obj/Vtb_queue
+# a full flag a cycle late, a head that skips the slot entry when push and pop meet at two held, and
+# pointers that stay where a scan shift left them after the queue is flushed
+queue-bench-fault: $(QUEUE_DIR)/full_late.4x174x0/obj/Vtb_queue $(QUEUE_DIR)/head_skip.6x169x1/obj/Vtb_queue \
+  $(QUEUE_DIR)/no_clear.4x174x0/obj/Vtb_queue
 	@set -u
 	$(call queue_fault,full_late.4x174x0,full expected 1$(comma) actual 0 \(held 4\))
 	$(call queue_fault,head_skip.6x169x1,head_data expected [0-9a-f]+$(comma) actual [0-9a-f]+ \(held 2\))
-	echo "queue-bench-fault: PASS (late full flag and skipped head entry found)"
+	$(call queue_fault,no_clear.4x174x0,write_slot after flush expected 1$(comma) actual [0-9a-f]+ \(held 0\))
+	echo "queue-bench-fault: PASS (late full flag, skipped head entry and uncleared pointers found)"

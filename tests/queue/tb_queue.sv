@@ -46,16 +46,17 @@ module tb_queue #(
   int cycle = 0;
   int mismatches = 0;
   int first_mismatch = -1;
-  bit test_phase_done = 1'b0;
   int unsigned sequence_number = 0;
   logic seen_valid;
   logic seen_full;
   logic [WIDTH-1:0] seen_data;
 
   // traffic
-  typedef enum {RANDOM, FILL, DRAIN, BUSY, RESET, SCAN} mode_t;
+  typedef enum {RANDOM, FILL, DRAIN, BUSY, RESET, SCAN, FLUSH} mode_t;
   mode_t mode = RANDOM;
   int mode_left = 0;
+  int next_scan = 0;
+  int scan_phases = 0;
   int push_percent = 50;
   int pop_percent = 50;
 
@@ -72,7 +73,9 @@ module tb_queue #(
   int held_checks = 0;
   int data_checks = 0;
   int scan_cycles = 0;
+  int flush_cycles = 0;
   int shifted_states = 0;
+  int flushed_states = 0;
   bit state_shifted = 1'b0;
 
   function automatic bit chance(int percent);
@@ -124,7 +127,7 @@ module tb_queue #(
   function automatic void step_model();
     int held;
     held = entries.size();
-    if (!rst_n) begin
+    if (!rst_n || mode == FLUSH) begin
       entries.delete();
       last_left_known = 1'b0;
       return;
@@ -151,7 +154,12 @@ module tb_queue #(
     int pick;
     pick = $urandom % 100;
     mode_left = 10 + $urandom % 150;
-    if (pick < 30) begin
+    // scan phases after each quarter of the run
+    if (cycle > next_scan) begin
+      mode = SCAN;
+      mode_left = 8 + $urandom % 8;
+      next_scan += cycles / 4;
+    end else if (pick < 30) begin
       mode = RANDOM;
       push_percent = $urandom % 101;
       pop_percent = $urandom % 101;
@@ -174,10 +182,6 @@ module tb_queue #(
         short_resets++;
       else
         long_resets++;
-    end else if (!test_phase_done && cycle > cycles / 2) begin
-      mode = SCAN;
-      mode_left = 8 + $urandom % 8;
-      test_phase_done = 1'b1;
     end else begin
       mode = RANDOM;
       push_percent = 50;
@@ -185,20 +189,63 @@ module tb_queue #(
     end
   endfunction
 
+  // pointers and occupancy once the flush has emptied the queue
+  function automatic void check_flushed();
+    if (head_valid !== 1'b0)
+      mismatch("head_valid after flush", '0, WIDTH'(head_valid));
+    if (full !== 1'b0)
+      mismatch("full after flush", '0, WIDTH'(full));
+    if (dut.occupied !== '0)
+      mismatch("occupied after flush", '0, WIDTH'(dut.occupied));
+    if (dut.write_slot !== 1)
+      mismatch("write_slot after flush", 1, WIDTH'(dut.write_slot));
+    if (dut.read_slot !== 1)
+      mismatch("read_slot after flush", 1, WIDTH'(dut.read_slot));
+  endfunction
+
   // inputs for the next rising edge
   task automatic drive();
+    int mismatches_before;
+
+    // The flush ends on the occupancy rather than on head_valid, because a shifted
+    // occupancy can have gaps and head_valid then falls before the queue is empty.
+    if (mode == FLUSH && (mode_left == 0 || dut.occupied == '0)) begin
+      mismatches_before = mismatches;
+      check_flushed();
+      $asserton(0, dut);
+      flushed_states++;
+      // reset a queue that did not clear, so that the rest of the run is still checked
+      if (mismatches == mismatches_before) begin
+        choose_mode();
+      end else begin
+        mode = RESET;
+        mode_left = 2;
+      end
+    end
+
     if (mode_left == 0) begin
-      // leave the scan phase through a reset, because open clock gates may have rewritten the slots.
-      // A shift can leave any state, so the occupancy and pointers are given random values first.
+      // A shift can leave any state, so the occupancy and pointers are given random values.
+      // Every other scan phase ends in a reset. The others pop with rst_n high until the
+      // queue is empty, which must bring both pointers back to slot 0, and the model
+      // restarts empty there because open clock gates may have rewritten the slots.
       if (mode == SCAN) begin
         dut.occupied = DEPTH'($urandom);
         dut.write_slot = $bits(dut.write_slot)'($urandom);
         dut.read_slot = $bits(dut.read_slot)'($urandom);
         shifted_states++;
         state_shifted = 1'b1;
-        mode = RESET;
-        mode_left = 2;
-        long_resets++;
+        if (scan_phases++ % 2 == 0) begin
+          // The queue's assertions fail on a shifted state while rst_n is high, and are
+          // switched off until the flush ends. Verilator ignores the scope and switches
+          // every assertion, which here are the queue's alone.
+          $assertoff(0, dut);
+          mode = FLUSH;
+          mode_left = DEPTH + 1;
+        end else begin
+          mode = RESET;
+          mode_left = 2;
+          long_resets++;
+        end
       end else begin
         choose_mode();
       end
@@ -206,8 +253,8 @@ module tb_queue #(
     mode_left--;
     rst_n = mode != RESET;
     test_en = mode == SCAN;
-    push = chance(push_percent);
-    pop = chance(pop_percent);
+    push = mode != FLUSH && chance(push_percent);
+    pop = mode == FLUSH || chance(pop_percent);
     push_data = push ? next_data() : {WIDTH{$urandom % 2 == 1}};
   endtask
 
@@ -215,6 +262,7 @@ module tb_queue #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     void'($urandom(seed));
+    next_scan = cycles / 4;
     $display("queue bench: DEPTH %0d, WIDTH %0d, HEAD_REGISTER %0d, seed %0d, %0d cycles", DEPTH, WIDTH, HEAD_REGISTER, seed, cycles);
 
     // reset from power-up
@@ -224,7 +272,7 @@ module tb_queue #(
 
     for (cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      if (mode != SCAN)
+      if (mode != SCAN && mode != FLUSH)
         compare();
       if (entries.size() == DEPTH)
         full_cycles++;
@@ -232,6 +280,8 @@ module tb_queue #(
         empty_cycles++;
       if (mode == SCAN)
         scan_cycles++;
+      if (mode == FLUSH)
+        flush_cycles++;
       seen_valid = head_valid;
       seen_full = full;
       seen_data = head_data;
@@ -258,12 +308,14 @@ module tb_queue #(
              both_at_empty, both_in_middle, both_at_full);
     $display("pops at empty %0d, pushes dropped at full %0d, resets of one cycle %0d, of several %0d",
              pops_at_empty, drops_at_full, short_resets, long_resets);
-    $display("unchecked cycles with test_en high %0d, shifted states reset %0d", scan_cycles, shifted_states);
+    $display("unchecked cycles with test_en high %0d, flushing a shifted state %0d", scan_cycles, flush_cycles);
+    $display("shifted states %0d, of which flushed without a reset %0d", shifted_states, flushed_states);
 
     // a case the run never reached is a failure too
     if (full_cycles == 0 || empty_cycles == 0 || both_at_empty == 0 || both_in_middle == 0 ||
         both_at_full == 0 || pops_at_empty == 0 || drops_at_full == 0 || short_resets == 0 ||
-        long_resets == 0 || (HEAD_REGISTER && held_checks == 0) || shifted_states == 0) begin
+        long_resets == 0 || (HEAD_REGISTER && held_checks == 0) || flushed_states == 0 ||
+        shifted_states == flushed_states) begin
       $display("queue bench: FAIL (a required case was not reached)");
       $fatal(1);
     end
