@@ -119,7 +119,7 @@ scratch run outside the repository; it failed on five wrong gate enables.
      - low
      - A scan shift leaves the queue pointers as shifted in: all zero, with several bits set, or out of step with the occupancy. Without a reset afterwards a zero write pointer never opens a slot again and a read pointer with several bits set merges slots into the head. Release 1.0's shifting queue recovered once it drained, but the credits, slot flags and link count keep shifted values in both releases, and the interface specification did not say that a reset must follow shift.
      - The interface specification (Test mode) now requires rst_n and presetn after shift and before functional operation. The queue pointers also return to slot 0 whenever no slot is held, so a shifted pointer state clears once the queue drains, as the shifting queue's did.
-     - Queue unit bench, shifted-state phase (random pointers and occupancy, then rst_n, then checked traffic); the module's assertions a_slots_one_hot and a_slots_follow_occupancy, which fire on every such state in RTL simulation. The pointers' return after a drain without a reset has no test of its own
+     - Queue unit bench, shifted-state phase (random pointers and occupancy, then rst_n, then checked traffic); the module's assertions a_slots_one_hot and a_slots_follow_occupancy, which fire on every such state in RTL simulation. The queue unit bench also leaves every other scan phase without a reset: it pops the random shifted state empty, checks that both pointers are back at slot 0, and resumes checked traffic; it fails on a copy whose pointers never return (``no_clear.patch``). A push on the edge of the last pop is not part of that phase
    * - DR18
      - low
      - The plan's rule that an empty queue's head data keeps the last entry that left did not hold across a reset: a push in the reset cycle still loads the head, in 1.0 as in the new queue, so the head then holds data that never was an entry.
