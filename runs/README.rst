@@ -208,3 +208,13 @@ Each run's record is the file named in the first column.
      - 0
      - 15,169 (sign-off)
      - SIGNOFF PASS (29 passed, lock and record compared); the third closure run's database, byte for byte
+   * - drc_seeds.rst
+     - DRC with seeds 1 to 4 on release 1.1's database (macro clock gates)
+     - Final, drc only
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 74 windows a draw, 220 of 368 over five draws; stock markers only

@@ -107,3 +107,26 @@ Seed    Windows Violations   Stock      Stock rules with markers
 
 The five draws cover 222 of the 368 windows (``scripts/drc_windows.py``), so
 146 windows of release 1.1 have had no DRC.
+
+Release 1.1 with macro clock gates
+----------------------------------
+
+The macro clock gates changed the layout, so the draws were made again on
+the third 1.1 closure run's database (commit 42e254e), which the release run
+(commit 5e48217) rebuilt byte for byte: seed 0 is the release run's own
+draw, and seeds 1 to 4 ran with the same command, two at a time, about 50
+minutes each on two cores.
+
+======= ======= ============ ========== ==================================
+Seed    Windows Violations   Stock      Stock rules with markers
+                             markers
+======= ======= ============ ========== ==================================
+0       74      0            113,327    14
+1       74      0            113,833    13
+2       74      0            113,084    13
+3       74      0            112,117    13
+4       74      0            113,006    13
+======= ======= ============ ========== ==================================
+
+The five draws cover 220 of the 368 windows (``scripts/drc_windows.py``), so
+148 windows of release 1.1 have had no DRC.

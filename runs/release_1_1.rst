@@ -83,6 +83,7 @@ not committed.
 Not checked
 -----------
 
-DRC ran on the command's 74 windows. ``runs/drc_seeds.rst`` gives the
-further draws on this database. Macro clocking during scan shift has no test
+DRC ran on the command's 74 windows. Four more draws on the same database
+are in ``runs/drc_seeds.rst``, which leaves 148 of the 368 windows
+unchecked. Macro clocking during scan shift has no test
 of its own. No parent has read the views.

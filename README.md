@@ -110,9 +110,9 @@ Release 1.0's release run gave the figures in brackets.
 - The RTL check proves all but 36 of 90,670 compare points of release 1.1.
   Those 36 rest on 20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows in each
-  whole run. Five draws on 1.1's second closure database covered 222
-  windows, and five on 1.0's covered 224 (`runs/drc_seeds.rst`); release
-  1.1's own database had the release run's draw alone.
+  whole run. Five draws on release 1.1's database cover 220 windows, all
+  without a violation, and five on 1.0's covered 224 (`runs/drc_seeds.rst`);
+  148 windows of 1.1 have had no DRC.
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The bench program exits 0 even after BENCH FAIL, so every make target that
