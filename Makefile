@@ -55,6 +55,7 @@ signoff:
 	fi
 	echo "signoff: every level built, sign-off passed and the project's checks passed"
 
+include constraints/implementation.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk

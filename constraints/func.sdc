@@ -1,7 +1,22 @@
 # times in ps, capacitances in fF
 
+# The core clock's period in ps comes from CORE_PERIOD_PS, which each grade's sign-off
+# configuration sets in this mode (943 for 1.06 GHz, 833 for 1.2 GHz) and the build sets to
+# the period it implements (constraints/implementation.mk). A session without it stops here.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "func.sdc: CORE_PERIOD_PS is not set"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "func.sdc: CORE_PERIOD_PS is not a period in ps: $core_period"
+}
+set core_half_period [expr {$core_period / 2.0}]
+
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -60,7 +75,8 @@ set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # scan ports
 # Chains 0 to 30 hold clk registers and chain 31 the pclk registers. Nothing samples
-# them in functional mode, so they get half a period, which keeps them timed without binding.
+# them in functional mode, so they get half a period of their chain's clock, which keeps
+# them timed without binding.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 31} {incr chain} {
@@ -69,9 +85,9 @@ for {set chain 0} {$chain < 31} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core_arrival -max 471 $core_scan_in
+set_input_delay {*}$core_arrival -max $core_half_period $core_scan_in
 set_input_delay {*}$core_arrival -min 0 $core_scan_in
-set_output_delay {*}$core_arrival -max 471 $core_scan_out
+set_output_delay {*}$core_arrival -max $core_half_period $core_scan_out
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
 set_input_delay {*}$apb_arrival -max 2500 [get_ports {scan_in[31]}]
 set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[31]}]
@@ -81,18 +97,18 @@ set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[31]}]
 # clock domain crossings
 # The APB request crosses into the core through a two-flop synchronizer, and address,
 # direction and write data are held while it is up, so one core period bounds these paths.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # no hold check into an asynchronous capture
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge returns through a two-flop synchronizer, and read data and error are
 # held until the request falls, so one core period bounds these paths.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # no hold check into an asynchronous capture
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # asynchronous resets
 # rst_n and presetn are asynchronous at the pins and enter each domain through a
 # two-flop reset synchronizer, so one core period bounds them.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold check from an asynchronous pin
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -8,7 +8,7 @@ floorplan: $(FLOW_OUT)/1_floorplan.odb
 
 $(STAMPS)/floorplan.sum: | $(NETLIST_FILE)
 
-$(FLOW_OUT)/1_floorplan.odb: $(call stamp,floorplan,$(NETLIST_FILE) flow/floorplan.tcl flow/pins_1_0.csv flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/1_floorplan.odb: $(call stamp,floorplan,$(NETLIST_FILE) flow/floorplan.tcl flow/pins_1_0.csv flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	set -e
 	mkdir -p $(FLOW_OUT)/reports
 	$(PNR) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || { tail -30 $(FLOW_OUT)/floorplan.log; exit 1; }
@@ -18,7 +18,7 @@ place place-global: $(FLOW_OUT)/2_place.odb
 
 $(STAMPS)/place.sum: | $(FLOW_OUT)/1_floorplan.odb
 
-$(FLOW_OUT)/2_place.odb: $(call stamp,place,$(FLOW_OUT)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/2_place.odb: $(call stamp,place,$(FLOW_OUT)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	set -e
 	$(PNR) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { grep -E '^FAIL|faults' $(FLOW_OUT)/place.log; tail -30 $(FLOW_OUT)/place.log; exit 1; }
 	grep -E '^(scan flops|scan chains|check_setup|placement:)|GPL-1019|Design area' $(FLOW_OUT)/place.log

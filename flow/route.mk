@@ -15,7 +15,7 @@ cts: $(FLOW_OUT)/3_cts.odb
 
 $(STAMPS)/cts.sum: | $(FLOW_OUT)/2_place.odb
 
-$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	$(call run_stage,flow/cts.tcl,,$(FLOW_OUT)/cts.log)
 	grep -E '^(macro clock|mean register)|worst slack|^tns' $(FLOW_OUT)/cts.log
 
@@ -23,7 +23,7 @@ route: $(FLOW_OUT)/4_route.odb
 
 $(STAMPS)/groute.sum: | $(FLOW_OUT)/3_cts.odb
 
-$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
+$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	$(call run_stage,flow/route.tcl,ROUTE_STEP=global,$(FLOW_OUT)/groute.log)
 	grep -E 'worst slack|^tns|GRT-9010|overflow' $(FLOW_OUT)/groute.log | tail -8
 
@@ -37,7 +37,7 @@ eco: $(FLOW_OUT)/4_eco.odb
 
 $(STAMPS)/eco.sum: | $(FLOW_OUT)/4_route.odb
 
-$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
+$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
 	grep -E '^(before|after|nets rerouted|hold buffers)|Violations left' $(FLOW_OUT)/eco.log
 
@@ -45,7 +45,7 @@ final: $(FLOW_OUT)/5_final.odb
 
 $(STAMPS)/final.sum: | $(FLOW_OUT)/4_eco.odb
 
-$(FLOW_OUT)/5_final.odb: $(call stamp,final,$(FLOW_OUT)/4_eco.odb flow/finish.tcl flow/gds.py flow/settings.tcl constraints/func.sdc)
+$(FLOW_OUT)/5_final.odb: $(call stamp,final,$(FLOW_OUT)/4_eco.odb flow/finish.tcl flow/gds.py flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	$(call run_stage,flow/finish.tcl,,$(FLOW_OUT)/final.log)
 	grep -E '^wrote .*gds|^tns' $(FLOW_OUT)/final.log
 
@@ -78,7 +78,7 @@ $(VIEW_FILES) $(VIEW_OUT)/mangabey_rop_pins.txt: $(VIEW_OUT)/checksums.txt ;
 
 $(STAMPS)/views.sum: | $(FLOW_OUT)/5_final.odb
 
-$(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl flow/view_sdc.tcl scripts/read_abstract.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc)
+$(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl flow/view_sdc.tcl scripts/read_abstract.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	set -e
 	rm -rf $(VIEW_OUT)
 	mkdir -p $(VIEW_OUT) $(VIEW_WORK)
