@@ -25,7 +25,7 @@ check-libs:
 # synthesis
 synth: $(SYNTH_DIR)/mangabey_rop.v
 
-$(SYNTH_DIR)/mangabey_rop.v: $(call stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl) $(LIB_DIR)/approved_cells.txt
+$(SYNTH_DIR)/mangabey_rop.v: $(call stamp,synth,$(RTL_FILES) constraints/func.sdc constraints/implementation.mk tools/synth.tcl) $(LIB_DIR)/approved_cells.txt
 	set -e
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
