@@ -188,3 +188,51 @@ abstract-pins-fault:
 	grep -q '^FAIL pin apb_paddr\[0\]: ' $$log && [ $$(grep -c '^FAIL pin ' $$log) -eq 1 ] ||
 	  { echo "abstract-pins-fault: failed, but not on apb_paddr[0] alone"; exit 1; }
 	echo "abstract-pins-fault: PASS (moved pin found)"
+
+# Slack by path class at a grade's period, on a routed database and sign-off's SPEF. Each corner
+# is timed in a session of its own, and every run must leave no endpoint unclassified.
+GRADE_PERIOD_PS ?= $(CORE_PERIOD_PS)
+GRADE_FLOW_DIR ?= $(FLOW_OUT)
+GRADE_LIB_DIR ?= $(LIB_DIR)
+GRADE_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+GRADE_OUT ?= $(FLOW_OUT)/grade_$(GRADE_PERIOD_PS)
+GRADE_RUNS ?= func:SS func:FF shift:SS shift:FF
+GRADE_SLACK_PS ?= 0
+
+.PHONY: grade-timing grade-classes-fault
+
+grade-timing:
+	set -u -o pipefail
+	mkdir -p $(GRADE_OUT)
+	status=0
+	for run in $(GRADE_RUNS); do
+	  mode=$${run%:*}
+	  corner=$${run#*:}
+	  label=$${mode}_$$corner
+	  CORNER=$$corner MODE=$$mode CORE_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_DIR=$(abspath $(GRADE_FLOW_DIR)) \
+	    LIB_DIR=$(abspath $(GRADE_LIB_DIR)) SPEF=$(abspath $(GRADE_SPEF_DIR))/$$corner.spef \
+	    GRADE_DIR=$(abspath $(GRADE_OUT)) LIST_SLACK_PS=$(GRADE_SLACK_PS) \
+	    $(PNR) scripts/grade_timing.tcl > $(GRADE_OUT)/$$label.log 2>&1 || { tail -5 $(GRADE_OUT)/$$label.log; status=1; continue; }
+	  grep -A 1 '^label' $(GRADE_OUT)/$$label.log
+	  python3 scripts/path_classes.py $(GRADE_OUT)/endpoints_$$label.txt --paths $(GRADE_OUT)/paths_$$label.rpt \
+	    > $(GRADE_OUT)/classes_$$label.txt || status=1
+	  sed -n '2,/^$$/p' $(GRADE_OUT)/classes_$$label.txt
+	done
+	exit $$status
+
+# A line cut short and an endpoint that no class takes must each make the grouping fail.
+grade-classes-fault:
+	set -u
+	list=$(GRADE_OUT)/endpoints_func_SS.txt
+	[ -s $$list ] || { echo "grade-classes-fault: run grade-timing first"; exit 1; }
+	status=0
+	printf 'setup\t-12.5\tg_bank[0].u_bank.u_tile_store.slot_valid[3]$$_SDFF_PP0_/D\n' > $(GRADE_OUT)/fault_cut.txt
+	python3 scripts/path_classes.py $(GRADE_OUT)/fault_cut.txt > $(GRADE_OUT)/fault_cut.out; code=$$?
+	tail -2 $(GRADE_OUT)/fault_cut.out
+	[ $$code -eq 2 ] || { echo "grade-classes-fault: a cut line gave exit $$code"; status=1; }
+	printf 'setup\t-12.5\tu_apb.state$$_DFF_P_/D\tu_quad_in.x[3]$$_DFF_P_/QN\tclk\tclk\tsetup\n' > $(GRADE_OUT)/fault_unknown.txt
+	python3 scripts/path_classes.py $(GRADE_OUT)/fault_unknown.txt > $(GRADE_OUT)/fault_unknown.out; code=$$?
+	tail -3 $(GRADE_OUT)/fault_unknown.out
+	[ $$code -eq 1 ] || { echo "grade-classes-fault: an unknown endpoint gave exit $$code"; status=1; }
+	[ $$status -eq 0 ] && echo "grade-classes-fault: PASS (both inputs refused)"
+	exit $$status
