@@ -218,3 +218,13 @@ Each run's record is the file named in the first column.
      - 0
      -
      - 74 windows a draw, 220 of 368 over five draws; stock markers only
+   * - speed_grade_start.rst
+     - Release 1.1's database timed at 833 ps with sign-off SPEF, one corner a session, failing endpoints by path class
+     - Final, timing only
+     - -29.9
+     - -295.6
+     - +6.3
+     -
+     -
+     -
+     - 26 setup endpoints in three classes at SS (replicator into address units, combine rows into tile store flags, address add); 943 ps gives +80.08 ps against sign-off's +80.07
