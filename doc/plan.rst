@@ -129,20 +129,29 @@ and keeps the outline, macro positions, pins and clock entry of 1.0.
 Logic budgets
 ~~~~~~~~~~~~~
 
-At SS (0.63 V, 100 C) a cycle of 943 ps loses 30 ps to uncertainty, about
-100 ps to the scan flop's clock-to-output, about 40 ps to setup, up to 23 ps
-to derate on the unshared clock path and up to 80 ps to skew. The 5% derate
-then stretches what is left, which gives these budgets per endpoint:
+At SS (0.63 V, 100 C) a cycle loses 30 ps to uncertainty, about 100 ps to
+the scan flop's clock-to-output, about 40 ps to setup, up to 23 ps to derate
+on the unshared clock path and up to 80 ps to skew, 273 ps in all. The 5%
+derate then stretches what is left, which gives these budgets per endpoint
+at the two grades. The layout is closed at 833 ps, so the 1.2 GHz column
+binds, and every budget there is about 105 ps (110 ps over 1.05) short of
+the 943 ps one. Port budgets stay in picoseconds at both grades, because the
+blocks on the far side keep their own delays.
 
-=================================== =========== =====================================
-Path                                Logic (ps)  Where it ends
-=================================== =========== =====================================
-Flop to flop                        640         any register
-Flop to clock-gate enable           615         the combine decision, pixel gates
-Macro output to flop                520         tag compare and line capture at t+2
-Quad input to flop                  about 460   after 380 ps of input delay, registered first
-Flop to L2 output                   about 480   the L2 output register drives the pins
-=================================== =========== =====================================
+=================================== =========== =========== =====================================
+Path                                943 ps (ps) 833 ps (ps) Where it ends
+=================================== =========== =========== =====================================
+Flop to flop                        640         530         any register
+Flop to clock-gate enable           615         505         the combine decision, pixel gates
+Macro output to flop                520         410         tag compare and line capture at t+2
+Quad input to flop                  about 460   about 350   after 380 ps of input delay, registered first
+Flop to L2 output                   about 480   about 370   the L2 output register drives the pins
+=================================== =========== =========== =====================================
+
+Flop to flop is (943 - 273) / 1.05 = 638 ps and (833 - 273) / 1.05 =
+533 ps. A clock-gate enable needs about 25 ps more setup than a flop, and a
+macro output spends its clock-to-output of about 240 ps in place of the
+flop's 100 ps, less the flop's setup that the macro output path keeps.
 
 The SRAM views are typical only, so they carry a 10% derate, and their
 218 ps clock-to-output becomes about 240 ps. The tag compare at t+2 works on
@@ -389,8 +398,9 @@ clk     clk    0.943 ns    10 ns        every unit but the APB slave
 pclk    pclk   5.0 ns      10 ns        rop_apb
 ======= ====== =========== ============ =========================================
 
-Uncertainty is 30 ps for setup and 10 ps for hold on every clock in every
-mode. rst_n and presetn are asynchronous at the pins. Each enters its domain
+The 1.2 GHz grade runs clk at 0.833 ns. The APB clock and the shift clocks
+keep their periods at both grades. Uncertainty is 30 ps for setup and 10 ps
+for hold on every clock in every mode. rst_n and presetn are asynchronous at the pins. Each enters its domain
 through a two-flop reset synchronizer and then acts synchronously. test_mode
 bypasses the synchronizers.
 
