@@ -89,36 +89,36 @@ proc read_extracted {} {
 if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0} {
   puts "no functional timing violation: nothing to change in func"
 } else {
-set changed 1
-set before [cell_states]
+  set changed 1
+  set before [cell_states]
 
-# repair on the routed database
-remove_fillers
-global_route -start_incremental
-# A hold buffer in front of the three macro pins of one net can break the slew limit, so
-# slew and load are mended ahead of the timing repairs. The margin covers the gap between
-# estimated and routed wire on the nets that the repair touches.
-unset_case_analysis $test_ports
-repair_design -slew_margin $eco_slew_margin
-set_case_analysis 0 $test_ports
-if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
-repair_timing -hold -hold_margin $eco_hold_margin
+  # repair on the routed database
+  remove_fillers
+  global_route -start_incremental
+  # A hold buffer in front of the three macro pins of one net can break the slew limit, so
+  # slew and load are mended ahead of the timing repairs. The margin covers the gap between
+  # estimated and routed wire on the nets that the repair touches.
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $eco_slew_margin
+  set_case_analysis 0 $test_ports
+  if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
+  repair_timing -hold -hold_margin $eco_hold_margin
 
-# endpoints that repair leaves get a hold buffer each
-set leftover 0
-foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200] {
-  set pin [get_property $path endpoint]
-  set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_full_name $pin]] \
-    -buffer_name eco_hold -net_name eco_hold_net]
-  incr leftover
-}
-puts "hold buffers inserted by hand: $leftover"
-detailed_placement
+  # endpoints that repair leaves get a hold buffer each
+  set leftover 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200] {
+    set pin [get_property $path endpoint]
+    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_full_name $pin]] \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    incr leftover
+  }
+  puts "hold buffers inserted by hand: $leftover"
+  detailed_placement
 
-reroute_changed $before
-read_extracted
-puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, slew, load and fanout violations [electrical_violations]"
-report_tns
+  reroute_changed $before
+  read_extracted
+  puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, slew, load and fanout violations [electrical_violations]"
+  report_tns
 }
 
 
