@@ -1,0 +1,49 @@
+# usage: FLOW_DIR LIB_DIR DB SDC SPEF OUT [CORNER] in the environment, run in the flow's timer
+foreach name {FLOW_DIR LIB_DIR DB SDC SPEF OUT} {
+  if {![info exists ::env($name)]} { error "hold_paths.tcl: $name is not set" }
+}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "FF"}]
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set out $::env(OUT)
+
+# one corner per session
+set libs [lsort [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_${corner}_nldm_*.lib]]
+if {[llength $libs] == 0} { error "hold_paths.tcl: no $corner libraries in $::env(LIB_DIR)" }
+foreach lib $libs { read_liberty $lib }
+read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+read_liberty $platform_dir/lib/NLDM/fakeram_32x46.lib
+read_db $::env(FLOW_DIR)/$::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+puts "worst hold [format %.2f [sta::worst_slack -min]] ps"
+
+# endpoints under 40 ps
+set handle [open $out.ends.tsv w]
+foreach path [find_timing_paths -path_delay min -slack_max 40 -group_path_count 1000000 -endpoint_path_count 1] {
+  puts $handle [join [list [get_full_name [get_property $path endpoint]] [format %.3f [get_property $path slack]] \
+    [get_full_name [get_property $path startpoint]]] \t]
+}
+close $handle
+
+# every pclk to clk endpoint
+set handle [open $out.crossing.tsv w]
+foreach path [find_timing_paths -path_delay min -from [get_clocks pclk] -to [get_clocks clk] -slack_max 1e6 \
+  -group_path_count 1000000 -endpoint_path_count 1] {
+  puts $handle [join [list [get_full_name [get_property $path endpoint]] [format %.3f [get_property $path slack]] \
+    [get_full_name [get_property $path startpoint]]] \t]
+}
+close $handle
+
+# clock arrival at every register and macro
+set handle [open $out.clocks.tsv w]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  puts $handle [join [list [get_full_name $pin] [format %.3f [get_property $pin arrival_max_rise]] \
+    [format %.3f [get_property $pin arrival_min_rise]]] \t]
+}
+close $handle
+
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout input_pins} \
+  -digits 2 > $out.worst.rpt
+report_checks -path_delay min -from [get_clocks pclk] -to [get_clocks clk] -group_path_count 3 \
+  -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2 > $out.crossing.rpt
