@@ -133,8 +133,12 @@ if {$changed} {
 } else {
   read_extracted
 }
-# Sign-off read the crossing from the APB registers into the layer hold registers in shift
-# mode at FF up to about 10 ps tighter than this timer, so a crossing keeps a larger margin.
+# Sign-off's extraction makes the clk trunk below clk_root slower, which clocks the clk
+# registers about 4 ps later at FF than this flow's extraction does. The pclk registers lie on
+# no part of that trunk, so the crossing from pclk into clk reads 4.7 to 9.5 ps tighter in
+# sign-off, while paths within clk move at both ends and lose little. The crossing keeps a
+# margin of its own. 15 ps, the 5 ps margin and the largest difference, would have covered
+# both builds measured.
 set eco_crossing_hold_margin 20
 
 # endpoints under the margin, those of the crossing from pclk to clk under a margin of its own

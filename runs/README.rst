@@ -218,3 +218,13 @@ Each run's record is the file named in the first column.
      - 0
      -
      - 74 windows a draw, 220 of 368 over five draws; stock markers only
+   * - hold_buffers.rst
+     - Hold buffers by endpoint class and hold at FF on the second 1.1 closure run's and release 1.1's databases
+     - Timing only
+     -
+     -
+     -
+     -
+     -
+     -
+     - Routed hold at FF +5.74 and +2.53 ps, the latter on two scan chain heads fed from their ports; sign-off's parasitics read the pclk-to-clk crossing 4.7 to 9.5 ps tighter
