@@ -228,3 +228,13 @@ Each run's record is the file named in the first column.
      -
      -
      - 26 setup endpoints in three classes at SS (replicator into address units, combine rows into tile store flags, address add); 943 ps gives +80.08 ps against sign-off's +80.07
+   * - hold_buffers.rst
+     - Hold buffers by endpoint class and hold at FF on the second 1.1 closure run's and release 1.1's databases
+     - Timing only
+     -
+     -
+     -
+     -
+     -
+     -
+     - Routed hold at FF +5.74 and +2.53 ps, the latter on two scan chain heads fed from their ports; sign-off's parasitics read the pclk-to-clk crossing 4.7 to 9.5 ps tighter
