@@ -68,9 +68,18 @@ clock-report-fault: $(FLOW_OUT)/5_final.odb
 	grep '^FAIL' $(REPORT_OUT)/clock_fault.rpt
 
 # hand-off views, each corner's Liberty in a session of its own
+# Each grade is named by its sign-off configuration, which also sets its core period. The
+# period reaches the timing model only in the last digits of the clock's minimum period, so
+# one Liberty set, written at the first grade's period, serves both grades.
 VIEW_WORK := $(FLOW_OUT)/views
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEW_OUT)/mangabey_rop,.gds .lef .v $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+VIEW_GRADES := mangabey_rop mangabey_rop_1200
+VIEW_SDC_FILES := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES:%=$(grade)_%.sdc))
+VIEW_FILES := $(addprefix $(VIEW_OUT)/,$(addprefix mangabey_rop,.gds .lef .v $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef)) $(VIEW_SDC_FILES))
+
+define grade_period
+python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; print(next(m["vars"]["CORE_PERIOD_PS"] for m in modes if m["name"] == "func"))'
+endef
 
 handoff: $(VIEW_OUT)/checksums.txt
 
@@ -78,23 +87,28 @@ $(VIEW_FILES) $(VIEW_OUT)/mangabey_rop_pins.txt: $(VIEW_OUT)/checksums.txt ;
 
 $(STAMPS)/views.sum: | $(FLOW_OUT)/5_final.odb
 
-$(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl flow/view_sdc.tcl scripts/read_abstract.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
+$(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views.tcl flow/view_sdc.tcl scripts/read_abstract.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(VIEW_GRADES:%=signoff/%.toml))
 	set -e
 	rm -rf $(VIEW_OUT)
 	mkdir -p $(VIEW_OUT) $(VIEW_WORK)
+	period=$$($(grade_period) signoff/$(firstword $(VIEW_GRADES)).toml)
 	for corner in FF TT SS; do
-	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_WORK)/views_$$corner.log 2>&1 \
+	  CORE_PERIOD_PS=$$period VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_WORK)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_WORK)/views_$$corner.log; exit 1; }
 	done
-	grep '^supply' $(VIEW_WORK)/views_SS.log
+	grep -E '^(supply|timing model)' $(VIEW_WORK)/views_SS.log
 
-	# plain SDC for each mode, its -min delays from the FF session
-	for mode in $(VIEW_MODES); do
-	  for corner in FF SS; do
-	    log=$(VIEW_WORK)/sdc_$${mode}_$$corner.log
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/view_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }
+	# plain SDC for each grade and mode, its -min delays from the FF session
+	for grade in $(VIEW_GRADES); do
+	  period=$$($(grade_period) signoff/$$grade.toml)
+	  for mode in $(VIEW_MODES); do
+	    for corner in FF SS; do
+	      log=$(VIEW_WORK)/sdc_$${grade}_$${mode}_$$corner.log
+	      CORE_PERIOD_PS=$$period VIEW_NAME=$$grade VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR) flow/view_sdc.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }
+	    done
+	    grep '^wrote' $(VIEW_WORK)/sdc_$${grade}_$${mode}_SS.log
 	  done
-	  grep '^wrote' $(VIEW_WORK)/sdc_$${mode}_SS.log
 	done
 
 	# abstract read back alone
@@ -104,42 +118,52 @@ $(VIEW_OUT)/checksums.txt: $(call stamp,views,$(FLOW_OUT)/5_final.odb flow/views
 	# sizes and checksums
 	cd $(VIEW_OUT)
 	{
-	  printf '%-24s %12s  %s\n' file bytes sha256
+	  printf '%-28s %12s  %s\n' file bytes sha256
 	  for file in $(notdir $(VIEW_FILES)) mangabey_rop_pins.txt; do
 	    [ -f $$file ] || { echo "handoff: $$file was not written" >&2; exit 1; }
-	    printf '%-24s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)
+	    printf '%-28s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)
 	  done
 	} > checksums.txt.new
 	mv checksums.txt.new checksums.txt
 	cat checksums.txt
 
-# The plain SDC of each mode, read alone, must give the committed constraints' worst slack,
-# setup at SS and hold at FF. CHECK_VIEW_DIR can point at another copy of the views.
+# For every grade, the plain SDC of each mode, read alone, must give the committed constraints'
+# worst slack at that grade's period, setup at SS and hold at FF. CHECK_VIEW_DIR can point at
+# another copy of the views.
 CHECK_VIEW_DIR ?= $(VIEW_OUT)
 SLACK_TOLERANCE ?= 1
 
-.PHONY: handoff-check
+# committed and view sessions of one grade, mode and corner: grade, mode, corner, view SDC, results, log prefix
+# The view session runs without CORE_PERIOD_PS, so that a view which still reads it fails.
+define slack_pair
+	period=$$($(grade_period) signoff/$(1).toml) || status=1
+	log=$(6)_committed_$(3).log
+	CORE_PERIOD_PS=$$period SLACK_LABEL="$(1) $(2) committed" SLACK_CORNER=$(3) SLACK_SDC=constraints/$(2).sdc \
+	  CLOCK_TREE_BUILT=1 SLACK_RESULTS=$(5) $(PNR) scripts/view_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }
+	log=$(6)_view_$(3).log
+	env -u CORE_PERIOD_PS SLACK_LABEL="$(1) $(2) view" SLACK_CORNER=$(3) SLACK_SDC=$(4) \
+	  SLACK_RESULTS=$(5) $(PNR) scripts/view_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }
+	if grep -E '^\[(WARNING|ERROR)' $$log; then
+	  echo "$(notdir $(4)) is not read cleanly at $(3)"
+	  status=1
+	fi
+endef
+
+.PHONY: handoff-check handoff-check-fault
 handoff-check: $(VIEW_OUT)/checksums.txt
 	set -u
 	mkdir -p $(VIEW_WORK)/check
 	results=$(VIEW_WORK)/check/slack.txt
 	rm -f $$results
 	status=0
-	for mode in $(VIEW_MODES); do
-	  for corner in SS FF; do
-	    log=$(VIEW_WORK)/check/$${mode}_committed_$$corner.log
-	    SLACK_LABEL="$$mode committed" SLACK_CORNER=$$corner SLACK_SDC=constraints/$$mode.sdc CLOCK_TREE_BUILT=1 \
-	      SLACK_RESULTS=$$results $(PNR) scripts/view_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }
-	    log=$(VIEW_WORK)/check/$${mode}_view_$$corner.log
-	    SLACK_LABEL="$$mode view" SLACK_CORNER=$$corner SLACK_SDC=$(CHECK_VIEW_DIR)/mangabey_rop_$$mode.sdc \
-	      SLACK_RESULTS=$$results $(PNR) scripts/view_slack.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }
-	    if grep -E '^\[(WARNING|ERROR)' $$log; then
-	      echo "handoff-check: mangabey_rop_$$mode.sdc is not read cleanly at $$corner"
-	      status=1
-	    fi
+	for grade in $(VIEW_GRADES); do
+	  for mode in $(VIEW_MODES); do
+	    for corner in SS FF; do
+	      $(call slack_pair,$$grade,$$mode,$$corner,$(CHECK_VIEW_DIR)/$${grade}_$$mode.sdc,$$results,$(VIEW_WORK)/check/$${grade}_$${mode})
+	    done
 	  done
 	done
-	python3 scripts/compare_slack.py $$results --modes $(VIEW_MODES) --tolerance $(SLACK_TOLERANCE) \
+	python3 scripts/compare_slack.py $$results --grades $(VIEW_GRADES) --modes $(VIEW_MODES) --tolerance $(SLACK_TOLERANCE) \
 	  | tee $(VIEW_WORK)/check/slack_compare.txt
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1
 	python3 scripts/pin_table.py check --table flow/pins_1_0.csv --listing $(CHECK_VIEW_DIR)/mangabey_rop_pins.txt \
@@ -147,6 +171,28 @@ handoff-check: $(VIEW_OUT)/checksums.txt
 	[ $$? -eq 0 ] || status=1
 	grep -E '^FAIL pin |pins:' $(VIEW_WORK)/check/pins_compare.txt | head -20
 	exit $$status
+
+# the 1.06 GHz func view with the 1.2 GHz clock period must fail setup at SS
+handoff-check-fault: $(VIEW_OUT)/checksums.txt
+	set -u
+	fault=$(VIEW_WORK)/fault
+	rm -rf $$fault
+	mkdir -p $$fault
+	sed -E 's/^(create_clock -name clk -period )943(\.0+)? /\1833.000000 /' $(VIEW_OUT)/mangabey_rop_func.sdc > $$fault/mangabey_rop_func.sdc
+	[ $$(diff $(VIEW_OUT)/mangabey_rop_func.sdc $$fault/mangabey_rop_func.sdc | grep -c '^>') -eq 1 ] \
+	  || { echo "handoff-check-fault: the clock period was not edited"; exit 1; }
+	status=0
+	$(call slack_pair,mangabey_rop,func,SS,$$fault/mangabey_rop_func.sdc,$$fault/slack.txt,$$fault/func)
+	[ $$status -eq 0 ] || { echo "handoff-check-fault: a timing session failed"; exit 1; }
+	python3 scripts/compare_slack.py $$fault/slack.txt --grades mangabey_rop --modes func --corners SS \
+	  --tolerance $(SLACK_TOLERANCE) > $$fault/slack_compare.txt
+	code=$$?
+	cat $$fault/slack_compare.txt
+	[ $$code -eq 1 ] || { echo "handoff-check-fault: the comparison gave exit $$code"; exit 1; }
+	grep -q '^error: mangabey_rop func setup at SS: differs by' $$fault/slack_compare.txt \
+	  && ! grep -q 'no figure' $$fault/slack_compare.txt \
+	  || { echo "handoff-check-fault: failed, but not on setup at SS"; exit 1; }
+	echo "handoff-check-fault: PASS (a view at the wrong period found)"
 
 # The pins of any abstract, read back alone, against release 1.0. ABSTRACT_LEF and ABSTRACT_NETLIST
 # name the views; the fault run moves apb_paddr[0] by one M5 track in a copy of the abstract.

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$root/build/views"}]
 set work_dir $flow_dir/views
 file mkdir $view_dir $work_dir
@@ -11,6 +12,7 @@ read_db $flow_dir/5_final.odb
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 read_spef $flow_dir/5_final_$corner.spef
+set clock_period [get_property [get_clocks clk] period]
 
 # early and late arrival of a clock's rising edge at a register pin
 proc clock_arrival {pin clock} {
@@ -28,7 +30,7 @@ proc clock_arrival {pin clock} {
 # parent cannot see. Each becomes a delay against the ideal clock edge by adding the arrival
 # that the timer pairs with it (late for input -max, early for input -min) or, at outputs,
 # subtracting it (early for -max, late for -min).
-set raw $work_dir/${mode}_${corner}_raw.sdc
+set raw $work_dir/${name}_${mode}_${corner}_raw.sdc
 write_sdc -digits 6 $raw
 set source [open $raw]
 set text [read $source]
@@ -55,7 +57,7 @@ foreach line [split $text \n] {
   lappend resolved [format "set_%s_delay %.3f %s%s" $direction $delay $options $ports]
   incr count
 }
-set target [open $work_dir/${mode}_$corner.sdc w]
+set target [open $work_dir/${name}_${mode}_$corner.sdc w]
 puts $target [join $resolved \n]
 close $target
 puts "port delays resolved at $corner: $count"
@@ -64,7 +66,7 @@ puts "port delays resolved at $corner: $count"
 # Setup is signed off at the slow corner and hold at the fast one, so each side of a port
 # delay is taken from the corner where it binds.
 if {$corner eq "SS"} {
-  set fast_file $work_dir/${mode}_FF.sdc
+  set fast_file $work_dir/${name}_${mode}_FF.sdc
   if {![file exists $fast_file]} { error "$fast_file not found: resolve FF first" }
   set source [open $fast_file]
   set fast {}
@@ -86,8 +88,8 @@ if {$corner eq "SS"} {
     lappend view $line
   }
   if {$taken != [dict size $fast]} { error "FF has [dict size $fast] -min delays, SS $taken" }
-  set target [open $view_dir/mangabey_rop_$mode.sdc w]
+  set target [open $view_dir/${name}_$mode.sdc w]
   puts -nonewline $target [join $view \n]
   close $target
-  puts "wrote $view_dir/mangabey_rop_$mode.sdc: [expr {$count - $taken}] delays from SS, $taken from FF"
+  puts "wrote $view_dir/${name}_$mode.sdc at clk period $clock_period: [expr {$count - $taken}] delays from SS, $taken from FF"
 }

@@ -21,6 +21,7 @@ read_db $flow_dir/5_final.odb
 set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef $flow_dir/5_final_$corner.spef
+puts "timing model at clk period [get_property [get_clocks clk] period]"
 
 write_timing_model -library_name mangabey_rop_$corner $view_dir/mangabey_rop_$corner.lib
 report_clock_latency

@@ -38,6 +38,7 @@ proc worst {side args} {
 }
 
 set figures [list \
+  clk_period [format %.3f [get_property [get_clocks clk] period]] \
   setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
   hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
   input_setup [worst max -from [all_inputs -no_clocks]] \
