@@ -389,6 +389,15 @@ Views
 ``build/views``. On the release run it started from the final database and
 ran no earlier stage.
 
+The same layout is signed off at two speed grades, 1.06 GHz (``clk`` at
+943 ps) and 1.2 GHz (833 ps). Each grade is named by its sign-off
+configuration, which also sets its core period, and only the constraints
+differ between them. The 1.06 GHz files keep the names of release 1.1, and
+the 1.2 GHz files carry ``_1200`` after the block name. Every session that
+reads ``constraints/func.sdc`` is given the grade's period in
+``CORE_PERIOD_PS``, so the views never take the period that the build
+implements.
+
 =============================== ============================================================= ============================================
 View                            Content                                                       Built by
 =============================== ============================================================= ============================================
@@ -396,13 +405,16 @@ View                            Content                                         
                                 empty cells, since the kit ships no layout of its SRAMs
 ``mangabey_rop.lef``            abstract with the signal pins, VDD and VSS on the M9 straps,  ``write_abstract_lef`` with every occupied
                                 and M1 to M9 obstructed over the outline                      layer covered
-``mangabey_rop_*.lib``          timing model per corner, SS, TT and FF                        ``write_timing_model``, one corner a session
+``mangabey_rop_*.lib``          timing model per corner, SS, TT and FF, for both grades       ``write_timing_model``, one corner a session
 ``mangabey_rop.v``              routed netlist without fill cells                             ``write_verilog``
 ``mangabey_rop_*.spef``         parasitics per corner, from one extraction                    ``extract_parasitics`` with one rule file
-``mangabey_rop_*.sdc``          plain SDC per mode, func and shift, with every port delay     ``write_sdc`` on the committed SDC,
-                                against the ideal clock edge                                  reference pins resolved (``flow/view_sdc.tcl``)
+``mangabey_rop_func.sdc``       plain SDC of the functional mode at 1.06 GHz, with every      ``write_sdc`` on the committed SDC,
+                                port delay against the ideal clock edge                       reference pins resolved (``flow/view_sdc.tcl``)
+``mangabey_rop_shift.sdc``      plain SDC of the shift mode at 1.06 GHz, in the same form     as above
+``mangabey_rop_1200_func.sdc``  plain SDC of the functional mode at 1.2 GHz                   as above, at 833 ps
+``mangabey_rop_1200_shift.sdc`` plain SDC of the shift mode at 1.2 GHz                        as above
 ``mangabey_rop_pins.txt``       pin list of the abstract                                      ``scripts/read_abstract.tcl``
-``checksums.txt``               size and SHA-256 of the 12 files above                        written last
+``checksums.txt``               size and SHA-256 of the 14 files above                        written last
 =============================== ============================================================= ============================================
 
 ====== ====================== =====================================
@@ -412,6 +424,12 @@ SS     0.63 V, 100 C          kit's SS cells, typical SRAM views
 TT     0.70 V, 25 C           kit's TT cells, typical SRAM views
 FF     0.77 V, 0 C            kit's FF cells, typical SRAM views
 ====== ====================== =====================================
+
+One set of timing models serves both grades. It is written at the 1.06 GHz
+period, and the core period reaches only the minimum period of ``clk``,
+which changed by 0.12 fs when the SS model of release 1.1's database was
+written at 833 instead of 943 ps. The model was otherwise the same byte for
+byte (run record Hand-off views of both speed grades).
 
 Each corner's timing model is written in a session of its own, with only that
 corner's libraries loaded. With several corners loaded the fast view would
@@ -445,7 +463,8 @@ positions are given under Power.
 
 ``checksums.txt`` lists each view with its size in bytes and its SHA-256. It
 is written last, so a folder without it is incomplete. The three SPEF files
-share one checksum.
+share one checksum, and so do the shift SDC files of the two grades, since
+shift mode runs both clocks at 10 ns whatever the grade.
 
 Constraints for each mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,11 +491,20 @@ that corner. In the functional mode of the release run, for example, the
 178.703 ps (``-min``), and the 380 ps output budget of ``quad_ready`` becomes
 118.205 ps (``-max``).
 
-``make handoff-check`` reads each hand-off SDC alone, with nothing sourced,
-in a fresh session of the flow's timer on the final database with the flow's
-SPEF of the corner, and the committed SDC in a session of its own. It fails
-if a gated figure differs by more than 1 ps, if a file is missing or if the
-timer warns while reading a hand-off SDC. It passed on the release run.
+The functional SDC files of the two grades differ in the ``clk`` period and
+in the half-period budgets of the 31 ``clk`` scan inputs and outputs. The
+rest of each file is the same.
+
+``make handoff-check`` reads each hand-off SDC of each grade alone, with
+nothing sourced and no ``CORE_PERIOD_PS`` set, in a fresh session of the
+flow's timer on the final database with the flow's SPEF of the corner. The
+committed SDC is read in a session of its own at that grade's period. The
+check fails if a gated figure, the ``clk`` period among them, differs by more
+than 1 ps, if any grade's file is missing or if the timer warns while reading
+a hand-off SDC. ``make handoff-check-fault`` gives it a 1.06 GHz functional
+SDC whose ``clk`` period is edited to 833 ps and must see it fail on setup at
+SS. The release run wrote and checked the 1.06 GHz files only, and the table
+gives its figures. It passed.
 
 ====== ====================== ====== ========== ========= ========== =====
 Mode   Worst slack            Corner Committed  Hand-off  Difference Gated

@@ -228,3 +228,13 @@ Each run's record is the file named in the first column.
      -
      -
      - 26 setup endpoints in three classes at SS (replicator into address units, combine rows into tile store flags, address add); 943 ps gives +80.08 ps against sign-off's +80.07
+   * - handoff_grades.rst
+     - Views of both speed grades from release 1.1's database, each grade's SDC read alone at its period
+     - Final, views only
+     - +72.9
+     -
+     - +6.7
+     -
+     -
+     -
+     - One Liberty set for both grades (the SS model at 833 ps differs in the clk minimum period by 0.12 fs); 1.2 GHz setup -37.1 ps with the flow's SPEF

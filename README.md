@@ -132,8 +132,8 @@ Release 1.0's release run gave the figures in brackets.
 | `make port-trace` | every bench run once with the current RTL and once with the release 1.0 queue, comparing each change at the design's ports; `port-trace-fault` shows it failing on a late full flag |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes `runs/signoff.csv` |
-| `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode, a pin list and a checksum list |
-| `make handoff-check` | reads each hand-off SDC alone and compares its worst slack with the committed constraints', and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`) |
+| `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode for each speed grade (`mangabey_rop_func.sdc` and `mangabey_rop_shift.sdc` at 1.06 GHz, `mangabey_rop_1200_func.sdc` and `mangabey_rop_1200_shift.sdc` at 1.2 GHz), a pin list and a checksum list |
+| `make handoff-check` | reads each hand-off SDC of both grades alone and compares its worst slack with the committed constraints' at that grade's period, and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`); `handoff-check-fault` shows it failing on a 1.06 GHz SDC with the 1.2 GHz clock period |
 | `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
 | `make clock-report` | insertion delay, skew and port registers at SS, TT and FF |
 | `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan; `check-floorplan-fault` shows it failing on bad inputs |
@@ -142,7 +142,11 @@ Release 1.0's release run gave the figures in brackets.
 
 `make handoff` writes each corner's Liberty view in a session of its own,
 because with several corners loaded the fast view would take the slow
-corner's clock-to-output and hide hold misses at the next level.
+corner's clock-to-output and hide hold misses at the next level. One
+Liberty set serves both speed grades, since the timing model does not
+depend on the core period beyond the last digits of the clock's minimum
+period. Only the SDC files are written for each grade, each session with
+the grade's period given explicitly.
 
 Build results go to `build/`, which should be a link to a folder under
 `/var/cache`. Each stage restarts from the database of the one before and is
