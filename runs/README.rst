@@ -238,3 +238,13 @@ Each run's record is the file named in the first column.
      -
      -
      - Routed hold at FF +5.74 and +2.53 ps, the latter on two scan chain heads fed from their ports; sign-off's parasitics read the pclk-to-clk crossing 4.7 to 9.5 ps tighter
+   * - handoff_grades.rst
+     - Views of both speed grades from release 1.1's database, each grade's SDC read alone at its period
+     - Final, views only
+     - +72.9
+     -
+     - +6.7
+     -
+     -
+     -
+     - One Liberty set for both grades (the SS model at 833 ps differs in the clk minimum period by 0.12 fs); 1.2 GHz setup -37.1 ps with the flow's SPEF
