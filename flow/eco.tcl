@@ -102,7 +102,12 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before
   repair_design -slew_margin $eco_slew_margin
   set_case_analysis 0 $test_ports
   if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  # Once it runs, repair_timing -hold also pads about 2,200 endpoints that already meet the
+  # margin, so a handful of endpoints under it get one buffer each by hand instead.
+  set hold_endpoints [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+    -group_path_count [expr {$eco_hand_hold_limit + 1}] -endpoint_path_count 1]]
+  puts "hold endpoints under the margin: $hold_endpoints"
+  if {$hold_endpoints > $eco_hand_hold_limit} { repair_timing -hold -hold_margin $eco_hold_margin }
 
   # endpoints that repair leaves get a hold buffer each
   set leftover 0

@@ -129,6 +129,7 @@ set route_threads 8
 # eco
 set hold_buffer HB2xp67_ASAP7_75t_R
 set eco_hold_margin 5
+set eco_hand_hold_limit 100
 # The ECO repairs slew to 10% under the limit, because the nets that it buffers are judged on
 # estimated wire and only routed afterwards.
 set eco_slew_margin 10
