@@ -8,7 +8,7 @@ PORTS_RELEASE := 5e48217f5ad80f4f3057449fe9dee0945d42dd39
 PORTS_RELEASE_LABEL := release 1.1
 PORTS_RELEASE_RTL := $(PORTS_DIR)/rtl_$(PORTS_RELEASE)
 
-.PHONY: port-trace port-trace-fault
+.PHONY: port-trace port-trace-fault port-trace-flush-fault
 
 # Every file of rtl/ at the release commit is compiled, in the order of that commit's
 # design.json. The folder is named after the commit, so it is read once and again only
@@ -63,6 +63,7 @@ $(PORTS_DIR)/$(1)/obj/Vtb_mangabey_rop: $(call stamp,ports_$(1),$(PORTS_FILES) $
 endef
 
 $(eval $(call ports_fault_build,full_late,rtl/rop_fifo.sv,tests/queue/full_late.patch))
+$(eval $(call ports_fault_build,flush_done_late,rtl/rop_flush_ctl.sv,tests/ports/flush_done_late.patch))
 
 # Every bench run of design.json on one build, each writing its trace. The list of runs
 # is written last, so a build whose runs were cut short has none.
@@ -120,3 +121,7 @@ endef
 # the queue's full flag a cycle late, which reaches several ports
 port-trace-fault: $(PORTS_DIR)/full_late/runs.txt $(PORTS_DIR)/release/runs.txt
 	$(call ports_fault,full_late,late full,[a-z0-9_]*)
+
+# one register stage on flush_done, outside the queues
+port-trace-flush-fault: $(PORTS_DIR)/flush_done_late/runs.txt $(PORTS_DIR)/release/runs.txt
+	$(call ports_fault,flush_done_late,late flush_done,flush_done)
