@@ -38,10 +38,15 @@ $(PORTS_RELEASE_RTL)/files.f:
 	sed 's|^|$(PORTS_RELEASE_RTL)/|' $(PORTS_RELEASE_RTL)/order.txt > $@
 
 # the bench with the trace module as a second top
+# The C++ is compiled without optimization. The bench's main initial block becomes one
+# coroutine of about 64,000 lines, which took 307 s to compile at -Os and 28 s at -O0.
+PORTS_OPT ?= -O0
+
 # $(call ports_build,NAME,FILES)
 define ports_build
 	@mkdir -p $(PORTS_DIR)/$(1)
 	$(VERILATOR) --binary --timing --assert -j $(PORTS_THREADS) -Wno-fatal -Wno-MULTITOP --timescale 1ns/1ps \
+	  -MAKEFLAGS "OPT_FAST=$(PORTS_OPT) OPT_SLOW=$(PORTS_OPT)" \
 	  --Mdir $(PORTS_DIR)/$(1)/obj -o Vtb_mangabey_rop $(2) > $(PORTS_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -30 $(PORTS_DIR)/$(1)/build.log; exit 1; }
 endef
