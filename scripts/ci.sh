@@ -50,8 +50,9 @@ step "sign-off lock, design, bench, coverage and mutants" function_checks
 step "queue unit bench" make queue-bench
 step "queue unit bench at depths 2 and 3" make queue-bench-small
 step "queue unit bench fails on a broken queue" make queue-bench-fault
-step "port trace equals release 1.0" make -j 2 port-trace
-step "port trace fails on a late full flag" make -j 2 port-trace-fault
+step "port trace equals release 1.1" make -j 2 port-trace
+step "port trace fails on a late full flag and a late flush_done" \
+  make -j 2 --output-sync=target port-trace-fault port-trace-flush-fault
 step "every macro clock edge carries an access" make macro-clocks
 step "macro clock count fails on one shared gate" make macro-clocks-fault
 step "synthesis" make synth
