@@ -71,7 +71,7 @@ final database (``flow/pins_1_0.csv``, written by ``scripts/pin_table.py``),
 and ``make handoff-check`` compares the pin list of the new abstract with
 that table: 645 of 645 pins equal, 0 differ. Every port behaves cycle for
 cycle as in 1.0, which the port trace of the twelve bench runs against 1.0's
-queue shows (``make port-trace``). A parent balanced to 1.0's views sees
+queue showed before the release. A parent balanced to 1.0's views sees
 1.1's ``clk`` registers 10.7 ps later at SS on average (a mean arrival of
 305.9 ps against 295.2 ps by the clock report) and 7.3 ps later at FF (206.0
 against 198.7 ps). The hold margin inside the block is 1.9 ps smaller at FF

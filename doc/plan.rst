@@ -222,7 +222,7 @@ after power-up until all four slots have been written. The combine rows load
 a free row's line and slot from the FIFO's head data in reset cycles and on a
 flush eviction, but a free row is masked by its busy flag and never chosen,
 so the value reaches no port. The port trace of every bench run against
-release 1.0's queue shows the ports equal.
+release 1.0's queue showed the ports equal before release 1.1.
 
 The choice of head follows from the paths of release 1.0. In a timing session
 at SS on its final database, the worst path of the block (+42.4 ps) ran from a
