@@ -129,7 +129,7 @@ Release 1.0's release run gave the figures in brackets.
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
 | `make ci` | the test command: function checks, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off and the floorplan checks |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
-| `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late |
+| `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | the views in `build/views`: GDS, abstract LEF with supply pins, Liberty at SS, TT and FF, netlist, SPEF per corner, a plain SDC per mode, a pin list and a checksum list |
