@@ -41,24 +41,42 @@ function_checks() {
 }
 
 early_checks() {
+  # both grades at once, on the same placed design
   mkdir -p build/ci
-  signoff run signoff/mangabey_rop.toml --early build/flow/2_place.def --out build/ci/early 2>&1 | tee build/ci/early.log
-  verdict build/ci/early.log
+  local config status=0
+  for config in mangabey_rop mangabey_rop_1200; do
+    signoff run signoff/$config.toml --early build/flow/2_place.def --out build/ci/early_$config \
+      > build/ci/early_$config.log 2>&1 &
+  done
+  wait
+  for config in mangabey_rop mangabey_rop_1200; do
+    tail -n 5 build/ci/early_$config.log
+    verdict build/ci/early_$config.log || status=1
+  done
+  return $status
+}
+
+grade_lock() {
+  mkdir -p build/ci
+  signoff run signoff/mangabey_rop_1200.toml --only lock --out build/ci/lock_1200 2>&1 | tee build/ci/lock_1200.log
+  verdict build/ci/lock_1200.log
 }
 
 step "sign-off lock, design, bench, coverage and mutants" function_checks
+step "sign-off lock of the 1.2 GHz grade" grade_lock
+step "IR share check fails on a report over its share" make ir-share-fault
 step "queue unit bench" make queue-bench
 step "queue unit bench at depths 2 and 3" make queue-bench-small
 step "queue unit bench fails on a broken queue" make queue-bench-fault
 step "port trace equals release 1.1" make -j 2 port-trace
 step "port trace fails on a late full flag and a late flush_done" \
   make -j 2 --output-sync=target port-trace-fault port-trace-flush-fault
-step "every macro clock edge carries an access" make macro-clocks
-step "macro clock count fails on one shared gate" make macro-clocks-fault
+step "every macro clock edge carries an access, and the count fails on one shared gate" \
+  make -j 2 --output-sync=target macro-clocks macro-clocks-fault
 step "synthesis" make synth
 step "flow through global placement" make place-global
 step "equivalence of the placed netlist" make equiv-place
-step "early sign-off on the placed design" early_checks
+step "early sign-off of both grades on the placed design" early_checks
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fault
 

@@ -1,5 +1,8 @@
 MACRO_CLOCK_DIR := $(BUILD)/macro_clocks
 MACRO_CLOCK_THREADS ?= 4
+# The C++ is compiled without optimization, as the port trace's is: the bench's main initial
+# block compiles in seconds at -O0 and in minutes at -Os.
+MACRO_CLOCK_OPT ?= -O0
 MACRO_CLOCK_SOURCES := $(BENCH_FILES) tests/macro_clocks/macro_edges.sv tests/macro_clocks/shared_gate.patch
 
 .PHONY: macro-clocks macro-clocks-fault
@@ -18,6 +21,7 @@ $(MACRO_CLOCK_DIR)/%/obj/V$(BENCH_TOP): $(MACRO_CLOCK_SOURCES)
 	  echo " $$files " | grep -q " $$copy " || { echo "macro clocks: no tile store in the bench list"; exit 1; }
 	fi
 	$(VERILATOR) --binary --timing --assert -j $(MACRO_CLOCK_THREADS) -Wno-fatal --timescale 1ns/1ps \
+	  -MAKEFLAGS "OPT_FAST=$(MACRO_CLOCK_OPT) OPT_SLOW=$(MACRO_CLOCK_OPT)" \
 	  --top-module $(BENCH_TOP) --Mdir $(@D) $$files tests/macro_clocks/macro_edges.sv \
 	  > $(MACRO_CLOCK_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(MACRO_CLOCK_DIR)/$*/build.log; echo "macro clocks: $* did not build"; exit 1; }
