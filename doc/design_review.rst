@@ -26,6 +26,10 @@ flushes and scan-shift spans, comparing outputs, read data, state and every
 macro word each cycle, and found no difference. That harness also was a
 scratch run outside the repository; it failed on five wrong gate enables.
 
+The plan of the 1.2 GHz speed grade was reviewed against the requirements
+and the plan before any layout run (S1 to S5). The grade changed no RTL, so
+no RTL review followed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -150,3 +154,28 @@ scratch run outside the repository; it failed on five wrong gate enables.
      - The tile store's comment said that a macro is clocked only in a cycle that accesses it, which does not hold during scan shift, where test_en opens both gates. The gates' enables are each a part of the former enable, so no enable path grows, but the clock tree now holds 16 macro-only gates in place of 8, each with its own drive buffer.
      - The comment now excludes scan shift. Timing of the new gates' enables and of the macro inputs is taken from the closure run of the changed design.
      - Sign-off slack and electrical checks of release 1.1's closure run after the change
+   * - S1
+     - high
+     - The port trace built its reference from the current RTL with only release 1.0's queue swapped in, so a change outside the queue that delays a port by one cycle would be in both traces and pass.
+     - The reference is the whole RTL of release 1.1 (commit 5e48217), read from the repository's history at build time. The trace fails with a message where that commit is missing, as in a shallow clone. A copy with ``flush_done`` one register stage late must fail the comparison on that port.
+     - ``make port-trace`` and ``make port-trace-flush-fault`` in CI; run record "Port trace against release 1.1"
+   * - S2
+     - high
+     - At 1.2 GHz the block's static drop rises with its power and takes the share of the supply that the integration notes leave the parent (release 1.1's database measured 2.68% on VDD at 833 ps).
+     - The 1.2 GHz configuration bounds the worst rail at 2.67% and ``make ir-share`` holds VDD to 2.67% and VSS to 1.99%. M8, which carries no signals, has straps every 5.4 um in place of 10.8 um. The bump map and the M9 straps are unchanged.
+     - The 1.2 GHz configuration's IR check and ``make ir-share`` in ``make signoff``; run record "Power grid at 1.2 GHz"
+   * - S3
+     - medium
+     - The locked SRAM power for IR analysis (1.2 and 0.8 mW) is the 943 ps figure, so power and drop would read low at 833 ps.
+     - The 1.2 GHz limits hold 1.36 and 0.91 mW, and that configuration's power runs the stereo workload with the core clock at 833 ps.
+     - The 1.2 GHz configuration's power and IR checks
+   * - S4
+     - medium
+     - Release 1.1's layouts of one RTL varied by up to 70 ps of setup, so a 30 ps lever could seem to work or fail on placement noise alone.
+     - Implementing at 833 ps was judged on three placement seeds, two of them timed by the sign-off command, before it was kept.
+     - Run record "Layout trials at 833 ps"
+   * - S5
+     - low
+     - With the 1.2 GHz limits in the locked files, a rebuild of release 1.0 or 1.1 beside them fails the lock check.
+     - The README's rebuild steps for those releases build them in a clone away from the locked files.
+     - README, Releases

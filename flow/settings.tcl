@@ -89,7 +89,9 @@ set strap_m5 {0.12 2.16 1.0}
 set strap_m6 {0.288 4.32 1.5}
 # Straps on M7 to M9 every 5.4 and 10.8 um halved the estimated drop against 10.8 and 21.6 um.
 set strap_m7 {0.544 5.4 2.7}
-set strap_m8 {1.6 10.8 5.4}
+# M8 holds no signals. Its straps every 5.4 um, against 10.8, took a third off the drop at
+# the tag macros of the south edge.
+set strap_m8 {1.6 5.4 2.7}
 set strap_m9 {1.6 10.8 5.4}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
@@ -104,9 +106,9 @@ set sync_first_stages {meta stage1}
 
 # placement
 set place_density 0.62
-# Seeds 1 to 3 gave the combine decision -21, +94 and +112 ps of slack at 405, 399 and 405 mm of
-# wire. Seed 2 has the shortest wire and the best worst slack of the block.
-set place_seed 2
+# At 833 ps seeds 1 to 3 gave +46.5, +22.2 and +36.7 ps of routed setup at 515, 540 and 523 mm of
+# wire. Seed 1 has the shortest wire and the best worst slack.
+set place_seed 1
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
