@@ -248,3 +248,13 @@ Each run's record is the file named in the first column.
      -
      -
      - One Liberty set for both grades (the SS model at 833 ps differs in the clk minimum period by 0.12 fs); 1.2 GHz setup -37.1 ps with the flow's SPEF
+   * - power_grid_1200.rst
+     - M8 straps every 5.4 um for each net, rebuilt from synthesis at 833 ps (seed 2); power and IR sign-off at both grades
+     - Final, power, IR and grid sign-off
+     - +45.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - Static drop at 833 ps 1.72% VDD and 1.78% VSS at 88.12 mW (release 1.1's database: 2.68% and 1.95%); routing as a run without the change
