@@ -258,3 +258,43 @@ Each run's record is the file named in the first column.
      - 0
      -
      - Static drop at 833 ps 1.72% VDD and 1.78% VSS at 88.12 mW (release 1.1's database: 2.68% and 1.95%); routing as a run without the change
+   * - speed_grade_trials.rst
+     - Trial A: the flow at 833 ps with release 1.1's settings (seed 2)
+     - Final, sign-off slack
+     - +22.7 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     -
+     - The three failing classes of the start table close at 833 ps by the flow's repairs; the ECO added 2,231 hold buffers for two endpoints under its margin
+   * - speed_grade_trials.rst
+     - Trial E: trial A's routed database through an ECO that buffers a few hold endpoints by hand
+     - Final, sign-off slack
+     - +33.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     -
+     - 2 hold buffers and 12 rerouted nets in place of 2,231 and 10,592
+   * - speed_grade_trials.rst
+     - Trials S1 and S3: placement seeds 1 and 3
+     - Final, sign-off slack (S1)
+     - +51.3 (S1, sign-off); +36.7 (S3)
+     - 0
+     - +7.0 (S1, sign-off); +1.1 (S3, routed)
+     - 0
+     - 0
+     -
+     - Every seed closes 833 ps; seed 1 has the shortest wire (515 mm against 540 and 523) and replaces seed 2
+   * - speed_grade_trials.rst
+     - Trial C1: seed 1, the new ECO and M8 straps every 5.4 um
+     - Final, sign-off slack, power and IR at both grades
+     - +49.3 (sign-off, 833 ps)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     -
+     - 87.3 mW and 1.72% / 1.78% at 1.2 GHz, 78.1 mW and 1.54% / 1.59% at 1.06 GHz; went to the closure run
