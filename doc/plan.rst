@@ -7,8 +7,10 @@ every layer of a layered render target (two eye views and up to six more
 layers), combines partial writes into 128-bit lines and 4x4-pixel tiles, and
 sends the tiles to its L2 slice over a 256-bit credit link with byte enables.
 The block is one flat level, ``mangabey_rop``, built in ASAP7 on the
-yield-approved cell list at 1.06 GHz (943 ps), with 61,338 standard cells
-and 24 SRAM macros in release 1.1's netlist (see Cell count). The port-level behaviour is given in the interface
+yield-approved cell list, with 61,837 standard cells and 24 SRAM macros in
+release 1.2's netlist (see Cell count). One layout is sold at 1.06 GHz
+(943 ps), the specification's grade, and at 1.2 GHz (833 ps), and is closed
+at 833 ps. The port-level behaviour is given in the interface
 specification (Mangabey-ROP interface), which this plan does not repeat.
 
 Data flow
@@ -72,46 +74,47 @@ The die adds 1.08 um at the sides and 0.81 um at the top and bottom.
 Cell count
 ~~~~~~~~~~
 
-Release 1.1's netlist, synthesized by its third closure run (run record
-"Release 1.1 closure run"), holds 61,338 standard cells, 29,559 of them registers,
-and the 24 macros. Release 1.0 held 72,989 cells and 29,415 registers, and
-the first estimate was about 50,000 instances. The count is the measurement
-and replaces that estimate.
+Release 1.2's netlist, synthesized at 833 ps by its closure run (run
+record "Release 1.2 closure run"), holds 61,837 standard cells, 29,559 of
+them registers, and the 24 macros. Release 1.1's, synthesized at 943 ps,
+held 61,338 cells, and release 1.0's 72,989 cells and 29,415 registers. The
+first estimate was about 50,000 instances. The count is the measurement and
+replaces that estimate.
 
-The count by unit comes from a synthesis of the same RTL that keeps every
-module (``make synth-units``), which comes to 64,389 cells, 5.0% more than
-the flat netlist. Bank figures are the sum of the eight banks, and the
+The count by unit comes from a synthesis of the same RTL at 833 ps that
+keeps every module (``make synth-units``), which comes to 64,330 cells, 4.0%
+more than the flat netlist. Bank figures are the sum of the eight banks, and the
 release 1.0 column is the same count of its frozen RTL.
 
 ===================== ========= ========== ========= ====================================
 Unit                  Cells     Registers  1.0       Content
 ===================== ========= ========== ========= ====================================
-Tile stores           15,176    7,088      15,424    pipeline t+1 to t+4, beat buffer,
+Tile stores           15,280    7,088      15,424    pipeline t+1 to t+4, beat buffer,
                                                      slot flags
-Eviction queues       14,128    8,192      23,328    6 entries of 169 bits a bank
-Combine rows          7,464     2,784      5,480     2 rows of a line and address
-Banks, other          6,472     24         6,112     bank registers and gates
-Input FIFOs           6,048     5,632      11,376    4 entries of 174 bits a bank
-Link                  4,443     1,638      4,628     drain tree, output register
-Crossbar              4,113     2,759      4,120     lane queue and registers, credits
-Registers             2,008     741        2,059     layer registers, APB core half
-Address units (2)     1,770     222        1,817
+Eviction queues       14,144    8,192      23,328    6 entries of 169 bits a bank
+Combine rows          7,448     2,784      5,480     2 rows of a line and address
+Banks, other          6,312     24         6,112     bank registers and gates
+Input FIFOs           6,016     5,632      11,376    4 entries of 174 bits a bank
+Link                  4,411     1,638      4,628     drain tree, output register
+Crossbar              4,109     2,759      4,120     lane queue and registers, credits
+Registers             2,005     741        2,059     layer registers, APB core half
+Address units (2)     1,839     222        1,817
 Input stage           355       335        353
 APB slave             221       85         207
-Replicator            115       43         108
+Replicator            113       43         108
 Flush control         39        10         39
 Reset synchronizers   18        6          18
-Top level             2,019                2,043
-Total                 64,389    29,559     77,112
+Top level             2,020                2,043
+Total                 64,330    29,559     77,112
 ===================== ========= ========== ========= ====================================
 
 The queues write their entries in place (see Queue storage), so a stored bit
 is a flop alone, and the select sits in front of the eviction queue's head
-and behind the input FIFO's slots. Together they fell from 34,704 to 20,176
+and behind the input FIFO's slots. Together they fell from 34,704 to 20,160
 cells, and they gained 144 pointer registers. The FIFO's head select feeds
 the combine decision directly, and the count run maps the two across the
 module border, so part of that select is counted in the combine rows, which
-grew by 1,984 cells.
+grew by 1,968 cells.
 
 RTL freeze
 ~~~~~~~~~~
@@ -125,6 +128,9 @@ flush request's edge detector (DR13) and the tile store's issue rule (DR16).
 Release 1.1 rewrote the queue storage (see Queue storage) to recover the
 area and power of the shifting entries, with the port behaviour unchanged,
 and keeps the outline, macro positions, pins and clock entry of 1.0.
+Release 1.2 changes no RTL. It implements the same design at 833 ps for the
+1.2 GHz grade, with M8 supply straps at half their former pitch, in the same
+outline and with the same pins.
 
 Logic budgets
 ~~~~~~~~~~~~~
