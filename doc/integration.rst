@@ -3,96 +3,144 @@ Mangabey-ROP integration
 
 Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
 headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
-of 81,765 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
-outline. ``clk`` runs the block at 1.06 GHz (943 ps) and ``pclk`` its APB
-slave. The port behaviour is specified in Mangabey-ROP interface, and the
-budgets, floorplan and clocking are derived in Mangabey-ROP plan. Neither is
-repeated here.
+of 79,439 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
+outline. One layout is signed off at two speed grades, with ``clk`` at
+1.06 GHz (943 ps) or at 1.2 GHz (833 ps), and ``pclk`` runs its APB slave at
+200 MHz in both. The port behaviour is specified in Mangabey-ROP interface,
+and the budgets, floorplan and clocking are derived in Mangabey-ROP plan.
+Neither is repeated here.
 
-Figures come from release 1.1's release run (commit 5e48217), which built
-every stage from a clean clone to GDS with ``make signoff RELEASE=1`` and
-ended SIGNOFF PASS under the release bars (``runs/release_1_1.rst``). Its
-database gives every figure of the layout, the pins, the clocks, the scan
-chains and the views below, measured with the project's make rules and the
-flow's own timer, which gave setup +72.9 ps at SS and hold +6.7 ps at FF
-after the ECO. Figures that only the whole sign-off command gives come from
-the same run's sign-off report, and each table names the source behind it.
-The database is the same, figure for figure, as that of release 1.1's third
-closure run (commit 42e254e, ``runs/signoff_1_1_closure.rst``), whose RTL
-differs from the release's in one comment only. Its views are those
-described below.
+Figures come from the closure run of release 1.2 (commit f4c3d1b). It built
+every stage from a clean clone to GDS with ``make signoff RECORD=1``, with the
+layout closed at 833 ps, and its whole sign-off at 1.06 GHz ended SIGNOFF
+PASS. Figures that only the sign-off command gives come from that report. For
+the 1.2 GHz grade they come from the sign-off command's slack, electrical,
+power and IR checks under the 1.2 GHz configuration (``--only``) on trial
+C1's build of the same commit (run record Layout trials at 833 ps), whose
+final DEF is the closure run's byte for byte. The project's make rules and
+the flow's timer were run on that same copy of the database, with make told
+not to remake the final stage. Each table names its source. Release 1.2 is
+built from commit RELEASE_COMMIT, and its release run rebuilds the same
+database.
 
-Release 1.1 replaces release 1.0 (commit 3ebbf83, ``runs/release_1_0.rst``).
-Where these notes give 1.0's figures, they come from 1.0's closure run
-(commit 51dfbe9), whose database its release run rebuilt figure for figure.
+Release 1.2 replaces release 1.1 (commit 5e48217), whose figures in these
+notes come from its release run (run record Release 1.1). Release 1.0's
+figures come from its closure run (commit 51dfbe9), whose database 1.0's
+release run rebuilt figure for figure.
 
 .. figure:: images/layout.png
 
-   Release 1.1's release run (commit 5e48217), drawn by ``make
-   doc-picture`` from its final database. Release 1.0's layout has the same
-   outline, macros, pins and clock entry. Each colour is the closed area of
-   one unit's named cells, and the rest of the logic is dark grey. The
-   macros are numbered by bank. Pins are drawn as ticks outside their edge,
-   and the white line runs from the ``clk`` pin to the root buffer and along
-   the trunk to the core centre.
+   Release 1.1's layout, drawn by ``make doc-picture`` from the final
+   database of its release run. Release 1.2 has the same outline, macros,
+   pins and clock entry, with its cells placed from another seed. Each
+   colour is the closed area of one unit's named cells, and the rest of the
+   logic is dark grey. The macros are numbered by bank. Pins are drawn as
+   ticks outside their edge, and the white line runs from the ``clk`` pin to
+   the root buffer and along the trunk to the core centre.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is released and is built to drop into 1.0's place. It makes
-two changes. The eviction queues and input FIFOs write their entries in
-place instead of shifting them (Mangabey-ROP plan, Queue storage). Each
-tile store clocks its tag macro and its pair of line macros through clock
-gates of their own, which open only on that macro's chip enable, so 16 gates
-clock only macros where 1.0 had 8 (Mangabey-ROP plan, Tile store). The
-table sets the two releases side by side, each from its own database, by
-the sign-off report, ``make clock-report`` and the scan check.
+Release 1.2 drops into release 1.1's place and adds the 1.2 GHz grade. Its
+RTL is that of release 1.1 file for file, and the port trace of the twelve
+bench runs against release 1.1's RTL finds no difference at any port (run
+record Port trace against release 1.1). Only the layout was rebuilt:
 
-==================================== ====================== ======================
-Item                                 Release 1.0            Release 1.1
-==================================== ====================== ======================
-Synthesized cells                    72,989                 61,338
-Placed cells (no fill or tap)        92,690                 81,765
-Scan flops, longest of 32 chains     29,415, 947            29,559, 951
-Utilization after routing            64.2%                  62.6%
-Power, workload at TT                86.4 mW (67.4 macros)  77.9 mW (58.9 macros)
-Setup slack, func, SS                +50.0 ps               +80.1 ps
-Hold slack, func and shift, FF       +8.2 ps                +6.3 ps
-Clock insertion, mean at SS          274 ps                 288 ps
-Clock skew (sign-off)                33.3 ps                27.4 ps
-``clk`` arrival at SS, clock report  279.4 to 319.7 ps      291.7 to 327.4 ps
-``clk`` arrival at FF, clock report  187.2 to 209.3 ps      197.9 to 216.9 ps
-IR drop, VDD and VSS                 2.67% and 1.99%        2.39% and 1.75%
-==================================== ====================== ======================
+- Synthesis and every repair of the flow implement a core period of 833 ps
+  instead of 943 ps (``constraints/implementation.mk``).
+- Placement uses seed 1 instead of seed 2 (``flow/settings.tcl``). Of three
+  seeds at 833 ps it gave the shortest wire and the best routed setup (run
+  record Layout trials at 833 ps).
+- The M8 supply straps of each net are placed every 5.4 um instead of every
+  10.8 um, which keeps the static drop at 1.2 GHz within release 1.0's
+  figures (run record Static drop at the 1.2 GHz grade).
+- The ECO gives each hold endpoint under its 5 ps margin one buffer by hand
+  when there are at most 100 of them, and runs the router's full hold repair
+  only above that. In release 1.1 the full repair put in 2,212 buffers for
+  two endpoints under the margin.
 
-The outline, macro positions, supply straps, clock entry and the 645 signal
-pins are those of 1.0. The floorplan places every pin from a table of 1.0's
-final database (``flow/pins_1_0.csv``, written by ``scripts/pin_table.py``),
-and ``make handoff-check`` compares the pin list of the new abstract with
-that table: 645 of 645 pins equal, 0 differ. Every port behaves cycle for
-cycle as in 1.0, which the port trace of the twelve bench runs against 1.0's
-queue showed before the release. A parent balanced to 1.0's views sees
-1.1's ``clk`` registers 10.7 ps later at SS on average (a mean arrival of
-305.9 ps against 295.2 ps by the clock report) and 7.3 ps later at FF (206.0
-against 198.7 ps). The hold margin inside the block is 1.9 ps smaller at FF
-(+6.3 against +8.2 ps), which the parent's own hold margin must cover unless
-the parent is balanced again to 1.1's views.
+The table sets the two releases side by side, each from its own database.
+Release 1.2 is given at both grades where the figure depends on the grade.
+
+==================================== ====================== ====================== ======================
+Item                                 Release 1.1            Release 1.2, 1.06 GHz  Release 1.2, 1.2 GHz
+==================================== ====================== ====================== ======================
+Core period of synthesis and layout  943 ps                 833 ps                 833 ps
+Synthesized cells                    61,338                 61,837                 61,837
+Placed cells (no fill or tap)        81,765                 79,439                 79,439
+SLVT share                           5.12%                  4.34%                  4.34%
+Hold buffers in the final database   14,543                 11,908                 11,908
+Scan flops, longest of 32 chains     29,559, 951            29,559, 951            29,559, 951
+Utilization after routing            62.6%                  62.1%                  62.1%
+Power, workload at TT                77.9 mW (58.9 macros)  78.1 mW (58.9 macros)  87.3 mW (65.9 macros)
+Setup slack, func, SS                +80.1 ps               +132.8 ps              +49.3 ps
+Hold slack, func and shift, FF       +6.3 ps                +3.8 ps                +3.8 ps
+Clock insertion, mean at SS          288 ps                 274 ps                 274 ps
+Clock skew (sign-off)                27.4 ps                23.2 ps                23.2 ps
+``clk`` arrival at SS, clock report  291.7 to 327.4 ps      283.6 to 315.0 ps      283.6 to 315.0 ps
+``clk`` arrival at FF, clock report  197.9 to 216.9 ps      188.8 to 208.4 ps      188.8 to 208.4 ps
+IR drop, VDD and VSS                 2.39% and 1.75%        1.54% and 1.59%        1.72% and 1.78%
+==================================== ====================== ====================== ======================
+
+Release 1.1's column comes from its release run. Release 1.2's comes from
+the closure run's 1.06 GHz sign-off report, from the 1.2 GHz sign-off checks
+named above, and from ``make check-cells``, ``make clock-report`` and
+``scripts/scan_chains.py`` on the closure run's database. The hold buffers are
+counted by ``scripts/hold_buffers.py`` on each stage's database, by the
+endpoint class that they feed, and release 1.1's by run record Hold buffers
+and the APB crossing (release 1.1).
+
+================== ========== ======= ======= ======== ======= =======
+Added at           Release    Macro   Scan    Crossing Other   Total
+================== ========== ======= ======= ======== ======= =======
+Clock tree         1.1        1,069   6,307   0        279     7,655
+Clock tree         1.2        1,226   5,950   0        238     7,414
+Global routing     1.1        228     4,031   1        250     4,510
+Global routing     1.2        229     3,935   22       200     4,386
+ECO, functional    1.1        77      1,977   0        158     2,212
+ECO, functional    1.2        0       0       0        0       0
+ECO, shift         1.1        0       0       164      2       166
+ECO, shift         1.2        0       0       108      0       108
+Final database     1.1        1,374   12,315  165      689     14,543
+Final database     1.2        1,455   9,885   130      438     11,908
+================== ========== ======= ======= ======== ======= =======
+
+In release 1.2 the flow's timer read +5.7 ps of routed hold at FF, so no
+functional endpoint lay under the ECO's margin and the ECO put in no
+functional hold buffer. Its shift-mode pass put 108 buffers on the APB
+crossing by hand, where release 1.1's put in 166.
+
+The outline, macro positions, M9 straps, clock entry and the 645 signal pins
+are those of releases 1.0 and 1.1. The floorplan places every pin from a
+table of release 1.0's final database (``flow/pins_1_0.csv``, written by
+``scripts/pin_table.py``), and ``make handoff-check`` found all 645 pins of
+the new abstract equal to that table.
+
+A parent balanced to release 1.1's views sees release 1.2's ``clk``
+registers 12.9 ps earlier at SS on average (a mean arrival of 293.0 ps
+against 305.9 ps by the clock report) and 8.5 ps earlier at FF (197.5
+against 206.0 ps). Release 1.1's views therefore overstate the setup of the
+parent's paths into the block by about 12.9 ps at SS and the hold of its
+paths out of the block by about 8.5 ps at FF. The hold margin inside the block
+is 2.5 ps smaller at FF (+3.8 against +6.3 ps). The parent's own hold margin
+must cover those 2.5 ps unless the parent is balanced again to release
+1.2's views.
 
 Outline and layers
 ------------------
 
-================================ ============================================ ======================================
+================================ ============================================ =============================================
 Item                             Value                                        Source
-================================ ============================================ ======================================
-Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, release run
-Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the release run
+================================ ============================================ =============================================
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, closure run
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the closure run
 Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
-Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, release run
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, closure run
                                  three per bank at the north and south edges
-Standard cells                   81,765, of which 5.12% SLVT                  ``make check-cells``, release run
-Tap and end cells                4,804                                        ``make check-cells``, release run
-Utilization after routing        62.6%                                        sign-off report, release run
-================================ ============================================ ======================================
+Standard cells                   79,439, of which 4.34% SLVT                  ``make check-cells``, closure run's database
+Tap and end cells                4,804                                        ``make check-cells``, closure run's database
+Utilization after routing        62.1%                                        sign-off report, closure run
+================================ ============================================ =============================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
 and the block's supply pins are its M9 straps. The abstract obstructs every
@@ -106,14 +154,15 @@ Layer    Inside the block                                      Use by the parent
 M1, M2   cell pins, supply rails on every row, signal routes   none
 M3 to M7 signal and clock routes, supply straps on M5 to M7,   none
          signal pins on M4 to M7 at the die edge
-M8       horizontal supply straps                              none with the present abstract
+M8       horizontal supply straps                              none
 M9       vertical supply straps, which are the supply pins     connections onto the VDD and VSS strap pins only
 Pad      not used                                              bumps and their vias onto the M9 straps
 ======== ===================================================== ==========================================================
 
-The straps take 3.2 um of every 10.8 um on M8 and on M9. The 7.6 um between
-them could carry parent signals across the block, but only with an abstract
-that leaves those tracks open, which the present hand-off does not write.
+The straps take 3.2 um of every 10.8 um on M9 and of every 5.4 um on M8, where
+1.1 um is left between neighbouring straps. The 7.6 um between the M9 straps
+could carry parent signals across the block, but only with an abstract that
+leaves those tracks open, which the present hand-off does not write.
 
 Pins
 ----
@@ -131,11 +180,12 @@ M6      73                    73
 M7             66     136     202
 ======= ====== ====== ======= =======
 
-Pin counts, positions and registers are those of the release run. The counts
-come from the pin list that ``make handoff`` writes. Positions are pin centres
-along the edge, as ``make doc-picture`` prints them from
-``build/flow/5_final.def``, and the register column follows each port through
-its buffers to the first registers in the final database.
+Pin counts, positions and registers are those of the closure run's
+database. The counts come from the pin list that ``make handoff`` writes.
+Positions are pin centres along the edge, as ``make doc-picture`` prints them
+from ``build/flow/5_final.def``, and the register column follows each port
+through its buffers to the first registers in the final database. The
+positions are release 1.0's, pin for pin.
 
 ======================================= ===== ====== ==================== ==================================================
 Ports                                   Edge  Layers Position (um)        Register behind the pins
@@ -148,7 +198,7 @@ l2_credit                               south M5     x 106.764            link c
 flush_req                               north M5     x 21.036             flush request register (``u_flush_ctl``)
 flush_done, status_busy                 north M5, M7 x 20.940 to 21.008   flush control (``u_flush_ctl``)
 apb_*                                   north M5, M7 x 5.904 to 20.496    APB slave (``u_apb``), on pclk
-pclk                                    north M7     x 13.968             first of 12 delay buffers (``pclk_delay7016``)
+pclk                                    north M7     x 13.968             first of 12 delay buffers (``pclk_delay6783``)
 rst_n                                   north M5     x 15.852             ``u_core_reset_sync``
 presetn                                 north M7     x 16.016             ``u_apb_reset_sync``, ``u_apb_core_reset_sync``
 scan_in                                 north M5, M7 x 1.164 to 20.752    first flop of each chain
@@ -156,7 +206,7 @@ scan_out                                north M5, M7 x 10.128 to 12.588   last f
                                                                           scan_en and a pin buffer
 scan_en                                 north M7     x 20.880             SE of every flop and clock gate, through a tree
 test_mode                               north M5     x 16.332             bypass of the three reset synchronizers
-clk                                     north M7     x 227.856            root buffer ``clk_root6959`` (BUFx24_ASAP7_75t_SL)
+clk                                     north M7     x 227.856            root buffer ``clk_root6728`` (BUFx24_ASAP7_75t_SL)
 ======================================= ===== ====== ==================== ==================================================
 
 The north pins are not in bus order. From west to east the scan pins run
@@ -167,9 +217,10 @@ every bit is in the abstract.
 
 The port budgets of ``constraints/func.sdc`` count from the mean clock
 arrival at the block's registers, not from the clock pin. At SS that mean is
-305.9 ps after the ``clk`` pin in the release run (see Clocks). Every minimum
-delay is 0. The hand-off SDC gives the same budgets against the ideal clock
-edge (see Views).
+293.0 ps after the ``clk`` pin in the closure run (see Clocks). Every minimum
+delay is 0. The budgets are the same at both grades, except those of the
+``clk`` scan ports, which take half the ``clk`` period. The hand-off SDC gives
+the same budgets against the ideal clock edge (see Views).
 
 ======================================= ===== ================= ==================
 Ports                                   Clock Input delay (ps)  Output delay (ps)
@@ -179,14 +230,16 @@ l2_valid, l2_addr, l2_data, l2_byte_en  clk                     340
 l2_credit                               clk   400
 flush_req, flush_done, status_busy      clk   515               515
 APB                                     pclk  2,000             2,000
-scan_in, scan_out 0 to 30               clk   471               471
+scan_in, scan_out 0 to 30, 1.06 GHz     clk   471.5             471.5
+scan_in, scan_out 0 to 30, 1.2 GHz      clk   416.5             416.5
 scan_in[31], scan_out[31]               pclk  2,500             2,500
 ======================================= ===== ================= ==================
 
-rst_n and presetn are held to 943 ps from the pin with no hold check. The
-timing assumes a BUFx2_ASAP7_75t_R driving every input, a BUFx4_ASAP7_75t_R
-driving ``clk`` and ``pclk``, and 10 fF on every output. In shift mode every
-port has 4,000 ps of input and output delay against a 10 ns period.
+rst_n and presetn are held to one ``clk`` period from the pin (943 ps at
+1.06 GHz, 833 ps at 1.2 GHz) with no hold check. The timing assumes a
+BUFx2_ASAP7_75t_R driving every input, a BUFx4_ASAP7_75t_R driving ``clk``
+and ``pclk``, and 10 fF on every output. In shift mode every port has
+4,000 ps of input and output delay against a 10 ns period at both grades.
 
 Power
 -----
@@ -202,8 +255,8 @@ VSS   21     1.6        6.48 to 222.48, every 10.8              0.801 to 152.559
 ===== ====== ========== ======================================= =====================
 
 The pins are read from the abstract of ``make handoff`` and the strap layers
-below them from ``build/flow/5_final.def``, both of the release run. Widths
-and pitches are set in ``flow/settings.tcl``.
+below them from ``build/flow/5_final.def``, both of the closure run's
+database. Widths and pitches are set in ``flow/settings.tcl``.
 
 ======== ========== ========== ======================== =================================
 Layer    Direction  Width (um) Pitch per net (um)       First VDD and VSS centres (um)
@@ -212,15 +265,20 @@ M1, M2   horizontal 0.018      0.54 (every row)         y 1.08 and 0.81
 M5       vertical   0.12       2.16                     x 3.16 and 2.08
 M6       horizontal 0.288      4.32                     y 4.47 and 2.31
 M7       vertical   0.544      5.4                      x 6.48 and 3.78
-M8       horizontal 1.6        10.8                     y 11.61 and 6.21
+M8       horizontal 1.6        5.4                      y 6.21 and 3.51
 M9       vertical   1.6        10.8                     x 11.88 and 6.48
 ======== ========== ========== ======================== =================================
 
-The static drop was computed in the release run's whole sign-off with ideal
+M8 carries 28 straps of each net, VDD from y = 6.21 to 152.01 and VSS from
+y = 3.51 to 149.31. Release 1.1 had them every 10.8 um, from y = 11.61 (VDD)
+and 6.21 (VSS).
+
+The static drop was computed in each grade's whole sign-off with ideal
 supplies at feed points on the M9 straps, which an estimated bump map gives
-(``[power]`` sources in ``signoff/mangabey_rop.toml``). Bumps stand in rows
-50 um apart, and each feeds its strap at two points 12 um apart. That makes
-17 VDD bumps with 34 feed points and 15 VSS bumps with 30.
+(``[power]`` sources in ``signoff/mangabey_rop.common.toml``, shared by both
+grades). Bumps stand in rows 50 um apart, and each feeds its strap at two
+points 12 um apart. That makes 17 VDD bumps with 34 feed points and 15 VSS
+bumps with 30.
 
 =================== =============================================== ==========================================
 Feed points (y, um) VDD bumps (x, um)                               VSS bumps (x, um)
@@ -230,79 +288,101 @@ Feed points (y, um) VDD bumps (x, um)                               VSS bumps (x
 114 and 126         11.88, 55.08, 98.28, 141.48, 184.68, 227.88     28.08, 71.28, 114.48, 157.68, 200.88
 =================== =============================================== ==========================================
 
-===== ================= =============== ======================= ==========================
-Rail  Drop in the block Budget per rail Left for the parent     Source
-===== ================= =============== ======================= ==========================
-VDD   2.39% (16.8 mV)   3%              0.61% (4.2 mV)          sign-off report, release run
-VSS   1.75% (12.2 mV)   3%              1.25% (8.8 mV)          sign-off report, release run
-===== ================= =============== ======================= ==========================
+The drops of the two levels add, and each rail may drop 3% (21.0 mV) from the
+bumps to the cells. The block's drop was computed with ideal supplies at its
+feed points, so the parent's grid, from the bumps to the block's M9 straps,
+may drop no more than what the table leaves. At 1.2 GHz the block is held to
+release 1.0's drop (2.67% on VDD, 1.99% on VSS), so that the parent keeps at
+least the share that release 1.0 left it, 0.33% on VDD and 1.01% on VSS.
+``make ir-share`` checks each rail of the 1.2 GHz report against those bounds,
+and it passed on the 1.2 GHz IR check of trial C1 (1.7193% on VDD, 1.7824% on
+VSS).
 
-The drops of the two levels add. The block's drop was computed with ideal
-supplies at its feed points, so the parent's grid, from the bumps to the
-block's M9 straps, may drop no more than what the table leaves of the 3% per
-rail. A change of the block's grid for more headroom is a later job. Both
-figures rest on the estimated bump map and move with the package's own.
+======== ===== ================= ======================= ========================================
+Grade    Rail  Drop in the block Left for the parent     Source
+======== ===== ================= ======================= ========================================
+1.06 GHz VDD   1.54% (10.8 mV)   1.46% (10.2 mV)         1.06 GHz sign-off report, closure run
+1.06 GHz VSS   1.59% (11.2 mV)   1.41% (9.8 mV)          1.06 GHz sign-off report, closure run
+1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)          1.2 GHz IR check, trial C1
+1.2 GHz  VSS   1.78% (12.5 mV)   1.22% (8.5 mV)          1.2 GHz IR check, trial C1
+======== ===== ================= ======================= ========================================
 
-==================================== ========== ==========================
-Power, stereo workload at TT         Value      Source
-==================================== ========== ==========================
-Block                                77.9 mW    sign-off report, release run
-SRAM macros                          58.9 mW    sign-off report, release run
-==================================== ========== ==========================
+At 1.2 GHz the parent keeps 0.95% more than release 1.0's share on VDD and
+0.21% more on VSS. The worst point of VDD is the tag macro of bank 6 in the
+south row and that of VSS the tag macro of bank 3 in the north row, at both
+grades. Every figure rests on the estimated bump map and moves with the
+package's own.
 
-The macro power is what their Liberty views and the limits state, so it is
-an estimate.
+================================== ========== ========== ==================================================
+Power, stereo workload at TT       1.06 GHz   1.2 GHz    Source
+================================== ========== ========== ==================================================
+Block                              78.1 mW    87.3 mW    sign-off report (1.06 GHz, closure run) and power
+                                                         check (1.2 GHz, trial C1)
+SRAM macros                        58.9 mW    65.9 mW    as above
+Logic                              19.1 mW    21.4 mW    the two rows above
+================================== ========== ========== ==================================================
+
+Each grade runs the same workload with ``clk`` at its own period. The macro
+power is what their Liberty views and the limits state, so it is an
+estimate. The 1.2 GHz limits scale the macros' power with the clock rate, to
+1.36 mW for a fakeram7_128x64 and 0.91 mW for a fakeram_32x46, against 1.2
+and 0.8 mW at 1.06 GHz.
 
 Clocks
 ------
 
 ``clk`` enters at the northeast corner, where the clock spine taps the slice.
-The pin drives one root buffer through about 3.5 fF of wire, and a trunk on M6
+The pin drives one root buffer through about 3.7 fF of wire, and a trunk on M6
 and M7 with double width and spacing runs from that buffer to a second one of
 the same size at the core centre. A balanced tree with one level of clock
 gate per register hangs below it, and the 24 macro clock pins are on the
 register tree. ``pclk`` enters on the north edge above the front end and
 passes 12 delay buffers at the pin, which bring its registers to within
-10 ps of the mean ``clk`` arrival at SS, because shift mode times the APB
+5 ps of the mean ``clk`` arrival at SS, because shift mode times the APB
 crossing as one domain.
 
 ===== ================= ===================== ===================== ===================== =====================
 Pin   Driver assumed    Load, SS / TT / FF    Slew rise/fall, SS    Slew rise/fall, TT    Slew rise/fall, FF
                         (fF)                  (ps)                  (ps)                  (ps)
 ===== ================= ===================== ===================== ===================== =====================
-clk   BUFx4_ASAP7_75t_R 5.3-5.9 / 5.5-6.1 /   32.1 / 29.0           21.5 / 19.5           15.9 / 14.8
-                        5.8-6.4
-pclk  BUFx4_ASAP7_75t_R 0.9-1.0 / 0.9-1.0 /   14.5 / 15.8           9.8 / 10.0            7.1 / 7.1
-                        1.0-1.1
+clk   BUFx4_ASAP7_75t_R 5.5-6.0 / 5.7-6.2 /   32.8 / 29.5           21.9 / 19.9           16.2 / 15.1
+                        6.0-6.5
+pclk  BUFx4_ASAP7_75t_R 0.8-0.9 / 0.8-1.0 /   14.3 / 15.7           9.6 / 10.0            7.1 / 7.0
+                        0.9-1.0
 ===== ================= ===================== ===================== ===================== =====================
 
 The driver is set in ``constraints/func.sdc``, ``constraints/shift.sdc`` and
-the limits of ``signoff/mangabey_rop.limits.toml``. Loads and slews are the
-timer's on the release run's final database, with ``constraints/func.sdc``
-and each corner's SPEF (``report_net`` and the slew at the port). The block
-was closed with these edges and with 30 ps of setup and 10 ps of hold
-uncertainty on each clock. A spine that delivers a slower edge, or more jitter than that
-uncertainty covers, needs the block's timing rerun with its own figures.
+the limits of both grades. Loads and slews are the timer's on the closure
+run's final database, with ``constraints/func.sdc`` and each corner's SPEF
+(``report_net`` and the slew at the port). The same session at SS on release
+1.1's database gave its figures again (5.3-5.9 fF and 32.1 / 29.0 ps on
+``clk``). The block was closed with these edges and with 30 ps of setup and
+10 ps of hold uncertainty on each clock. A spine that delivers a slower edge,
+or more jitter than that uncertainty covers, needs the block's timing rerun
+with its own figures.
 
 ====== ===== ======= ========= ========== ========= ========== ===================
 Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
                                                                the mean (ps)
 ====== ===== ======= ========= ========== ========= ========== ===================
-SS     clk   29,496  291.7     305.9      327.4     35.7       9.1
-SS     pclk  87      314.2     315.1      315.7     1.4        0.9
-TT     clk   29,496  230.8     240.5      255.3     24.5       6.1
-TT     pclk  87      228.7     229.4      230.0     1.4        0.7
-FF     clk   29,496  197.9     206.0      216.9     19.0       5.0
-FF     pclk  87      178.9     179.5      180.2     1.3        0.7
+SS     clk   29,496  283.6     293.0      315.0     31.4       7.8
+SS     pclk  87      297.0     297.7      298.2     1.3        0.7
+TT     clk   29,496  222.6     230.3      245.3     22.7       7.0
+TT     pclk  87      215.8     216.6      217.1     1.4        0.9
+FF     clk   29,496  188.8     197.5      208.4     19.6       7.0
+FF     pclk  87      168.3     169.2      169.9     1.6        1.0
 ====== ===== ======= ========= ========== ========= ========== ===================
 
-The insertion delays are those of ``make clock-report`` on the release run,
-from the clock pin to the clock pins of the registers and macros, with each
-corner's SPEF. They carry the late derate of 1.05 from
-``constraints/func.sdc``. The same report at TT from a copy of the SDC
-without the derate lines gives 219.8, 229.0 and 243.1 ps (minimum, mean and
-maximum) for ``clk``. The mean is the figure to balance against at the spine,
-since the port budgets count from it.
+The insertion delays are those of ``make clock-report`` on the closure run's
+database, from the clock pin to the clock pins of the registers and macros,
+with each corner's SPEF. They do not depend on the grade. They carry the late
+derate of 1.05 from ``constraints/func.sdc``. The same report at TT from a
+copy of the SDC without the derate lines gives 212.0, 219.3 and 233.6 ps
+(minimum, mean and maximum) for ``clk``. The mean is the figure to balance
+against at the spine, since the port budgets count from it. The 1.06 GHz
+sign-off report of the closure run gives 274.2 ps of mean ``clk`` arrival at
+SS, 23.2 ps of skew, and port registers at most 13.3 ps from the mean in the
+worst mode.
 
 In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
 (Mangabey-ROP interface, section Ports). In shift mode both clocks come from
@@ -313,8 +393,8 @@ edge. Hold in shift mode closed with these margins.
 ========================== ====== ========== ==============================================
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
-Whole sign-off run         FF     +6.3       sign-off report, release run
-Flow's timer               FF     +6.7       ``make handoff-check``, release run
+Sign-off, both grades      FF     +3.8       as in the table under Release 1.2
+Flow's timer               FF     +5.7       ``make handoff-check``, closure run's database
 ========================== ====== ========== ==============================================
 
 Resets
@@ -322,9 +402,9 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous at their pins, and each enters
 every domain that it resets through a two-flop reset synchronizer. In the
-functional mode the path from each pin to its synchronizers is held to 943 ps
-with no hold check, so the parent may assert and release either reset at any
-time and in any relation to the clocks.
+functional mode the path from each pin to its synchronizers is held to one
+``clk`` period with no hold check, so the parent may assert and release
+either reset at any time and in any relation to the clocks.
 
 ======== ===================================== ============================ ======================================
 Pin      Domain                                Synchronizer                 Clock of the synchronizer
@@ -347,7 +427,7 @@ Scan
 
 Every flop is a scan flop (SDFH), swapped in after the floorplan and stitched
 by location after global placement into 32 chains, each within one clock
-domain.
+domain. The chain lengths are those of release 1.1.
 
 ====== ===== ================ ==============================================
 Flops  Clock Data at scan_out Chains
@@ -367,10 +447,11 @@ last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
 
 ``scan_en`` drives the SE pin of every flop and of every clock gate through a
 buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,918 loads, by
-the placement log), so every gate is open while ``scan_en`` is high.
-``test_mode`` reaches only the bypasses of the three reset synchronizers.
-Only the shift mode is constrained for test. Capture, with ``test_mode`` high
-and ``scan_en`` low, has no SDC of its own and has not been timed.
+the closure run's placement log), so every gate is open while ``scan_en`` is
+high. ``test_mode`` reaches only the bypasses of the three reset
+synchronizers. Only the shift mode is constrained for test. Capture, with
+``test_mode`` high and ``scan_en`` low, has no SDC of its own and has not been
+timed.
 
 ============================================ ============================================= ====================================
 Check                                        Result                                        Command
@@ -380,14 +461,15 @@ Chain structure in the routed netlist        32 chains, 29,559 flops, longest 95
 Shift simulation of the routed netlist       32 of 32 chains flush in 1,079 shifts, PASS   ``make check-scan-shift``
 ============================================ ============================================= ====================================
 
-Both checks ran on the release run.
+Both checks ran on the closure run's database.
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/views``. On the release run it started from the final database and
-ran no earlier stage.
+``build/views``. The views described here were written from the closure
+run's database with make told not to remake the final stage
+(``-o build/flow/5_final.odb``), so no earlier stage ran.
 
 The same layout is signed off at two speed grades, 1.06 GHz (``clk`` at
 943 ps) and 1.2 GHz (833 ps). Each grade is named by its sign-off
@@ -429,7 +511,9 @@ One set of timing models serves both grades. It is written at the 1.06 GHz
 period, and the core period reaches only the minimum period of ``clk``,
 which changed by 0.12 fs when the SS model of release 1.1's database was
 written at 833 instead of 943 ps. The model was otherwise the same byte for
-byte (run record Hand-off views of both speed grades).
+byte (run record Hand-off views of both speed grades). In release 1.2's SS
+model the minimum period of ``clk`` is 792.5 ps, under both grades' periods,
+where release 1.1's was 870.1 ps.
 
 Each corner's timing model is written in a session of its own, with only that
 corner's libraries loaded. With several corners loaded the fast view would
@@ -446,7 +530,7 @@ which the functional mode holds constant, and the hold side of ``rst_n`` and
 ``presetn``, which is a false path there. One extraction with one rule file
 serves all three corners, so the three SPEF files are identical and the
 corners differ in their cells only. This content was read from the views of
-the release run.
+the closure run's database.
 
 The abstract holds ``VDD`` as ``USE POWER`` and ``VSS`` as ``USE GROUND``,
 each with one port shape on every one of its 21 M9 straps. It obstructs M1 to
@@ -458,8 +542,8 @@ supply pin's layer, shape count, direction, width, pitch and first strap
 edge, and the obstructions. The rule fails if a supply pin is missing, has
 the wrong use or has no shape, if a signal pin has no shape or lies away from
 the boundary, or if the signal pins and the ports of the delivered netlist
-differ. In the release run every one of the 645 ports has a pin. The strap
-positions are given under Power.
+differ. On the closure run's database every one of the 645 ports has a pin.
+The strap positions are given under Power.
 
 ``checksums.txt`` lists each view with its size in bytes and its SHA-256. It
 is written last, so a folder without it is incomplete. The three SPEF files
@@ -486,14 +570,15 @@ output ``-min``      budget - arrival         late, FF
 ==================== ======================== ==========================
 
 Setup binds at SS and hold at FF, so each side of a port delay is taken from
-that corner. In the functional mode of the release run, for example, the
-380 ps input budget of ``quad_valid`` becomes 684.700 ps (``-max``) and
-178.703 ps (``-min``), and the 380 ps output budget of ``quad_ready`` becomes
-118.205 ps (``-max``).
+that corner. In the functional mode of the closure run's database, for
+example, the 380 ps input budget of ``quad_valid`` becomes 673.622 ps
+(``-max``) and 168.661 ps (``-min``), and the 380 ps output budget of
+``quad_ready`` becomes 125.483 ps (``-max``), at both grades.
 
-The functional SDC files of the two grades differ in the ``clk`` period and
-in the half-period budgets of the 31 ``clk`` scan inputs and outputs. The
-rest of each file is the same.
+The functional SDC files of the two grades differ in the ``clk`` period, in
+the half-period budgets of the 31 ``clk`` scan inputs and outputs, and in the
+one-period maximum delays of the APB crossing and the resets. The rest of
+each file is the same.
 
 ``make handoff-check`` reads each hand-off SDC of each grade alone, with
 nothing sourced and no ``CORE_PERIOD_PS`` set, in a fresh session of the
@@ -503,37 +588,54 @@ check fails if a gated figure, the ``clk`` period among them, differs by more
 than 1 ps, if any grade's file is missing or if the timer warns while reading
 a hand-off SDC. ``make handoff-check-fault`` gives it a 1.06 GHz functional
 SDC whose ``clk`` period is edited to 833 ps and must see it fail on setup at
-SS. The release run wrote and checked the 1.06 GHz files only, and the table
-gives its figures. It passed.
+SS. On the closure run's database the check passed for both grades and for
+the pins::
 
-====== ====================== ====== ========== ========= ========== =====
-Mode   Worst slack            Corner Committed  Hand-off  Difference Gated
-                                     (ps)       (ps)      (ps)
-====== ====================== ====== ========== ========= ========== =====
-func   setup                  SS     +72.880    +72.880   0.000      yes
-func   hold                   FF     +6.722     +6.722    0.000      yes
-func   setup from inputs      SS     +134.742   +134.743  +0.001     yes
-func   hold from inputs       FF     +7.257     +7.257    0.000      yes
-func   setup to outputs       SS     +130.732   +117.852  -12.880    no
-func   hold to outputs        FF     +43.087    +34.196   -8.891     no
-shift  setup                  SS     +5275.281  +5275.281 0.000      yes
-shift  hold                   FF     +6.722     +6.722    0.000      yes
-shift  setup from inputs      SS     +5275.281  +5275.282 +0.001     yes
-shift  hold from inputs       FF     +7.257     +7.257    0.000      yes
-shift  setup to outputs       SS     +5499.889  +5487.009 -12.880    no
-shift  hold to outputs        FF     +43.087    +34.196   -8.891     no
-====== ====================== ====== ========== ========= ========== =====
+  mangabey_rop (clk 943.000 ps): PASS
+  mangabey_rop_1200 (clk 833.000 ps): PASS
+  compare_slack: PASS (tolerance 1 ps)
+  PASS pins: 645 signal pins in build/views/mangabey_rop_pins.txt, 645 in flow/pins_1_0.csv, 0 differ
+
+The shift rows are the same at both grades.
+
+====== ======== ===================== ====== ========== ========= ========== =====
+Mode   Grade    Worst slack           Corner Committed  Hand-off  Difference Gated
+                                             (ps)       (ps)      (ps)
+====== ======== ===================== ====== ========== ========= ========== =====
+func   1.06 GHz setup                 SS     +132.435   +132.435  0.000      yes
+func   1.06 GHz hold                  FF     +5.731     +5.731    0.000      yes
+func   1.06 GHz setup from inputs     SS     +132.435   +132.435  0.000      yes
+func   1.06 GHz hold from inputs      FF     +6.101     +6.101    0.000      yes
+func   1.06 GHz setup to outputs      SS     +204.351   +187.335  -17.016    no
+func   1.06 GHz hold to outputs       FF     +48.164    +36.721   -11.443    no
+func   1.2 GHz  setup                 SS     +40.545    +40.545   0.000      yes
+func   1.2 GHz  hold                  FF     +5.731     +5.731    0.000      yes
+func   1.2 GHz  setup from inputs     SS     +51.152    +51.153   +0.001     yes
+func   1.2 GHz  hold from inputs      FF     +6.101     +6.101    0.000      yes
+func   1.2 GHz  setup to outputs      SS     +94.351    +77.335   -17.016    no
+func   1.2 GHz  hold to outputs       FF     +48.164    +36.721   -11.443    no
+shift  both     setup                 SS     +5283.856  +5283.856 0.000      yes
+shift  both     hold                  FF     +5.731     +5.731    0.000      yes
+shift  both     setup from inputs     SS     +5283.855  +5283.855 0.000      yes
+shift  both     hold from inputs      FF     +6.101     +6.101    0.000      yes
+shift  both     setup to outputs      SS     +5507.593  +5490.577 -17.016    no
+shift  both     hold to outputs       FF     +48.164    +36.721   -11.443    no
+====== ======== ===================== ====== ========== ========= ========== =====
 
 The difference of 0.001 ps comes from writing the delays to 1 fs. Paths to
 outputs cannot agree. Against a reference pin the timer credits the clock
 path that the launching register shares with the reference register, and a
 delay against the ideal clock edge carries no such credit. The hand-off SDC
-is therefore 8.9 to 12.9 ps tighter than the committed constraints on
+is therefore 11.4 to 17.0 ps tighter than the committed constraints on
 output paths. It was compared for setup at SS and hold at FF only. A hold run
 at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
 arrivals. The written SDC carries none of the committed comments, so the
 reasons for the case analysis, the derates and the exceptions stand only in
 the committed constraints.
+
+With its own SPEF the flow's timer reads setup 8.8 ps under sign-off at
+1.2 GHz (+40.5 against +49.3 ps) and hold at FF 1.9 ps over sign-off (+5.7
+against +3.8 ps).
 
 Estimates
 ~~~~~~~~~
@@ -546,7 +648,8 @@ Figure                                             Rests on
 Timing of every path through the macros, in the    typical-only SRAM Liberty views with a 10% derate
 views and in sign-off
 IR drop and the parent's share                     estimated bump map
-Power                                              macro power from the Liberty views and the limits
+Power                                              macro power from the Liberty views and the limits,
+                                                   scaled with the clock rate at 1.2 GHz
 Wire delay at SS and FF                            one RC extraction for every corner
 ================================================== ===================================================
 
@@ -566,32 +669,38 @@ installed kit. It fails on any cell off the list and on an SLVT share above
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
-``build/views/mangabey_rop.v`` 74,403  3,172  4,190  24     4,804    0        5.12%       PASS
-``build/flow/5_final.v``       74,403  3,172  4,190  24     4,804    0        5.12%       PASS
+``build/views/mangabey_rop.v`` 71,829  4,159  3,451  24     4,804    0        4.34%       PASS
+``build/flow/5_final.v``       71,829  4,159  3,451  24     4,804    0        4.34%       PASS
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 
-Both rows are from the release run, in which the two netlists are the same
-byte for byte.
+Both rows are from the closure run's database, in which the two netlists are
+the same byte for byte.
 
 Open items
 ----------
 
-- Release 1.1's netlist holds 61,338 standard cells and 24 macros, against
-  the first estimate of about 50,000 instances (release 1.0's held 72,989).
-  Mangabey-ROP plan, section Cell count, gives the count by unit for both.
+- Release 1.2's netlist holds 61,837 standard cells and 24 macros, against
+  the first estimate of about 50,000 instances (release 1.1's held 61,338).
+  Mangabey-ROP plan, section Cell count, gives the count by unit for
+  releases 1.0 and 1.1.
+- The worst hold endpoint at FF is a line macro's address input
+  (``g_bank[1].u_bank.u_tile_store.u_line_lo.u_macro/addr_in[5]``) at
+  +3.8 ps in sign-off at both grades. The flow's timer, which the ECO uses,
+  read +5.7 ps as the worst hold and found no endpoint under the ECO's 5 ps
+  margin.
 - A bank takes one merged eviction every two cycles, but only 345 full-line
   evictions per 1,000 cycles while its tiles drain (bench run test=merge of
-  the release run).
-  Mangabey-ROP plan, section Tile store, gives this cadence and its cause.
-  The block meets its workload target with 934 quads per 1,000 cycles (bench
-  run test=workload of the release run).
+  the closure run). Mangabey-ROP plan, section Tile store, gives this cadence
+  and its cause. The block meets its workload target with 934 quads per
+  1,000 cycles (bench run test=workload of the closure run).
 - Timing and power through the SRAM macros rest on typical-only views. The IR
-  drop rests on an estimated bump map and leaves the parent 0.61% on VDD.
+  drop rests on an estimated bump map and leaves the parent 1.28% on VDD and
+  1.22% on VSS at 1.2 GHz.
 - Capture (``test_mode`` high, ``scan_en`` low) is not a specified mode. It
   has no constraints and has not been timed.
 - The abstract obstructs M1 to M9 over the whole outline, so the parent
   routes no signal across the block.
-- The hand-off SDC is 8.9 to 12.9 ps tighter than the committed constraints
+- The hand-off SDC is 11.4 to 17.0 ps tighter than the committed constraints
   on output paths, because a delay against the ideal clock edge gets no
   reconvergence credit against a reference register.
 - The Liberty views hold no power and no shift-mode arcs, and the three SPEF
@@ -599,4 +708,4 @@ Open items
 - The SRAM macros are empty cells in the GDS, because the kit ships no layout
   for them.
 - The RTL check proves all but 36 of 90,670 compare points, and those rest on
-  random cycles (sign-off report of the release run).
+  random cycles (1.06 GHz sign-off report of the closure run).
