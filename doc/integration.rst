@@ -12,16 +12,15 @@ Neither is repeated here.
 
 Figures come from the closure run of release 1.2 (commit f4c3d1b). It built
 every stage from a clean clone to GDS with ``make signoff RECORD=1``, with the
-layout closed at 833 ps, and its whole sign-off at 1.06 GHz ended SIGNOFF
-PASS. Figures that only the sign-off command gives come from that report. For
-the 1.2 GHz grade they come from the sign-off command's slack, electrical,
-power and IR checks under the 1.2 GHz configuration (``--only``) on trial
-C1's build of the same commit (run record Layout trials at 833 ps), whose
-final DEF is the closure run's byte for byte. The project's make rules and
-the flow's timer were run on that same copy of the database, with make told
-not to remake the final stage. Each table names its source. Release 1.2 is
-built from commit RELEASE_COMMIT, and its release run rebuilds the same
-database.
+layout closed at 833 ps, and its whole sign-off ended SIGNOFF PASS under both
+grades' configurations. Figures that only the sign-off command gives come
+from those reports, which give the same setup, hold, power and IR figures as
+the ``--only`` runs on trial C1's build of the same commit (run record
+Layout trials at 833 ps), whose final DEF is the closure run's byte for
+byte. The project's make rules and the flow's timer were run on that copy of
+the database, with make told not to remake the final stage. Each table names
+its source. The README's Releases table names release 1.2's commit, whose
+release run rebuilds the same database.
 
 Release 1.2 replaces release 1.1 (commit 5e48217), whose figures in these
 notes come from its release run (run record Release 1.1). Release 1.0's
@@ -30,13 +29,12 @@ release run rebuilt figure for figure.
 
 .. figure:: images/layout.png
 
-   Release 1.1's layout, drawn by ``make doc-picture`` from the final
-   database of its release run. Release 1.2 has the same outline, macros,
-   pins and clock entry, with its cells placed from another seed. Each
-   colour is the closed area of one unit's named cells, and the rest of the
-   logic is dark grey. The macros are numbered by bank. Pins are drawn as
-   ticks outside their edge, and the white line runs from the ``clk`` pin to
-   the root buffer and along the trunk to the core centre.
+   Release 1.2's layout, drawn by ``make doc-picture`` from the final
+   database of trial C1, which equals the closure run's byte for byte. Each colour is the closed area of one
+   unit's named cells, and the rest of the logic is dark grey. The macros
+   are numbered by bank. Pins are drawn as ticks outside their edge, and
+   the white line runs from the ``clk`` pin to the root buffer and along the
+   trunk to the core centre.
 
 Release 1.2
 -----------

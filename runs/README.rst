@@ -298,3 +298,13 @@ Each run's record is the file named in the first column.
      - 0
      -
      - 87.3 mW and 1.72% / 1.78% at 1.2 GHz, 78.1 mW and 1.54% / 1.59% at 1.06 GHz; went to the closure run
+   * - signoff_1_2_closure.rst
+     - Closure run of release 1.2 (commit f4c3d1b): ``make signoff RECORD=1``, both grades
+     - Sign-off, both configurations
+     - +132.8 and +49.3 (sign-off, 943 and 833 ps)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 14,981
+     - SIGNOFF PASS under both configurations and every project check; 78.1 and 87.3 mW, drop 1.54% / 1.59% and 1.72% / 1.78%
