@@ -308,3 +308,13 @@ Each run's record is the file named in the first column.
      - 0
      - 14,981
      - SIGNOFF PASS under both configurations and every project check; 78.1 and 87.3 mW, drop 1.54% / 1.59% and 1.72% / 1.78%
+   * - release_1_2_compare.rst
+     - Release 1.1 against release 1.2: cells, SLVT, timing per mode and corner, clocks, power and drop at both grades, hold buffers by class
+     - Comparison of records
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1.2 at 833 ps +49.3 ps where 1.1 had -29.9; drop at 1.2 GHz 1.72% / 1.78% against 2.68% / 1.95%; 11,908 hold buffers against 14,543
