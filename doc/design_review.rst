@@ -163,7 +163,7 @@ no RTL review followed.
      - high
      - At 1.2 GHz the block's static drop rises with its power and takes the share of the supply that the integration notes leave the parent (release 1.1's database measured 2.68% on VDD at 833 ps).
      - The 1.2 GHz configuration bounds the worst rail at 2.67% and ``make ir-share`` holds VDD to 2.67% and VSS to 1.99%. M8, which carries no signals, has straps every 5.4 um in place of 10.8 um. The bump map and the M9 straps are unchanged.
-     - The 1.2 GHz configuration's IR check and ``make ir-share`` in ``make signoff``; run record "Power grid at 1.2 GHz"
+     - The 1.2 GHz configuration's IR check and ``make ir-share`` in ``make signoff``; run record "Static drop at the 1.2 GHz grade"
    * - S3
      - medium
      - The locked SRAM power for IR analysis (1.2 and 0.8 mW) is the 943 ps figure, so power and drop would read low at 833 ps.

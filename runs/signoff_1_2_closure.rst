@@ -90,8 +90,8 @@ Hold buffers by class
 ---------------------
 
 ``scripts/hold_buffers.py`` on the stages of trial C1, whose final DEF is
-the closure run's, against release 1.1's (run record "Hold buffers by
-endpoint class"):
+the closure run's, against release 1.1's (run record "Hold buffers and
+the APB crossing (release 1.1)"):
 
 =============================== ====== ====== ========= ====== ======
 Stage, buffers added            Macro  Scan   Crossing  Other  Total

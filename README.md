@@ -98,8 +98,9 @@ second. Release 1.1's release run gave the figures in brackets, at
 
 ## Open items
 
-- Release 1.1 meets its power goal in the macros alone. Logic takes 19.0 mW,
-  as in release 1.0, so the 10% cut in logic power from which the goal was
+- Release 1.1's power goal (84.5 mW at 1.06 GHz) is met in the macros
+  alone, and release 1.2 keeps it at 78.1 mW. Logic took 19.0 mW in 1.1, as
+  in release 1.0, so the 10% cut in logic power from which the goal was
   derived was not made; the queues' registers and gates burn about as much
   as before, because under the workload both forms write each entry about
   once (`runs/queue_storage.rst`). The macros' saving rests on their
