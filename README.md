@@ -143,7 +143,7 @@ second. Release 1.1's release run gave the figures in brackets, at
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
-| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks; about 23 minutes |
+| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks; 1,299 s in a dry run of commit f09b79b with an empty home folder, against about 2,000 s for release 1.1's steps |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
