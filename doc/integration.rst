@@ -19,8 +19,9 @@ the ``--only`` runs on trial C1's build of the same commit (run record
 Layout trials at 833 ps), whose final DEF is the closure run's byte for
 byte. The project's make rules and the flow's timer were run on that copy of
 the database, with make told not to remake the final stage. Each table names
-its source. The README's Releases table names release 1.2's commit, whose
-release run rebuilds the same database.
+its source. Release 1.2 is commit f09b79b, whose release run
+(``make signoff RELEASE=1``, SIGNOFF PASS under the release bars at both
+grades) rebuilt the same database byte for byte (run record Release 1.2).
 
 Release 1.2 replaces release 1.1 (commit 5e48217), whose figures in these
 notes come from its release run (run record Release 1.1). Release 1.0's

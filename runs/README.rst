@@ -318,3 +318,23 @@ Each run's record is the file named in the first column.
      -
      -
      - 1.2 at 833 ps +49.3 ps where 1.1 had -29.9; drop at 1.2 GHz 1.72% / 1.78% against 2.68% / 1.95%; 11,908 hold buffers against 14,543
+   * - release_1_2.rst
+     - Release run of release 1.2 (commit f09b79b): ``make signoff RELEASE=1``, both grades
+     - Sign-off, both configurations, release bars
+     - +132.8 and +49.3 (sign-off, 943 and 833 ps)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 14,981
+     - SIGNOFF PASS, 29 passed, under both configurations; database equal to the closure run's byte for byte; every project check and ``make handoff-check`` passed
+   * - drc_seeds.rst
+     - DRC seeds 1 to 4 on release 1.2's database
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 74 windows and 0 violations each; five draws cover 227 of 368 windows

@@ -130,3 +130,29 @@ Seed    Windows Violations   Stock      Stock rules with markers
 
 The five draws cover 220 of the 368 windows (``scripts/drc_windows.py``), so
 148 windows of release 1.1 have had no DRC.
+
+Release 1.2
+-----------
+
+Release 1.2 has a new placement and M8 straps at half their former pitch,
+so the draws were made again on trial C1's database, which the closure run
+(commit f4c3d1b) and the release run (commit f09b79b) rebuilt byte for byte.
+Seed 0 is the release run's own draw, which both grades' configurations
+take, and seeds 1 to 4 ran with ``signoff run signoff/mangabey_rop.toml
+--only drc --seed N -j 2``, up to two at a time, 46 to 54 minutes each.
+
+======= ======= ============ ========== ==================================
+Seed    Windows Violations   Stock      Stock rules with markers
+                             markers
+======= ======= ============ ========== ==================================
+0       74      0            146,043    13
+1       74      0            148,287    14
+2       74      0            146,033    14
+3       74      0            147,901    13
+4       74      0            147,344    14
+======= ======= ============ ========== ==================================
+
+The five draws cover 227 of the 368 windows (``scripts/drc_windows.py``), so
+141 windows of release 1.2 have had no DRC. The stock markers lie in the
+cells' own layers, as before. Their count is about 30% above release 1.1's
+draws, and which windows or rules carry the rise was not examined.

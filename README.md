@@ -28,9 +28,10 @@ tags, so the commit is the reference.
 | --- | --- | --- |
 | 1.0 | 3ebbf83 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_0.rst`); replaced by 1.1 |
 | 1.1 | 5e48217 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_1.rst`); replaced by 1.2 |
-| 1.2 | to be named by its release run | Closure run of f4c3d1b: `SIGNOFF PASS` under both grades' configurations (`runs/signoff_1_2_closure.rst`); release run to follow |
+| 1.2 | f09b79b | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_2.rst`) |
 
-To rebuild release 1.2, clone the repository beside the locked files,
+Release 1.2 is the current release, and its views are the ones to
+integrate. To rebuild release 1.2, clone the repository beside the locked files,
 check out its commit, make `build/` a link to an empty folder under
 `/var/cache`, and run `make signoff RELEASE=1`. That runs the sign-off
 command under both grades' configurations, and the lock check compares the
@@ -66,9 +67,9 @@ sets release 1.2's figures beside 1.1's.
 ## Targets
 
 Both grades are measured on one database. Figures are from release 1.2's
-closure run (commit f4c3d1b): the whole sign-off run of each grade's
-configuration unless the last column names a project check of the same
-run. Where a limit differs between the grades, the 1.2 GHz one is given
+release run (commit f09b79b), which rebuilt the closure run's database byte
+for byte: the whole sign-off run of each grade's configuration unless the
+last column names a project check of the same run. Where a limit differs between the grades, the 1.2 GHz one is given
 second. Release 1.1's release run gave the figures in brackets, at
 1.06 GHz.
 
@@ -92,7 +93,7 @@ second. Release 1.1's release run gave the figures in brackets, at
 | Coverage, lines and branches | >= 90% | 100% and 100% | 100% and 100% | sign-off |
 | Mutants caught, all and control | >= 85%, 70% | 100% and 100%: 30 of 30 and 20 of 20 | 100% and 100%: 30 of 30 and 20 of 20 | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | same database | `make checks` |
-| Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 (trial C1's database, the same) | same database | `make handoff-check` |
+| Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | same database | `make handoff-check` after the release run |
 | Synthesized cells (release 1.1 goal) | <= 62,000 | 61,837 (61,338) | no goal | sign-off |
 | Power, stereo workload at TT | <= 84.5 mW (release 1.1 goal); none at 1.2 GHz | 78.1 mW, 58.9 mW of it in the macros (77.9, 58.9) | 87.3 mW, 65.9 mW in the macros | sign-off |
 
@@ -128,7 +129,9 @@ second. Release 1.1's release run gave the figures in brackets, at
 - The RTL check proves all but 36 of 90,670 compare points. Those rest on
   20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows in each
-  whole run. Both grades' runs draw the same 74, and seed 1 on the same database drew 74 more: 124 of the 368 windows, all without a violation. 244 windows of release 1.2 have had no DRC.
+  whole run, and both grades' runs draw the same 74. Five draws on release
+  1.2's database (the release run's and seeds 1 to 4) cover 227 of the 368
+  windows, all without a violation, and 141 windows have had no DRC.
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The bench program exits 0 even after BENCH FAIL, so every make target that
