@@ -16,7 +16,7 @@ come straight from flops, apart from ``scan_out`` in shift mode.
 ================== ===== ======= ======================================================
 Port               Dir   Width   Function
 ================== ===== ======= ======================================================
-clk                in    1       core clock, 1.06 GHz (943 ps)
+clk                in    1       core clock, 1.06 GHz (943 ps) or 1.2 GHz (833 ps) by grade
 rst_n              in    1       core reset, active low, asynchronous at the pin
 pclk               in    1       APB clock, 200 MHz, asynchronous to clk
 presetn            in    1       APB reset, active low, asynchronous at the pin
