@@ -32,7 +32,7 @@ workload = "test=workload +period_ns=0.833"
 
 # The block's static drop at this grade stays within release 1.0's figures, which fixed
 # the parent's share in the integration notes: 2.67% on VDD (the worst rail, bound here)
-# and 1.99% on VSS (bound by the project's check 'make ir-1200').
+# and 1.99% on VSS (bound by the project's check 'make ir-share').
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.67
