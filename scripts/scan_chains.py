@@ -9,6 +9,8 @@ import netlist
 
 BUFFER = re.compile(r"^(BUFx|HB\dx|CKBUF)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINV)")
+CLOCK_GATE = re.compile(r"^ICGx")
+SCAN_FLOP = re.compile(r"^SDFH")
 
 
 def read_chains(path):
@@ -49,6 +51,7 @@ class Connectivity:
         self.drivers = {}
         self.instances = {}
         self.unknown_masters = set()
+        self.clock_roots = {}
 
         for left, right in module.assigns:
             if len(left) != len(right):
@@ -87,8 +90,8 @@ class Connectivity:
                 first, second = second, first
             self.parent[first] = second
 
-    def source(self, bit):
-        """Walk back through buffers and inverters; return the driver and the inversions."""
+    def source(self, bit, through_gates=False):
+        """Walk back through buffers, inverters and, if asked, clock gates; return driver and inversions."""
         inversions = 0
         for _ in range(10000):
             root = self.find(bit)
@@ -104,8 +107,25 @@ class Connectivity:
                     inversions += 1
                 bit = instance.pins["A"][0]
                 continue
+            if through_gates and CLOCK_GATE.match(base) and instance.pins.get("CLK"):
+                bit = instance.pins["CLK"][0]
+                continue
             return driver, inversions
         raise netlist.ParseError(f"loop of buffers behind {bit}")
+
+    def clock(self, instance):
+        """Name of the input port that clocks an instance, or a description of what else does."""
+        bits = instance.pins.get("CLK")
+        if not bits:
+            return "nothing"
+        root = self.find(bits[0])
+        if root not in self.clock_roots:
+            driver, _ = self.source(bits[0], through_gates=True)
+            if driver is not None and driver[0] == "port" and driver[1][1] is None:
+                self.clock_roots[root] = driver[1][0]
+            else:
+                self.clock_roots[root] = describe(driver)
+        return self.clock_roots[root]
 
 
 def describe(driver):
@@ -173,32 +193,9 @@ def same(driver, expected):
     return False
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--chains", required=True, help="chain list, flops in shift order")
-    parser.add_argument("--models", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--count", type=int, default=32)
-    parser.add_argument("--top")
-    parser.add_argument("--out", required=True, help="table of length and polarity per chain")
-    args = parser.parse_args()
-
-    try:
-        chains = read_chains(args.chains)
-        directions = netlist.cell_directions(args.models)
-        modules = netlist.read_netlist(args.netlist)
-        top = netlist.find_top(modules, args.top)
-        if any(instance.master in modules for instance in top.instances):
-            raise netlist.ParseError("hierarchical netlist: flatten it first")
-        connect = Connectivity(top, directions)
-    except (netlist.ParseError, OSError, UnicodeDecodeError) as error:
-        print(f"scan_chains: cannot read the inputs: {error}")
-        print("scan_chains: FAIL")
-        return 1
-
+def check_listed(connect, chains, args):
+    """Follow the listed chains through the netlist and write the length and polarity table."""
     errors = []
-    if connect.unknown_masters:
-        errors.append(f"cells without a model: {', '.join(sorted(connect.unknown_masters)[:5])}")
     extra = sorted(set(chains) - set(range(args.count)))
     if extra:
         errors.append(f"chains outside 0 to {args.count - 1}: {extra}")
@@ -226,7 +223,185 @@ def main():
             handle.write("%d %d %d\n" % row)
     print(f"{len(rows)} chains, {sum(row[1] for row in rows)} flops, "
           f"longest {max((row[1] for row in rows), default=0)}")
+    return errors
 
+
+def trace_back(connect, index):
+    """Flops of a chain in shift order, traced from scan_out back to scan_in, and any breaks."""
+    bits = [bit for bit in connect.module.bits("scan_out") if bit[1] == index]
+    if not bits:
+        return [], [f"chain {index}: no scan_out[{index}] port"]
+    driver, _ = connect.source(bits[0])
+    if driver is None or driver[0] != "cell" or not driver[1].master.startswith("AND2x"):
+        return [], [f"chain {index}: scan_out[{index}] comes from {describe(driver)}, not an AND gate"]
+
+    gate = driver[1]
+    inputs = [connect.source(gate.pins[pin][0])[0] for pin in ("A", "B") if gate.pins.get(pin)]
+    enable = ("port", ("scan_en", None))
+    data = [item for item in inputs if not same(item, enable)]
+    if len(inputs) != 2 or len(data) != 1:
+        return [], [f"chain {index}: scan_out gate {gate.name} is not an AND of the chain and scan_en"]
+
+    flops = []
+    seen = set()
+    driver = data[0]
+    after = f"scan_out gate {gate.name}"
+    while not same(driver, ("port", ("scan_in", index))):
+        if driver is None or driver[0] != "cell" or not SCAN_FLOP.match(driver[1].master) \
+                or driver[2] != "QN":
+            return flops[::-1], [f"chain {index}: {after} is fed from {describe(driver)}, "
+                                 f"not a scan flop or scan_in[{index}]"]
+        flop = driver[1]
+        if flop.name in seen:
+            return flops[::-1], [f"chain {index}: loop through {flop.name}"]
+        seen.add(flop.name)
+        flops.append(flop)
+        if not flop.pins.get("SI"):
+            return flops[::-1], [f"chain {index}: {flop.name} has no SI connection"]
+        driver, _ = connect.source(flop.pins["SI"][0])
+        after = f"SI of {flop.name}"
+    return flops[::-1], []
+
+
+def first_stage(name, registers):
+    return any(re.search(rf"(^|\.){re.escape(register)}(\[|\$|$)", name) for register in registers)
+
+
+def listed(errors, lines, limit=20):
+    errors += lines[:limit]
+    if len(lines) > limit:
+        errors.append(f"... and {len(lines) - limit} more like it")
+
+
+def check_traced(connect, args):
+    """Trace every chain from the netlist alone, then hold it to the rules and to any listing."""
+    errors = []
+    for port in ("scan_in", "scan_out"):
+        width = len(connect.module.bits(port)) if port in connect.module.directions else 0
+        if width != args.count:
+            errors.append(f"{port} is {width} bits wide, not {args.count}")
+
+    chains = {}
+    owner = {}
+    broken = set()
+    for index in range(args.count):
+        flops, chain_errors = trace_back(connect, index)
+        errors += chain_errors
+        if chain_errors:
+            broken.add(index)
+        chains[index] = flops
+        for flop in flops:
+            if flop.name in owner:
+                errors.append(f"{flop.name} is on chain {owner[flop.name]} and chain {index}")
+            owner.setdefault(flop.name, index)
+
+    # flops the trace never reached
+    scan_flops = [instance for instance in connect.module.instances if SCAN_FLOP.match(instance.master)]
+    missing = []
+    for flop in scan_flops:
+        if flop.name not in owner:
+            feed = describe(connect.source(flop.pins["SI"][0])[0]) if flop.pins.get("SI") else "nothing"
+            missing.append(f"{flop.name} is on no chain (its SI comes from {feed})")
+    listed(errors, missing)
+
+    total = sum(len(flops) for flops in chains.values())
+    if len(scan_flops) != args.flops:
+        errors.append(f"the netlist holds {len(scan_flops)} scan flops, not {args.flops}")
+    if total != args.flops:
+        errors.append(f"the chains hold {total} flops, not {args.flops}")
+
+    # length, balance, clock and last flop of each chain
+    rows = []
+    wrong_clock = []
+    for index, flops in chains.items():
+        wanted = "pclk" if index == args.pclk_chain else "clk"
+        clocks = [connect.clock(flop) for flop in flops]
+        wrong_clock += [f"chain {index}: {flop.name} is clocked from {clock}, not {wanted}"
+                        for flop, clock in zip(flops, clocks) if clock != wanted]
+        if len(flops) > args.max_length:
+            errors.append(f"chain {index} holds {len(flops)} flops, more than {args.max_length}")
+        if not flops:
+            if index not in broken:
+                errors.append(f"chain {index} holds no flop")
+        elif first_stage(flops[-1].name, args.first_stages):
+            errors.append(f"chain {index} ends on the synchronizer first stage {flops[-1].name}")
+        kinds = sorted(set(clocks))
+        rows.append((index, kinds[0] if len(kinds) == 1 else "mixed", len(flops),
+                     flops[0].name if flops else "-", flops[-1].name if flops else "-"))
+    listed(errors, wrong_clock)
+
+    pclk_flops = sum(1 for flop in scan_flops if connect.clock(flop) == "pclk")
+    lengths = [len(flops) for index, flops in chains.items() if index != args.pclk_chain]
+    if lengths and max(lengths) - min(lengths) > args.tolerance:
+        errors.append(f"clk chains run from {min(lengths)} to {max(lengths)} flops, "
+                      f"more than {args.tolerance} apart")
+
+    if args.chains:
+        listing = read_chains(args.chains)
+        extra = sorted(set(listing) - set(chains))
+        if extra:
+            errors.append(f"{args.chains} lists chains outside 0 to {args.count - 1}: {extra}")
+        for index, flops in chains.items():
+            names = [flop.name for flop in flops]
+            expected = listing.get(index, [])
+            if names == expected:
+                continue
+            position = next((k for k, pair in enumerate(zip(names, expected)) if pair[0] != pair[1]),
+                            min(len(names), len(expected)))
+            found = names[position] if position < len(names) else "the end"
+            wanted = expected[position] if position < len(expected) else "the end"
+            errors.append(f"chain {index} departs from {args.chains} at flop {position}: "
+                          f"{found} in the netlist, {wanted} listed")
+
+    width = max([len(row[3]) for row in rows] + [10])
+    print(f"chain  clock  length  {'first flop':{width}s}  last flop")
+    for row in rows:
+        print(f"{row[0]:5d}  {row[1]:5s}  {row[2]:6d}  {row[3]:{width}s}  {row[4]}")
+    print(f"{len(rows)} chains, {total} flops of {len(scan_flops)} in the netlist, {pclk_flops} on pclk, "
+          f"longest {max((row[2] for row in rows), default=0)}")
+    return errors
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", help="chain list, flops in shift order")
+    parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--count", type=int, default=32)
+    parser.add_argument("--top")
+    parser.add_argument("--out", help="table of length and polarity per chain")
+    parser.add_argument("--trace", action="store_true",
+                        help="find the chains in the netlist alone; a chain list is then only compared")
+    parser.add_argument("--flops", type=int, help="scan flops the netlist must hold, every one on a chain")
+    parser.add_argument("--pclk-chain", type=int, default=31)
+    parser.add_argument("--max-length", type=int, default=1000)
+    parser.add_argument("--tolerance", type=int, default=1, help="largest spread of the clk chains' lengths")
+    parser.add_argument("--first-stages", nargs="+", default=["meta", "stage1"],
+                        help="synchronizer first-stage registers, which may not end a chain")
+    args = parser.parse_args()
+    if args.trace and args.flops is None:
+        parser.error("--trace needs --flops")
+    if not args.trace and (args.chains is None or args.out is None):
+        parser.error("--chains and --out are needed unless --trace is given")
+
+    try:
+        directions = netlist.cell_directions(args.models)
+        modules = netlist.read_netlist(args.netlist)
+        top = netlist.find_top(modules, args.top)
+        if any(instance.master in modules for instance in top.instances):
+            raise netlist.ParseError("hierarchical netlist: flatten it first")
+        connect = Connectivity(top, directions)
+        if args.trace:
+            errors = check_traced(connect, args)
+        else:
+            errors = check_listed(connect, read_chains(args.chains), args)
+    except (netlist.ParseError, OSError, UnicodeDecodeError) as error:
+        print(f"scan_chains: cannot read the inputs: {error}")
+        print("scan_chains: FAIL")
+        return 1
+
+    if connect.unknown_masters:
+        errors.insert(0, f"cells without a model: {', '.join(sorted(connect.unknown_masters)[:5])}")
     for error in errors:
         print(f"error: {error}")
     print(f"scan_chains: {'FAIL' if errors else 'PASS'}")
