@@ -13,11 +13,11 @@ SCAN_NETLIST ?= build/flow/5_final.v
 SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 
 .PHONY: checks checks-fault check-cells check-cells-fault check-reset-x check-reset-x-fault
-.PHONY: check-scan-shift check-scan-shift-fault
+.PHONY: check-scan-shift check-scan-shift-fault check-chains check-chains-fault check-chains-cases
 
-checks: check-cells check-reset-x check-scan-shift
+checks: check-cells check-reset-x check-scan-shift check-chains
 
-checks-fault: check-cells-fault check-reset-x-fault check-scan-shift-fault
+checks-fault: check-cells-fault check-reset-x-fault check-scan-shift-fault check-chains-fault
 
 # L and SL cell models
 # The kit ships R models only. The other flavours are the same cells under another suffix, so the
@@ -135,3 +135,95 @@ check-scan-shift-fault: $(CHECKS)/cells/models.f
 	grep -q "chain 5 does not flush" $$log && grep -q "^31 of 32 chains flush" $$log ||
 	  { echo "check-scan-shift-fault: failed, but not on chain 5 alone"; exit 1; }
 	echo "check-scan-shift-fault: PASS (broken link in chain 5 found)"
+
+# scan chains traced on the netlist alone
+# The rules come from the flow's settings, and the flop count from here. The order is compared
+# with SCAN_CHAINS unless it is set empty.
+SCAN_FLOPS := 29559
+SCAN_BALANCE ?= 1
+flow_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { $$1 = $$2 = ""; gsub(/[{}]/, ""); print }' \
+  flow/settings.tcl)
+SCAN_RULES = --count $(call flow_setting,scan_chains) --pclk-chain $(call flow_setting,scan_pclk_chain) \
+  --max-length $(call flow_setting,scan_max_length) --first-stages $(call flow_setting,sync_first_stages) \
+  --tolerance $(SCAN_BALANCE)
+trace_chains = timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains.py $(1) --trace --models $(KIT_MODELS) $(2)
+CHAIN_CASE := tests/cases/scan_chains_small
+CHAIN_CASE_RULES = --count 4 --pclk-chain 3 --flops 12 --first-stages $(call flow_setting,sync_first_stages)
+
+# $(chains_refused) defines the shell function refused NAME NETLIST OPTIONS MESSAGE..., where the
+# check must fail on NETLIST with an error starting with each MESSAGE
+define chains_refused
+	refused() {
+	  local name=$$1 netlist=$$2 options=$$3 message
+	  local log=$(CHECKS)/fault/chains/$$name.log
+	  shift 3
+	  if $(call trace_chains,$$netlist,$$options) > $$log; then
+	    cat $$log
+	    echo "$@: the check passed $$name"
+	    return 1
+	  fi
+	  tail -n 1 $$log | grep -q "^scan_chains: FAIL$$" ||
+	    { cat $$log; echo "$@: $$name did not end in FAIL"; return 1; }
+	  for message in "$$@"; do
+	    grep -Fq "error: $$message" $$log ||
+	      { cat $$log; echo "$@: $$name failed, but not on: $$message"; return 1; }
+	    echo "$$name: error: $$message"
+	  done
+	}
+endef
+
+check-chains:
+	@set -u
+	mkdir -p $(CHECKS)/chains
+	for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do
+	  [ -f $$file ] || { echo "error: $$file not found"; exit 1; }
+	done
+	echo "netlist $(SCAN_NETLIST), chains $(or $(SCAN_CHAINS),not compared)"
+	log=$(CHECKS)/chains/chains.log
+	status=0
+	options="$(SCAN_RULES) --flops $(SCAN_FLOPS) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))"
+	$(call trace_chains,$(SCAN_NETLIST),$$options) > $$log || status=$$?
+	cat $$log
+	[ $$status -eq 0 ] && tail -n 1 $$log | grep -q "^scan_chains: PASS$$"
+
+# the small case passes, then fails with each fault: a flop left off in mid-chain, the last
+# flop left off so that a synchronizer first stage ends the chain, a pclk flop on clk, and a
+# listing out of order
+check-chains-cases:
+	@set -u
+	$(chains_refused)
+	dir=$(CHECKS)/fault/chains
+	mkdir -p $$dir
+	$(call trace_chains,$(CHAIN_CASE).v,$(CHAIN_CASE_RULES) --chains $(CHAIN_CASE).txt) > $$dir/small.log ||
+	  { cat $$dir/small.log; echo "$@: the small case fails"; exit 1; }
+	tail -n 2 $$dir/small.log
+	drop="python3 tests/scan_chains/drop_flop.py $(CHAIN_CASE).v --models $(KIT_MODELS)"
+	rules="$(CHAIN_CASE_RULES)"
+	$$drop --out $$dir/small_mid.v > $$dir/small_mid.txt || exit 1
+	flop=$$(sed -n 's/^dropped //p' $$dir/small_mid.txt)
+	[ -n "$$flop" ] || { echo "$@: no flop dropped"; exit 1; }
+	refused small_mid $$dir/small_mid.v "$$rules" "$$flop is on no chain" \
+	  "the chains hold 11 flops, not 12" || exit 1
+	$$drop --flop 'u_a.count[2]$$_DFF_P_' --out $$dir/small_last.v > /dev/null || exit 1
+	refused small_last $$dir/small_last.v "$$rules" 'u_a.count[2]$$_DFF_P_ is on no chain' \
+	  'chain 0 ends on the synchronizer first stage u_req_sync.meta$$_DFF_P_' || exit 1
+	sed '/u_apb\.ready/s/\.CLK(pclk_a)/.CLK(clk_a)/' $(CHAIN_CASE).v > $$dir/small_clock.v
+	refused small_clock $$dir/small_clock.v "$$rules" \
+	  'chain 3: u_apb.ready$$_DFF_P_ is clocked from clk, not pclk' || exit 1
+	sed '/state\[1\]/{h;d}; /state\[2\]/G' $(CHAIN_CASE).txt > $$dir/small_order.txt
+	refused small_order $(CHAIN_CASE).v "$$rules --chains $$dir/small_order.txt" 'chain 1 departs from' || exit 1
+	echo "$@: PASS (the small case passes and its four faults fail)"
+
+# one flop of the final netlist left off its chain, its follower reading its predecessor
+check-chains-fault: check-chains-cases
+	@set -u
+	$(chains_refused)
+	[ -f $(SCAN_NETLIST) ] || { echo "error: $(SCAN_NETLIST) not found"; exit 1; }
+	dir=$(CHECKS)/fault/chains
+	python3 tests/scan_chains/drop_flop.py $(SCAN_NETLIST) --models $(KIT_MODELS) --out $$dir/dropped.v \
+	  > $$dir/dropped.txt || { cat $$dir/dropped.txt; echo "$@: no fault netlist"; exit 1; }
+	cat $$dir/dropped.txt
+	flop=$$(sed -n 's/^dropped //p' $$dir/dropped.txt)
+	[ -n "$$flop" ] || { echo "$@: no flop dropped"; exit 1; }
+	refused dropped $$dir/dropped.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "$$flop is on no chain" || exit 1
+	echo "$@: PASS ($$flop left off is found)"
