@@ -153,6 +153,120 @@ Seed    Windows Violations   Stock      Stock rules with markers
 ======= ======= ============ ========== ==================================
 
 The five draws cover 227 of the 368 windows (``scripts/drc_windows.py``), so
-141 windows of release 1.2 have had no DRC. The stock markers lie in the
-cells' own layers, as before. Their count is about 30% above release 1.1's
-draws, and which windows or rules carry the rise was not examined.
+141 windows of release 1.2 have had no DRC. The stock markers are about
+30% above release 1.1's draws, and the next section traces the rise.
+
+Stock markers, release 1.1 and 1.2
+----------------------------------
+
+The release runs' own draws (seed 0) were compared: release 1.1's release
+run (commit 5e48217) and release 1.2's (commit f09b79b). No DRC was run
+again. The figures come from each run's stored marker list and window GDS
+files (``build/signoff/mangabey_rop/drc``) and final layout
+(``build/flow/5_final.gds``), read by ``scripts/drc_stock.py`` with the
+KLayout Python module::
+
+  scripts/drc_stock.py R11/build/signoff/mangabey_rop R12/build/signoff/mangabey_rop \
+    --gds R11/build/flow/5_final.gds R12/build/flow/5_final.gds \
+    --labels "Release 1.1" "Release 1.2" --width 229.824 --height 153.36
+
+R11 and R12 stand for the two runs' folders. Release 1.2's grade of
+1.2 GHz takes the same draw, and its marker list is identical to that of
+the 1.06 GHz grade. The script took 51 seconds.
+
+Markers by rule over each draw of 74 windows:
+
+============ =========== =========== ==========
+Rule         Release 1.1 Release 1.2 Difference
+============ =========== =========== ==========
+V7.M8.AUX.2       35,273      69,499    +34,226
+V4.M5.AUX.2       23,422      23,388        -34
+V6.M7.AUX.2       16,437      16,357        -80
+V2.M3.AUX.2       11,129      11,149        +20
+V5.M6.AUX.2        9,929       8,947       -982
+M1.S.2             7,784       7,775         -9
+LIG.S.4-5          7,539       7,431       -108
+M4.S.5             1,242       1,043       -199
+M5.S.5               342         278        -64
+V0.S.1                83          84         +1
+M4.S.3                74          55        -19
+M4.S.4                24          25         +1
+LIG.LISD.S.7          16          12         -4
+GATE.S.1              33           0        -33
+total            113,327     146,043    +32,716
+============ =========== =========== ==========
+
+With the same seed, the two draws differ in five windows, so the draw
+depends on the layout too. Release 1.1 alone has the windows (column,row) 6,7 7,12
+10,8 15,5 16,5, and release 1.2 alone has 3,0 5,9 8,3 13,15 22,10. The
+other 69 windows are in both. For a comparison by window, each marker of
+the list is given to the tile under the centre of its box. The list also
+holds markers in the windows' margins, so 688 markers of release 1.1 and
+983 of release 1.2 fall in tiles outside their draw, and they count only
+in the table above. Markers by rule on the 69 shared windows:
+
+============ =========== =========== ==========
+Rule         Release 1.1 Release 1.2 Difference
+============ =========== =========== ==========
+V7.M8.AUX.2       32,795      64,773    +31,978
+V4.M5.AUX.2       21,616      21,616         +0
+V6.M7.AUX.2       15,246      15,246         +0
+V2.M3.AUX.2       10,263      10,263         +0
+V5.M6.AUX.2        9,158       8,339       -819
+M1.S.2             7,191       7,303       +112
+LIG.S.4-5          6,949       6,967        +18
+M4.S.5             1,168         973       -195
+M5.S.5               316         266        -50
+V0.S.1                71          79         +8
+M4.S.3                72          53        -19
+M4.S.4                22          23         +1
+LIG.LISD.S.7          16          12         -4
+GATE.S.1              33           0        -33
+total            104,916     135,913    +30,997
+============ =========== =========== ==========
+
+The whole rise is in V7.M8.AUX.2, which nearly doubled, while the other
+rules together fell by 981 markers on the shared windows. The rule wants a
+V7 cut exactly as wide as the M8 above it, across the M8 direction. M8
+carries only the 1.6 um supply straps, so every V7 cut under them is a
+marker. Counted by the centre of each shape in the window GDS, the
+V7.M8.AUX.2 markers equal the V7 shapes in every one of the 69 shared
+windows, on both releases:
+
+=========== ========= =========== ============= =========
+Release     V7 shapes V7.M8.AUX.2 Windows equal V8 shapes
+=========== ========= =========== ============= =========
+Release 1.1    32,795      32,795      69 of 69    22,089
+Release 1.2    64,773      64,773      69 of 69    43,282
+=========== ========= =========== ============= =========
+
+Release 1.2 placed the M8 straps every 5.4 um for each net instead of every
+10.8 um (``strap_m8``), and on the whole final layout the M8, V7 and V8
+shapes are exactly twice release 1.1's:
+
+===== =========== =========== ==========
+Layer Release 1.1 Release 1.2 Difference
+===== =========== =========== ==========
+V5         40,539      37,438     -3,101
+V7        172,872     345,744   +172,872
+M8          1,792       3,584     +1,792
+V8        115,248     230,496   +115,248
+===== =========== =========== ==========
+
+The V8 cuts doubled as well but add no marker, because the deck has no
+matching width rule for V8 against M9. By window, V7.M8.AUX.2 rose by a
+factor of 1.58 to 3.30 (median 1.92). The factor is not 2 in every window,
+because a tile 9.585 um tall can hold one or two of the old straps, which
+lay 5.4 um apart with the nets alternating, and three or four of the new
+ones at 2.7 um. The stock markers therefore grew with the power grid and
+not with the cells. V7.M8.AUX.2 is one of the rules that stock blocks break
+too, so the added markers are no violation.
+
+The via rules V2.M3.AUX.2, V4.M5.AUX.2 and V6.M7.AUX.2 have exactly the
+same counts on the shared windows, since the grid below M7 did not change.
+The other rules moved by -172 to +111 markers a window (median -9) with the
+new placement and routing. The largest fall, 819 V5.M6.AUX.2 markers,
+comes beside 3,101 fewer V5 shapes on the die (7.6%), and the 33 GATE.S.1
+markers of release 1.1 are gone. Neither was traced to its cells or nets.
+The M8 straps over each window were not counted directly, only the V7
+cuts, and the windows outside both draws were not checked.
