@@ -8,25 +8,36 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 HOLD_NAME = re.compile(r"^(eco_shift_hold|eco_hold|hold)\d+$")
+HOLD_MASTER = re.compile(r"^HB\d")
+BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 CLASSES = ("macro", "scan", "crossing", "other", "unclassified")
+HOLD_CLASSES = ("macro", "scan", "crossing")
+RULES = ("name", "cell", "added")
 
-USAGE = "python3 scripts/hold_buffers.py [--lef FILE ...] [--details FILE] DATABASE ..."
+USAGE = "python3 scripts/hold_buffers.py [--lef FILE ...] [--placed DEF] [--details FILE] DATABASE ..."
 DESCRIPTION = """\
 Counts the hold buffers of layout databases by the endpoint that each one feeds. A DATABASE
 is a stage's DEF or Verilog netlist (3_cts.def, 4_route.def, 5_final.v); for an .odb the DEF
 that the same stage wrote beside it is read. Give them in flow order: each database has a row
 of all its hold buffers and a row of those that are new since the one before it.
 
-Hold buffers are the instances named hold<N> (repair), eco_hold<N> and eco_shift_hold<N>
-(the ECO's buffers by hand). Each is followed forward through buffers and logic to its
-timing endpoints and takes the first of these classes that one of them fits:
+A hold buffer is counted under the first of three rules that it meets:
+  name   an instance named hold<N> (repair), eco_hold<N> or eco_shift_hold<N> (the ECO's
+         buffers by hand)
+  cell   any other instance of an HB cell
+  added  a BUF or HB instance that is not in the placed database (--placed, by default the
+         2_place.def beside the first DATABASE), is on no clock net, and whose timing
+         endpoints are all macro, scan or crossing endpoints
+Each is followed forward through buffers and logic to its timing endpoints and takes the
+first of these classes that one of them fits:
   macro         an SRAM macro's input pin
   scan          a scan flop's SI pin
   crossing      the D pin of a clk register with a pclk register in its fan-in
   other         any other endpoint (register, clock gate enable, output port)
   unclassified  no endpoint found
 Registers are put in the clk or pclk domain by tracing the clock ports through the tree.
-A file that cannot be read ends the run with exit status 1."""
+A last table splits the last database's buffers by stage, the first database that holds
+the instance. A file that cannot be read ends the run with exit status 1."""
 CLOCK_PORTS = ("clk", "pclk")
 FORWARD_LIMIT = 5000
 
@@ -125,6 +136,8 @@ def read_def(path):
             if section == "COMPONENTS":
                 if text.startswith("- "):
                     fields = text.split()
+                    if len(fields) < 3:
+                        raise ReadError(f"{path}: component without a master: {text}")
                     design.masters[unescape(fields[1])] = fields[2]
             elif section == "PINS":
                 if text.startswith("- "):
@@ -220,6 +233,7 @@ class Classifier:
     def __init__(self, design, lefs):
         self.design = design
         self.lefs = lefs
+        self.clock_nets = set()
         self.domains = self.clock_domains()
         self.sources = {}
 
@@ -254,6 +268,7 @@ class Classifier:
         for clock in CLOCK_PORTS:
             nets = [net for net, ports in self.design.port_nets.items() if clock in ports]
             seen = set(nets)
+            self.clock_nets.update(nets)
             while nets:
                 net = nets.pop()
                 for instance, pin in self.design.loads.get(net, []):
@@ -269,6 +284,7 @@ class Classifier:
                     for output in self.outputs(instance):
                         if output not in seen:
                             seen.add(output)
+                            self.clock_nets.add(output)
                             nets.append(output)
         return domains
 
@@ -335,25 +351,62 @@ class Classifier:
                 return "crossing"
         return "other"
 
+    def on_clock(self, instance):
+        return any(net in self.clock_nets for net in self.design.pins.get(instance, {}).values())
+
     def classify(self, buffer):
+        """First fitting class, the endpoint that fits it, and the set of all endpoint classes."""
         ends = self.endpoints(buffer)
-        if not ends:
-            return "unclassified", None
         classes = [self.endpoint_class(*end) for end in ends]
         for name in CLASSES:
             if name in classes:
-                return name, ends[classes.index(name)]
-        return "unclassified", None
+                return name, ends[classes.index(name)], frozenset(classes)
+        return "unclassified", None, frozenset()
 
 
-def survey(path, design, lefs):
+def survey(path, design, lefs, placed):
+    """Hold buffers of a database: instance to (master, class, endpoint, rule, endpoint classes)."""
     classifier = Classifier(design, lefs)
     reached = set().union(*classifier.domains.values())
     missing = [clock for clock in CLOCK_PORTS if clock not in reached]
     if missing:
         raise ReadError(f"{path}: no register on {', '.join(missing)}")
-    return {instance: (master,) + classifier.classify(instance)
-            for instance, master in design.masters.items() if HOLD_NAME.match(instance)}
+    found = {}
+    for instance, master in design.masters.items():
+        if HOLD_NAME.match(instance):
+            rule = "name"
+        elif HOLD_MASTER.match(master):
+            rule = "cell"
+        elif BUFFER_MASTER.match(master) and instance not in placed and not classifier.on_clock(instance):
+            rule = "added"
+        else:
+            continue
+        kind, end, classes = classifier.classify(instance)
+        if rule == "added" and not (classes and classes <= set(HOLD_CLASSES)):
+            continue
+        found[instance] = (master, kind, end, rule, classes)
+    return found
+
+
+def placed_names(path):
+    """Instance names of the placed database, from its COMPONENTS section."""
+    if path.endswith(".odb"):
+        path = path[:-4] + ".def"
+    names = set()
+    section = False
+    try:
+        with open(path, errors="strict") as handle:
+            for line in handle:
+                text = line.strip()
+                if text.startswith("COMPONENTS "):
+                    section = True
+                elif text.startswith("END COMPONENTS"):
+                    return path, names
+                elif section and text.startswith("- "):
+                    names.add(unescape(text.split()[1]))
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReadError(f"{path}: {error}")
+    raise ReadError(f"{path}: no END COMPONENTS, the file is cut short")
 
 
 def main():
@@ -361,40 +414,67 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("databases", nargs="+", help="DEF, Verilog or .odb (DEF beside it), in flow order")
     parser.add_argument("--lef", action="append", help="LEF with pin directions (default: the kit's cells and SRAMs)")
-    parser.add_argument("--details", help="write each hold buffer's master, class and endpoint to this file")
+    parser.add_argument("--placed", help="placed database that decides which buffers were added later "
+                        "(default: 2_place.def beside the first DATABASE)")
+    parser.add_argument("--details", help="write each hold buffer's master, class, endpoint and rule to this file")
     args = parser.parse_args()
 
+    placed = args.placed or os.path.join(os.path.dirname(args.databases[0]), "2_place.def")
     try:
         lefs = read_lefs(args.lef or default_lefs())
+        placed, placed_set = placed_names(placed)
         surveys = []
+        present = set()
+        first_seen = {}
         for given in args.databases:
             path, design = read_database(given, lefs)
-            surveys.append((given, path, survey(path, design, lefs)))
+            surveys.append((given, path, survey(path, design, lefs, placed_set), present))
+            present = set(design.masters)
+            for name in present:
+                first_seen.setdefault(name, given)
     except ReadError as error:
         print(f"hold_buffers: cannot read {error}")
         return 1
+    print(f"placed database {placed}")
 
-    width = max(len(given) for given, _, _ in surveys)
-    print(f"{'database':{width}} {'rows':4} {'count':>6} " + " ".join(f"{name:>12}" for name in CLASSES) + f" {'gone':>6}")
+    # "earlier" counts new buffers whose instance was already in the database before, uncounted
+    width = max(len(given) for given, _, _, _ in surveys)
+    print(f"{'database':{width}} {'rows':4} {'count':>6} " + " ".join(f"{name:>12}" for name in CLASSES + RULES)
+          + f" {'gone':>6} {'earlier':>7}")
     previous = {}
-    for given, path, buffers in surveys:
+    for given, path, buffers, present in surveys:
         new = [name for name in buffers if name not in previous]
         gone = sum(1 for name in previous if name not in buffers)
+        earlier = sum(1 for name in new if name in present)
         for rows, names in (("all", list(buffers)), ("new", new)):
-            row = dict.fromkeys(CLASSES, 0)
+            row = dict.fromkeys(CLASSES + RULES, 0)
             for name in names:
                 row[buffers[name][1]] += 1
-            print(f"{given:{width}} {rows:4} {len(names):6d} " + " ".join(f"{row[name]:12d}" for name in CLASSES)
-                  + (f" {gone:6d}" if rows == "new" else ""))
+                row[buffers[name][3]] += 1
+            print(f"{given:{width}} {rows:4} {len(names):6d} " + " ".join(f"{row[name]:12d}" for name in CLASSES + RULES)
+                  + (f" {gone:6d} {earlier:7d}" if rows == "new" else ""))
         previous = buffers
+
+    # a buffer's stage is the first database that holds its instance
+    last = surveys[-1]
+    print(f"\n{last[0]} by stage")
+    print(f"{'stage':{width}} {'count':>6} " + " ".join(f"{name:>12}" for name in CLASSES + RULES))
+    for given, _, _, _ in surveys:
+        names = [name for name in last[2] if first_seen[name] == given]
+        row = dict.fromkeys(CLASSES + RULES, 0)
+        for name in names:
+            row[last[2][name][1]] += 1
+            row[last[2][name][3]] += 1
+        print(f"{given:{width}} {len(names):6d} " + " ".join(f"{row[name]:12d}" for name in CLASSES + RULES))
 
     if args.details:
         with open(args.details, "w") as handle:
-            for given, path, buffers in surveys:
+            for given, path, buffers, _ in surveys:
                 for name in sorted(buffers):
-                    master, kind, end = buffers[name]
+                    master, kind, end, rule, classes = buffers[name]
                     where = "-" if end is None else f"{end[0]}/{end[1]}"
-                    handle.write(f"{path}\t{name}\t{master}\t{kind}\t{where}\n")
+                    reached = ",".join(sorted(classes)) or "-"
+                    handle.write(f"{path}\t{name}\t{master}\t{kind}\t{where}\t{rule}\t{reached}\t{first_seen[name]}\n")
     return 0
 
 
