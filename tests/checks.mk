@@ -135,3 +135,43 @@ check-scan-shift-fault: $(CHECKS)/cells/models.f
 	grep -q "chain 5 does not flush" $$log && grep -q "^31 of 32 chains flush" $$log ||
 	  { echo "check-scan-shift-fault: failed, but not on chain 5 alone"; exit 1; }
 	echo "check-scan-shift-fault: PASS (broken link in chain 5 found)"
+
+# hold buffer census of a layout run's stages
+HOLD_FLOW_DIR ?= $(BUILD)/flow
+HOLD_STAGES := 2_place 3_cts 4_groute 4_route 4_eco 5_final
+HOLD_OUT := $(CHECKS)/hold
+hold_census = python3 scripts/hold_buffers.py --placed $(HOLD_FLOW_DIR)/2_place.def
+
+.PHONY: hold-buffers hold-buffers-fault
+
+hold-buffers:
+	@set -u
+	mkdir -p $(HOLD_OUT)
+	$(hold_census) --details $(HOLD_OUT)/buffers.tsv $(foreach stage,$(HOLD_STAGES),$(HOLD_FLOW_DIR)/$(stage).odb)
+
+# A hold buffer renamed u_spare_17 and re-mastered BUFx2 falls outside the name pattern and the
+# HB cells, so only the rule for buffers added after placement can count it.
+hold-buffers-fault:
+	@set -u
+	out=$(HOLD_OUT)/fault
+	mkdir -p $$out
+	final=$(HOLD_FLOW_DIR)/5_final.def
+	[ -f $$final ] || { echo "hold-buffers-fault: $$final not found"; exit 1; }
+	$(hold_census) --details $$out/before.tsv $$final > $$out/before.log || { cat $$out/before.log; exit 1; }
+	victim=$$(awk -F'\t' '$$6 == "name" && $$7 == "scan" && $$3 ~ /^HB/ { print $$2; exit }' $$out/before.tsv)
+	[ -n "$$victim" ] || { echo "hold-buffers-fault: no named HB buffer that feeds scan inputs alone"; exit 1; }
+	sed -E -e "/^ *- $$victim HB/s/ HB[0-9]xp67_ASAP7_75t_[A-Z]+ / BUFx2_ASAP7_75t_R /" \
+	  -e "s/([ (])$$victim /\1u_spare_17 /g" $$final > $$out/renamed.def
+	$(hold_census) --details $$out/after.tsv $$out/renamed.def > $$out/after.log || { cat $$out/after.log; exit 1; }
+	grep -E ' (all|new) ' $$out/before.log $$out/after.log
+	before=$$(awk '$$2 == "all" { print $$3 }' $$out/before.log)
+	after=$$(awk '$$2 == "all" { print $$3 }' $$out/after.log)
+	grep -P "\tu_spare_17\tBUFx2_ASAP7_75t_R\tscan\t.*\tadded\t" $$out/after.tsv ||
+	  { echo "hold-buffers-fault: $$victim renamed u_spare_17 was not counted"; exit 1; }
+	[ "$$before" = "$$after" ] || { echo "hold-buffers-fault: $$before buffers before the rename, $$after after"; exit 1; }
+	head -c 2000000 $$final > $$out/cut.def
+	if $(hold_census) $$out/cut.def > $$out/cut.log; then
+	  echo "hold-buffers-fault: a cut DEF was counted"; exit 1
+	fi
+	grep "cannot read" $$out/cut.log || { echo "hold-buffers-fault: a cut DEF failed, but not on reading"; exit 1; }
+	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after)"
