@@ -1,4 +1,4 @@
-# usage: FLOW_DIR LIB_DIR DB SDC SPEF OUT [CORNER] in the environment, run in the flow's timer
+# usage: FLOW_DIR LIB_DIR DB SDC SPEF OUT [CORNER] [LINKS] in the environment, run in the flow's timer
 foreach name {FLOW_DIR LIB_DIR DB SDC SPEF OUT} {
   if {![info exists ::env($name)]} { error "hold_paths.tcl: $name is not set" }
 }
@@ -12,6 +12,9 @@ if {[llength $libs] == 0} { error "hold_paths.tcl: no $corner libraries in $::en
 foreach lib $libs { read_liberty $lib }
 read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
 read_liberty $platform_dir/lib/NLDM/fakeram_32x46.lib
+foreach file [list $::env(FLOW_DIR)/$::env(DB) $::env(SDC) $::env(SPEF)] {
+  if {![file exists $file]} { error "hold_paths.tcl: $file not found" }
+}
 read_db $::env(FLOW_DIR)/$::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -47,3 +50,25 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
   -digits 2 > $out.worst.rpt
 report_checks -path_delay min -from [get_clocks pclk] -to [get_clocks clk] -group_path_count 3 \
   -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2 > $out.crossing.rpt
+
+# scan links: the path into every SI pin and scan_out port, point by point
+if {[info exists ::env(LINKS)] && $::env(LINKS)} {
+  set scan_ends [get_ports scan_out*]
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "SI"} { lappend scan_ends $pin }
+  }
+  set handle [open $out.links.tsv w]
+  set written 0
+  foreach path [find_timing_paths -path_delay min -to $scan_ends -slack_max 1e6 -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    set fields [list [get_full_name [get_property $path endpoint]] [format %.3f [get_property $path slack]] \
+      [get_full_name [get_property $path startpoint]]]
+    foreach point [get_property $path points] {
+      lappend fields [get_full_name [get_property $point pin]] [format %.3f [get_property $point arrival]]
+    }
+    puts $handle [join $fields \t]
+    incr written
+  }
+  close $handle
+  puts "scan link paths $written of [llength $scan_ends] endpoints"
+}
