@@ -175,3 +175,41 @@ hold-buffers-fault:
 	fi
 	grep "cannot read" $$out/cut.log || { echo "hold-buffers-fault: a cut DEF failed, but not on reading"; exit 1; }
 	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after)"
+
+# scan links of the final database, FF in the functional mode
+HOLD_LIB_DIR ?= $(LIB_DIR)
+HOLD_CHAINS ?= $(HOLD_FLOW_DIR)/reports/scan_chains.txt
+LINKS_OUT = $(abspath $(HOLD_OUT))/links_FF
+link_session = FLOW_DIR=$(abspath $(HOLD_FLOW_DIR)) LIB_DIR=$(abspath $(HOLD_LIB_DIR)) DB=5_final.odb \
+  SDC=constraints/func.sdc CORNER=FF LINKS=1 $(PNR) scripts/hold_paths.tcl
+
+.PHONY: scan-links scan-links-fault
+
+scan-links:
+	@set -u
+	mkdir -p $(HOLD_OUT)
+	SPEF=$(abspath $(HOLD_FLOW_DIR))/5_final_FF.spef OUT=$(LINKS_OUT) $(link_session) > $(LINKS_OUT).log 2>&1 ||
+	  { tail -5 $(LINKS_OUT).log; exit 1; }
+	grep -E '^(worst hold|scan link paths)' $(LINKS_OUT).log
+	python3 scripts/scan_links.py $(HOLD_FLOW_DIR)/5_final.odb --chains $(HOLD_CHAINS) \
+	  --paths $(LINKS_OUT).links.tsv --out $(LINKS_OUT).table.tsv
+
+# A session without its parasitics must fail, and so must a link table whose paths stop short.
+scan-links-fault:
+	@set -u
+	out=$(abspath $(HOLD_OUT))/fault
+	mkdir -p $$out
+	if SPEF=$$out/none_FF.spef OUT=$$out/links_none $(link_session) > $$out/links_none.log 2>&1; then
+	  echo "scan-links-fault: a session without parasitics passed"; exit 1
+	fi
+	grep "none_FF.spef not found" $$out/links_none.log ||
+	  { tail -3 $$out/links_none.log; echo "scan-links-fault: failed, but not on the parasitics"; exit 1; }
+	[ -s $(LINKS_OUT).links.tsv ] || { echo "scan-links-fault: no $(LINKS_OUT).links.tsv, run scan-links first"; exit 1; }
+	head -n 20000 $(LINKS_OUT).links.tsv > $$out/links_short.tsv
+	if python3 scripts/scan_links.py $(HOLD_FLOW_DIR)/5_final.odb --chains $(HOLD_CHAINS) \
+	    --paths $$out/links_short.tsv > $$out/links_short.log; then
+	  echo "scan-links-fault: a path file 20,000 lines long passed"; exit 1
+	fi
+	grep "links without a timer path" $$out/links_short.log ||
+	  { cat $$out/links_short.log; echo "scan-links-fault: failed, but not on the missing paths"; exit 1; }
+	echo "scan-links-fault: PASS (missing parasitics and missing paths refused)"
