@@ -338,3 +338,13 @@ Each run's record is the file named in the first column.
      - 0
      -
      - 74 windows and 0 violations each; five draws cover 227 of 368 windows
+   * - hold_repair_start.rst
+     - Hold buffers of release 1.2's final database by rule, stage and class, and its scan links by clock relation at FF
+     - Timing only
+     -
+     -
+     - +5.7
+     -
+     -
+     -
+     - 12,582 buffers under the extended count against 11,908 by name; 9,883 of the 9,885 scan buffers on links between flops under different clock gates, none on links within a leaf net or a gate
