@@ -227,3 +227,81 @@ check-chains-fault: check-chains-cases
 	[ -n "$$flop" ] || { echo "$@: no flop dropped"; exit 1; }
 	refused dropped $$dir/dropped.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "$$flop is on no chain" || exit 1
 	echo "$@: PASS ($$flop left off is found)"
+
+# hold buffer census of a layout run's stages
+HOLD_FLOW_DIR ?= $(BUILD)/flow
+HOLD_STAGES := 2_place 3_cts 4_groute 4_route 4_eco 5_final
+HOLD_OUT := $(CHECKS)/hold
+hold_census = python3 scripts/hold_buffers.py --placed $(HOLD_FLOW_DIR)/2_place.def
+
+.PHONY: hold-buffers hold-buffers-fault
+
+hold-buffers:
+	@set -u
+	mkdir -p $(HOLD_OUT)
+	$(hold_census) --details $(HOLD_OUT)/buffers.tsv $(foreach stage,$(HOLD_STAGES),$(HOLD_FLOW_DIR)/$(stage).odb)
+
+# A hold buffer renamed u_spare_17 and re-mastered BUFx2 falls outside the name pattern and the
+# HB cells, so only the rule for buffers added after placement can count it.
+hold-buffers-fault:
+	@set -u
+	out=$(HOLD_OUT)/fault
+	mkdir -p $$out
+	final=$(HOLD_FLOW_DIR)/5_final.def
+	[ -f $$final ] || { echo "hold-buffers-fault: $$final not found"; exit 1; }
+	$(hold_census) --details $$out/before.tsv $$final > $$out/before.log || { cat $$out/before.log; exit 1; }
+	victim=$$(awk -F'\t' '$$6 == "name" && $$7 == "scan" && $$3 ~ /^HB/ { print $$2; exit }' $$out/before.tsv)
+	[ -n "$$victim" ] || { echo "hold-buffers-fault: no named HB buffer that feeds scan inputs alone"; exit 1; }
+	sed -E -e "/^ *- $$victim HB/s/ HB[0-9]xp67_ASAP7_75t_[A-Z]+ / BUFx2_ASAP7_75t_R /" \
+	  -e "s/([ (])$$victim /\1u_spare_17 /g" $$final > $$out/renamed.def
+	$(hold_census) --details $$out/after.tsv $$out/renamed.def > $$out/after.log || { cat $$out/after.log; exit 1; }
+	grep -E ' (all|new) ' $$out/before.log $$out/after.log
+	before=$$(awk '$$2 == "all" { print $$3 }' $$out/before.log)
+	after=$$(awk '$$2 == "all" { print $$3 }' $$out/after.log)
+	grep -P "\tu_spare_17\tBUFx2_ASAP7_75t_R\tscan\t.*\tadded\t" $$out/after.tsv ||
+	  { echo "hold-buffers-fault: $$victim renamed u_spare_17 was not counted"; exit 1; }
+	[ "$$before" = "$$after" ] || { echo "hold-buffers-fault: $$before buffers before the rename, $$after after"; exit 1; }
+	head -c 2000000 $$final > $$out/cut.def
+	if $(hold_census) $$out/cut.def > $$out/cut.log; then
+	  echo "hold-buffers-fault: a cut DEF was counted"; exit 1
+	fi
+	grep "cannot read" $$out/cut.log || { echo "hold-buffers-fault: a cut DEF failed, but not on reading"; exit 1; }
+	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after)"
+
+# scan links of the final database, FF in the functional mode
+HOLD_LIB_DIR ?= $(LIB_DIR)
+HOLD_CHAINS ?= $(HOLD_FLOW_DIR)/reports/scan_chains.txt
+LINKS_OUT = $(abspath $(HOLD_OUT))/links_FF
+link_session = FLOW_DIR=$(abspath $(HOLD_FLOW_DIR)) LIB_DIR=$(abspath $(HOLD_LIB_DIR)) DB=5_final.odb \
+  SDC=constraints/func.sdc CORNER=FF LINKS=1 $(PNR) scripts/hold_paths.tcl
+
+.PHONY: scan-links scan-links-fault
+
+scan-links:
+	@set -u
+	mkdir -p $(HOLD_OUT)
+	SPEF=$(abspath $(HOLD_FLOW_DIR))/5_final_FF.spef OUT=$(LINKS_OUT) $(link_session) > $(LINKS_OUT).log 2>&1 ||
+	  { tail -5 $(LINKS_OUT).log; exit 1; }
+	grep -E '^(worst hold|scan link paths)' $(LINKS_OUT).log
+	python3 scripts/scan_links.py $(HOLD_FLOW_DIR)/5_final.odb --chains $(HOLD_CHAINS) \
+	  --paths $(LINKS_OUT).links.tsv --out $(LINKS_OUT).table.tsv
+
+# A session without its parasitics must fail, and so must a link table whose paths stop short.
+scan-links-fault:
+	@set -u
+	out=$(abspath $(HOLD_OUT))/fault
+	mkdir -p $$out
+	if SPEF=$$out/none_FF.spef OUT=$$out/links_none $(link_session) > $$out/links_none.log 2>&1; then
+	  echo "scan-links-fault: a session without parasitics passed"; exit 1
+	fi
+	grep "none_FF.spef not found" $$out/links_none.log ||
+	  { tail -3 $$out/links_none.log; echo "scan-links-fault: failed, but not on the parasitics"; exit 1; }
+	[ -s $(LINKS_OUT).links.tsv ] || { echo "scan-links-fault: no $(LINKS_OUT).links.tsv, run scan-links first"; exit 1; }
+	head -n 20000 $(LINKS_OUT).links.tsv > $$out/links_short.tsv
+	if python3 scripts/scan_links.py $(HOLD_FLOW_DIR)/5_final.odb --chains $(HOLD_CHAINS) \
+	    --paths $$out/links_short.tsv > $$out/links_short.log; then
+	  echo "scan-links-fault: a path file 20,000 lines long passed"; exit 1
+	fi
+	grep "links without a timer path" $$out/links_short.log ||
+	  { cat $$out/links_short.log; echo "scan-links-fault: failed, but not on the missing paths"; exit 1; }
+	echo "scan-links-fault: PASS (missing parasitics and missing paths refused)"
