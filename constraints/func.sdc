@@ -19,7 +19,8 @@ set core_half_period [expr {$core_period / 2.0}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+set hold_uncertainty 10
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -5,7 +5,8 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+set hold_uncertainty 10
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -115,7 +115,7 @@ foreach net_name [dict keys $macro_nets] {
 }
 
 # The tree balances such a gate as if it were a register, so its clock input moves up the
-# tree by the delay of the gate and its buffer.
+# tree by the delay of the gate and its buffer, and further by the macro offset.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -136,7 +136,7 @@ dict for {gate net_name} $macro_gates {
       set macro_late [expr {max($macro_late, [get_property [get_pins [$iterm getName /]] arrival_max_rise])}]
     }
   }
-  set target [expr {$gate_in - ($macro_late - $register_mean)}]
+  set target [expr {$gate_in - ($macro_late - ($register_mean - $clock_macro_offset))}]
   set net [$clock_pin getNet]
   set best $net
   set best_error [expr {abs($gate_in - $target)}]
@@ -163,7 +163,7 @@ for {set pass 0} {$pass < $clock_macro_max_pads} {incr pass} {
         set latest [expr {max($latest, [get_property [get_pins [$iterm getName /]] arrival_max_rise])}]
       }
     }
-    if {$latest > 0 && $register_mean - $latest > $clock_macro_window} {
+    if {$latest > 0 && $register_mean - $clock_macro_offset - $latest > $clock_macro_window} {
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
       insert_buffer -net $net_name -buffer_cell [lindex $clock_buffers 0] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -174,13 +174,18 @@ for {set pass 0} {$pass < $clock_macro_max_pads} {incr pass} {
   if {$padded == 0} break
   estimate_parasitics -placement
 }
+set macro_arrivals {}
 foreach net_name [dict keys $macro_nets] {
   foreach iterm [[$block findNet $net_name] getITerms] {
     if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      puts "[$iterm getName /] [format %.1f [get_property [get_pins [$iterm getName /]] arrival_max_rise]] ps"
+      set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+      lappend macro_arrivals $arrival
+      puts "[$iterm getName /] [format %.1f $arrival] ps"
     }
   }
 }
+set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+puts "macro clock offset [format %.1f [expr {$register_mean - $macro_mean}]] ps ahead of the register mean, designed $clock_macro_offset ps"
 
 # pclk tree delayed to the clk registers
 # In shift mode both clocks come from the tester in phase and the APB crossing is timed as one
@@ -201,6 +206,9 @@ for {set pass 0} {$pass <= $pclk_max_delay_buffers} {incr pass} {
 }
 puts "mean pclk register clock arrival [format %.1f $pclk_mean] ps after $pass delay buffers"
 
+# scan chains again along the leaves of the tree, before any hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # timing with the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -210,7 +218,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_hold_confined $hold_margin $macro_hold_margin
 source [file join [file dirname [info script]] port_buffers.tcl]
 mend_port_buffers
 detailed_placement
@@ -226,3 +235,4 @@ report_cts -out_file $report_dir/cts.rpt
 
 write_db $flow_dir/3_cts.odb
 write_def $flow_dir/3_cts.def
+write_verilog $flow_dir/3_cts.v

@@ -29,10 +29,11 @@ proc electrical_violations {} {
   set_case_analysis 0 $test_ports
   return $count
 }
+source [file join [file dirname [info script]] hold_repair.tcl]
 set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
+set hold_before [hold_endpoints_under $hold_margin $macro_hold_margin]
 set electrical_before [electrical_violations]
-puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps, slew, load and fanout violations $electrical_before"
+puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength $hold_before] endpoints under the margins, slew, load and fanout violations $electrical_before"
 set block [ord::get_db_block]
 set changed 0
 
@@ -86,7 +87,19 @@ proc read_extracted {} {
   }
 }
 
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0} {
+# Up to eco_hand_hold_limit endpoints under their margins get a buffer each by hand, and more
+# go to the confined repair.
+proc mend_hold {endpoints name margins {setup_of ""}} {
+  global eco_hand_hold_limit
+  if {[llength $endpoints] > $eco_hand_hold_limit} {
+    repair_hold_confined {*}$margins
+    return
+  }
+  set left [hand_hold_buffers $endpoints $name ${name}_net $setup_of]
+  if {[llength $left] > 0} { repair_hold_confined {*}$margins }
+}
+
+if {$setup_before >= 0 && [llength $hold_before] == 0 && $electrical_before == 0} {
   puts "no functional timing violation: nothing to change in func"
 } else {
   set changed 1
@@ -102,35 +115,22 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before
   repair_design -slew_margin $eco_slew_margin
   set_case_analysis 0 $test_ports
   if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
-  # Once it runs, repair_timing -hold also pads about 2,200 endpoints that already meet the
-  # margin, so a handful of endpoints under it get one buffer each by hand instead.
-  set hold_endpoints [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-    -group_path_count [expr {$eco_hand_hold_limit + 1}] -endpoint_path_count 1]]
-  puts "hold endpoints under the margin: $hold_endpoints"
-  if {$hold_endpoints > $eco_hand_hold_limit} { repair_timing -hold -hold_margin $eco_hold_margin }
-
-  # endpoints that repair leaves get a hold buffer each
-  set leftover 0
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200] {
-    set pin [get_property $path endpoint]
-    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_full_name $pin]] \
-      -buffer_name eco_hold -net_name eco_hold_net]
-    incr leftover
-  }
-  puts "hold buffers inserted by hand: $leftover"
+  mend_hold [hold_endpoints_under $hold_margin $macro_hold_margin] eco_hold [list $hold_margin $macro_hold_margin]
+  puts "functional hold step: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
   detailed_placement
 
   reroute_changed $before
   read_extracted
-  puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, slew, load and fanout violations [electrical_violations]"
+  puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under $hold_margin $macro_hold_margin]] endpoints under the margins, slew, load and fanout violations [electrical_violations]"
   report_tns
 }
 
-
 # shift mode hold
 # In shift mode the APB registers and the layer hold registers are timed as one clock, and
-# detailed routing can take the margin that global routing left those paths. The hold buffers
-# go in by hand, because the switch of mode drops the functional constraints.
+# detailed routing can take the margin that global routing left those paths. The switch of
+# mode drops the functional constraints, so the functional setup at the endpoints that its
+# buffers may take is read before it.
+set setup_of [functional_setup]
 set_mode shift
 read_sdc $shift_sdc
 if {$changed} {
@@ -138,43 +138,19 @@ if {$changed} {
 } else {
   read_extracted
 }
-# Sign-off's extraction makes the clk trunk below clk_root slower, which clocks the clk
-# registers about 4 ps later at FF than this flow's extraction does. The pclk registers lie on
-# no part of that trunk, so the crossing from pclk into clk reads 4.7 to 9.5 ps tighter in
-# sign-off, while paths within clk move at both ends and lose little. The crossing keeps a
-# margin of its own. 15 ps, the 5 ps margin and the largest difference, would have covered
-# both builds measured.
-set eco_crossing_hold_margin 20
-
-# endpoints under the margin, those of the crossing from pclk to clk under a margin of its own
-proc shift_hold_pins {} {
-  global eco_hold_margin eco_crossing_hold_margin
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -from [get_clocks pclk] -to [get_clocks clk] \
-    -slack_max $eco_crossing_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    dict set pins [get_full_name [get_property $path endpoint]] 1
-  }
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200] {
-    dict set pins [get_full_name [get_property $path endpoint]] 1
-  }
-  return [dict keys $pins]
-}
-set shift_pins [shift_hold_pins]
-puts "shift before: hold [format %.1f [sta::worst_slack -min]] ps, [llength $shift_pins] endpoints under the margins"
-if {[llength $shift_pins] > 0} {
+set shift_margins [list $hold_margin $macro_hold_margin $crossing_hold_margin]
+set shift_endpoints [hold_endpoints_under {*}$shift_margins]
+puts "shift before: hold [format %.1f [sta::worst_slack -min]] ps, [llength $shift_endpoints] endpoints under the margins"
+if {[llength $shift_endpoints] > 0} {
   set changed 1
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
-  foreach pin $shift_pins {
-    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-      -buffer_name eco_shift_hold -net_name eco_shift_hold_net
-  }
-  puts "shift hold buffers inserted by hand: [llength $shift_pins]"
+  mend_hold $shift_endpoints eco_shift_hold $shift_margins $setup_of
   detailed_placement
   reroute_changed $before
   read_extracted
-  puts "shift after: hold [format %.1f [sta::worst_slack -min]] ps, [llength [shift_hold_pins]] endpoints under the margins"
+  puts "shift after: hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under {*}$shift_margins]] endpoints under the margins"
 }
 
 write_db $flow_dir/4_eco.odb

@@ -18,7 +18,7 @@ place place-global: $(FLOW_OUT)/2_place.odb
 
 $(STAMPS)/place.sum: | $(FLOW_OUT)/1_floorplan.odb
 
-$(FLOW_OUT)/2_place.odb: $(call stamp,place,$(FLOW_OUT)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
+$(FLOW_OUT)/2_place.odb: $(call stamp,place,$(FLOW_OUT)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/checks.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	set -e
 	$(PNR) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { grep -E '^FAIL|faults' $(FLOW_OUT)/place.log; tail -30 $(FLOW_OUT)/place.log; exit 1; }
 	grep -E '^(scan flops|scan chains|check_setup|placement:)|GPL-1019|Design area' $(FLOW_OUT)/place.log
@@ -53,7 +53,7 @@ equiv-place: $(FLOW_OUT)/2_place.odb
 check-floorplan: $(FLOW_OUT)/2_place.odb
 	status=0
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/2_place.def --settings flow/settings.tcl \
-	  --floorplan-def $(FLOW_OUT)/1_floorplan.def --chains $(FLOW_OUT)/reports/scan_chains.txt || status=1
+	  --floorplan-def $(FLOW_OUT)/1_floorplan.def --chains $(FLOW_OUT)/reports/scan_chains_place.txt || status=1
 	$(PIN_CHECK) --def $(FLOW_OUT)/1_floorplan.def || status=1
 	exit $$status
 

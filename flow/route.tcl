@@ -28,7 +28,8 @@ if {$step eq "global"} {
   report_tns
 
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  source [file join [file dirname [info script]] hold_repair.tcl]
+  repair_hold_confined $hold_margin $macro_hold_margin
   # hold buffers that drive several macro pins can break the slew limit
   repair_design
   estimate_parasitics -global_routing
@@ -44,8 +45,7 @@ if {$step eq "global"} {
   read_sdc $shift_sdc
   estimate_parasitics -global_routing
   report_worst_slack -min
-  repair_timing -hold -hold_margin $hold_margin
-  report_worst_slack -min
+  repair_hold_confined $hold_margin $macro_hold_margin $crossing_hold_margin
   source [file join [file dirname [info script]] port_buffers.tcl]
   mend_port_buffers
 

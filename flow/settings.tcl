@@ -35,8 +35,10 @@ foreach corner {SS TT FF} {
 }
 
 # The reduced libraries hold only approved cells. DFFHQx4 and DFFLQx4 have no scan twin, so
-# repair must never pick them.
-set dont_use {DFFHQx4* DFFLQx4*}
+# repair must never pick them. HB cells are delay cells and serve hold repair alone, so that
+# port, design rule and setup repair never slow a path with one.
+set hold_cells {HB*}
+set dont_use [list DFFHQx4* DFFLQx4* {*}$hold_cells]
 
 # layers
 set signal_layers M2-M7
@@ -116,12 +118,33 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 set clock_max_skew 50
-set hold_margin 5
-set clock_macro_window 20
+# The macro clock pins lead the register mean by 45 ps at SS (about 30 at FF). Without its
+# hold buffers each macro data input would need up to 33 ps more hold at FF, and 30 ps cover
+# all but about 250 of the 1,584 inputs. Macro inputs keep 113 ps of setup at SS and 833 ps,
+# the macro gate enables 65 ps, and skew stays under 80 ps until the offset passes about 58 ps
+# at SS (run record "Hold repair (release 1.3)").
+set clock_macro_offset 45
+set clock_macro_window 10
 set clock_macro_max_pads 8
 set pclk_delay_buffer BUFx2_ASAP7_75t_L
 set pclk_window 20
 set pclk_max_delay_buffers 16
+
+# hold repair
+# Each margin is the +6.3 ps hold target at FF plus the largest amount by which sign-off read
+# that class of endpoint tighter than this flow's timer, rounded up to 0.5 ps: 5.0 ps on scan
+# inputs, 3.5 on register data, 4.2 on clock gate enables and 4.1 on macro inputs (run record
+# "Hold repair, cause"). The one margin of registers and gates is the scan inputs'. The pclk to
+# clk crossing in shift mode reads 4.7 to 9.5 ps tighter in sign-off, because sign-off's
+# extraction makes the clk trunk slower and clocks the clk registers about 4 ps later at FF,
+# while the pclk registers lie on no part of that trunk. It keeps 20 ps.
+set hold_margin 11.5
+set macro_hold_margin 10.5
+set crossing_hold_margin 20
+set hold_setup_margin 20
+# HB1xp67 adds about 45 ps at SS on one load.
+set hold_buffer HB1xp67_ASAP7_75t_R
+set hold_buffer_setup_delay 50
 
 # routing
 set layer_adjustment 0.25
@@ -129,8 +152,6 @@ set route_setup_floor -20
 set route_threads 8
 
 # eco
-set hold_buffer HB2xp67_ASAP7_75t_R
-set eco_hold_margin 5
 set eco_hand_hold_limit 100
 # The ECO repairs slew to 10% under the limit, because the nets that it buffers are judged on
 # estimated wire and only routed afterwards.

@@ -15,7 +15,7 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 .PHONY: checks checks-fault check-cells check-cells-fault check-reset-x check-reset-x-fault
 .PHONY: check-scan-shift check-scan-shift-fault check-chains check-chains-fault check-chains-cases
 
-checks: check-cells check-reset-x check-scan-shift check-chains
+checks: check-cells check-reset-x check-scan-shift check-chains check-chains-cts
 
 checks-fault: check-cells-fault check-reset-x-fault check-scan-shift-fault check-chains-fault
 
