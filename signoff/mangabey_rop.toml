@@ -35,3 +35,17 @@ max = 62000
 [[goal]]
 figure = "power_mw"
 max = 84.5
+
+# Release 1.3: hold repair at its causes. Hold at FF in both modes at least release 1.1's
+# +6.3 ps, to which the parent balanced, and power no higher than release 1.2's 78.1 mW.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0063
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0063
+
+[[goal]]
+figure = "power_mw"
+max = 78.1

@@ -36,3 +36,17 @@ workload = "test=workload +period_ns=0.833"
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.67
+
+# Release 1.3: hold at FF in both modes at least release 1.1's +6.3 ps, and setup at SS at
+# least +20 ps, the low end of release 1.2's trial placements.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0063
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0063
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
