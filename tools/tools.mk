@@ -5,6 +5,8 @@ PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 STA_PIC = openroad -no_init -no_splash -exit
 SYNTH = gatesyn
 EQ = eqcheck
+# the repair option that leaves endpoints meeting the hold margin alone (make hold-repair-trial)
+HOLD_REPAIR_CONFINE = -hold_missed_only
 
 LIB_DIR := $(BUILD)/lib
 SYNTH_DIR := $(BUILD)/synth
