@@ -282,3 +282,92 @@ grade-classes-fault:
 	[ $$code -eq 1 ] || { echo "grade-classes-fault: an unknown endpoint gave exit $$code"; status=1; }
 	[ $$status -eq 0 ] && echo "grade-classes-fault: PASS (both inputs refused)"
 	exit $$status
+
+# hold repair trials on a copy of a routed database, in the ECO's session
+# stock is the flow's call, confined adds HOLD_REPAIR_CONFINE (tools/tools.mk), and uncertainty
+# carries the margin in the hold uncertainty under a repair margin just below zero.
+HOLD_TRIAL_FLOW_DIR ?= $(FLOW_OUT)
+HOLD_TRIAL_LIB_DIR ?= $(LIB_DIR)
+HOLD_TRIAL_SDC ?= constraints/func.sdc
+HOLD_TRIAL_OUT := $(BUILD)/hold_trial
+HOLD_TRIALS ?= stock confined uncertainty
+HOLD_TRIAL_REROUTE ?= 1
+
+.PHONY: hold-repair-trial hold-difference hold-difference-fault
+
+hold-repair-trial:
+	set -u
+	mkdir -p $(HOLD_TRIAL_OUT)
+	status=0
+	for trial in $(HOLD_TRIALS); do
+	  options=""
+	  margin=5
+	  added=0
+	  case $$trial in
+	    stock) ;;
+	    confined) options="$(HOLD_REPAIR_CONFINE)" ;;
+	    uncertainty) margin=-0.01; added=5 ;;
+	    *) echo "hold-repair-trial: no trial $$trial"; exit 1 ;;
+	  esac
+	  cp $(HOLD_TRIAL_FLOW_DIR)/4_route.odb $(HOLD_TRIAL_OUT)/$$trial.odb || { status=1; continue; }
+	  TRIAL_DB=$(abspath $(HOLD_TRIAL_OUT))/$$trial.odb LIB_DIR=$(abspath $(HOLD_TRIAL_LIB_DIR)) \
+	    FUNC_SDC=$(abspath $(HOLD_TRIAL_SDC)) SPEF_SS=$(abspath $(HOLD_TRIAL_FLOW_DIR))/4_route_SS.spef \
+	    SPEF_FF=$(abspath $(HOLD_TRIAL_FLOW_DIR))/4_route_FF.spef OUT=$(abspath $(HOLD_TRIAL_OUT))/$$trial \
+	    REPAIR_OPTIONS="$$options" REPAIR_MARGIN=$$margin HOLD_UNCERTAINTY_ADD=$$added REROUTE=$(HOLD_TRIAL_REROUTE) \
+	    $(PNR) scripts/hold_repair_trial.tcl > $(HOLD_TRIAL_OUT)/$$trial.log 2>&1 \
+	    || { tail -5 $(HOLD_TRIAL_OUT)/$$trial.log; status=1; }
+	  rm -f $(HOLD_TRIAL_OUT)/$$trial.odb
+	  echo "$$trial:"
+	  grep -E '^(before|added|after)' $(HOLD_TRIAL_OUT)/$$trial.summary.txt || status=1
+	done
+	exit $$status
+
+# hold at FF of a final database with the flow's parasitics and with sign-off's, by endpoint class
+HOLD_FINAL_DIR ?= $(FLOW_OUT)
+HOLD_LIB_DIR ?= $(LIB_DIR)
+HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/mangabey_rop_1200
+HOLD_OUT := $(BUILD)/hold
+
+define hold_session
+WINDOW=150 CORNER=FF FLOW_DIR=$(abspath $(HOLD_FINAL_DIR)) LIB_DIR=$(abspath $(HOLD_LIB_DIR)) DB=5_final.odb \
+  SDC=$(abspath constraints/$(1).sdc) SPEF=$(2) OUT=$(abspath $(HOLD_OUT))/$(3) \
+  $(PNR) scripts/hold_paths.tcl > $(HOLD_OUT)/$(3).log 2>&1
+endef
+
+hold-difference:
+	set -u -o pipefail
+	mkdir -p $(HOLD_OUT)
+	status=0
+	for mode in func shift; do
+	  $(call hold_session,$$mode,$(abspath $(HOLD_FINAL_DIR))/5_final_FF.spef,$${mode}_flow) \
+	    || { tail -3 $(HOLD_OUT)/$${mode}_flow.log; status=1; }
+	  $(call hold_session,$$mode,$(abspath $(HOLD_SIGNOFF_DIR))/parasitics/FF.spef,$${mode}_signoff) \
+	    || { tail -3 $(HOLD_OUT)/$${mode}_signoff.log; status=1; }
+	done
+	[ $$status -eq 0 ] || exit 1
+	python3 scripts/hold_difference.py --mode func $(HOLD_OUT)/func_flow $(HOLD_OUT)/func_signoff \
+	  --mode shift $(HOLD_OUT)/shift_flow $(HOLD_OUT)/shift_signoff \
+	  --reference func $(HOLD_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	  --reference shift $(HOLD_SIGNOFF_DIR)/timing/shift/FF/sta.tsv \
+	  --details $(HOLD_OUT)/difference.tsv | tee $(HOLD_OUT)/difference.txt
+
+# a session without its parasitics and a cut session file must both fail
+hold-difference-fault:
+	set -u
+	mkdir -p $(HOLD_OUT)/fault
+	status=0
+	if $(call hold_session,func,$(abspath $(HOLD_OUT))/fault/none.spef,fault/no_spef); then
+	  echo "hold-difference-fault: a session without parasitics passed"; status=1
+	else
+	  grep -m1 -i 'none.spef' $(HOLD_OUT)/fault/no_spef.log || { echo "hold-difference-fault: failed, but not on the parasitics"; status=1; }
+	fi
+	printf 'u_apb.addr[3]$$_DFFE_PP_/SI\t7.125\n' > $(HOLD_OUT)/fault/cut.ends.tsv
+	: > $(HOLD_OUT)/fault/cut.crossing.tsv
+	if python3 scripts/hold_difference.py --mode func $(HOLD_OUT)/fault/cut $(HOLD_OUT)/fault/cut \
+	  > $(HOLD_OUT)/fault/cut.log 2>&1; then
+	  echo "hold-difference-fault: a cut session file passed"; status=1
+	else
+	  grep 'cannot parse' $(HOLD_OUT)/fault/cut.log || { echo "hold-difference-fault: failed, but not on the cut line"; status=1; }
+	fi
+	[ $$status -eq 0 ] && echo "hold-difference-fault: PASS (both inputs refused)"
+	exit $$status

@@ -1,10 +1,11 @@
-# usage: FLOW_DIR LIB_DIR DB SDC SPEF OUT [CORNER] in the environment, run in the flow's timer
+# usage: FLOW_DIR LIB_DIR DB SDC SPEF OUT [CORNER] [WINDOW] in the environment, run in the flow's timer
 foreach name {FLOW_DIR LIB_DIR DB SDC SPEF OUT} {
   if {![info exists ::env($name)]} { error "hold_paths.tcl: $name is not set" }
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "FF"}]
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
 set out $::env(OUT)
+set window [expr {[info exists ::env(WINDOW)] ? $::env(WINDOW) : 40}]
 
 # one corner per session
 set libs [lsort [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_${corner}_nldm_*.lib]]
@@ -18,9 +19,9 @@ read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 puts "worst hold [format %.2f [sta::worst_slack -min]] ps"
 
-# endpoints under 40 ps
+# endpoints within the window
 set handle [open $out.ends.tsv w]
-foreach path [find_timing_paths -path_delay min -slack_max 40 -group_path_count 1000000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $window -group_path_count 1000000 -endpoint_path_count 1] {
   puts $handle [join [list [get_full_name [get_property $path endpoint]] [format %.3f [get_property $path slack]] \
     [get_full_name [get_property $path startpoint]]] \t]
 }
