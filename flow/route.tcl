@@ -28,10 +28,12 @@ if {$step eq "global"} {
   report_tns
 
   repair_timing -setup -skip_pin_swap
+  # Design rule repair splits nets and speeds up the loads that it leaves on the driver, which
+  # took hold on some hundred endpoints under the margin, so it comes ahead of hold repair.
+  # A slew limit that hold buffers break is mended in the ECO.
+  repair_design
   source [file join [file dirname [info script]] hold_repair.tcl]
   repair_hold_confined $hold_margin $macro_hold_margin
-  # hold buffers that drive several macro pins can break the slew limit
-  repair_design
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
