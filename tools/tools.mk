@@ -7,6 +7,9 @@ SYNTH = gatesyn
 EQ = eqcheck
 # the repair option that leaves endpoints meeting the hold margin alone (make hold-repair-trial)
 HOLD_REPAIR_CONFINE = -hold_missed_only
+# Without it laypnr's hold repair goes on padding endpoints after they meet the margin, even
+# below a margin of 0. The flow's hold repair appends HOLD_REPAIR_OPTIONS to its call.
+export HOLD_REPAIR_OPTIONS := $(HOLD_REPAIR_CONFINE)
 
 LIB_DIR := $(BUILD)/lib
 SYNTH_DIR := $(BUILD)/synth
