@@ -1,10 +1,12 @@
 # hold repair confined to the endpoints under their margins
 # At a margin of 0 or more the router's hold repair also pads endpoints that meet hold
-# narrowly, for up to 0.6% of the area a call. It therefore runs just under 0, on clocks whose
-# hold uncertainty is raised by each endpoint class's margin, and leaves met endpoints alone.
-# Every hold buffer also keeps hold_setup_margin of setup.
+# narrowly, for up to 0.6% of the area a call, and it keeps adding slack in hand after the
+# margin is met unless HOLD_REPAIR_OPTIONS (tools/tools.mk) says otherwise. It therefore runs
+# just under 0, on clocks whose hold uncertainty is raised by each endpoint class's margin,
+# with those options. Every hold buffer also keeps hold_setup_margin of setup.
 proc repair_hold_confined {margin {macro_margin ""} {crossing_margin ""}} {
   global hold_setup_margin
+  set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
   set base $::hold_uncertainty
   set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
   set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
@@ -15,7 +17,7 @@ proc repair_hold_confined {margin {macro_margin ""} {crossing_margin ""}} {
     set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold [expr {$base + $crossing_margin}]
   }
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin -0.001 -setup_margin $hold_setup_margin
+  repair_timing -hold -hold_margin -0.01 -setup_margin $hold_setup_margin {*}$options
   set_dont_use $::hold_cells
 
   set_clock_uncertainty -hold $base [all_clocks]

@@ -15,7 +15,7 @@ cts: $(FLOW_OUT)/3_cts.odb
 
 $(STAMPS)/cts.sum: | $(FLOW_OUT)/2_place.odb
 
-$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/hold_repair.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
+$(FLOW_OUT)/3_cts.odb: $(call stamp,cts,$(FLOW_OUT)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/hold_repair.tcl tools/tools.mk flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	$(call run_stage,flow/cts.tcl,,$(FLOW_OUT)/cts.log)
 	grep -E '^(macro clock|mean register|scan chains)|worst slack|^tns' $(FLOW_OUT)/cts.log
 
@@ -27,7 +27,7 @@ route: $(FLOW_OUT)/4_route.odb
 
 $(STAMPS)/groute.sum: | $(FLOW_OUT)/3_cts.odb
 
-$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/hold_repair.tcl flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
+$(FLOW_OUT)/4_groute.odb: $(call stamp,groute,$(FLOW_OUT)/3_cts.odb flow/route.tcl flow/hold_repair.tcl tools/tools.mk flow/port_buffers.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	$(call run_stage,flow/route.tcl,ROUTE_STEP=global,$(FLOW_OUT)/groute.log)
 	grep -E 'worst slack|^tns|GRT-9010|overflow' $(FLOW_OUT)/groute.log | tail -8
 
@@ -41,7 +41,7 @@ eco: $(FLOW_OUT)/4_eco.odb
 
 $(STAMPS)/eco.sum: | $(FLOW_OUT)/4_route.odb
 
-$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/hold_repair.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
+$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/hold_repair.tcl tools/tools.mk flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
 	grep -E '^(before|after|final|nets rerouted|shift|functional|hold (buffers|repair))|Violations left' $(FLOW_OUT)/eco.log
 
