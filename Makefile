@@ -51,6 +51,8 @@ signoff:
 	$(MAKE) ir-share || failed="$$failed ir-share"
 	$(MAKE) check-cells || failed="$$failed check-cells"
 	$(MAKE) checks RESET_NETLIST=$(BUILD)/flow/5_final.v || failed="$$failed checks"
+	$(MAKE) hold-buffers || failed="$$failed hold-buffers"
+	$(MAKE) check-chains-fault hold-buffers-fault || failed="$$failed chain-and-count-faults"
 	$(MAKE) clock-report || failed="$$failed clock-report"
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"
 	if [ -n "$$failed" ]; then

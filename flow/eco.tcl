@@ -99,6 +99,25 @@ proc mend_hold {endpoints name margins {setup_of ""}} {
   if {[llength $left] > 0} { repair_hold_confined {*}$margins }
 }
 
+# Rounds of hand buffers, each routed and extracted, until no endpoint is left under its
+# margin, because one buffer may not cover an endpoint's deficit and rerouting can take a
+# little from the endpoints around it.
+proc hold_rounds {name margins setup_of} {
+  global eco_hold_rounds
+  for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    set endpoints [hold_endpoints_under {*}$margins]
+    if {[llength $endpoints] == 0} break
+    set before [cell_states]
+    remove_fillers
+    global_route -start_incremental
+    mend_hold $endpoints $name $margins $setup_of
+    detailed_placement
+    reroute_changed $before
+    read_extracted
+    puts "$name round $round: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under {*}$margins]] endpoints under the margins"
+  }
+}
+
 if {$setup_before >= 0 && [llength $hold_before] == 0 && $electrical_before == 0} {
   puts "no functional timing violation: nothing to change in func"
 } else {
@@ -122,6 +141,7 @@ if {$setup_before >= 0 && [llength $hold_before] == 0 && $electrical_before == 0
   reroute_changed $before
   read_extracted
   puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under $hold_margin $macro_hold_margin]] endpoints under the margins, slew, load and fanout violations [electrical_violations]"
+  hold_rounds eco_hold [list $hold_margin $macro_hold_margin] ""
   report_tns
 }
 
@@ -143,14 +163,7 @@ set shift_endpoints [hold_endpoints_under {*}$shift_margins]
 puts "shift before: hold [format %.1f [sta::worst_slack -min]] ps, [llength $shift_endpoints] endpoints under the margins"
 if {[llength $shift_endpoints] > 0} {
   set changed 1
-  set before [cell_states]
-  remove_fillers
-  global_route -start_incremental
-  mend_hold $shift_endpoints eco_shift_hold $shift_margins $setup_of
-  detailed_placement
-  reroute_changed $before
-  read_extracted
-  puts "shift after: hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under {*}$shift_margins]] endpoints under the margins"
+  hold_rounds eco_shift_hold $shift_margins $setup_of
 }
 
 write_db $flow_dir/4_eco.odb

@@ -43,7 +43,7 @@ $(STAMPS)/eco.sum: | $(FLOW_OUT)/4_route.odb
 
 $(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/hold_repair.tcl tools/tools.mk flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
-	grep -E '^(before|after|final|nets rerouted|shift|functional|hold (buffers|repair))|Violations left' $(FLOW_OUT)/eco.log
+	grep -E '^(before|after|nets rerouted|shift|functional|eco_hold|eco_shift_hold|hold (buffers|repair))|Violations left' $(FLOW_OUT)/eco.log
 
 final: $(FLOW_OUT)/5_final.odb
 

@@ -153,6 +153,7 @@ set route_threads 8
 
 # eco
 set eco_hand_hold_limit 100
+set eco_hold_rounds 3
 # The ECO repairs slew to 10% under the limit, because the nets that it buffers are judged on
 # estimated wire and only routed afterwards.
 set eco_slew_margin 10

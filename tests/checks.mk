@@ -236,10 +236,20 @@ hold_census = python3 scripts/hold_buffers.py --placed $(HOLD_FLOW_DIR)/2_place.
 
 .PHONY: hold-buffers hold-buffers-fault
 
+# release 1.3 keeps at most HOLD_MAX in the final database
+HOLD_MAX ?= 4000
+
 hold-buffers:
-	@set -u
+	@set -u -o pipefail
 	mkdir -p $(HOLD_OUT)
-	$(hold_census) --details $(HOLD_OUT)/buffers.tsv $(foreach stage,$(HOLD_STAGES),$(HOLD_FLOW_DIR)/$(stage).odb)
+	$(hold_census) --details $(HOLD_OUT)/buffers.tsv $(foreach stage,$(HOLD_STAGES),$(HOLD_FLOW_DIR)/$(stage).odb) \
+	  | tee $(HOLD_OUT)/buffers.log
+	final=$$(awk '$$1 ~ /5_final/ && $$2 == "all" { print $$3 }' $(HOLD_OUT)/buffers.log)
+	[ -n "$$final" ] || { echo "hold-buffers: no count for the final database"; exit 1; }
+	if [ $$final -gt $(HOLD_MAX) ]; then
+	  echo "hold-buffers: FAIL $$final hold buffers in the final database, more than $(HOLD_MAX)"; exit 1
+	fi
+	echo "hold-buffers: PASS $$final hold buffers in the final database, at most $(HOLD_MAX)"
 
 # A hold buffer renamed u_spare_17 and re-mastered BUFx2 falls outside the name pattern and the
 # HB cells, so only the rule for buffers added after placement can count it.
@@ -266,7 +276,11 @@ hold-buffers-fault:
 	  echo "hold-buffers-fault: a cut DEF was counted"; exit 1
 	fi
 	grep "cannot read" $$out/cut.log || { echo "hold-buffers-fault: a cut DEF failed, but not on reading"; exit 1; }
-	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after)"
+	if $(MAKE) --no-print-directory hold-buffers HOLD_MAX=$$((after - 1)) HOLD_OUT=$$out/bound > $$out/bound.log 2>&1; then
+	  echo "hold-buffers-fault: a bound of $$((after - 1)) passed"; exit 1
+	fi
+	grep "^hold-buffers: FAIL" $$out/bound.log || { echo "hold-buffers-fault: the bound failed, but not on the count"; exit 1; }
+	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after, bound one under refused)"
 
 # scan links of the final database, FF in the functional mode
 HOLD_LIB_DIR ?= $(LIB_DIR)
