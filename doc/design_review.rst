@@ -30,6 +30,12 @@ The plan of the 1.2 GHz speed grade was reviewed against the requirements
 and the plan before any layout run (S1 to S5). The grade changed no RTL, so
 no RTL review followed.
 
+The hold repair plan of release 1.3 was reviewed against the requirements,
+the plan's hold repair section, the hold buffer run record, the integration
+notes, the flow's clock tree, stitch, routing and ECO scripts, the
+constraints and both configurations (H1 to H5). Release 1.3 changes no RTL,
+so no RTL review followed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -179,3 +185,29 @@ no RTL review followed.
      - With the 1.2 GHz limits in the locked files, a rebuild of release 1.0 or 1.1 beside them fails the lock check.
      - The README's rebuild steps for those releases build them in a clone away from the locked files.
      - README, Releases
+   * - H1
+     - high
+     - Every hold repair worked to 5 ps, so an endpoint that the flow read between +5.0 and +6.3 ps was never repaired, while release 1.2's flow read +5.7 ps where sign-off read +3.8 ps at a line macro's address input. The +6.3 ps target could not be met so.
+     - Each margin is the +6.3 ps target plus the largest amount by which sign-off read that class of endpoint tighter than the flow, rounded up to 0.5 ps: 11.5 ps for registers and clock gates (set by the scan inputs), 10.5 ps for macro inputs. The pclk to clk crossing keeps its 20 ps. The differences are measured again on the release 1.3 database.
+     - ``make hold-difference`` on release 1.2's and release 1.3's final databases; sign-off goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` at least 0.0063 in both configurations; run records "Hold repair padding and the sign-off hold difference" and "Hold repair (release 1.3)"
+   * - H2
+     - high
+     - An earlier macro clock helps the macro read paths but costs the macro input paths and the macro gate enables, and an offset of more than about 39 ps at FF or 58 ps at SS breaks the skew bar. Hanging a macro on an ungated net would bring back the macro clock power that release 1.1's split gates removed.
+     - The offset (45 ps at SS as designed) is sized from the macro inputs' and gate enables' setup at SS and 833 ps without their hold buffers (113 and 65 ps left) and from the hold that the macro data inputs need at FF, and is built by moving the tag and line gates with their drive buffers up the tree. The macros keep their own gates.
+     - ``make macro-clocks``; sign-off clocks check (skew at SS, TT and FF) and ``make clock-report``; ``scripts/macro_paths.tcl``; run record "Hold repair (release 1.3)"
+   * - H3
+     - medium
+     - A buffer put in by hand on a hold endpoint also delays the endpoint's longest path (about 42 ps at SS for HB1xp67), and clock gate enables at +8.2 ps and queue flags at +19.4 ps at 833 ps already carried hold buffers.
+     - A hand buffer goes on the pin of the short path nearest the endpoint that keeps 20 ps of functional setup at SS after 50 ps of buffer delay; an endpoint without one is left to the repair, which keeps 20 ps of setup (``-setup_margin``). Setup is timed after every hold step and printed in the stage logs.
+     - Stage logs of the clock tree, global routing and ECO stages; sign-off goal ``setup_slack_func_SS_ns`` at least 0.020 in the 1.2 GHz configuration
+   * - H4
+     - medium
+     - Restitching after the clock tree stage would leave that stage's hold buffers (7,414 in release 1.2) on dead links, and rerunning the stitch script would rewire SE straight to the scan_en port, undoing its buffer tree, and stop at the scan_out gates.
+     - The restitch (``flow/scan_restitch.tcl``) runs inside the clock tree stage after the tree and before its first hold repair and rewires only SI pins and the scan_out gates' data inputs. Buffers left driving nothing are removed.
+     - ``make check-chains-cts`` on the clock tree stage's netlist
+   * - H5
+     - medium
+     - The hold buffer count matched instance names only, so a hold buffer under another name escaped it, and the final netlist check did not require every flop on a chain, so fewer stitched flops would have cut scan buffers.
+     - The count takes every HB cell and every buffer added after placement, off the clock nets, that feeds only scan, macro or crossing endpoints, and ``make hold-buffers`` bounds the final database at 4,000. ``make check-chains`` traces every chain from its scan_out port on the final netlist and needs all 29,559 flops on the 32 chains.
+     - ``make hold-buffers`` and ``make hold-buffers-fault`` (a buffer renamed u_spare_17 is counted); ``make check-chains`` and ``make check-chains-fault`` (a netlist with one flop left off fails); ``make check-chains-cases`` in CI
+

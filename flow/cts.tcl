@@ -115,7 +115,9 @@ foreach net_name [dict keys $macro_nets] {
 }
 
 # The tree balances such a gate as if it were a register, so its clock input moves up the
-# tree by the delay of the gate and its buffer, and further by the macro offset.
+# tree by the delay of the gate and its buffer, and further by the macro offset, to the first
+# tap at or ahead of that target. The pads below then bring each macro net back within the
+# window, so the macros spread over the window and not over a step of the tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -138,18 +140,16 @@ dict for {gate net_name} $macro_gates {
   }
   set target [expr {$gate_in - ($macro_late - ($register_mean - $clock_macro_offset))}]
   set net [$clock_pin getNet]
-  set best $net
-  set best_error [expr {abs($gate_in - $target)}]
-  while {[$net getFirstOutput] ne "NULL"} {
+  set arrival $gate_in
+  while {$arrival > $target && [$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
     set input [$driver findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL" || [$driver isDoNotTouch]} break
     set net [$input getNet]
-    set error [expr {abs([get_property [get_pins [$input getName /]] arrival_max_rise] - $target)}]
-    if {$error < $best_error} { set best $net; set best_error $error }
+    set arrival [get_property [get_pins [$input getName /]] arrival_max_rise]
   }
   $clock_pin disconnect
-  $clock_pin connect $best
+  $clock_pin connect $net
 }
 estimate_parasitics -placement
 puts "mean register clock arrival [format %.1f $register_mean] ps"
@@ -219,7 +219,7 @@ report_worst_slack -min
 
 repair_timing -setup -skip_pin_swap
 source [file join [file dirname [info script]] hold_repair.tcl]
-repair_hold_confined $hold_margin $macro_hold_margin
+repair_hold_confined 0
 source [file join [file dirname [info script]] port_buffers.tcl]
 mend_port_buffers
 detailed_placement

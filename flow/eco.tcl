@@ -31,7 +31,7 @@ proc electrical_violations {} {
 }
 source [file join [file dirname [info script]] hold_repair.tcl]
 set setup_before [sta::worst_slack -max]
-set hold_before [hold_endpoints_under $hold_margin $macro_hold_margin]
+set hold_before [hold_endpoints_under 0]
 set electrical_before [electrical_violations]
 puts "before: setup [format %.1f $setup_before] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength $hold_before] endpoints under the margins, slew, load and fanout violations $electrical_before"
 set block [ord::get_db_block]
@@ -89,32 +89,32 @@ proc read_extracted {} {
 
 # Up to eco_hand_hold_limit endpoints under their margins get a buffer each by hand, and more
 # go to the confined repair.
-proc mend_hold {endpoints name margins {setup_of ""}} {
+proc mend_hold {endpoints name crossing {setup_of ""}} {
   global eco_hand_hold_limit
   if {[llength $endpoints] > $eco_hand_hold_limit} {
-    repair_hold_confined {*}$margins
+    repair_hold_confined $crossing
     return
   }
   set left [hand_hold_buffers $endpoints $name ${name}_net $setup_of]
-  if {[llength $left] > 0} { repair_hold_confined {*}$margins }
+  if {[llength $left] > 0} { repair_hold_confined $crossing }
 }
 
 # Rounds of hand buffers, each routed and extracted, until no endpoint is left under its
 # margin, because one buffer may not cover an endpoint's deficit and rerouting can take a
 # little from the endpoints around it.
-proc hold_rounds {name margins setup_of} {
+proc hold_rounds {name crossing setup_of} {
   global eco_hold_rounds
   for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-    set endpoints [hold_endpoints_under {*}$margins]
+    set endpoints [hold_endpoints_under $crossing]
     if {[llength $endpoints] == 0} break
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
-    mend_hold $endpoints $name $margins $setup_of
+    mend_hold $endpoints $name $crossing $setup_of
     detailed_placement
     reroute_changed $before
     read_extracted
-    puts "$name round $round: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under {*}$margins]] endpoints under the margins"
+    puts "$name round $round: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under $crossing]] endpoints under the margins"
   }
 }
 
@@ -134,14 +134,14 @@ if {$setup_before >= 0 && [llength $hold_before] == 0 && $electrical_before == 0
   repair_design -slew_margin $eco_slew_margin
   set_case_analysis 0 $test_ports
   if {$setup_before < 0} { repair_timing -setup -skip_pin_swap }
-  mend_hold [hold_endpoints_under $hold_margin $macro_hold_margin] eco_hold [list $hold_margin $macro_hold_margin]
+  mend_hold [hold_endpoints_under 0] eco_hold 0
   puts "functional hold step: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
   detailed_placement
 
   reroute_changed $before
   read_extracted
-  puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under $hold_margin $macro_hold_margin]] endpoints under the margins, slew, load and fanout violations [electrical_violations]"
-  hold_rounds eco_hold [list $hold_margin $macro_hold_margin] ""
+  puts "after: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under 0]] endpoints under the margins, slew, load and fanout violations [electrical_violations]"
+  hold_rounds eco_hold 0 ""
   report_tns
 }
 
@@ -158,12 +158,11 @@ if {$changed} {
 } else {
   read_extracted
 }
-set shift_margins [list $hold_margin $macro_hold_margin $crossing_hold_margin]
-set shift_endpoints [hold_endpoints_under {*}$shift_margins]
+set shift_endpoints [hold_endpoints_under 1]
 puts "shift before: hold [format %.1f [sta::worst_slack -min]] ps, [llength $shift_endpoints] endpoints under the margins"
 if {[llength $shift_endpoints] > 0} {
   set changed 1
-  hold_rounds eco_shift_hold $shift_margins $setup_of
+  hold_rounds eco_shift_hold 1 $setup_of
 }
 
 write_db $flow_dir/4_eco.odb

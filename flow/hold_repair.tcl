@@ -1,58 +1,70 @@
+# Each endpoint class's margin rides on the hold uncertainty: the registers' at hold_margin,
+# the macros' at their clock pins, and the pclk to clk crossing's, which shift mode times. A
+# clock gate's clock pin passes its uncertainty on to every register behind the gate, so the
+# larger margins of the gate enables and the output ports are held by the endpoint list alone.
+proc raise_hold_margins {crossing} {
+  global hold_margin macro_hold_margin crossing_hold_margin
+  set base $::hold_uncertainty
+  set_clock_uncertainty -hold [expr {$base + $hold_margin}] [all_clocks]
+  set_clock_uncertainty -hold [expr {$base + $macro_hold_margin}] [macro_clock_pins]
+  if {$crossing} {
+    set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold [expr {$base + $crossing_hold_margin}]
+  }
+}
+
+proc lower_hold_margins {crossing} {
+  set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+  unset_clock_uncertainty -hold [macro_clock_pins]
+  if {$crossing} {
+    unset_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold
+  }
+}
+
+proc macro_clock_pins {} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
+  if {[llength $pins] == 0} { error "no macro clock pins" }
+  return $pins
+}
+
 # hold repair confined to the endpoints under their margins
 # At a margin of 0 or more the router's hold repair also pads endpoints that meet hold
 # narrowly, for up to 0.6% of the area a call, and it keeps adding slack in hand after the
 # margin is met unless HOLD_REPAIR_OPTIONS (tools/tools.mk) says otherwise. It therefore runs
-# just under 0, on clocks whose hold uncertainty is raised by each endpoint class's margin,
-# with those options. Every hold buffer also keeps hold_setup_margin of setup.
-proc repair_hold_confined {margin {macro_margin ""} {crossing_margin ""}} {
+# just under 0, with the margins raised and with those options. Every hold buffer also keeps
+# hold_setup_margin of setup.
+proc repair_hold_confined {crossing} {
   global hold_setup_margin
   set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
-  set base $::hold_uncertainty
-  set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
-  set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
-  if {$macro_margin ne "" && [llength $macro_pins] > 0} {
-    set_clock_uncertainty -hold [expr {$base + $macro_margin}] $macro_pins
-  }
-  if {$crossing_margin ne ""} {
-    set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold [expr {$base + $crossing_margin}]
-  }
+  raise_hold_margins $crossing
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin -0.01 -setup_margin $hold_setup_margin {*}$options
   set_dont_use $::hold_cells
-
-  set_clock_uncertainty -hold $base [all_clocks]
-  if {$macro_margin ne "" && [llength $macro_pins] > 0} {
-    unset_clock_uncertainty -hold $macro_pins
-  }
-  if {$crossing_margin ne ""} {
-    unset_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold
-  }
-  puts "hold repair to [join [list $margin $macro_margin $crossing_margin] /] ps: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+  lower_hold_margins $crossing
+  puts "hold repair to the margins: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 }
 
 # endpoints under their margins, each with its hold slack against the margin
-proc hold_endpoints_under {margin {macro_margin ""} {crossing_margin ""}} {
-  set base $::hold_uncertainty
-  set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
-  set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
-  if {$macro_margin ne "" && [llength $macro_pins] > 0} {
-    set_clock_uncertainty -hold [expr {$base + $macro_margin}] $macro_pins
-  }
-  if {$crossing_margin ne ""} {
-    set_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold [expr {$base + $crossing_margin}]
-  }
+proc hold_endpoints_under {crossing} {
+  global gate_hold_margin port_hold_margin
+  raise_hold_margins $crossing
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
-  set_clock_uncertainty -hold $base [all_clocks]
-  if {$macro_margin ne "" && [llength $macro_pins] > 0} {
-    unset_clock_uncertainty -hold $macro_pins
+  lower_hold_margins $crossing
+  set listed [list $gate_hold_margin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] \
+    $port_hold_margin [all_outputs]]
+  foreach {margin pins} $listed {
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack ne "" && $slack < $margin && ![dict exists $endpoints [get_full_name $pin]]} {
+        dict set endpoints [get_full_name $pin] [expr {$slack - $margin}]
+      }
+    }
   }
-  if {$crossing_margin ne ""} {
-    unset_clock_uncertainty -from [get_clocks pclk] -to [get_clocks clk] -hold
-  }
-  return $endpoints
+  set list {}
+  dict for {name slack} $endpoints { lappend list [list $name $slack] }
+  return $list
 }
 
 # A hold buffer put in by hand also delays the longest path through its pin, by up to
@@ -69,6 +81,10 @@ proc hand_hold_buffers {endpoints buffer_name net_name {setup_of ""}} {
   foreach item $endpoints {
     set name [lindex $item 0]
     set target ""
+    if {[llength [get_pins -quiet $name]] == 0} {
+      lappend left $name
+      continue
+    }
     if {$setup_of ne ""} {
       if {[dict exists $setup_of $name] && [dict get $setup_of $name] >= $floor} {
         set target [get_pins $name]

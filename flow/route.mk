@@ -59,7 +59,7 @@ clock-report: $(FLOW_OUT)/5_final.odb
 	for corner in $(CORNERS); do
 	  CORNER=$$corner $(PNR) scripts/clock_report.tcl > $(REPORT_OUT)/clock_$$corner.rpt 2>&1 \
 	    || { grep -E '^(corner|SS|TT|FF|FAIL|no clock)' $(REPORT_OUT)/clock_$$corner.rpt; exit 1; }
-	  grep -E '^(corner|SS|TT|FF|FAIL)' $(REPORT_OUT)/clock_$$corner.rpt
+	  grep -E '^(corner|SS|TT|FF|FAIL|clk macro)' $(REPORT_OUT)/clock_$$corner.rpt
 	done
 
 # a skew target of 1 ps must make the report fail

@@ -33,7 +33,7 @@ if {$step eq "global"} {
   # A slew limit that hold buffers break is mended in the ECO.
   repair_design
   source [file join [file dirname [info script]] hold_repair.tcl]
-  repair_hold_confined $hold_margin $macro_hold_margin
+  repair_hold_confined 0
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
@@ -47,7 +47,7 @@ if {$step eq "global"} {
   read_sdc $shift_sdc
   estimate_parasitics -global_routing
   report_worst_slack -min
-  repair_hold_confined $hold_margin $macro_hold_margin $crossing_hold_margin
+  repair_hold_confined 1
   source [file join [file dirname [info script]] port_buffers.tcl]
   mend_port_buffers
 

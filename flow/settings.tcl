@@ -118,12 +118,12 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 set clock_max_skew 50
-# The macro clock pins lead the register mean by 45 ps at SS (about 30 at FF). Without its
-# hold buffers each macro data input would need up to 33 ps more hold at FF, and 30 ps cover
-# all but about 250 of the 1,584 inputs. Macro inputs keep 113 ps of setup at SS and 833 ps,
-# the macro gate enables 65 ps, and skew stays under 80 ps until the offset passes about 58 ps
-# at SS (run record "Hold repair (release 1.3)").
-set clock_macro_offset 45
+# The macro clock pins lead the register mean by 35 ps at SS, within a 10 ps window. Without
+# their hold buffers the macro data inputs need up to 33 ps more hold at FF, and release 1.2's
+# database showed macro inputs with 158 ps of setup at SS and 833 ps and macro gate enables
+# with 110 ps before their hold buffers' delay. The skew bar of 80 ps is the bound: a trial
+# that aimed at 45 ps placed the macros from 3 ps behind to 61 ps ahead of the register mean at SS, and read 77.5 ps of skew there.
+set clock_macro_offset 35
 set clock_macro_window 10
 set clock_macro_max_pads 8
 set pclk_delay_buffer BUFx2_ASAP7_75t_L
@@ -132,14 +132,18 @@ set pclk_max_delay_buffers 16
 
 # hold repair
 # Each margin is the +6.3 ps hold target at FF plus the largest amount by which sign-off read
-# that class of endpoint tighter than this flow's timer, rounded up to 0.5 ps: 5.0 ps on scan
-# inputs, 3.5 on register data, 4.2 on clock gate enables and 4.1 on macro inputs (run record
-# "Hold repair, cause"). The one margin of registers and gates is the scan inputs'. The pclk to
-# clk crossing in shift mode reads 4.7 to 9.5 ps tighter in sign-off, because sign-off's
-# extraction makes the clk trunk slower and clocks the clk registers about 4 ps later at FF,
-# while the pclk registers lie on no part of that trunk. It keeps 20 ps.
+# that class of endpoint tighter than this flow's timer, on release 1.2's database or on a
+# release 1.3 trial, rounded up to 0.5 ps: scan inputs 5.0 ps, register data 3.5, macro inputs
+# 4.1, clock gate enables 5.8 and output ports 6.5 (run records "Hold repair padding and the
+# sign-off hold difference" and "Hold repair (release 1.3)"). The registers share the scan
+# inputs' margin. The pclk to clk crossing in shift mode reads 4.7 to 9.5 ps
+# tighter in sign-off, because sign-off's extraction makes the clk trunk slower and clocks the
+# clk registers about 4 ps later at FF, while the pclk registers lie on no part of that trunk.
+# It keeps 20 ps.
 set hold_margin 11.5
 set macro_hold_margin 10.5
+set gate_hold_margin 12.5
+set port_hold_margin 13
 set crossing_hold_margin 20
 set hold_setup_margin 20
 # HB1xp67 adds about 45 ps at SS on one load.

@@ -80,9 +80,12 @@ foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set arrivals {}
   set port_arrivals {}
+  set macro_arrivals {}
+  set flop_arrivals {}
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match ICG* $master]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e6} {
       puts "no clock arrival at [get_full_name $pin]"
@@ -90,6 +93,7 @@ foreach clock [all_clocks] {
       continue
     }
     lappend arrivals $arrival
+    if {[string match fakeram* $master]} { lappend macro_arrivals $arrival } else { lappend flop_arrivals $arrival }
     if {[dict exists $port_cells [string map {\\ {}} [get_full_name $cell]]]} { lappend port_arrivals [list [get_full_name $pin] $arrival] }
   }
   if {[llength $arrivals] == 0} {
@@ -108,6 +112,13 @@ foreach clock [all_clocks] {
   }
   puts [format "%-6s %-5s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $corner $clock_name [llength $arrivals] \
     $low $high $mean [expr {$high - $low}] $worst_offset]
+  if {[llength $macro_arrivals] > 0} {
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+    puts [format "%s macro clock pins: %d, mean %.1f ps, %.1f to %.1f, %.1f ps ahead of the register mean %.1f" $clock_name \
+      [llength $macro_arrivals] $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+      [expr {$flop_mean - $macro_mean}] $flop_mean]
+  }
   if {$high > $max_latency} { puts "FAIL $clock_name insertion delay [format %.1f $high] ps over $max_latency ps"; set failed 1 }
   if {$high - $low > $max_skew} { puts "FAIL $clock_name skew [format %.1f [expr {$high - $low}]] ps over $max_skew ps"; set failed 1 }
   if {$worst_offset > $max_port_offset} {
