@@ -163,9 +163,14 @@ for {set pass 0} {$pass < $clock_macro_max_pads} {incr pass} {
         set latest [expr {max($latest, [get_property [get_pins [$iterm getName /]] arrival_max_rise])}]
       }
     }
+    # A pad goes ahead of the macros' drive buffer, where it drives one pin and adds a small
+    # step. Behind it, driving the macro pins, one BUFx4 added about 45 ps at SS.
     if {$latest > 0 && $register_mean - $clock_macro_offset - $latest > $clock_macro_window} {
-      lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      insert_buffer -net $net_name -buffer_cell [lindex $clock_buffers 0] \
+      set drive [[$net getFirstOutput] getInst]
+      set pad_net $net
+      if {[string match BUF* [[$drive getMaster] getName]]} { set pad_net [[$drive findITerm A] getNet] }
+      lassign [$drive getLocation] x y
+      insert_buffer -net [$pad_net getName] -buffer_cell [lindex $clock_buffers 0] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clk_macro_pad -net_name clk_macro_pad
       incr padded
