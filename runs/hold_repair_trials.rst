@@ -92,6 +92,7 @@ No.  Setup, SS     Hold, FF      Notes
 ==== ============= ============= ======================================
 T3   +27.2 ps      +12.6 ps      2,366 hold buffers
 T6   +28.7 ps      +8.8 ps       813 hold buffers; skew 77.5 ps at SS
+T8   +35.8 ps      +10.2 ps      908 hold buffers; skew 61.0 ps at SS
 ==== ============= ============= ======================================
 
 Placements
