@@ -107,35 +107,95 @@ proc tree_nets {net band_height} {
   return $nets
 }
 
-# Leaves in the order of a walk down the clock tree, and the flops of each leaf in a walk from
-# the one nearest the last flop of the leaf before. Consecutive flops then share a leaf driver,
-# and a link between leaves mostly joins two leaves of one parent, so that little unshared
-# clock path, with its skew and derates, lies between them.
+# the net at the input of a clock net's driver
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return $net }
+  set inst [$driver getInst]
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return $net
+}
+
+# a walk through the flops from the one nearest position, then shortened by reversing
+# stretches of it while that saves wire
+proc flop_walk {flops position} {
+  set left $flops
+  set walk {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach inst $left {
+      set d [expr {$position eq "" ? 0 : [distance [centre $inst] $position]}]
+      if {$d < $best_distance} { set best $index; set best_distance $d }
+      incr index
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend walk $inst
+    set position [centre $inst]
+  }
+  set points [lmap inst $walk {centre $inst}]
+  set count [llength $walk]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      set a [lindex $points $i]
+      set b [lindex $points [expr {$i + 1}]]
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        set c [lindex $points $j]
+        set before [distance $a $b]
+        set after [distance $a $c]
+        if {$j + 1 < $count} {
+          set e [lindex $points [expr {$j + 1}]]
+          set before [expr {$before + [distance $c $e]}]
+          set after [expr {$after + [distance $b $e]}]
+        }
+        if {$after < $before} {
+          set walk [concat [lrange $walk 0 $i] [lreverse [lrange $walk [expr {$i + 1}] $j]] [lrange $walk [expr {$j + 1}] end]]
+          set points [concat [lrange $points 0 $i] [lreverse [lrange $points [expr {$i + 1}] $j]] [lrange $points [expr {$j + 1}] end]]
+          set b [lindex $points [expr {$i + 1}]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return $walk
+}
+
+# Leaves in the order of a walk down the clock tree. The flops under one parent buffer form a
+# group, walked as one, so that a link joins two flops of one leaf or of two sibling leaves and
+# little unshared clock path, with its skew and derates, lies between them. Walking each leaf
+# alone cost half as much scan wire again, since the placement knew nothing of the leaves.
 proc leaf_order {leaves root band_height} {
-  set ordered {}
-  set position ""
+  set groups {}
+  set group {}
+  set group_parent ""
   foreach net [tree_nets $root $band_height] {
     if {![dict exists $leaves $net]} continue
-    set left [dict get $leaves $net]
-    dict unset leaves $net
-    if {$position eq ""} { set position [centre [lindex $left 0]] }
-    while {[llength $left] > 0} {
-      set best 0
-      set best_distance inf
-      set index 0
-      foreach inst $left {
-        set d [distance [centre $inst] $position]
-        if {$d < $best_distance} { set best $index; set best_distance $d }
-        incr index
-      }
-      set inst [lindex $left $best]
-      set left [lreplace $left $best $best]
-      lappend ordered $inst
-      set position [centre $inst]
+    set parent [parent_net $net]
+    if {$parent ne $group_parent && [llength $group] > 0} {
+      lappend groups $group
+      set group {}
     }
+    set group_parent $parent
+    lappend group {*}[dict get $leaves $net]
+    dict unset leaves $net
   }
+  if {[llength $group] > 0} { lappend groups $group }
   if {[dict size $leaves] > 0} {
     error "[dict size $leaves] clock leaves lie off the tree below [$root getName]"
+  }
+  set ordered {}
+  set position ""
+  foreach group $groups {
+    set walk [flop_walk $group $position]
+    lappend ordered {*}$walk
+    set position [centre [lindex $walk end]]
   }
   return $ordered
 }
