@@ -116,6 +116,8 @@ proc hold_rounds {name crossing setup_of} {
     read_extracted
     puts "$name round $round: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps, [llength [hold_endpoints_under $crossing]] endpoints under the margins"
   }
+  set left [llength [hold_endpoints_under $crossing]]
+  if {$left > 0} { puts "$name: $left endpoints left under the margins after $eco_hold_rounds rounds" }
 }
 
 if {$setup_before >= 0 && [llength $hold_before] == 0 && $electrical_before == 0} {
@@ -144,6 +146,70 @@ if {$setup_before >= 0 && [llength $hold_before] == 0 && $electrical_before == 0
   hold_rounds eco_hold 0 ""
   report_tns
 }
+
+# leakage recovery
+# SLVT logic cells with ample setup slack at SS and 833 ps take the LVT cell of the same
+# footprint, which leaks far less and needs no new routing. Clock cells stay. Where a path
+# then falls under the floor, its swapped cells go back.
+set db [ord::get_db]
+set clock_cells {}
+set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    dict set clock_cells [$inst getName] 1
+    if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+  }
+}
+set swapped {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master] || [dict exists $clock_cells [$inst getName]]} continue
+  set lvt [$db findMaster [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+  if {$lvt eq "NULL"} continue
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins [$iterm getName /]] slack_max]
+    if {$slack ne "INF" && $slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  if {$worst eq "" || $worst < $vt_recovery_slack} continue
+  lappend swapped [list $inst $master]
+  $inst swapMaster $lvt
+}
+set reverted 0
+for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < $vt_recovery_floor} {incr pass} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -slack_max $vt_recovery_floor -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      dict set failing [get_full_name [get_cells -of_objects [get_property $point pin]]] 1
+    }
+  }
+  set kept {}
+  foreach item $swapped {
+    lassign $item inst master
+    if {[dict exists $failing [$inst getName]]} {
+      $inst swapMaster [$db findMaster $master]
+      incr reverted
+    } else {
+      lappend kept $item
+    }
+  }
+  set swapped $kept
+}
+if {[llength $swapped] > 0} { set changed 1 }
+puts "leakage recovery: [llength $swapped] SLVT cells on LVT, $reverted taken back, [dict size $clock_cells] clock cells kept, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # shift mode hold
 # In shift mode the APB registers and the layer hold registers are timed as one clock, and

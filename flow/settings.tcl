@@ -157,6 +157,10 @@ set route_threads 8
 
 # eco
 set eco_hand_hold_limit 100
+# SLVT cells whose worst path keeps 60 ps at SS and 833 ps move to LVT, as long as the worst
+# setup stays over 30 ps in this flow's timer.
+set vt_recovery_slack 60
+set vt_recovery_floor 30
 set eco_hold_rounds 3
 # The ECO repairs slew to 10% under the limit, because the nets that it buffers are judged on
 # estimated wire and only routed afterwards.
