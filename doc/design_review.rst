@@ -203,7 +203,7 @@ so no RTL review followed.
    * - H4
      - medium
      - Restitching after the clock tree stage would leave that stage's hold buffers (7,414 in release 1.2) on dead links, and rerunning the stitch script would rewire SE straight to the scan_en port, undoing its buffer tree, and stop at the scan_out gates.
-     - The restitch (``flow/scan_restitch.tcl``) runs inside the clock tree stage after the tree and before its first hold repair and rewires only SI pins and the scan_out gates' data inputs. Buffers left driving nothing are removed.
+     - The restitch (``flow/scan_restitch.tcl``) runs inside the clock tree stage after the tree and before its first hold repair, orders the flops by a walk down the tree with the flops under one parent buffer together, and rewires only SI pins and the scan_out gates' data inputs. Buffers left driving nothing are removed.
      - ``make check-chains-cts`` on the clock tree stage's netlist
    * - H5
      - medium

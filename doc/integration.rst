@@ -426,7 +426,12 @@ Scan
 
 Every flop is a scan flop (SDFH), swapped in after the floorplan and stitched
 by location after global placement into 32 chains, each within one clock
-domain. The chain lengths are those of release 1.1.
+domain. Once the clock tree is built, and before any hold repair, the chains
+are stitched again in the order of a walk down the tree, the flops under one
+parent buffer of the tree together, so that consecutive flops share a leaf
+driver or at least a parent buffer. Only the SI pins and the scan_out gates' data inputs are rewired.
+The chain lengths are those of release 1.1, and the order is new in release
+1.3.
 
 ====== ===== ================ ==============================================
 Flops  Clock Data at scan_out Chains
@@ -439,8 +444,8 @@ Flops  Clock Data at scan_out Chains
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every SDFH stage shifts
 through its inverting output QN, so a chain with an odd number of flops
-inverts its data. The stitch writes the shift order of every chain, from
-``scan_in``, to ``build/flow/reports/scan_chains.txt``. ``scan_out[i]`` is the
+inverts its data. The clock tree stage writes the shift order of every
+chain, from ``scan_in``, to ``build/flow/reports/scan_chains.txt``. ``scan_out[i]`` is the
 last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
 ``scan_en`` is low. No chain ends on the first stage of a synchronizer.
 

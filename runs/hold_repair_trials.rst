@@ -181,3 +181,55 @@ database), output ports 13 ps (release 1.2) and the crossing 20 ps. The
 margins of the gate enables and the output ports are held by the ECO's
 endpoint list, because an uncertainty on a clock gate's clock pin passes on
 to every register behind it.
+
+Power
+-----
+
+The closure run of commit c874d01 (T8's flow, ``make signoff RECORD=1``)
+passed every check under the 1.2 GHz configuration and every check but one
+goal under the 1.06 GHz one: power on the stereo workload at TT read
+78.179 mW against release 1.2's 78.071 mW (goal 78.1 mW). Against release
+1.2's release run:
+
+================== ============ ============
+Figure (mW)        Release 1.2  c874d01
+================== ============ ============
+Total              78.071       78.179
+Macros             58.943       58.948
+Clock              5.728        5.887
+Sequential         8.894        8.960
+Combinational      4.506        4.384
+Switching          7.644        7.742
+Leakage            3.198        3.200
+================== ============ ============
+
+The 11,000 fewer hold buffers saved 0.12 mW of combinational power. The
+scan links took 79.7 mm of wire against release 1.2's 42.6 mm (sums of the
+Manhattan distance between consecutive flops), because the flops of one
+clock leaf lie among those of others, and the wire capacitance at TT rose
+from 89.6 to 95.4 pF. The clock tree differed in its leaf buffers (115
+BUFx16f and 59 BUFx4 against 80 and 141) after placement had barred HB
+cells from port and design rule buffering.
+
+Three attempts followed, each to the final database and sign-off's power
+check (``--only power``) under the 1.06 GHz configuration:
+
+==== =============================================================== =========
+No.  Change against T8                                               Power
+==== =============================================================== =========
+T10  ECO moves SLVT logic cells with 60 ps of setup to LVT (1,457)   78.148 mW
+T11  as T10, and each macro gate placed beside its tap               78.130 mW
+T12  as T10, placement buffers as in release 1.2 (HB cells allowed),  77.894 mW
+     each group of sibling leaves walked as one, with the walk
+     shortened by reversing stretches of it
+==== =============================================================== =========
+
+T11 moved the macro clock gates beside their taps so that the long wires to
+the macros carry the gated clock; it saved 0.007 mW of clock power, and its
+macros came 22.4 ps ahead instead of 35, so it was dropped. In T12 the scan
+links took 60.6 mm of wire, and 2,018 links join sibling leaves under one
+gate (T8: 675). T12's clock power was 5.761 mW, switching 7.606 and combinational
+4.278, and it keeps 1,577 hold buffers under the extended count: 908 by
+name, 636 HB cells of the placement's port and design rule buffers and 33
+buffers added after placement. Release 1.3 is built with T12's flow.
+
