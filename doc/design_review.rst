@@ -193,7 +193,7 @@ so no RTL review followed.
    * - H2
      - high
      - An earlier macro clock helps the macro read paths but costs the macro input paths and the macro gate enables, and an offset of more than about 39 ps at FF or 58 ps at SS breaks the skew bar. Hanging a macro on an ungated net would bring back the macro clock power that release 1.1's split gates removed.
-     - The offset (45 ps at SS as designed) is sized from the macro inputs' and gate enables' setup at SS and 833 ps without their hold buffers (113 and 65 ps left) and from the hold that the macro data inputs need at FF, and is built by moving the tag and line gates with their drive buffers up the tree. The macros keep their own gates.
+     - The offset, designed at 35 ps at SS, is sized from the macro inputs' and gate enables' setup at SS and 833 ps without their hold buffers (158 and 110 ps on release 1.2's database) and from the hold that the macro data inputs need at FF, and bounded by skew: a trial aiming at 45 ps read 77.5 ps at SS. It is built by moving the tag and line gates with their drive buffers up the tree, to the first tap at or ahead of the target, with pads ahead of the drive buffers. The macros keep their own gates.
      - ``make macro-clocks``; sign-off clocks check (skew at SS, TT and FF) and ``make clock-report``; ``scripts/macro_paths.tcl``; run record "Hold repair (release 1.3)"
    * - H3
      - medium

@@ -348,3 +348,53 @@ Each run's record is the file named in the first column.
      -
      -
      - 12,582 buffers under the extended count against 11,908 by name; 9,883 of the 9,885 scan buffers on links between flops under different clock gates, none on links within a leaf net or a gate
+   * - hold_repair_trials.rst
+     - T3: chains restitched by the clock tree, confined repair at class margins
+     - Final
+     - +22.6 (flow); +27.2 (sign-off, 833 ps)
+     - 0
+     - +13.5 (flow); +12.6 (sign-off)
+     - 0
+     -
+     -
+     - 2,366 hold buffers under the extended count; the router still padded 323 and 754 buffers for 5 and 167 endpoints under the margin
+   * - hold_repair_trials.rst
+     - T8: the router's confining option, ECO rounds, macro offset 35 ps with pads ahead of the drive buffers
+     - Final
+     - +28.3 (flow); +35.8 (sign-off, 833 ps)
+     - 0
+     - +11.1 (flow); +10.2 (sign-off)
+     - 0
+     -
+     -
+     - 908 hold buffers; clock report skew 61.0 ps at SS with the macros 40.5 ps ahead; seeds 2 and 3 of T6's flow gave 2,077 and 1,897
+   * - hold_repair_trials.rst
+     - Closure run of commit c874d01 (T8's flow): ``make signoff RECORD=1``, both grades
+     - Sign-off, both configurations
+     - +131.3 and +35.8 (sign-off, 943 and 833 ps)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 14,308
+     - SIGNOFF PASS under the 1.2 GHz configuration; SIGNOFF FAIL under the 1.06 GHz one on the power goal alone (78.179 mW against 78.1); every project check passed
+   * - hold_repair_trials.rst
+     - T10 to T12: power (leakage recovery, gates beside their taps, placement buffers as in 1.2 with the restitch by sibling groups)
+     - Final, sign-off power and record checks
+     - +111.2 and +47.4 (sign-off, T12)
+     - 0
+     - +10.8 (sign-off, T12)
+     - 0
+     -
+     - 14,281
+     - Power 78.148, 78.130 and 77.894 mW; T12's flow is release 1.3's; its placement, routing and slack figures renewed ``runs/signoff.csv``
+   * - hold_repair_cause.rst
+     - Release 1.1's routed database: the router's hold repair under its own and confining settings; release 1.2's final database timed with the flow's and sign-off's parasitics
+     - Timing only
+     -
+     -
+     - +2.5 (1.1, flow)
+     -
+     -
+     -
+     - 2,211 of the ECO's 2,212 buffers fed only endpoints that met the 5 ps margin; the confining option put in 1; flow-to-sign-off hold difference by class up to -7.1 ps (crossing)

@@ -270,3 +270,16 @@ comes beside 3,101 fewer V5 shapes on the die (7.6%), and the 33 GATE.S.1
 markers of release 1.1 are gone. Neither was traced to its cells or nets.
 The M8 straps over each window were not counted directly, only the V7
 cuts, and the windows outside both draws were not checked.
+
+Release 1.3
+-----------
+
+Seeds 1 and 2 ran on the closure run's database of commit c874d01 (T8's
+flow), two at a time on two cores each beside that run, with no violation
+in either draw (148,801 and 148,304 stock markers). With the closure run's
+own draw they cover 166 of the 368 windows of that database. Release 1.3's
+flow then changed the placement buffers and the scan restitch (trial T12),
+so those draws are of another layout. Seeds 1 and 2 on T12's database, the
+release database, were started and stopped unfinished to free the cores for
+the release run. On release 1.3's database only the release run's draw of
+74 windows has run, without a violation, and 294 windows have had no DRC.
