@@ -3,127 +3,123 @@ Mangabey-ROP integration
 
 Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
 headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
-of 79,439 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
+of 68,187 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
 outline. One layout is signed off at two speed grades, with ``clk`` at
 1.06 GHz (943 ps) or at 1.2 GHz (833 ps), and ``pclk`` runs its APB slave at
 200 MHz in both. The port behaviour is specified in Mangabey-ROP interface,
 and the budgets, floorplan and clocking are derived in Mangabey-ROP plan.
 Neither is repeated here.
 
-Figures come from the closure run of release 1.2 (commit f4c3d1b). It built
-every stage from a clean clone to GDS with ``make signoff RECORD=1``, with the
-layout closed at 833 ps, and its whole sign-off ended SIGNOFF PASS under both
-grades' configurations. Figures that only the sign-off command gives come
-from those reports, which give the same setup, hold, power and IR figures as
-the ``--only`` runs on trial C1's build of the same commit (run record
-Layout trials at 833 ps), whose final DEF is the closure run's byte for
-byte. The project's make rules and the flow's timer were run on that copy of
-the database, with make told not to remake the final stage. Each table names
-its source. Release 1.2 is commit f09b79b, whose release run
-(``make signoff RELEASE=1``, SIGNOFF PASS under the release bars at both
-grades) rebuilt the same database byte for byte (run record Release 1.2).
+Release 1.3 is commit c4dc8f6. Its release run (``make signoff RELEASE=1``
+in a clean clone) built every stage from the approved libraries to GDS with
+the layout closed at 833 ps, and its whole sign-off ran under both grades'
+configurations (run record Release 1.3). The release database equals trial
+T12's byte for byte (run record Hold repair trials (release 1.3)), and the
+project's make rules and the flow's timer were run on T12's copy, with make
+told not to remake the final stage. Figures that only the sign-off command
+gives come from the release run's reports. Each table names its source.
+Tables that still name release 1.2 (commit f09b79b) describe content that
+release 1.3 did not change, read from release 1.2's closure run (commit
+f4c3d1b), whose database release 1.2's release run rebuilt byte for byte.
 
-Release 1.2 replaces release 1.1 (commit 5e48217), whose figures in these
-notes come from its release run (run record Release 1.1). Release 1.0's
-figures come from its closure run (commit 51dfbe9), whose database 1.0's
-release run rebuilt figure for figure.
+Release 1.1 (commit 5e48217) and release 1.0 (commit 3ebbf83) are given
+from their release runs where the notes compare them.
 
 .. figure:: images/layout.png
 
-   Release 1.2's layout, drawn by ``make doc-picture`` from the final
-   database of trial C1, which equals the closure run's byte for byte. Each colour is the closed area of one
-   unit's named cells, and the rest of the logic is dark grey. The macros
-   are numbered by bank. Pins are drawn as ticks outside their edge, and
-   the white line runs from the ``clk`` pin to the root buffer and along the
-   trunk to the core centre.
+   Release 1.3's layout, drawn by ``make doc-picture`` from the final
+   database of trial T12, which equals the release run's byte for byte. Each
+   colour is the closed area of one unit's named cells, and the rest of the
+   logic is dark grey. The macros are numbered by bank. Pins are drawn as
+   ticks outside their edge, and the white line runs from the ``clk`` pin to
+   the root buffer and along the trunk to the core centre.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 drops into release 1.1's place and adds the 1.2 GHz grade. Its
-RTL is that of release 1.1 file for file, and the port trace of the twelve
-bench runs against release 1.1's RTL finds no difference at any port (run
-record Port trace against release 1.1). Only the layout was rebuilt:
+Release 1.3 drops into release 1.2's place at both grades. Its RTL is
+release 1.2's file for file, whose port trace of the twelve bench runs
+against release 1.1's RTL finds no difference at any port (run record Port
+trace against release 1.1). The outline, macro positions, M8 and M9 straps,
+bump map, clock entry, the 645 signal pins, the scan ports, the chain count
+and the chain lengths are those of release 1.2. Only the layout flow
+changed, to remove the hold buffers at their causes (run records Hold
+repair (release 1.3), Hold repair padding and the sign-off hold difference,
+Hold repair trials (release 1.3)):
 
-- Synthesis and every repair of the flow implement a core period of 833 ps
-  instead of 943 ps (``constraints/implementation.mk``).
-- Placement uses seed 1 instead of seed 2 (``flow/settings.tcl``). Of three
-  seeds at 833 ps it gave the shortest wire and the best routed setup (run
-  record Layout trials at 833 ps).
-- The M8 supply straps of each net are placed every 5.4 um instead of every
-  10.8 um, which keeps the static drop at 1.2 GHz within release 1.0's
-  figures (run record Static drop at the 1.2 GHz grade).
-- The ECO gives each hold endpoint under its 5 ps margin one buffer by hand
-  when there are at most 100 of them, and runs the router's full hold repair
-  only above that. In release 1.1 the full repair put in 2,212 buffers for
-  two endpoints under the margin.
-
-The table sets the two releases side by side, each from its own database.
-Release 1.2 is given at both grades where the figure depends on the grade.
+- The scan chains are stitched again in the clock tree stage, after the tree
+  and before any hold repair, in the order of a walk down the tree (section
+  Scan).
+- The 24 macro clock pins lead the register mean by a designed 35 ps at SS.
+  The tag and line gates move up the tree with their drive buffers, and pads
+  ahead of the drive buffers bring each within 10 ps of its target.
+- Every hold repair is confined to the endpoints under their margins: 11.5
+  ps for registers, 10.5 ps for macro inputs, 12.5 ps for clock gate enables,
+  13 ps for output ports and 20 ps for the pclk to clk crossing in shift
+  mode, each the +6.3 ps target plus the largest flow-to-sign-off difference
+  measured for its class. Every hold buffer keeps 20 ps of setup at SS and
+  833 ps, and the ECO puts buffers in by hand, in rounds.
+- The ECO moves SLVT logic cells with 60 ps of setup at SS to LVT.
 
 ==================================== ====================== ====================== ======================
-Item                                 Release 1.1            Release 1.2, 1.06 GHz  Release 1.2, 1.2 GHz
+Item                                 Release 1.2            Release 1.3, 1.06 GHz  Release 1.3, 1.2 GHz
 ==================================== ====================== ====================== ======================
-Core period of synthesis and layout  943 ps                 833 ps                 833 ps
-Synthesized cells                    61,338                 61,837                 61,837
-Placed cells (no fill or tap)        81,765                 79,439                 79,439
-SLVT share                           5.12%                  4.34%                  4.34%
-Hold buffers in the final database   14,543                 11,908                 11,908
+Placed cells (no fill or tap)        79,439                 68,187                 68,187
+Cell area                            14,980.5 um2           14,281.0 um2           14,281.0 um2
+SLVT share                           4.34%                  2.98%                  2.98%
+Hold buffers, extended count         12,582                 1,577                  1,577
 Scan flops, longest of 32 chains     29,559, 951            29,559, 951            29,559, 951
-Utilization after routing            62.6%                  62.1%                  62.1%
-Power, workload at TT                77.9 mW (58.9 macros)  78.1 mW (58.9 macros)  87.3 mW (65.9 macros)
-Setup slack, func, SS                +80.1 ps               +132.8 ps              +49.3 ps
-Hold slack, func and shift, FF       +6.3 ps                +3.8 ps                +3.8 ps
-Clock insertion, mean at SS          288 ps                 274 ps                 274 ps
-Clock skew (sign-off)                27.4 ps                23.2 ps                23.2 ps
-``clk`` arrival at SS, clock report  291.7 to 327.4 ps      283.6 to 315.0 ps      283.6 to 315.0 ps
-``clk`` arrival at FF, clock report  197.9 to 216.9 ps      188.8 to 208.4 ps      188.8 to 208.4 ps
-IR drop, VDD and VSS                 2.39% and 1.75%        1.54% and 1.59%        1.72% and 1.78%
+Utilization after routing            62.1%                  60.0%                  60.0%
+Power, workload at TT                78.1 / 87.3 mW         77.9 mW            87.1 mW
+Setup slack, func, SS                +132.8 / +49.3 ps      +111.2 ps              +47.4 ps
+Hold slack, func and shift, FF       +3.8 ps                +10.8 ps               +10.8 ps
+``clk`` mean arrival, SS / FF        293.0 / 197.5 ps       298.7 / 201.4 ps       298.7 / 201.4 ps
+``clk`` arrival range, SS, report    283.6 to 315.0 ps      246.5 to 314.0 ps      246.5 to 314.0 ps
+Macros ahead of the mean, SS / FF    padded to the mean     43.6 / 29.2 ps         43.6 / 29.2 ps
+IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  1.54/1.59%     1.72/1.78%
 ==================================== ====================== ====================== ======================
 
-Release 1.1's column comes from its release run. Release 1.2's comes from
-the closure run's 1.06 GHz sign-off report, from the 1.2 GHz sign-off checks
-named above, and from ``make check-cells``, ``make clock-report`` and
-``scripts/scan_chains.py`` on the closure run's database. The hold buffers are
-counted by ``scripts/hold_buffers.py`` on each stage's database, by the
-endpoint class that they feed, and release 1.1's by run record Hold buffers
-and the APB crossing (release 1.1).
+Release 1.2's column gives its two grades as 1.06 GHz / 1.2 GHz where they
+differ. Release 1.3's comes from its release run's reports and from
+``make check-cells``, ``make clock-report`` and ``make hold-buffers`` on
+T12's copy of the database. The ``clk`` arrivals are those of the clock
+report, whose range includes the macro clock pins.
 
 ================== ========== ======= ======= ======== ======= =======
 Added at           Release    Macro   Scan    Crossing Other   Total
 ================== ========== ======= ======= ======== ======= =======
-Clock tree         1.1        1,069   6,307   0        279     7,655
-Clock tree         1.2        1,226   5,950   0        238     7,414
-Global routing     1.1        228     4,031   1        250     4,510
+Placement          1.2        52      0       3        558     613
+Placement          1.3        39      0       1        596     636
+Clock tree         1.2        1,231   5,973   0        271     7,475
+Clock tree         1.3        5       99      3        725     832
 Global routing     1.2        229     3,935   22       200     4,386
-ECO, functional    1.1        77      1,977   0        158     2,212
-ECO, functional    1.2        0       0       0        0       0
-ECO, shift         1.1        0       0       164      2       166
-ECO, shift         1.2        0       0       108      0       108
-Final database     1.1        1,374   12,315  165      689     14,543
-Final database     1.2        1,455   9,885   130      438     11,908
+Global routing     1.3        0       17      26       23      66
+ECO                1.2        0       0       108      0       108
+ECO                1.3        0       7       33       3       43
+Final database     1.2        1,512   9,908   133      1,029   12,582
+Final database     1.3        44      123     63       1,347   1,577
 ================== ========== ======= ======= ======== ======= =======
 
-In release 1.2 the flow's timer read +5.7 ps of routed hold at FF, so no
-functional endpoint lay under the ECO's margin and the ECO put in no
-functional hold buffer. Its shift-mode pass put 108 buffers on the APB
-crossing by hand, where release 1.1's put in 166.
+The count takes every HB cell, including the port and design rule buffers
+that placement makes of HB cells, and every buffer added after placement
+that feeds only scan, macro or crossing endpoints (``make hold-buffers``).
 
-The outline, macro positions, M9 straps, clock entry and the 645 signal pins
-are those of releases 1.0 and 1.1. The floorplan places every pin from a
-table of release 1.0's final database (``flow/pins_1_0.csv``, written by
-``scripts/pin_table.py``), and ``make handoff-check`` found all 645 pins of
-the new abstract equal to that table.
+Hold for the parent
+~~~~~~~~~~~~~~~~~~~
 
-A parent balanced to release 1.1's views sees release 1.2's ``clk``
-registers 12.9 ps earlier at SS on average (a mean arrival of 293.0 ps
-against 305.9 ps by the clock report) and 8.5 ps earlier at FF (197.5
-against 206.0 ps). Release 1.1's views therefore overstate the setup of the
-parent's paths into the block by about 12.9 ps at SS and the hold of its
-paths out of the block by about 8.5 ps at FF. The hold margin inside the block
-is 2.5 ps smaller at FF (+3.8 against +6.3 ps). The parent's own hold margin
-must cover those 2.5 ps unless the parent is balanced again to release
-1.2's views.
+Hold at FF is +10.8 ps in both modes at sign-off, against release 1.2's
++3.8 ps and release 1.1's +6.3 ps, to which the parent balanced. A parent
+balanced to release 1.1's views needs no extra hold margin for the block's
+own paths. The mean ``clk`` arrival by the clock report is 298.7 ps at SS
+and 201.4 ps at FF, against release 1.1's 305.9 and 206.0 ps, so the block's
+registers are clocked 7.2 ps earlier at SS and 4.6 ps earlier at FF than a
+parent balanced to release 1.1's views assumes. That overstates the setup of
+the parent's paths into the block by about 7.2 ps at SS and the hold of its
+paths out of the block by about 4.6 ps at FF; balanced to release 1.2's
+views (293.0 and 197.5 ps), the parent sees the registers 5.7 ps later at SS
+and 3.9 ps later at FF, which takes as much from the hold of its paths into
+the block. The hand-off views give each corner's arrivals, and a parent
+balanced to them again needs no such allowance.
 
 Outline and layers
 ------------------
@@ -131,14 +127,14 @@ Outline and layers
 ================================ ============================================ =============================================
 Item                             Value                                        Source
 ================================ ============================================ =============================================
-Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, closure run
-Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of the closure run
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, T12
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of T12
 Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
-Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, closure run
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, T12
                                  three per bank at the north and south edges
-Standard cells                   79,439, of which 4.34% SLVT                  ``make check-cells``, closure run's database
-Tap and end cells                4,804                                        ``make check-cells``, closure run's database
-Utilization after routing        62.1%                                        sign-off report, closure run
+Standard cells                   68,187, of which 2.98% SLVT                  ``make check-cells``, T12's database
+Tap and end cells                4,804                                        ``make check-cells``, T12's database
+Utilization after routing        60.0%                                        sign-off report, release 1.3
 ================================ ============================================ =============================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
@@ -294,20 +290,18 @@ may drop no more than what the table leaves. At 1.2 GHz the block is held to
 release 1.0's drop (2.67% on VDD, 1.99% on VSS), so that the parent keeps at
 least the share that release 1.0 left it, 0.33% on VDD and 1.01% on VSS.
 ``make ir-share`` checks each rail of the 1.2 GHz report against those bounds,
-and it passed on the 1.2 GHz IR check of trial C1 (1.7193% on VDD, 1.7824% on
-VSS).
+and it passed in release 1.3's release run (pass VDD: 1.7156 % (at most 2.67) pass VSS: 1.7807 % (at most 1.99)).
 
 ======== ===== ================= ======================= ========================================
 Grade    Rail  Drop in the block Left for the parent     Source
 ======== ===== ================= ======================= ========================================
-1.06 GHz VDD   1.54% (10.8 mV)   1.46% (10.2 mV)         1.06 GHz sign-off report, closure run
-1.06 GHz VSS   1.59% (11.2 mV)   1.41% (9.8 mV)          1.06 GHz sign-off report, closure run
-1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)          1.2 GHz IR check, trial C1
-1.2 GHz  VSS   1.78% (12.5 mV)   1.22% (8.5 mV)          1.2 GHz IR check, trial C1
+1.06 GHz VDD   1.54% (10.7 mV)   1.46% (10.3 mV)         1.06 GHz sign-off report, release 1.3
+1.06 GHz VSS   1.59% (11.2 mV)   1.41% (9.8 mV)         1.06 GHz sign-off report, release 1.3
+1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)         1.2 GHz sign-off report, release 1.3
+1.2 GHz  VSS   1.78% (12.5 mV)   1.22% (8.5 mV)         1.2 GHz sign-off report, release 1.3
 ======== ===== ================= ======================= ========================================
 
-At 1.2 GHz the parent keeps 0.95% more than release 1.0's share on VDD and
-0.21% more on VSS. The worst point of VDD is the tag macro of bank 6 in the
+At 1.2 GHz the parent keeps 0.95% more than release 1.0's share on VDD and 0.21% more on VSS. The worst point of VDD is the tag macro of bank 6 in the
 south row and that of VSS the tag macro of bank 3 in the north row, at both
 grades. Every figure rests on the estimated bump map and moves with the
 package's own.
@@ -315,10 +309,9 @@ package's own.
 ================================== ========== ========== ==================================================
 Power, stereo workload at TT       1.06 GHz   1.2 GHz    Source
 ================================== ========== ========== ==================================================
-Block                              78.1 mW    87.3 mW    sign-off report (1.06 GHz, closure run) and power
-                                                         check (1.2 GHz, trial C1)
+Block                              77.9 mW    87.1 mW    sign-off reports of release 1.3
 SRAM macros                        58.9 mW    65.9 mW    as above
-Logic                              19.1 mW    21.4 mW    the two rows above
+Logic                              18.9 mW    21.2 mW    the two rows above
 ================================== ========== ========== ==================================================
 
 Each grade runs the same workload with ``clk`` at its own period. The macro
@@ -364,24 +357,26 @@ with its own figures.
 Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
                                                                the mean (ps)
 ====== ===== ======= ========= ========== ========= ========== ===================
-SS     clk   29,496  283.6     293.0      315.0     31.4       7.8
-SS     pclk  87      297.0     297.7      298.2     1.3        0.7
-TT     clk   29,496  222.6     230.3      245.3     22.7       7.0
-TT     pclk  87      215.8     216.6      217.1     1.4        0.9
-FF     clk   29,496  188.8     197.5      208.4     19.6       7.0
-FF     pclk  87      168.3     169.2      169.9     1.6        1.0
+SS     clk   29,496  246.5     298.7      314.0     67.5       10.7
+SS     pclk  87      297.5     298.2      298.7     1.2        0.7
+TT     clk   29,496  194.0     234.8      246.2     52.2       9.1
+TT     pclk  87      216.2     217.0      217.8     1.6        0.8
+FF     clk   29,496  166.6     201.4      212.3     45.7       8.7
+FF     pclk  87      168.6     169.5      170.5     1.9        1.0
 ====== ===== ======= ========= ========== ========= ========== ===================
 
-The insertion delays are those of ``make clock-report`` on the closure run's
-database, from the clock pin to the clock pins of the registers and macros,
-with each corner's SPEF. They do not depend on the grade. They carry the late
-derate of 1.05 from ``constraints/func.sdc``. The same report at TT from a
-copy of the SDC without the derate lines gives 212.0, 219.3 and 233.6 ps
-(minimum, mean and maximum) for ``clk``. The mean is the figure to balance
-against at the spine, since the port budgets count from it. The 1.06 GHz
-sign-off report of the closure run gives 274.2 ps of mean ``clk`` arrival at
-SS, 23.2 ps of skew, and port registers at most 13.3 ps from the mean in the
-worst mode.
+The insertion delays are those of ``make clock-report`` on T12's copy of the
+release database, from the clock pin to the clock pins of the registers and
+macros, with each corner's SPEF. They do not depend on the grade. They carry
+the late derate of 1.05 from ``constraints/func.sdc``. The 24 macro clock
+pins lead the register mean by design, by 43.6 ps at SS, 34.1 ps at TT and
+29.2 ps at FF (255.2, 200.8 and 172.2 ps on average), and they set the
+minimum of each ``clk`` row, so the skew column includes that lead. Release
+1.2's report at TT without the derate lines gave 212.0, 219.3 and 233.6 ps
+for ``clk``; it was not run again. The mean is the figure to balance against
+at the spine, since the port budgets count from it. Release 1.3's 1.06 GHz
+sign-off report gives 278.8 ps of mean ``clk`` arrival at SS, 28.2 ps of
+skew, and port registers at most 11.4 ps from the mean in the worst mode.
 
 In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
 (Mangabey-ROP interface, section Ports). In shift mode both clocks come from
@@ -392,8 +387,8 @@ edge. Hold in shift mode closed with these margins.
 ========================== ====== ========== ==============================================
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
-Sign-off, both grades      FF     +3.8       as in the table under Release 1.2
-Flow's timer               FF     +5.7       ``make handoff-check``, closure run's database
+Sign-off, both grades      FF     +10.8      as in the table under Release 1.3
+Flow's timer               FF     +11.0      ``make handoff-check``, T12's database
 ========================== ====== ========== ==============================================
 
 Resets
@@ -442,6 +437,46 @@ Flops  Clock Data at scan_out Chains
 87     pclk  inverted         31
 ====== ===== ================ ==============================================
 
+Release 1.3's chains, as ``make check-chains`` traced them from the
+``scan_out`` ports on T12's netlist, the release netlist:
+
+===== ===== ====== ===================================================================== =====================================================================
+Chain Clock Flops  First flop (from scan_in)                                             Last flop (to scan_out)
+===== ===== ====== ===================================================================== =====================================================================
+0     clk   950    ``g_bank[7].u_bank.u_tile_store.tile_address[0]$_DFF_P_``             ``u_link.g_group[1].u_node.g_entry[1].data[239]$_DFF_P_``
+1     clk   951    ``u_link.g_group[1].u_node.g_entry[0].data[206]$_DFF_P_``             ``u_link.g_group[1].u_node.g_entry[1].data[262]$_DFF_P_``
+2     clk   951    ``u_link.g_group[1].u_node.g_entry[0].data[203]$_DFF_P_``             ``g_bank[5].u_bank.u_evict_queue.g_slot[1].stored_data[65]$_DFF_P_``
+3     clk   950    ``g_bank[5].u_bank.u_tile_store.beat_line0[103]$_DFF_P_``             ``g_bank[5].u_bank.u_evict_queue.g_slot[1].stored_data[52]$_DFF_P_``
+4     clk   951    ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[73]$_DFF_P_``  ``g_bank[5].u_bank.u_tile_store.beat_line0[64]$_DFF_P_``
+5     clk   951    ``g_bank[7].u_bank.u_evict_queue.g_slot[4].stored_data[151]$_DFF_P_`` ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[100]$_DFF_P_``
+6     clk   950    ``g_bank[7].u_bank.u_evict_queue.g_slot[4].stored_data[158]$_DFF_P_`` ``g_bank[7].u_bank.u_fifo.g_slot[1].stored_data[53]$_DFF_P_``
+7     clk   951    ``g_bank[7].u_bank.u_fifo.g_slot[1].stored_data[40]$_DFF_P_``         ``g_bank[7].u_bank.u_fifo.g_slot[2].stored_data[163]$_DFF_P_``
+8     clk   951    ``g_bank[7].u_bank.u_fifo.g_slot[2].stored_data[0]$_DFF_P_``          ``g_bank[6].u_bank.u_evict_queue.g_slot[4].stored_data[118]$_DFF_P_``
+9     clk   951    ``g_bank[6].u_bank.u_combine.g_row[1].g_pixel[2].color[28]$_DFF_P_``  ``g_bank[6].u_bank.u_evict_queue.g_slot[4].stored_data[83]$_DFF_P_``
+10    clk   950    ``g_bank[6].u_bank.u_combine.g_row[1].g_pixel[2].color[10]$_DFF_P_``  ``u_xbar.g_bank[3].color[14]$_DFF_P_``
+11    clk   951    ``u_xbar.g_bank[3].color[11]$_DFF_P_``                                ``g_bank[1].u_bank.u_tile_store.beat_line1[71]$_DFF_P_``
+12    clk   951    ``g_bank[2].u_bank.u_fifo.g_slot[2].stored_data[53]$_DFF_P_``         ``g_bank[1].u_bank.u_tile_store.beat_line1[98]$_DFF_P_``
+13    clk   950    ``g_bank[2].u_bank.u_fifo.g_slot[2].stored_data[46]$_DFF_P_``         ``g_bank[2].u_bank.u_combine.g_row[1].g_pixel[0].color[10]$_DFF_P_``
+14    clk   951    ``g_bank[3].u_bank.u_fifo.g_slot[2].stored_data[165]$_DFF_P_``        ``g_bank[2].u_bank.u_combine.g_row[1].g_pixel[0].color[13]$_DFF_P_``
+15    clk   951    ``g_bank[3].u_bank.u_evict_queue.g_slot[0].stored_data[121]$_DFF_P_`` ``g_bank[3].u_bank.u_fifo.g_slot[2].stored_data[150]$_DFF_P_``
+16    clk   951    ``g_bank[3].u_bank.u_evict_queue.g_slot[0].stored_data[101]$_DFF_P_`` ``g_bank[3].u_bank.u_tile_store.p3_color[37]$_DFF_P_``
+17    clk   950    ``g_bank[3].u_bank.u_tile_store.p3_color[41]$_DFF_P_``                ``g_bank[4].u_bank.u_tile_store.p3_stored[86]$_DFF_P_``
+18    clk   951    ``g_bank[4].u_bank.u_tile_store.p3_stored[77]$_DFF_P_``               ``g_bank[4].u_bank.u_evict_queue.g_slot[3].stored_data[35]$_DFF_P_``
+19    clk   951    ``g_bank[5].u_bank.u_fifo.g_slot[0].stored_data[126]$_DFF_P_``        ``g_bank[4].u_bank.u_evict_queue.g_slot[3].stored_data[30]$_DFF_P_``
+20    clk   950    ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[139]$_DFF_P_`` ``g_bank[5].u_bank.u_fifo.g_slot[0].stored_data[111]$_DFF_P_``
+21    clk   951    ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[135]$_DFF_P_`` ``u_xbar.lane_target[32]$_DFF_P_``
+22    clk   951    ``g_bank[0].u_bank.u_fifo.g_slot[2].stored_data[107]$_DFF_P_``        ``u_xbar.lane_target[72]$_DFF_P_``
+23    clk   951    ``g_bank[0].u_bank.u_fifo.g_slot[2].stored_data[117]$_DFF_P_``        ``g_bank[1].u_bank.u_fifo.g_slot[2].stored_data[149]$_DFF_P_``
+24    clk   950    ``g_bank[0].u_bank.u_evict_queue.g_slot[3].stored_data[91]$_DFF_P_``  ``g_bank[1].u_bank.u_fifo.g_slot[2].stored_data[138]$_DFF_P_``
+25    clk   951    ``g_bank[1].u_bank.u_evict_queue.g_slot[2].stored_data[98]$_DFF_P_``  ``g_bank[0].u_bank.u_evict_queue.g_slot[3].stored_data[68]$_DFF_P_``
+26    clk   951    ``g_bank[1].u_bank.u_evict_queue.g_slot[2].stored_data[79]$_DFF_P_``  ``g_bank[5].u_bank.u_combine.g_row[1].g_pixel[2].color[25]$_DFF_P_``
+27    clk   950    ``g_bank[5].u_bank.u_combine.g_row[1].g_pixel[2].color[22]$_DFF_P_``  ``u_regs.g_layer[4].layer_base_q[0]$_SDFFE_PP0P_``
+28    clk   951    ``u_regs.g_layer[4].hold_q[1]$_SDFFE_PP0P_``                          ``u_regs.apb_error$_DFF_P_``
+29    clk   951    ``g_bank[1].u_bank.u_evict_queue.head_data[50]$_DFF_P_``              ``u_regs.apb_rdata[28]$_SDFF_PP0_``
+30    clk   951    ``g_bank[1].u_bank.u_evict_queue.head_data[46]$_DFF_P_``              ``g_bank[1].u_bank.u_tile_store.tile_address[28]$_DFF_P_``
+31    pclk  87     ``u_apb.addr[2]$_DFFE_PP_``                                           ``u_apb.apb_pready$_SDFF_PP0_``
+===== ===== ====== ===================================================================== =====================================================================
+
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every SDFH stage shifts
 through its inverting output QN, so a chain with an odd number of flops
 inverts its data. The clock tree stage writes the shift order of every
@@ -451,7 +486,7 @@ last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
 
 ``scan_en`` drives the SE pin of every flop and of every clock gate through a
 buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,918 loads, by
-the closure run's placement log), so every gate is open while ``scan_en`` is
+T12's placement log), so every gate is open while ``scan_en`` is
 high. ``test_mode`` reaches only the bypasses of the three reset
 synchronizers. Only the shift mode is constrained for test. Capture, with
 ``test_mode`` high and ``scan_en`` low, has no SDC of its own and has not been
@@ -462,10 +497,12 @@ Check                                        Result                             
 ============================================ ============================================= ====================================
 Chain structure in the routed netlist        32 chains, 29,559 flops, longest 951, PASS    ``scripts/scan_chains.py`` on
                                                                                            ``build/flow/5_final.v``
+Every flop on a chain, traced from scan_out  29,559 of 29,559 flops, 87 on pclk, PASS      ``make check-chains``
+Chains of the clock tree stage               29,559 of 29,559 flops, PASS                  ``make check-chains-cts``
 Shift simulation of the routed netlist       32 of 32 chains flush in 1,079 shifts, PASS   ``make check-scan-shift``
 ============================================ ============================================= ====================================
 
-Both checks ran on the closure run's database.
+Both checks ran in release 1.3's release run.
 
 Views
 -----
@@ -592,8 +629,8 @@ check fails if a gated figure, the ``clk`` period among them, differs by more
 than 1 ps, if any grade's file is missing or if the timer warns while reading
 a hand-off SDC. ``make handoff-check-fault`` gives it a 1.06 GHz functional
 SDC whose ``clk`` period is edited to 833 ps and must see it fail on setup at
-SS. On the closure run's database the check passed for both grades and for
-the pins::
+SS. On release 1.3's database (trial T12's copy, byte for byte the release
+run's) the check passed for both grades and for the pins::
 
   mangabey_rop (clk 943.000 ps): PASS
   mangabey_rop_1200 (clk 833.000 ps): PASS
@@ -606,31 +643,30 @@ The shift rows are the same at both grades.
 Mode   Grade    Worst slack           Corner Committed  Hand-off  Difference Gated
                                              (ps)       (ps)      (ps)
 ====== ======== ===================== ====== ========== ========= ========== =====
-func   1.06 GHz setup                 SS     +132.435   +132.435  0.000      yes
-func   1.06 GHz hold                  FF     +5.731     +5.731    0.000      yes
-func   1.06 GHz setup from inputs     SS     +132.435   +132.435  0.000      yes
-func   1.06 GHz hold from inputs      FF     +6.101     +6.101    0.000      yes
-func   1.06 GHz setup to outputs      SS     +204.351   +187.335  -17.016    no
-func   1.06 GHz hold to outputs       FF     +48.164    +36.721   -11.443    no
-func   1.2 GHz  setup                 SS     +40.545    +40.545   0.000      yes
-func   1.2 GHz  hold                  FF     +5.731     +5.731    0.000      yes
-func   1.2 GHz  setup from inputs     SS     +51.152    +51.153   +0.001     yes
-func   1.2 GHz  hold from inputs      FF     +6.101     +6.101    0.000      yes
-func   1.2 GHz  setup to outputs      SS     +94.351    +77.335   -17.016    no
-func   1.2 GHz  hold to outputs       FF     +48.164    +36.721   -11.443    no
-shift  both     setup                 SS     +5283.856  +5283.856 0.000      yes
-shift  both     hold                  FF     +5.731     +5.731    0.000      yes
-shift  both     setup from inputs     SS     +5283.855  +5283.855 0.000      yes
-shift  both     hold from inputs      FF     +6.101     +6.101    0.000      yes
-shift  both     setup to outputs      SS     +5507.593  +5490.577 -17.016    no
-shift  both     hold to outputs       FF     +48.164    +36.721   -11.443    no
+func   1.06 GHz setup                 SS     +124.727   +124.727  0.000      yes
+func   1.06 GHz hold                  FF     +11.037    +11.037   0.000      yes
+func   1.06 GHz setup from inputs     SS     +124.727   +124.727  0.000      yes
+func   1.06 GHz hold from inputs      FF     +11.037    +11.037   0.000      yes
+func   1.06 GHz setup to outputs      SS     +181.435   +164.417  -17.018    no
+func   1.06 GHz hold to outputs       FF     +48.754    +37.870   -10.884    no
+func   1.2 GHz  setup                 SS     +39.265    +39.265   0.000      yes
+func   1.2 GHz  hold                  FF     +11.037    +11.037   0.000      yes
+func   1.2 GHz  setup from inputs     SS     +60.230    +60.230   0.000      yes
+func   1.2 GHz  hold from inputs      FF     +11.037    +11.037   0.000      yes
+func   1.2 GHz  setup to outputs      SS     +71.435    +54.417   -17.018    no
+func   1.2 GHz  hold to outputs       FF     +48.754    +37.870   -10.884    no
+shift  both     setup                 SS     +5164.201  +5164.201 0.000      yes
+shift  both     hold                  FF     +11.037    +11.037   0.000      yes
+shift  both     setup from inputs     SS     +5164.202  +5164.202 0.000      yes
+shift  both     hold from inputs      FF     +11.037    +11.037   0.000      yes
+shift  both     setup to outputs      SS     +5512.432  +5495.415 -17.017    no
+shift  both     hold to outputs       FF     +48.754    +37.870   -10.884    no
 ====== ======== ===================== ====== ========== ========= ========== =====
 
-The difference of 0.001 ps comes from writing the delays to 1 fs. Paths to
-outputs cannot agree. Against a reference pin the timer credits the clock
+Paths to outputs cannot agree. Against a reference pin the timer credits the clock
 path that the launching register shares with the reference register, and a
 delay against the ideal clock edge carries no such credit. The hand-off SDC
-is therefore 11.4 to 17.0 ps tighter than the committed constraints on
+is therefore 10.9 to 17.0 ps tighter than the committed constraints on
 output paths. It was compared for setup at SS and hold at FF only. A hold run
 at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
 arrivals. The written SDC carries none of the committed comments, so the
@@ -673,25 +709,22 @@ installed kit. It fails on any cell off the list and on an SLVT share above
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
-``build/views/mangabey_rop.v`` 71,829  4,159  3,451  24     4,804    0        4.34%       PASS
-``build/flow/5_final.v``       71,829  4,159  3,451  24     4,804    0        4.34%       PASS
+``build/views/mangabey_rop.v`` 59,445  6,712  2,030  24     4,804    0        2.98%       PASS
+``build/flow/5_final.v``       59,445  6,712  2,030  24     4,804    0        2.98%       PASS
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 
-Both rows are from the closure run's database, in which the two netlists are
-the same byte for byte.
+Both rows are from T12's database, the release database, in which the two
+netlists are the same byte for byte.
 
 Open items
 ----------
 
-- Release 1.2's netlist holds 61,837 standard cells and 24 macros, against
-  the first estimate of about 50,000 instances (release 1.1's held 61,338).
-  Mangabey-ROP plan, section Cell count, gives the count by unit for
-  releases 1.0 and 1.1.
-- The worst hold endpoint at FF is a line macro's address input
-  (``g_bank[1].u_bank.u_tile_store.u_line_lo.u_macro/addr_in[5]``) at
-  +3.8 ps in sign-off at both grades. The flow's timer, which the ECO uses,
-  read +5.7 ps as the worst hold and found no endpoint under the ECO's 5 ps
-  margin.
+- Release 1.3's netlist holds 61,837 standard cells and 24 macros, as
+  release 1.2's did, against the first estimate of about 50,000 instances.
+  Mangabey-ROP plan, section Cell count, gives the count by unit.
+- Hold buffers and setup move with placement. With release 1.3's flow,
+  placement seeds 2 and 3 gave 2,077 and 1,897 hold buffers against seed 1's
+  813 in the trials (run record Hold repair trials (release 1.3)).
 - A bank takes one merged eviction every two cycles, but only 345 full-line
   evictions per 1,000 cycles while its tiles drain (bench run test=merge of
   the closure run). Mangabey-ROP plan, section Tile store, gives this cadence
@@ -704,7 +737,7 @@ Open items
   has no constraints and has not been timed.
 - The abstract obstructs M1 to M9 over the whole outline, so the parent
   routes no signal across the block.
-- The hand-off SDC is 11.4 to 17.0 ps tighter than the committed constraints
+- The hand-off SDC is 10.9 to 17.0 ps tighter than the committed constraints
   on output paths, because a delay against the ideal clock edge gets no
   reconvergence credit against a reference register.
 - The Liberty views hold no power and no shift-mode arcs, and the three SPEF
