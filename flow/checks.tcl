@@ -25,8 +25,11 @@ proc read_checked_sdc {sdc} {
 # An endpoint that check_setup calls unconstrained but that has a finite setup slack is bounded
 # by a path delay alone. The asynchronous reset pins are constrained that way, with set_max_delay
 # and no hold check, as the sign-off rules for asynchronous inputs allow.
+#
+# Spare flops and clock gates have their clock pins tied low, so the unclocked register pins
+# may be spares alone, which are counted. Any other unclocked pin is a fault.
 proc check_constraints {} {
-  global report_dir
+  global report_dir spare_prefix
   set report $report_dir/check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
   set file [open $report]
@@ -34,12 +37,23 @@ proc check_constraints {} {
   close $file
   set section ""
   set bounded 0
+  set spare_pins 0
   foreach line $lines {
     if {[regexp {^Warning: (.*)$} $line -> section]} {
-      if {![string match *unconstrained* $section]} { stage_fault "check_setup: $section" }
+      if {![string match *unconstrained* $section] && ![string match *unclocked* $section]} {
+        stage_fault "check_setup: $section"
+      }
       continue
     }
     set name [string trim $line]
+    if {$name ne "" && [string match *unclocked* $section]} {
+      if {[string match ${spare_prefix}* $name]} {
+        incr spare_pins
+      } else {
+        stage_fault "unclocked register pin $name"
+      }
+      continue
+    }
     if {$name eq "" || ![string match *unconstrained* $section]} continue
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     set slack [expr {$pin eq "" ? "INF" : [get_property $pin slack_max]}]
@@ -49,7 +63,7 @@ proc check_constraints {} {
       incr bounded
     }
   }
-  puts "check_setup: [llength [lsearch -all -regexp $lines {^Warning}]] warnings, $bounded endpoints bounded by a path delay alone"
+  puts "check_setup: [llength [lsearch -all -regexp $lines {^Warning}]] warnings, $bounded endpoints bounded by a path delay alone, $spare_pins unclocked spare pins"
 }
 
 # macros fixed, inside the core and on the manufacturing grid; overlaps are left to check_placement

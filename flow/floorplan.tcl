@@ -126,6 +126,8 @@ foreach box $macro_boxes {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+file mkdir $flow_dir $report_dir
+
 # pins
 # Every signal pin stays where release 1.0 put it, as listed in the table written off that
 # release's final database, so the block remains a drop-in for the parent's abstract.
@@ -192,9 +194,9 @@ dict for {name fields} $listed {
 }
 puts "pins placed: [dict size $listed] from [file tail $pin_table], $trimmed cut to an odd length"
 
+source [file join [file dirname [info script]] spare_islands.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-file mkdir $flow_dir $report_dir
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

@@ -8,11 +8,11 @@ floorplan: $(FLOW_OUT)/1_floorplan.odb
 
 $(STAMPS)/floorplan.sum: | $(NETLIST_FILE)
 
-$(FLOW_OUT)/1_floorplan.odb: $(call stamp,floorplan,$(NETLIST_FILE) flow/floorplan.tcl flow/pins_1_0.csv flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
+$(FLOW_OUT)/1_floorplan.odb: $(call stamp,floorplan,$(NETLIST_FILE) flow/floorplan.tcl flow/spare_islands.tcl flow/pins_1_0.csv flow/pdn.tcl flow/scan_swap.tcl flow/settings.tcl constraints/func.sdc constraints/implementation.mk)
 	set -e
 	mkdir -p $(FLOW_OUT)/reports
 	$(PNR) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || { tail -30 $(FLOW_OUT)/floorplan.log; exit 1; }
-	grep -E '^(macros placed|pins placed|scan swap)|IFP-010[0-4]|TAP-000|PSM-0040' $(FLOW_OUT)/floorplan.log
+	grep -E '^(macros placed|pins placed|spare cells|scan swap)|IFP-010[0-4]|TAP-000|PSM-0040' $(FLOW_OUT)/floorplan.log
 
 place place-global: $(FLOW_OUT)/2_place.odb
 
@@ -97,3 +97,15 @@ check-pins-fault: $(FLOW_OUT)/1_floorplan.odb
 	  grep -q '^FAIL pins: .* 1 differ$$' $$log ||
 	  { echo "check-pins-fault: failed, but not on quad_color[0] alone"; exit 1; }
 	echo "check-pins-fault: PASS (moved pin found)"
+
+# the placement stage's check must pass the spares' unclocked pins and fail on a design flop's
+.PHONY: check-unclocked-fault
+
+check-unclocked-fault: $(FLOW_OUT)/2_place.odb
+	set -u -o pipefail
+	mkdir -p $(FLOW_OUT)/checks/unclocked
+	log=$(FLOW_OUT)/checks/unclocked/fault.log
+	CHECK_DIR=$(FLOW_OUT)/checks/unclocked $(PNR) tests/unclocked/unclocked_fault.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }
+	grep -E '^(check_setup|FAIL|unclocked-fault)' $$log
+	[ $$(grep -c '^FAIL unclocked register pin ' $$log) -eq 1 ] && grep -q '^unclocked-fault: PASS' $$log ||
+	  { echo "check-unclocked-fault: failed, but not on the one design flop"; exit 1; }

@@ -61,8 +61,13 @@ proc chain_head_net {index} {
 # flops by clock domain and leaf net
 set leaf_flops(clk) {}
 set leaf_flops(pclk) {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set leaf [[$inst findITerm CLK] getNet]
   lassign [clock_origin $leaf] gate port
   if {$port ni {clk pclk}} {
@@ -302,7 +307,7 @@ while {[llength $pending] > 0} {
 }
 
 set longest [tcl::mathfunc::max {*}[lmap chain $chains {llength $chain}]]
-puts "scan chains restitched: $index, longest $longest, links within a leaf [dict get $link_counts leaf], under one gate [dict get $link_counts gate], other [dict get $link_counts other], buffers removed $removed"
+puts "scan chains restitched: $index, longest $longest, $spare_flops spare flops left off, links within a leaf [dict get $link_counts leaf], under one gate [dict get $link_counts gate], other [dict get $link_counts other], buffers removed $removed"
 if {$longest > $scan_max_length} {
   error "the longest chain holds $longest flops, more than $scan_max_length"
 }

@@ -42,8 +42,13 @@ proc clock_source {net} {
 # flops by clock domain
 set domain_flops(clk) {}
 set domain_flops(pclk) {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   set source [expr {$clock_net eq "NULL" ? "" : [clock_source $clock_net]}]
   if {![info exists domain_flops($source)]} {
@@ -51,7 +56,7 @@ foreach inst [$block getInsts] {
   }
   lappend domain_flops($source) $inst
 }
-puts "scan flops: [llength $domain_flops(clk)] on clk, [llength $domain_flops(pclk)] on pclk"
+puts "scan flops: [llength $domain_flops(clk)] on clk, [llength $domain_flops(pclk)] on pclk, $spare_flops spares left off the chains"
 
 # serpentine order, bands running east and west in turn
 # The clk flops are cut into 31 even chains along one walk over the die, so that neighbours in a

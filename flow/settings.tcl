@@ -85,6 +85,33 @@ set pin_band_density 30
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# spare cells
+# Every spare carries the prefix, which the scan stitch, the stage checks and the project's
+# checks skip. An island holds the commonest type of each function in release 1.3's final
+# netlist (AO22 and OA22 ties go to the lower leakage), two of its commonest scan flop, the
+# RTL's clock gate in bank and register islands, and a low and a high tie cell.
+set spare_prefix spare_
+set spare_cells {
+  INVxp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2xp5_ASAP7_75t_R 1 NOR2xp67_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 XOR2xp5_ASAP7_75t_R 1 XNOR2xp5_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_L 1 OA22x2_ASAP7_75t_R 1 AOI21xp5_ASAP7_75t_R 1 OAI21xp5_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+set spare_clock_gate ICGx2_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_rows 3
+# Sites stand at five levels (13.2 and 46.2 um from the core's south and north edges and the
+# middle channel) in two columns of each bank column, 13 and 39 um east of its west side, one
+# in the slot under each tag macro, and in the middle of the front end strip. That lattice
+# leaves no point of the free core more than 27 um from an island.
+set spare_edge_level 13.2
+set spare_inner_level 46.2
+set spare_column_offsets {13 39}
+set spare_slot {30 28.4}
+set spare_revision_offset 3.0
+set spare_revision_pitch 1.5
+
 # power grid
 set rail_width 0.018
 set strap_m5 {0.12 2.16 1.0}
