@@ -70,13 +70,13 @@ SLVT share                           4.34%                  2.98%               
 Hold buffers, extended count         12,582                 1,577                  1,577
 Scan flops, longest of 32 chains     29,559, 951            29,559, 951            29,559, 951
 Utilization after routing            62.1%                  60.0%                  60.0%
-Power, workload at TT                78.1 / 87.3 mW         77.9 mW            87.1 mW
+Power, workload at TT                78.1 / 87.3 mW         77.9 mW                87.1 mW
 Setup slack, func, SS                +132.8 / +49.3 ps      +111.2 ps              +47.4 ps
 Hold slack, func and shift, FF       +3.8 ps                +10.8 ps               +10.8 ps
 ``clk`` mean arrival, SS / FF        293.0 / 197.5 ps       298.7 / 201.4 ps       298.7 / 201.4 ps
 ``clk`` arrival range, SS, report    283.6 to 315.0 ps      246.5 to 314.0 ps      246.5 to 314.0 ps
 Macros ahead of the mean, SS / FF    padded to the mean     43.6 / 29.2 ps         43.6 / 29.2 ps
-IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  1.54/1.59%     1.72/1.78%
+IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  1.54/1.59%             1.72/1.78%
 ==================================== ====================== ====================== ======================
 
 Release 1.2's column gives its two grades as 1.06 GHz / 1.2 GHz where they
@@ -296,9 +296,9 @@ and it passed in release 1.3's release run (pass VDD: 1.7156 % (at most 2.67) pa
 Grade    Rail  Drop in the block Left for the parent     Source
 ======== ===== ================= ======================= ========================================
 1.06 GHz VDD   1.54% (10.7 mV)   1.46% (10.3 mV)         1.06 GHz sign-off report, release 1.3
-1.06 GHz VSS   1.59% (11.2 mV)   1.41% (9.8 mV)         1.06 GHz sign-off report, release 1.3
-1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)         1.2 GHz sign-off report, release 1.3
-1.2 GHz  VSS   1.78% (12.5 mV)   1.22% (8.5 mV)         1.2 GHz sign-off report, release 1.3
+1.06 GHz VSS   1.59% (11.2 mV)   1.41% (9.8 mV)          1.06 GHz sign-off report, release 1.3
+1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)          1.2 GHz sign-off report, release 1.3
+1.2 GHz  VSS   1.78% (12.5 mV)   1.22% (8.5 mV)          1.2 GHz sign-off report, release 1.3
 ======== ===== ================= ======================= ========================================
 
 At 1.2 GHz the parent keeps 0.95% more than release 1.0's share on VDD and 0.21% more on VSS. The worst point of VDD is the tag macro of bank 6 in the

@@ -101,13 +101,13 @@ Placements
 The buffer count and the setup slack move with placement, so T6's flow
 was also run with placement seeds 2 and 3, to the ECO:
 
-====== ======== ===== ===== ======== ===== ============== ========
-Seed   Total    Macro Scan  Crossing Other Setup (ps)     Hold (ps)
-====== ======== ===== ===== ======== ===== ============== ========
-1      813      174   60    100      479   +23.7          +10.6
+====== ======== ===== ===== ======== ===== =============== ========
+Seed   Total    Macro Scan  Crossing Other Setup (ps)      Hold (ps)
+====== ======== ===== ===== ======== ===== =============== ========
+1      813      174   60    100      479   +23.7           +10.6
 2      2,077    323   77    49       1,628 -4.1, ECO +55.3 +10.6
-3      1,897    237   58    53       1,549 +22.5          +11.7
-====== ======== ===== ===== ======== ===== ============== ========
+3      1,897    237   58    53       1,549 +22.5           +11.7
+====== ======== ===== ===== ======== ===== =============== ========
 
 Seeds 2 and 3 found 1,760 and 2,102 endpoints under the margins in the clock
 tree stage against seed 1's 548, most of them register data between gated

@@ -38,34 +38,34 @@ scan restitch.
 Results
 -------
 
-==================================== ======================= ======================= ==============
-Figure                               1.06 GHz (943 ps)       1.2 GHz (833 ps)        Limit
-==================================== ======================= ======================= ==============
-Setup slack, func, SS / TT / FF      +111.2 / +210.3 / +265.5 ps                  +47.4 / +133.2 / +170.0 ps                  >= 0
-Hold slack, func, SS / TT / FF       +33.8 / +20.1 / +10.8 ps                    same                    >= 0; +6.3 ps
-                                                                                     at FF (goal)
-Setup slack, shift, SS / TT / FF     5,181 / 5,461 / 5,578 ps                   same                    >= 0
-Hold slack, shift, SS / TT / FF      +33.8 / +20.1 / +10.8 ps                    same                    >= 0; +6.3 ps
-                                                                                     at FF (goal)
-Clock latency (mean arrival, SS)     279 ps clk, 277 ps pclk                   same                    350 ps
-Clock skew                           28.2 ps                  same                    80 ps
-Port registers from the mean         11.4 ps                  same                    47 and 41.65 ps
-Clock slew at the registers, TT      30.8 ps                  same                    60 ps
-Static IR drop, VDD / VSS            1.54% / 1.59%                1.72% / 1.78%                3%; 2.67% /
-                                                                                     1.99% at 1.2 GHz
-Power, workload at TT                77.9 mW (58.9 macros)                 87.1 mW (65.9 macros)                 78.1 mW (goal,
-                                                                                     1.06 GHz)
-Synthesized cells                    61,837                  same                    62,000 (goal)
-Placed cells, cell area              68,187, 14,281.0 um2    same                    reported
-Mutants caught, all and control      100% and 100%                   same                    85%, 70%
-Lines and branches covered           100% and 100%                   same                    90%
-Stereo workload                      934 quads per 1,000 same                    900
+==================================== =========================== ========================== ================
+Figure                               1.06 GHz (943 ps)           1.2 GHz (833 ps)           Limit
+==================================== =========================== ========================== ================
+Setup slack, func, SS / TT / FF      +111.2 / +210.3 / +265.5 ps +47.4 / +133.2 / +170.0 ps >= 0
+Hold slack, func, SS / TT / FF       +33.8 / +20.1 / +10.8 ps    same                       >= 0; +6.3 ps
+                                                                                            at FF (goal)
+Setup slack, shift, SS / TT / FF     5,181 / 5,461 / 5,578 ps    same                       >= 0
+Hold slack, shift, SS / TT / FF      +33.8 / +20.1 / +10.8 ps    same                       >= 0; +6.3 ps
+                                                                                            at FF (goal)
+Clock latency (mean arrival, SS)     279 ps clk, 277 ps pclk     same                       350 ps
+Clock skew                           28.2 ps                     same                       80 ps
+Port registers from the mean         11.4 ps                     same                       47 and 41.65 ps
+Clock slew at the registers, TT      30.8 ps                     same                       60 ps
+Static IR drop, VDD / VSS            1.54% / 1.59%               1.72% / 1.78%              3%; 2.67% /
+                                                                                            1.99% at 1.2 GHz
+Power, workload at TT                77.9 mW (58.9 macros)       87.1 mW (65.9 macros)      78.1 mW (goal,
+                                                                                            1.06 GHz)
+Synthesized cells                    61,837                      same                       62,000 (goal)
+Placed cells, cell area              68,187, 14,281.0 um2        same                       reported
+Mutants caught, all and control      100% and 100%               same                       85%, 70%
+Lines and branches covered           100% and 100%               same                       90%
+Stereo workload                      934 quads per 1,000         same                       900
                                      cycles
-Full-tile evictions, one bank        345 per 1,000       same                    320 (bench)
+Full-tile evictions, one bank        345 per 1,000               same                       320 (bench)
                                      cycles
-Die area                             35,246 um2              same                    35,245-35,246
-DRC markers, router markers          0 and 0                   same                    0
-==================================== ======================= ======================= ==============
+Die area                             35,246 um2                  same                       35,245-35,246
+DRC markers, router markers          0 and 0                     same                       0
+==================================== =========================== ========================== ================
 
 Project checks of the same run:
 

@@ -90,9 +90,9 @@ Figure                          1.2, 1.06 GHz  1.3, 1.06 GHz  1.2, 1.2 GHz   1.3
 Power, workload at TT           78.07 mW       77.89 mW       87.29 mW       87.09 mW
 Macros                          58.94 mW       58.94 mW       65.90 mW       65.90 mW
 Logic                           19.13 mW       18.95 mW       21.39 mW       21.19 mW
-Clock network                   5.73 mW        5.76 mW       6.43 mW        6.47 mW
-Static drop, VDD                1.54%          1.54%         1.72%          1.72%
-Static drop, VSS                1.59%          1.59%         1.78%          1.78%
+Clock network                   5.73 mW        5.76 mW        6.43 mW        6.47 mW
+Static drop, VDD                1.54%          1.54%          1.72%          1.72%
+Static drop, VSS                1.59%          1.59%          1.78%          1.78%
 =============================== ============== ============== ============== ==============
 
 Clocks

@@ -124,31 +124,31 @@ passed (``signoff: every level built, sign-off passed and the project's
 checks passed``). The report lines are kept in
 ``runs/excerpts/signoff_1_1_closure3.txt``.
 
-==================================== ======================= ======================= ============
-Figure                               Third closure run       Second closure run      Release 1.0
-==================================== ======================= ======================= ============
-Setup slack, func, SS / TT / FF      +80.1 / +224.0 /        +36.2 / +231.7 /        +50.0 (SS)
-                                     +267.5 ps               +277.8 ps
-Hold slack, func, SS / TT / FF       +21.8 / +13.4 / +6.3 ps +22.1 / +13.0 / +5.3 ps +8.2 (FF)
-Setup slack, shift, SS / FF          +5,282 / +5,611 ps      +5,062 / +5,520 ps      +5,115 (SS)
-Hold slack, shift, SS / FF           +21.8 / +6.3 ps         +22.1 / +5.3 ps         +8.2 (FF)
-Clock latency (mean arrival, SS)     288 ps (clk), 293 (pclk) 282 ps                 274 ps
-Clock skew                           27.4 ps                 24.6 ps                 33.3 ps
-Port registers from the mean, worst  14.4 ps                 15.1 ps                 20.3 ps
-Clock slew at the registers, TT      31.7 ps                 30.6 ps                 34.3 ps
-Synthesized cells                    61,338                  61,446                  72,989
-Placed cells (no fill or tap)        81,765                  78,531                  92,690
-Cell area                            15,169 um2              14,944 um2              15,716 um2
-Utilization after routing            62.6%                   62.0%                   64.2%
-Router and DRC markers               0 and 0                 0 and 0                 0 and 0
-Static IR drop, VDD / VSS            2.39% / 1.75%           2.67% / 1.99%           2.67% / 1.99%
-Power, workload at TT                77.9 mW                 86.6 mW                 86.4 mW
-Power, macros / logic                58.9 / 19.0 mW          67.5 / 19.1 mW          67.4 / 19.0
-Clock network power                  5.45 mW                 5.65 mW
-Mutants, all and control             30 of 30; 20 of 20      29 and 1 hung of 30;    30 of 30; 20
-                                                             19 and 1 of 20          of 20
-Bench: quads, merged, full-tile      934, 504, 345           934, 504, 345           934, 504, 345
-==================================== ======================= ======================= ============
+==================================== ======================== ======================= =============
+Figure                               Third closure run        Second closure run      Release 1.0
+==================================== ======================== ======================= =============
+Setup slack, func, SS / TT / FF      +80.1 / +224.0 /         +36.2 / +231.7 /        +50.0 (SS)
+                                     +267.5 ps                +277.8 ps
+Hold slack, func, SS / TT / FF       +21.8 / +13.4 / +6.3 ps  +22.1 / +13.0 / +5.3 ps +8.2 (FF)
+Setup slack, shift, SS / FF          +5,282 / +5,611 ps       +5,062 / +5,520 ps      +5,115 (SS)
+Hold slack, shift, SS / FF           +21.8 / +6.3 ps          +22.1 / +5.3 ps         +8.2 (FF)
+Clock latency (mean arrival, SS)     288 ps (clk), 293 (pclk) 282 ps                  274 ps
+Clock skew                           27.4 ps                  24.6 ps                 33.3 ps
+Port registers from the mean, worst  14.4 ps                  15.1 ps                 20.3 ps
+Clock slew at the registers, TT      31.7 ps                  30.6 ps                 34.3 ps
+Synthesized cells                    61,338                   61,446                  72,989
+Placed cells (no fill or tap)        81,765                   78,531                  92,690
+Cell area                            15,169 um2               14,944 um2              15,716 um2
+Utilization after routing            62.6%                    62.0%                   64.2%
+Router and DRC markers               0 and 0                  0 and 0                 0 and 0
+Static IR drop, VDD / VSS            2.39% / 1.75%            2.67% / 1.99%           2.67% / 1.99%
+Power, workload at TT                77.9 mW                  86.6 mW                 86.4 mW
+Power, macros / logic                58.9 / 19.0 mW           67.5 / 19.1 mW          67.4 / 19.0
+Clock network power                  5.45 mW                  5.65 mW
+Mutants, all and control             30 of 30; 20 of 20       29 and 1 hung of 30;    30 of 30; 20
+                                                              19 and 1 of 20          of 20
+Bench: quads, merged, full-tile      934, 504, 345            934, 504, 345           934, 504, 345
+==================================== ======================== ======================= =============
 
 The project's checks on the same database:
 

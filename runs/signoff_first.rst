@@ -11,25 +11,25 @@ lines are kept in ``runs/excerpts/signoff_first.txt``.
 Results
 -------
 
-==================================== ========================= ============
-Figure                               Value                     Limit
-==================================== ========================= ============
-Setup slack, func, SS                +56.9 ps                  >= 0
-Setup slack, func, TT / FF           +222.1 / +273.2 ps        >= 0
-Hold slack, func, SS / TT / FF       +16.5 / +10.3 / +6.9 ps   >= 0
-Hold slack, shift, FF                +3.6 ps                   >= 0
-Clock latency (mean arrival, SS)     259 ps                    350 ps
-Clock skew                           26.7 ps                   80 ps
-Port registers from the mean         13.4 ps                   30 ps
-Clock slew at the registers, TT      35.5 ps                   60 ps
-Synthesized cells                    72,359                    150,000
+==================================== ========================== ============
+Figure                               Value                      Limit
+==================================== ========================== ============
+Setup slack, func, SS                +56.9 ps                   >= 0
+Setup slack, func, TT / FF           +222.1 / +273.2 ps         >= 0
+Hold slack, func, SS / TT / FF       +16.5 / +10.3 / +6.9 ps    >= 0
+Hold slack, shift, FF                +3.6 ps                    >= 0
+Clock latency (mean arrival, SS)     259 ps                     350 ps
+Clock skew                           26.7 ps                    80 ps
+Port registers from the mean         13.4 ps                    30 ps
+Clock slew at the registers, TT      35.5 ps                    60 ps
+Synthesized cells                    72,359                     150,000
 Placed cells (no fill or tap)        91,254
 Utilization after routing            64.1%
 Router and DRC markers               0 and 0
 Lines and branches covered           100% and 100%
-Mutants caught, all and control      29 of 30, 18 of 20        26, 14
+Mutants caught, all and control      29 of 30, 18 of 20         26, 14
 Stereo workload                      915 quads per 1,000 cycles 900
-==================================== ========================= ============
+==================================== ========================== ============
 
 Failures and causes
 -------------------
