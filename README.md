@@ -123,7 +123,7 @@ second. Release 1.2's release run gave the figures in brackets.
 - The macro clock offset is built from the tree's taps and 10 ps pads:
   designed at 35 ps at SS, it reads 43.6 ps at SS and 29.2 ps at FF in the
   release database, and the clock report's skew at SS, macros included, is
-  CLOCK_RE11.4 ps, worst mode (13.3) ps against the bar of 80 ps.
+  67.5 ps against the bar of 80 ps.
 - The 1.2 GHz grade changed no RTL, and its margin at 833 ps rests on
   sizing and Vt alone: +47.4 ps at sign-off in this layout.
 - Hold buffers and setup move with placement: with release 1.3's flow,
