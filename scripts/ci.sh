@@ -66,6 +66,8 @@ step "sign-off lock, design, bench, coverage and mutants" function_checks
 step "sign-off lock of the 1.2 GHz grade" grade_lock
 step "IR share check fails on a report over its share" make ir-share-fault
 step "chain trace passes the small case and fails on its four faults" make check-chains-cases
+step "every document parses as reStructuredText" make check-docs
+step "document check fails on an overrun table cell" make check-docs-fault
 step "queue unit bench" make queue-bench
 step "queue unit bench at depths 2 and 3" make queue-bench-small
 step "queue unit bench fails on a broken queue" make queue-bench-fault

@@ -319,3 +319,27 @@ scan-links-fault:
 	grep "links without a timer path" $$out/links_short.log ||
 	  { cat $$out/links_short.log; echo "scan-links-fault: failed, but not on the missing paths"; exit 1; }
 	echo "scan-links-fault: PASS (missing parasitics and missing paths refused)"
+
+# reStructuredText of the records and documents, parsed with docutils
+DOC_SOURCES := runs doc tools/README.rst
+DOC_CASE := tests/cases/docs_overrun.rst
+
+.PHONY: check-docs check-docs-fault
+
+check-docs:
+	python3 scripts/check_docs.py $(DOC_SOURCES)
+
+# a table cell that runs past its column must fail on that table alone
+check-docs-fault:
+	@set -u
+	mkdir -p $(CHECKS)/fault
+	log=$(CHECKS)/fault/docs_overrun.log
+	if python3 scripts/check_docs.py $(DOC_CASE) > $$log; then
+	  cat $$log
+	  echo "check-docs-fault: the check passed a table with an overrun cell"
+	  exit 1
+	fi
+	cat $$log
+	grep -q "^FAIL $(DOC_CASE):10: ERROR Malformed table" $$log && [ $$(grep -c "^FAIL $(DOC_CASE):" $$log) -eq 1 ] ||
+	  { echo "check-docs-fault: failed, but not on the overrun table alone"; exit 1; }
+	echo "check-docs-fault: PASS (overrun table cell found)"

@@ -158,7 +158,7 @@ second. Release 1.2's release run gave the figures in brackets.
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
-| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks and the chain trace's small case; 1,517 s in a dry run of commit c874d01 with an empty home folder on a machine that also ran the closure run, against 1,299 s for release 1.2's commit on a quieter one |
+| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks, the chain trace's small case and the documents' parse check; 1,517 s in a dry run of commit c874d01 with an empty home folder on a machine that also ran the closure run, against 1,299 s for release 1.2's commit on a quieter one |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
@@ -174,6 +174,7 @@ second. Release 1.2's release run gave the figures in brackets.
 | `make hold-difference` | hold at FF in both modes on the final database with the flow's and sign-off's parasitics, by endpoint class (`runs/hold_repair_cause.rst`); `hold-difference-fault` shows it refusing a missing parasitics file and a cut session file |
 | `make scan-links` | every scan link of the final database by the clock relation of its two flops, with its hold buffers and unbuffered slack at FF; `scan-links-fault` shows it failing without parasitics |
 | `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan; `check-floorplan-fault` shows it failing on bad inputs |
+| `make check-docs` | every reStructuredText file under `runs/` and `doc/`, and `tools/README.rst`, parsed with docutils, where any message of level WARNING or above fails; `check-docs-fault` shows it failing on a table cell that overruns its column |
 | `make doc-picture` | the layout picture above |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 
@@ -196,7 +197,7 @@ The sign-off command `signoff` is the project's sign-off, and only its
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and the step each one runs are listed in `tools/README.rst`. `make model` also
-needs rumur.
+needs rumur, and `make check-docs` the Python package docutils.
 
 ## Documents
 
