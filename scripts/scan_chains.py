@@ -11,6 +11,8 @@ BUFFER = re.compile(r"^(BUFx|HB\dx|CKBUF)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINV)")
 CLOCK_GATE = re.compile(r"^ICGx")
 SCAN_FLOP = re.compile(r"^SDFH")
+# spare cells are named by this prefix and stay off the chains and the clock tree
+SPARE_PREFIX = "spare_"
 
 
 def read_chains(path):
@@ -139,6 +141,27 @@ def describe(driver):
     return f"{driver[1].name}/{driver[2]}"
 
 
+def is_spare(instance):
+    return instance.name.startswith(SPARE_PREFIX)
+
+
+def spare_flops(connect):
+    return [instance for instance in connect.module.instances if SCAN_FLOP.match(instance.master) and is_spare(instance)]
+
+
+def tied_low(connect, flop):
+    """True when the flop's clock pin comes from a tie-low cell or a constant 0."""
+    bits = flop.pins.get("CLK")
+    if not bits:
+        return False
+    driver, inversions = connect.source(bits[0])
+    if driver is None or inversions % 2:
+        return False
+    if driver[0] == "const":
+        return driver[1] == "0"
+    return driver[0] == "cell" and driver[1].master.startswith("TIELO")
+
+
 def trace_chain(connect, index, flops):
     """Return the inversions from scan_in to scan_out along the listed flops, and any broken links."""
     errors = []
@@ -204,6 +227,8 @@ def check_listed(connect, chains, args):
         for name in flops:
             if name in seen:
                 errors.append(f"{name} is in chain {seen[name]} and chain {index}")
+            if name.startswith(SPARE_PREFIX):
+                errors.append(f"spare flop {name} is listed on chain {index}")
             seen[name] = index
 
     rows = []
@@ -223,6 +248,7 @@ def check_listed(connect, chains, args):
             handle.write("%d %d %d\n" % row)
     print(f"{len(rows)} chains, {sum(row[1] for row in rows)} flops, "
           f"longest {max((row[1] for row in rows), default=0)}")
+    print(f"spare flops: {len(spare_flops(connect))} skipped by prefix {SPARE_PREFIX}")
     return errors
 
 
@@ -296,13 +322,24 @@ def check_traced(connect, args):
             owner.setdefault(flop.name, index)
 
     # flops the trace never reached
-    scan_flops = [instance for instance in connect.module.instances if SCAN_FLOP.match(instance.master)]
+    spares = spare_flops(connect)
+    scan_flops = [instance for instance in connect.module.instances
+                  if SCAN_FLOP.match(instance.master) and not is_spare(instance)]
     missing = []
     for flop in scan_flops:
         if flop.name not in owner:
             feed = describe(connect.source(flop.pins["SI"][0])[0]) if flop.pins.get("SI") else "nothing"
             missing.append(f"{flop.name} is on no chain (its SI comes from {feed})")
     listed(errors, missing)
+
+    # spare flops: off every chain, clock pin tied low
+    misused = []
+    for flop in spares:
+        if flop.name in owner:
+            misused.append(f"spare flop {flop.name} is on chain {owner[flop.name]}")
+        if not tied_low(connect, flop):
+            misused.append(f"spare flop {flop.name} is clocked from {connect.clock(flop)}, not tied low")
+    listed(errors, misused)
 
     total = sum(len(flops) for flops in chains.values())
     if len(scan_flops) != args.flops:
@@ -359,6 +396,7 @@ def check_traced(connect, args):
         print(f"{row[0]:5d}  {row[1]:5s}  {row[2]:6d}  {row[3]:{width}s}  {row[4]}")
     print(f"{len(rows)} chains, {total} flops of {len(scan_flops)} in the netlist, {pclk_flops} on pclk, "
           f"longest {max((row[2] for row in rows), default=0)}")
+    print(f"spare flops: {len(spares)} skipped by prefix {SPARE_PREFIX}")
     return errors
 
 

@@ -186,9 +186,12 @@ check-chains:
 	cat $$log
 	[ $$status -eq 0 ] && tail -n 1 $$log | grep -q "^scan_chains: PASS$$"
 
-# the small case passes, then fails with each fault: a flop left off in mid-chain, the last
+# The small case passes, then fails with each fault: a flop left off in mid-chain, the last
 # flop left off so that a synchronizer first stage ends the chain, a pclk flop on clk, and a
-# listing out of order
+# listing out of order. With spare islands added it passes, counting their flops, and fails
+# with a spare flop on a chain or on clk and with a design flop tied low or left off.
+CHAIN_SPARES = python3 tests/scan_chains/add_spares.py --models $(KIT_MODELS)
+
 check-chains-cases:
 	@set -u
 	$(chains_refused)
@@ -212,21 +215,50 @@ check-chains-cases:
 	  'chain 3: u_apb.ready$$_DFF_P_ is clocked from clk, not pclk' || exit 1
 	sed '/state\[1\]/{h;d}; /state\[2\]/G' $(CHAIN_CASE).txt > $$dir/small_order.txt
 	refused small_order $(CHAIN_CASE).v "$$rules --chains $$dir/small_order.txt" 'chain 1 departs from' || exit 1
-	echo "$@: PASS (the small case passes and its four faults fail)"
 
-# one flop of the final netlist left off its chain, its follower reading its predecessor
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --out $$dir/small_spared.v > /dev/null || exit 1
+	$(call trace_chains,$$dir/small_spared.v,$$rules --chains $(CHAIN_CASE).txt) > $$dir/small_spared.log ||
+	  { cat $$dir/small_spared.log; echo "$@: the small case fails with spare islands"; exit 1; }
+	grep -x "spare flops: 4 skipped by prefix spare_" $$dir/small_spared.log ||
+	  { echo "$@: the spare flops were not counted"; exit 1; }
+	link='u_b.state[1]$$_DFF_P_'
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault spare-on-chain --after "$$link" --out $$dir/small_spare_chain.v > /dev/null &&
+	  refused small_spare_chain $$dir/small_spare_chain.v "$$rules" 'spare flop spare_b0a_05 is on chain 1' || exit 1
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault spare-clocked --after "$$link" --out $$dir/small_spare_clock.v > /dev/null &&
+	  refused small_spare_clock $$dir/small_spare_clock.v "$$rules" \
+	  'spare flop spare_b0a_05 is clocked from clk, not tied low' || exit 1
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault unclocked --after "$$link" --out $$dir/small_unclocked.v > /dev/null &&
+	  refused small_unclocked $$dir/small_unclocked.v "$$rules" \
+	  "chain 1: $$link is clocked from spare_b0a_tielo/L, not clk" || exit 1
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault unstitched --after "$$link" --out $$dir/small_unstitched.v > /dev/null &&
+	  refused small_unstitched $$dir/small_unstitched.v "$$rules" "$$link is on no chain" || exit 1
+	echo "$@: PASS (the small case passes with and without spares, and its eight faults fail)"
+
+# The final netlist with spare islands added passes, and fails with one flop left off its chain,
+# its follower reading its predecessor, and with a spare flop stitched into a chain.
 check-chains-fault: check-chains-cases
 	@set -u
 	$(chains_refused)
 	[ -f $(SCAN_NETLIST) ] || { echo "error: $(SCAN_NETLIST) not found"; exit 1; }
 	dir=$(CHECKS)/fault/chains
-	python3 tests/scan_chains/drop_flop.py $(SCAN_NETLIST) --models $(KIT_MODELS) --out $$dir/dropped.v \
+	$(CHAIN_SPARES) $(SCAN_NETLIST) --out $$dir/spared.v || { echo "$@: no netlist with spares"; exit 1; }
+	options="$(SCAN_RULES) --flops $(SCAN_FLOPS) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))"
+	$(call trace_chains,$$dir/spared.v,$$options) > $$dir/spared.log ||
+	  { grep "^error" $$dir/spared.log; echo "$@: the netlist fails with spare islands"; exit 1; }
+	grep -x "spare flops: 4 skipped by prefix spare_" $$dir/spared.log ||
+	  { echo "$@: the spare flops were not counted"; exit 1; }
+	python3 tests/scan_chains/drop_flop.py $$dir/spared.v --models $(KIT_MODELS) --out $$dir/dropped.v \
 	  > $$dir/dropped.txt || { cat $$dir/dropped.txt; echo "$@: no fault netlist"; exit 1; }
 	cat $$dir/dropped.txt
 	flop=$$(sed -n 's/^dropped //p' $$dir/dropped.txt)
 	[ -n "$$flop" ] || { echo "$@: no flop dropped"; exit 1; }
 	refused dropped $$dir/dropped.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "$$flop is on no chain" || exit 1
-	echo "$@: PASS ($$flop left off is found)"
+	$(CHAIN_SPARES) $(SCAN_NETLIST) --fault spare-on-chain --out $$dir/spare_chain.v > $$dir/spare_chain.txt ||
+	  { cat $$dir/spare_chain.txt; echo "$@: no fault netlist"; exit 1; }
+	cat $$dir/spare_chain.txt
+	spare=$$(sed -n 's/^spare-on-chain: \([^ ]*\) .*/\1/p' $$dir/spare_chain.txt)
+	refused spare_chain $$dir/spare_chain.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "spare flop $$spare is on chain" || exit 1
+	echo "$@: PASS (4 spare flops skipped, $$flop left off and $$spare on a chain are found)"
 
 # hold buffer census of a layout run's stages
 HOLD_FLOW_DIR ?= $(BUILD)/flow

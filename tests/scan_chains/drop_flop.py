@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import netlist
-from scan_chains import SCAN_FLOP, Connectivity, describe
+from scan_chains import SCAN_FLOP, Connectivity, describe, is_spare
 
 
 def chain_neighbours(connect, flop):
@@ -52,7 +52,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", required=True)
     parser.add_argument("--flop", help="flop to drop; by default the middle scan flop of the netlist "
-                                       "that has a flop on either side")
+                                       "that has a flop on either side, spares left out")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -60,7 +60,7 @@ def main():
         text = handle.read()
     top = netlist.find_top(netlist.Parser(netlist.tokenize(text)).parse())
     connect = Connectivity(top, netlist.cell_directions(args.models))
-    flops = [instance for instance in top.instances if SCAN_FLOP.match(instance.master)]
+    flops = [instance for instance in top.instances if SCAN_FLOP.match(instance.master) and not is_spare(instance)]
     if args.flop:
         chosen = [flop for flop in flops if flop.name == args.flop]
         if not chosen:
