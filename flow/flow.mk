@@ -57,8 +57,14 @@ check-floorplan: $(FLOW_OUT)/2_place.odb
 	$(PIN_CHECK) --def $(FLOW_OUT)/1_floorplan.def || status=1
 	exit $$status
 
-# the check must fail on a floorplan that breaks its targets
-check-floorplan-fault: check-pins-fault
+# The check must fail on a floorplan that breaks its targets. Copies of the placed database with
+# spare islands added must pass, and fail with a spare flop on a chain or on the clock and with a
+# design flop tied low or left off its chain.
+FLOORPLAN_SPARES = python3 tests/scan_chains/add_spares.py $(FLOW_OUT)/2_place.def
+FLOORPLAN_SCAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+  --floorplan-def $(FLOW_OUT)/1_floorplan.def --chains $(FLOW_OUT)/reports/scan_chains_place.txt
+
+check-floorplan-fault: check-pins-fault $(FLOW_OUT)/2_place.odb
 	set -e
 	mkdir -p $(FLOW_OUT)/checks
 	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/placed.def --settings flow/settings.tcl \
@@ -68,6 +74,30 @@ check-floorplan-fault: check-pins-fault
 	grep -E '^FAIL (aspect|macro place|macro halos|pin side|clock pin|signal pin|supply pin|scan flops|chain 0)' \
 	  $(FLOW_OUT)/checks/floorplan_fault.log
 	grep -q '^FAIL check_floorplan' $(FLOW_OUT)/checks/floorplan_fault.log
+
+	dir=$(FLOW_OUT)/checks/spares
+	mkdir -p $$dir
+	$(FLOORPLAN_SPARES) --out $$dir/spared.def
+	$(FLOORPLAN_SCAN_CHECK) --def $$dir/spared.def > $$dir/spared.log ||
+	  { grep '^FAIL' $$dir/spared.log; echo "check-floorplan-fault: the spare islands failed the check"; exit 1; }
+	grep '^PASS spare flops: 4 skipped by prefix spare_' $$dir/spared.log
+
+	# refused FAULT LINE TAIL: the check fails on LINE, naming the fault's flop followed by TAIL
+	refused() {
+	  $(FLOORPLAN_SPARES) --fault $$1 --out $$dir/$$1.def > $$dir/$$1.txt || { cat $$dir/$$1.txt; return 1; }
+	  if $(FLOORPLAN_SCAN_CHECK) --def $$dir/$$1.def > $$dir/$$1.log; then
+	    echo "check-floorplan-fault: the check passed the $$1 case"; return 1
+	  fi
+	  flop=$$(sed -n "s/^$$1: \([^ ]*\) .*/\1/p" $$dir/$$1.txt)
+	  grep -F "FAIL $$2: " $$dir/$$1.log | grep -Fq "such as $$flop$$3" ||
+	    { grep '^FAIL' $$dir/$$1.log; echo "check-floorplan-fault: the $$1 case failed, but not on $$flop"; return 1; }
+	  grep -F "FAIL $$2: " $$dir/$$1.log
+	}
+	refused spare-on-chain "spare flops" " on a chain"
+	refused spare-clocked "spare flops" " clocked from clk"
+	refused unclocked "every flop clocked" ""
+	refused unstitched "every flop stitched" ""
+	echo "check-floorplan-fault: PASS (bad floorplan refused, spares counted, misused spares and unclocked and unstitched flops refused)"
 
 # signal pins of the floorplan against release 1.0
 PIN_TABLE := flow/pins_1_0.csv

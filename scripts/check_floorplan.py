@@ -26,6 +26,8 @@ ORIENTATION = {
     ("north", "u_line_lo"): "FS", ("north", "u_line_hi"): "N", ("north", "u_tag"): "FS",
     ("south", "u_line_lo"): "N", ("south", "u_line_hi"): "FS", ("south", "u_tag"): "N",
 }
+# spare cells are named by this prefix and stay off the chains and the clock tree
+SPARE_PREFIX = "spare_"
 MACRO_NAME = re.compile(r"g_bank\[(\d)\]\.u_bank\.u_tile_store\.(u_line_lo|u_line_hi|u_tag)\.u_macro$")
 
 failures = 0
@@ -318,10 +320,15 @@ def check_scan(components, pins, nets, number, settings, chain_file):
         domain_of[inst] = source[1] if source and source[0] == "PIN" else None
         return domain_of[inst]
 
-    flops = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
+    every_flop = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
+    spares = [name for name in every_flop if name.startswith(SPARE_PREFIX)]
+    flops = [name for name in every_flop if not name.startswith(SPARE_PREFIX)]
     plain_flops = [name for name, (master, _) in components.items() if re.match(r"DFF|DHL|DLL", master)]
     report(not plain_flops, "scan flops", f"{len(flops)} scan flops, {len(plain_flops)} without scan"
            + (f", such as {plain_flops[0]}" if plain_flops else ""))
+    unclocked = [name for name in flops if domain(name) is None]
+    report(not unclocked, "every flop clocked", f"{len(unclocked)} scan flops clocked from no clock port"
+           + (f", such as {unclocked[0]}" if unclocked else ""))
 
     # trace each chain from its scan input
     chains = []
@@ -357,6 +364,22 @@ def check_scan(components, pins, nets, number, settings, chain_file):
     missing = [inst for inst in flops if inst not in stitched]
     report(not missing, "every flop stitched", f"{len(missing)} scan flops on no chain"
            + (f", such as {missing[0]}" if missing else ""))
+
+    # a spare flop's clock pin comes from a tie-low cell, and no chain holds it
+    def tied_low(inst):
+        source = upstream(inst, "CLK")
+        return source is not None and source[0] != "PIN" and components[source[0]][0].startswith("TIELO")
+
+    chained = [inst for inst in spares if inst in stitched]
+    untied = [inst for inst in spares if not tied_low(inst)]
+    detail = f"{len(spares)} skipped by prefix {SPARE_PREFIX}, {len(chained)} on a chain, {len(untied)} not tied low"
+    if chained:
+        detail += f", such as {chained[0]} on a chain"
+    if untied:
+        clock = domain(untied[0])
+        detail += f", such as {untied[0]} " + (f"clocked from {clock}" if clock else "with no tie-low cell on its clock pin")
+    report(not chained and not untied, "spare flops", detail)
+
     longest = max((len(chain) for chain in chains), default=0)
     report(longest <= number["scan_max_length"], "chain length", f"longest chain {longest} flops, at most 1,000")
     lengths = [len(chain) for chain in chains[:int(number["scan_pclk_chain"])] if chain]
