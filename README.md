@@ -170,10 +170,10 @@ second. Release 1.2's release run gave the figures in brackets.
 | `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
 | `make clock-report` | insertion delay, skew, port registers and the macro clock offset at SS, TT and FF |
 | `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17` and refusing a cut DEF and a bound one under the count |
-| `make check-chains` | every chain traced from its `scan_out` port on the final netlist: all 29,559 flops on the 32 chains, balanced, chain 31 on pclk, no chain ending on a synchronizer's first stage, order equal to the listing; `check-chains-cts` runs it on the clock tree stage's netlist, `check-chains-fault` shows it failing with one flop left off, and `check-chains-cases` runs a small case and four faults in CI |
+| `make check-chains` | every chain traced from its `scan_out` port on the final netlist: all 29,559 flops on the 32 chains, balanced, chain 31 on pclk, no chain ending on a synchronizer's first stage, order equal to the listing; flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-chains-cts` runs it on the clock tree stage's netlist, `check-chains-fault` shows the final netlist passing with spare islands added and failing with one flop left off and with a spare flop on a chain, and `check-chains-cases` runs a small case and eight faults in CI |
 | `make hold-difference` | hold at FF in both modes on the final database with the flow's and sign-off's parasitics, by endpoint class (`runs/hold_repair_cause.rst`); `hold-difference-fault` shows it refusing a missing parasitics file and a cut session file |
 | `make scan-links` | every scan link of the final database by the clock relation of its two flops, with its hold buffers and unbuffered slack at FF; `scan-links-fault` shows it failing without parasitics |
-| `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan; `check-floorplan-fault` shows it failing on bad inputs |
+| `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan, where flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-floorplan-fault` shows it failing on bad inputs and on copies of the placed database with a spare flop on a chain or on `clk` and with a flop tied low or left off |
 | `make check-docs` | every reStructuredText file under `runs/` and `doc/`, and `tools/README.rst`, parsed with docutils, where any message of level WARNING or above fails; `check-docs-fault` shows it failing on a table cell that overruns its column |
 | `make doc-picture` | the layout picture above |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
