@@ -10,7 +10,7 @@ import netlist
 HOLD_NAME = re.compile(r"^(eco_shift_hold|eco_hold|hold)\d+$")
 HOLD_MASTER = re.compile(r"^HB\d")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
-CLASSES = ("macro", "scan", "crossing", "other", "unclassified")
+CLASSES = ("macro", "scan", "crossing", "other", "unclassified", "placement")
 HOLD_CLASSES = ("macro", "scan", "crossing")
 RULES = ("name", "cell", "added")
 
@@ -28,14 +28,17 @@ A hold buffer is counted under the first of three rules that it meets:
   added  a BUF or HB instance that is not in the placed database (--placed, by default the
          2_place.def beside the first DATABASE), is on no clock net, and whose timing
          endpoints are all macro, scan or crossing endpoints
-Each is followed forward through buffers and logic to its timing endpoints and takes the
-first of these classes that one of them fits:
+An instance under the cell rule that the placed database already holds as an HB cell is one
+of placement's port and design rule buffers. It is counted, but its class is placement, apart
+from the hold buffers. Every other one is followed forward through buffers and logic to its
+timing endpoints and takes the first of these classes that one of them fits:
   macro         an SRAM macro's input pin
   scan          a scan flop's SI pin
   crossing      the D pin of a clk register with a pclk register in its fan-in
   other         any other endpoint (register, clock gate enable, output port)
   unclassified  no endpoint found
-Registers are put in the clk or pclk domain by tracing the clock ports through the tree.
+The count column holds every counted instance, and the hold column all but the placement
+class. Registers are put in the clk or pclk domain by tracing the clock ports through the tree.
 A last table splits the last database's buffers by stage, the first database that holds
 the instance. A file that cannot be read ends the run with exit status 1."""
 CLOCK_PORTS = ("clk", "pclk")
@@ -365,7 +368,8 @@ class Classifier:
 
 
 def survey(path, design, lefs, placed):
-    """Hold buffers of a database: instance to (master, class, endpoint, rule, endpoint classes)."""
+    """Counted buffers of a database: instance to (master, class, endpoint, rule, endpoint classes).
+    placed maps the placed database's instances to their masters."""
     classifier = Classifier(design, lefs)
     reached = set().union(*classifier.domains.values())
     missing = [clock for clock in CLOCK_PORTS if clock not in reached]
@@ -384,15 +388,17 @@ def survey(path, design, lefs, placed):
         kind, end, classes = classifier.classify(instance)
         if rule == "added" and not (classes and classes <= set(HOLD_CLASSES)):
             continue
+        if rule == "cell" and HOLD_MASTER.match(placed.get(instance, "")):
+            kind = "placement"
         found[instance] = (master, kind, end, rule, classes)
     return found
 
 
 def placed_names(path):
-    """Instance names of the placed database, from its COMPONENTS section."""
+    """Instance names and masters of the placed database, from its COMPONENTS section."""
     if path.endswith(".odb"):
         path = path[:-4] + ".def"
-    names = set()
+    names = {}
     section = False
     try:
         with open(path, errors="strict") as handle:
@@ -403,7 +409,8 @@ def placed_names(path):
                 elif text.startswith("END COMPONENTS"):
                     return path, names
                 elif section and text.startswith("- "):
-                    names.add(unescape(text.split()[1]))
+                    fields = text.split()
+                    names[unescape(fields[1])] = fields[2] if len(fields) > 2 else ""
     except (OSError, UnicodeDecodeError) as error:
         raise ReadError(f"{path}: {error}")
     raise ReadError(f"{path}: no END COMPONENTS, the file is cut short")
@@ -422,13 +429,13 @@ def main():
     placed = args.placed or os.path.join(os.path.dirname(args.databases[0]), "2_place.def")
     try:
         lefs = read_lefs(args.lef or default_lefs())
-        placed, placed_set = placed_names(placed)
+        placed, placed_masters = placed_names(placed)
         surveys = []
         present = set()
         first_seen = {}
         for given in args.databases:
             path, design = read_database(given, lefs)
-            surveys.append((given, path, survey(path, design, lefs, placed_set), present))
+            surveys.append((given, path, survey(path, design, lefs, placed_masters), present))
             present = set(design.masters)
             for name in present:
                 first_seen.setdefault(name, given)
@@ -439,7 +446,7 @@ def main():
 
     # "earlier" counts new buffers whose instance was already in the database before, uncounted
     width = max(len(given) for given, _, _, _ in surveys)
-    print(f"{'database':{width}} {'rows':4} {'count':>6} " + " ".join(f"{name:>12}" for name in CLASSES + RULES)
+    print(f"{'database':{width}} {'rows':4} {'count':>6} {'hold':>6} " + " ".join(f"{name:>12}" for name in CLASSES + RULES)
           + f" {'gone':>6} {'earlier':>7}")
     previous = {}
     for given, path, buffers, present in surveys:
@@ -451,21 +458,23 @@ def main():
             for name in names:
                 row[buffers[name][1]] += 1
                 row[buffers[name][3]] += 1
-            print(f"{given:{width}} {rows:4} {len(names):6d} " + " ".join(f"{row[name]:12d}" for name in CLASSES + RULES)
+            print(f"{given:{width}} {rows:4} {len(names):6d} {len(names) - row['placement']:6d} "
+                  + " ".join(f"{row[name]:12d}" for name in CLASSES + RULES)
                   + (f" {gone:6d} {earlier:7d}" if rows == "new" else ""))
         previous = buffers
 
     # a buffer's stage is the first database that holds its instance
     last = surveys[-1]
     print(f"\n{last[0]} by stage")
-    print(f"{'stage':{width}} {'count':>6} " + " ".join(f"{name:>12}" for name in CLASSES + RULES))
+    print(f"{'stage':{width}} {'count':>6} {'hold':>6} " + " ".join(f"{name:>12}" for name in CLASSES + RULES))
     for given, _, _, _ in surveys:
         names = [name for name in last[2] if first_seen[name] == given]
         row = dict.fromkeys(CLASSES + RULES, 0)
         for name in names:
             row[last[2][name][1]] += 1
             row[last[2][name][3]] += 1
-        print(f"{given:{width}} {len(names):6d} " + " ".join(f"{row[name]:12d}" for name in CLASSES + RULES))
+        print(f"{given:{width}} {len(names):6d} {len(names) - row['placement']:6d} "
+              + " ".join(f"{row[name]:12d}" for name in CLASSES + RULES))
 
     if args.details:
         with open(args.details, "w") as handle:

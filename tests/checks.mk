@@ -276,15 +276,19 @@ hold-buffers:
 	mkdir -p $(HOLD_OUT)
 	$(hold_census) --details $(HOLD_OUT)/buffers.tsv $(foreach stage,$(HOLD_STAGES),$(HOLD_FLOW_DIR)/$(stage).odb) \
 	  | tee $(HOLD_OUT)/buffers.log
-	final=$$(awk '$$1 ~ /5_final/ && $$2 == "all" { print $$3 }' $(HOLD_OUT)/buffers.log)
-	[ -n "$$final" ] || { echo "hold-buffers: no count for the final database"; exit 1; }
+	read -r final placement < <(awk '$$2 == "rows" && !header { for (i = 1; i <= NF; i++) column[$$i] = i; header = 1 }
+	  $$1 ~ /5_final/ && $$2 == "all" { print $$3, $$column["placement"] }' $(HOLD_OUT)/buffers.log)
+	[ -n "$$final" ] && [ -n "$$placement" ] || { echo "hold-buffers: no count for the final database"; exit 1; }
+	split="$$placement of them placement's port and design rule buffers"
 	if [ $$final -gt $(HOLD_MAX) ]; then
-	  echo "hold-buffers: FAIL $$final hold buffers in the final database, more than $(HOLD_MAX)"; exit 1
+	  echo "hold-buffers: FAIL $$final hold buffers in the final database, more than $(HOLD_MAX) ($$split)"; exit 1
 	fi
-	echo "hold-buffers: PASS $$final hold buffers in the final database, at most $(HOLD_MAX)"
+	echo "hold-buffers: PASS $$final hold buffers in the final database, at most $(HOLD_MAX) ($$split)"
 
 # A hold buffer renamed u_spare_17 and re-mastered BUFx2 falls outside the name pattern and the
-# HB cells, so only the rule for buffers added after placement can count it.
+# HB cells, so only the rule for buffers added after placement can count it. A placement buffer
+# renamed u_port_buffer_moved is no longer in the placed database, so it leaves the placement
+# class for a hold buffer class and is still counted.
 hold-buffers-fault:
 	@set -u
 	out=$(HOLD_OUT)/fault
@@ -294,8 +298,10 @@ hold-buffers-fault:
 	$(hold_census) --details $$out/before.tsv $$final > $$out/before.log || { cat $$out/before.log; exit 1; }
 	victim=$$(awk -F'\t' '$$6 == "name" && $$7 == "scan" && $$3 ~ /^HB/ { print $$2; exit }' $$out/before.tsv)
 	[ -n "$$victim" ] || { echo "hold-buffers-fault: no named HB buffer that feeds scan inputs alone"; exit 1; }
+	placed=$$(awk -F'\t' '$$4 == "placement" && $$2 ~ /^[A-Za-z0-9_]+$$/ { print $$2; exit }' $$out/before.tsv)
+	[ -n "$$placed" ] || { echo "hold-buffers-fault: no placement buffer in the final database"; exit 1; }
 	sed -E -e "/^ *- $$victim HB/s/ HB[0-9]xp67_ASAP7_75t_[A-Z]+ / BUFx2_ASAP7_75t_R /" \
-	  -e "s/([ (])$$victim /\1u_spare_17 /g" $$final > $$out/renamed.def
+	  -e "s/([ (])$$victim /\1u_spare_17 /g" -e "s/([ (])$$placed /\1u_port_buffer_moved /g" $$final > $$out/renamed.def
 	$(hold_census) --details $$out/after.tsv $$out/renamed.def > $$out/after.log || { cat $$out/after.log; exit 1; }
 	grep -E ' (all|new) ' $$out/before.log $$out/after.log
 	before=$$(awk '$$2 == "all" { print $$3 }' $$out/before.log)
@@ -303,6 +309,13 @@ hold-buffers-fault:
 	grep -P "\tu_spare_17\tBUFx2_ASAP7_75t_R\tscan\t.*\tadded\t" $$out/after.tsv ||
 	  { echo "hold-buffers-fault: $$victim renamed u_spare_17 was not counted"; exit 1; }
 	[ "$$before" = "$$after" ] || { echo "hold-buffers-fault: $$before buffers before the rename, $$after after"; exit 1; }
+	placement_column='$$2 == "rows" && !header { for (i = 1; i <= NF; i++) column[$$i] = i; header = 1 } $$2 == "all" { print $$column["placement"] }'
+	placed_before=$$(awk "$$placement_column" $$out/before.log)
+	placed_after=$$(awk "$$placement_column" $$out/after.log)
+	[ -n "$$placed_before" ] && [ "$$placed_before" -gt 0 ] && [ "$$placed_after" = "$$((placed_before - 1))" ] ||
+	  { echo "hold-buffers-fault: placement buffers $$placed_before before the rename of $$placed, $$placed_after after"; exit 1; }
+	grep -P "\tu_port_buffer_moved\tHB[^\t]*\t(macro|scan|crossing|other|unclassified)\t.*\tcell\t" $$out/after.tsv ||
+	  { echo "hold-buffers-fault: $$placed renamed u_port_buffer_moved did not leave the placement class"; exit 1; }
 	head -c 2000000 $$final > $$out/cut.def
 	if $(hold_census) $$out/cut.def > $$out/cut.log; then
 	  echo "hold-buffers-fault: a cut DEF was counted"; exit 1
@@ -312,7 +325,7 @@ hold-buffers-fault:
 	  echo "hold-buffers-fault: a bound of $$((after - 1)) passed"; exit 1
 	fi
 	grep "^hold-buffers: FAIL" $$out/bound.log || { echo "hold-buffers-fault: the bound failed, but not on the count"; exit 1; }
-	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after, bound one under refused)"
+	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$placed renamed out of the $$placed_before placement buffers, $$after buffers before and after, bound one under refused)"
 
 # scan links of the final database, FF in the functional mode
 HOLD_LIB_DIR ?= $(LIB_DIR)

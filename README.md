@@ -169,7 +169,7 @@ second. Release 1.2's release run gave the figures in brackets.
 | `make handoff-check` | reads each hand-off SDC of both grades alone and compares its worst slack with the committed constraints' at that grade's period, and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`); `handoff-check-fault` shows it failing on a 1.06 GHz SDC with the 1.2 GHz clock period |
 | `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
 | `make clock-report` | insertion delay, skew, port registers and the macro clock offset at SS, TT and FF |
-| `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17` and refusing a cut DEF and a bound one under the count |
+| `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; HB cells that the placed database already holds are placement's port and design rule buffers, counted in the total but in a class of their own; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17`, moving a renamed placement buffer out of that class, and refusing a cut DEF and a bound one under the count |
 | `make check-chains` | every chain traced from its `scan_out` port on the final netlist: all 29,559 flops on the 32 chains, balanced, chain 31 on pclk, no chain ending on a synchronizer's first stage, order equal to the listing; flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-chains-cts` runs it on the clock tree stage's netlist, `check-chains-fault` shows the final netlist passing with spare islands added and failing with one flop left off and with a spare flop on a chain, and `check-chains-cases` runs a small case and eight faults in CI |
 | `make hold-difference` | hold at FF in both modes on the final database with the flow's and sign-off's parasitics, by endpoint class (`runs/hold_repair_cause.rst`); `hold-difference-fault` shows it refusing a missing parasitics file and a cut session file |
 | `make scan-links` | every scan link of the final database by the clock relation of its two flops, with its hold buffers and unbuffered slack at FF; `scan-links-fault` shows it failing without parasitics |
