@@ -186,9 +186,12 @@ check-chains:
 	cat $$log
 	[ $$status -eq 0 ] && tail -n 1 $$log | grep -q "^scan_chains: PASS$$"
 
-# the small case passes, then fails with each fault: a flop left off in mid-chain, the last
+# The small case passes, then fails with each fault: a flop left off in mid-chain, the last
 # flop left off so that a synchronizer first stage ends the chain, a pclk flop on clk, and a
-# listing out of order
+# listing out of order. With spare islands added it passes, counting their flops, and fails
+# with a spare flop on a chain or on clk and with a design flop tied low or left off.
+CHAIN_SPARES = python3 tests/scan_chains/add_spares.py --models $(KIT_MODELS)
+
 check-chains-cases:
 	@set -u
 	$(chains_refused)
@@ -212,21 +215,50 @@ check-chains-cases:
 	  'chain 3: u_apb.ready$$_DFF_P_ is clocked from clk, not pclk' || exit 1
 	sed '/state\[1\]/{h;d}; /state\[2\]/G' $(CHAIN_CASE).txt > $$dir/small_order.txt
 	refused small_order $(CHAIN_CASE).v "$$rules --chains $$dir/small_order.txt" 'chain 1 departs from' || exit 1
-	echo "$@: PASS (the small case passes and its four faults fail)"
 
-# one flop of the final netlist left off its chain, its follower reading its predecessor
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --out $$dir/small_spared.v > /dev/null || exit 1
+	$(call trace_chains,$$dir/small_spared.v,$$rules --chains $(CHAIN_CASE).txt) > $$dir/small_spared.log ||
+	  { cat $$dir/small_spared.log; echo "$@: the small case fails with spare islands"; exit 1; }
+	grep -x "spare flops: 4 skipped by prefix spare_" $$dir/small_spared.log ||
+	  { echo "$@: the spare flops were not counted"; exit 1; }
+	link='u_b.state[1]$$_DFF_P_'
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault spare-on-chain --after "$$link" --out $$dir/small_spare_chain.v > /dev/null &&
+	  refused small_spare_chain $$dir/small_spare_chain.v "$$rules" 'spare flop spare_b0a_05 is on chain 1' || exit 1
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault spare-clocked --after "$$link" --out $$dir/small_spare_clock.v > /dev/null &&
+	  refused small_spare_clock $$dir/small_spare_clock.v "$$rules" \
+	  'spare flop spare_b0a_05 is clocked from clk, not tied low' || exit 1
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault unclocked --after "$$link" --out $$dir/small_unclocked.v > /dev/null &&
+	  refused small_unclocked $$dir/small_unclocked.v "$$rules" \
+	  "chain 1: $$link is clocked from spare_b0a_tielo/L, not clk" || exit 1
+	$(CHAIN_SPARES) $(CHAIN_CASE).v --fault unstitched --after "$$link" --out $$dir/small_unstitched.v > /dev/null &&
+	  refused small_unstitched $$dir/small_unstitched.v "$$rules" "$$link is on no chain" || exit 1
+	echo "$@: PASS (the small case passes with and without spares, and its eight faults fail)"
+
+# The final netlist with spare islands added passes, and fails with one flop left off its chain,
+# its follower reading its predecessor, and with a spare flop stitched into a chain.
 check-chains-fault: check-chains-cases
 	@set -u
 	$(chains_refused)
 	[ -f $(SCAN_NETLIST) ] || { echo "error: $(SCAN_NETLIST) not found"; exit 1; }
 	dir=$(CHECKS)/fault/chains
-	python3 tests/scan_chains/drop_flop.py $(SCAN_NETLIST) --models $(KIT_MODELS) --out $$dir/dropped.v \
+	$(CHAIN_SPARES) $(SCAN_NETLIST) --out $$dir/spared.v || { echo "$@: no netlist with spares"; exit 1; }
+	options="$(SCAN_RULES) --flops $(SCAN_FLOPS) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))"
+	$(call trace_chains,$$dir/spared.v,$$options) > $$dir/spared.log ||
+	  { grep "^error" $$dir/spared.log; echo "$@: the netlist fails with spare islands"; exit 1; }
+	grep -x "spare flops: 4 skipped by prefix spare_" $$dir/spared.log ||
+	  { echo "$@: the spare flops were not counted"; exit 1; }
+	python3 tests/scan_chains/drop_flop.py $$dir/spared.v --models $(KIT_MODELS) --out $$dir/dropped.v \
 	  > $$dir/dropped.txt || { cat $$dir/dropped.txt; echo "$@: no fault netlist"; exit 1; }
 	cat $$dir/dropped.txt
 	flop=$$(sed -n 's/^dropped //p' $$dir/dropped.txt)
 	[ -n "$$flop" ] || { echo "$@: no flop dropped"; exit 1; }
 	refused dropped $$dir/dropped.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "$$flop is on no chain" || exit 1
-	echo "$@: PASS ($$flop left off is found)"
+	$(CHAIN_SPARES) $(SCAN_NETLIST) --fault spare-on-chain --out $$dir/spare_chain.v > $$dir/spare_chain.txt ||
+	  { cat $$dir/spare_chain.txt; echo "$@: no fault netlist"; exit 1; }
+	cat $$dir/spare_chain.txt
+	spare=$$(sed -n 's/^spare-on-chain: \([^ ]*\) .*/\1/p' $$dir/spare_chain.txt)
+	refused spare_chain $$dir/spare_chain.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "spare flop $$spare is on chain" || exit 1
+	echo "$@: PASS (4 spare flops skipped, $$flop left off and $$spare on a chain are found)"
 
 # hold buffer census of a layout run's stages
 HOLD_FLOW_DIR ?= $(BUILD)/flow
@@ -244,15 +276,19 @@ hold-buffers:
 	mkdir -p $(HOLD_OUT)
 	$(hold_census) --details $(HOLD_OUT)/buffers.tsv $(foreach stage,$(HOLD_STAGES),$(HOLD_FLOW_DIR)/$(stage).odb) \
 	  | tee $(HOLD_OUT)/buffers.log
-	final=$$(awk '$$1 ~ /5_final/ && $$2 == "all" { print $$3 }' $(HOLD_OUT)/buffers.log)
-	[ -n "$$final" ] || { echo "hold-buffers: no count for the final database"; exit 1; }
+	read -r final placement < <(awk '$$2 == "rows" && !header { for (i = 1; i <= NF; i++) column[$$i] = i; header = 1 }
+	  $$1 ~ /5_final/ && $$2 == "all" { print $$3, $$column["placement"] }' $(HOLD_OUT)/buffers.log)
+	[ -n "$$final" ] && [ -n "$$placement" ] || { echo "hold-buffers: no count for the final database"; exit 1; }
+	split="$$placement of them placement's port and design rule buffers"
 	if [ $$final -gt $(HOLD_MAX) ]; then
-	  echo "hold-buffers: FAIL $$final hold buffers in the final database, more than $(HOLD_MAX)"; exit 1
+	  echo "hold-buffers: FAIL $$final hold buffers in the final database, more than $(HOLD_MAX) ($$split)"; exit 1
 	fi
-	echo "hold-buffers: PASS $$final hold buffers in the final database, at most $(HOLD_MAX)"
+	echo "hold-buffers: PASS $$final hold buffers in the final database, at most $(HOLD_MAX) ($$split)"
 
 # A hold buffer renamed u_spare_17 and re-mastered BUFx2 falls outside the name pattern and the
-# HB cells, so only the rule for buffers added after placement can count it.
+# HB cells, so only the rule for buffers added after placement can count it. A placement buffer
+# renamed u_port_buffer_moved is no longer in the placed database, so it leaves the placement
+# class for a hold buffer class and is still counted.
 hold-buffers-fault:
 	@set -u
 	out=$(HOLD_OUT)/fault
@@ -262,8 +298,10 @@ hold-buffers-fault:
 	$(hold_census) --details $$out/before.tsv $$final > $$out/before.log || { cat $$out/before.log; exit 1; }
 	victim=$$(awk -F'\t' '$$6 == "name" && $$7 == "scan" && $$3 ~ /^HB/ { print $$2; exit }' $$out/before.tsv)
 	[ -n "$$victim" ] || { echo "hold-buffers-fault: no named HB buffer that feeds scan inputs alone"; exit 1; }
+	placed=$$(awk -F'\t' '$$4 == "placement" && $$2 ~ /^[A-Za-z0-9_]+$$/ { print $$2; exit }' $$out/before.tsv)
+	[ -n "$$placed" ] || { echo "hold-buffers-fault: no placement buffer in the final database"; exit 1; }
 	sed -E -e "/^ *- $$victim HB/s/ HB[0-9]xp67_ASAP7_75t_[A-Z]+ / BUFx2_ASAP7_75t_R /" \
-	  -e "s/([ (])$$victim /\1u_spare_17 /g" $$final > $$out/renamed.def
+	  -e "s/([ (])$$victim /\1u_spare_17 /g" -e "s/([ (])$$placed /\1u_port_buffer_moved /g" $$final > $$out/renamed.def
 	$(hold_census) --details $$out/after.tsv $$out/renamed.def > $$out/after.log || { cat $$out/after.log; exit 1; }
 	grep -E ' (all|new) ' $$out/before.log $$out/after.log
 	before=$$(awk '$$2 == "all" { print $$3 }' $$out/before.log)
@@ -271,6 +309,13 @@ hold-buffers-fault:
 	grep -P "\tu_spare_17\tBUFx2_ASAP7_75t_R\tscan\t.*\tadded\t" $$out/after.tsv ||
 	  { echo "hold-buffers-fault: $$victim renamed u_spare_17 was not counted"; exit 1; }
 	[ "$$before" = "$$after" ] || { echo "hold-buffers-fault: $$before buffers before the rename, $$after after"; exit 1; }
+	placement_column='$$2 == "rows" && !header { for (i = 1; i <= NF; i++) column[$$i] = i; header = 1 } $$2 == "all" { print $$column["placement"] }'
+	placed_before=$$(awk "$$placement_column" $$out/before.log)
+	placed_after=$$(awk "$$placement_column" $$out/after.log)
+	[ -n "$$placed_before" ] && [ "$$placed_before" -gt 0 ] && [ "$$placed_after" = "$$((placed_before - 1))" ] ||
+	  { echo "hold-buffers-fault: placement buffers $$placed_before before the rename of $$placed, $$placed_after after"; exit 1; }
+	grep -P "\tu_port_buffer_moved\tHB[^\t]*\t(macro|scan|crossing|other|unclassified)\t.*\tcell\t" $$out/after.tsv ||
+	  { echo "hold-buffers-fault: $$placed renamed u_port_buffer_moved did not leave the placement class"; exit 1; }
 	head -c 2000000 $$final > $$out/cut.def
 	if $(hold_census) $$out/cut.def > $$out/cut.log; then
 	  echo "hold-buffers-fault: a cut DEF was counted"; exit 1
@@ -280,7 +325,7 @@ hold-buffers-fault:
 	  echo "hold-buffers-fault: a bound of $$((after - 1)) passed"; exit 1
 	fi
 	grep "^hold-buffers: FAIL" $$out/bound.log || { echo "hold-buffers-fault: the bound failed, but not on the count"; exit 1; }
-	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$after buffers before and after, bound one under refused)"
+	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$placed renamed out of the $$placed_before placement buffers, $$after buffers before and after, bound one under refused)"
 
 # scan links of the final database, FF in the functional mode
 HOLD_LIB_DIR ?= $(LIB_DIR)
@@ -319,3 +364,27 @@ scan-links-fault:
 	grep "links without a timer path" $$out/links_short.log ||
 	  { cat $$out/links_short.log; echo "scan-links-fault: failed, but not on the missing paths"; exit 1; }
 	echo "scan-links-fault: PASS (missing parasitics and missing paths refused)"
+
+# reStructuredText of the records and documents, parsed with docutils
+DOC_SOURCES := runs doc tools/README.rst
+DOC_CASE := tests/cases/docs_overrun.rst
+
+.PHONY: check-docs check-docs-fault
+
+check-docs:
+	python3 scripts/check_docs.py $(DOC_SOURCES)
+
+# a table cell that runs past its column must fail on that table alone
+check-docs-fault:
+	@set -u
+	mkdir -p $(CHECKS)/fault
+	log=$(CHECKS)/fault/docs_overrun.log
+	if python3 scripts/check_docs.py $(DOC_CASE) > $$log; then
+	  cat $$log
+	  echo "check-docs-fault: the check passed a table with an overrun cell"
+	  exit 1
+	fi
+	cat $$log
+	grep -q "^FAIL $(DOC_CASE):10: ERROR Malformed table" $$log && [ $$(grep -c "^FAIL $(DOC_CASE):" $$log) -eq 1 ] ||
+	  { echo "check-docs-fault: failed, but not on the overrun table alone"; exit 1; }
+	echo "check-docs-fault: PASS (overrun table cell found)"

@@ -123,7 +123,7 @@ second. Release 1.2's release run gave the figures in brackets.
 - The macro clock offset is built from the tree's taps and 10 ps pads:
   designed at 35 ps at SS, it reads 43.6 ps at SS and 29.2 ps at FF in the
   release database, and the clock report's skew at SS, macros included, is
-  CLOCK_RE11.4 ps, worst mode (13.3) ps against the bar of 80 ps.
+  67.5 ps against the bar of 80 ps.
 - The 1.2 GHz grade changed no RTL, and its margin at 833 ps rests on
   sizing and Vt alone: +47.4 ps at sign-off in this layout.
 - Hold buffers and setup move with placement: with release 1.3's flow,
@@ -158,7 +158,7 @@ second. Release 1.2's release run gave the figures in brackets.
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
-| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks and the chain trace's small case; 1,517 s in a dry run of commit c874d01 with an empty home folder on a machine that also ran the closure run, against 1,299 s for release 1.2's commit on a quieter one |
+| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks, the chain trace's small case and the documents' parse check; 1,517 s in a dry run of commit c874d01 with an empty home folder on a machine that also ran the closure run, against 1,299 s for release 1.2's commit on a quieter one |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
@@ -169,11 +169,12 @@ second. Release 1.2's release run gave the figures in brackets.
 | `make handoff-check` | reads each hand-off SDC of both grades alone and compares its worst slack with the committed constraints' at that grade's period, and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`); `handoff-check-fault` shows it failing on a 1.06 GHz SDC with the 1.2 GHz clock period |
 | `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
 | `make clock-report` | insertion delay, skew, port registers and the macro clock offset at SS, TT and FF |
-| `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17` and refusing a cut DEF and a bound one under the count |
-| `make check-chains` | every chain traced from its `scan_out` port on the final netlist: all 29,559 flops on the 32 chains, balanced, chain 31 on pclk, no chain ending on a synchronizer's first stage, order equal to the listing; `check-chains-cts` runs it on the clock tree stage's netlist, `check-chains-fault` shows it failing with one flop left off, and `check-chains-cases` runs a small case and four faults in CI |
+| `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; HB cells that the placed database already holds are placement's port and design rule buffers, counted in the total but in a class of their own; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17`, moving a renamed placement buffer out of that class, and refusing a cut DEF and a bound one under the count |
+| `make check-chains` | every chain traced from its `scan_out` port on the final netlist: all 29,559 flops on the 32 chains, balanced, chain 31 on pclk, no chain ending on a synchronizer's first stage, order equal to the listing; flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-chains-cts` runs it on the clock tree stage's netlist, `check-chains-fault` shows the final netlist passing with spare islands added and failing with one flop left off and with a spare flop on a chain, and `check-chains-cases` runs a small case and eight faults in CI |
 | `make hold-difference` | hold at FF in both modes on the final database with the flow's and sign-off's parasitics, by endpoint class (`runs/hold_repair_cause.rst`); `hold-difference-fault` shows it refusing a missing parasitics file and a cut session file |
 | `make scan-links` | every scan link of the final database by the clock relation of its two flops, with its hold buffers and unbuffered slack at FF; `scan-links-fault` shows it failing without parasitics |
-| `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan; `check-floorplan-fault` shows it failing on bad inputs |
+| `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan, where flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-floorplan-fault` shows it failing on bad inputs and on copies of the placed database with a spare flop on a chain or on `clk` and with a flop tied low or left off |
+| `make check-docs` | every reStructuredText file under `runs/` and `doc/`, and `tools/README.rst`, parsed with docutils, where any message of level WARNING or above fails; `check-docs-fault` shows it failing on a table cell that overruns its column |
 | `make doc-picture` | the layout picture above |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 
@@ -196,7 +197,7 @@ The sign-off command `signoff` is the project's sign-off, and only its
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and the step each one runs are listed in `tools/README.rst`. `make model` also
-needs rumur.
+needs rumur, and `make check-docs` the Python package docutils.
 
 ## Documents
 
