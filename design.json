@@ -18,6 +18,7 @@
     "rtl/rop_bank.sv",
     "rtl/rop_link.sv",
     "rtl/rop_flush_ctl.sv",
+    "rtl/rop_revision.sv",
     "rtl/rop_regs.sv",
     "rtl/rop_apb.sv",
     "rtl/mangabey_rop.sv"

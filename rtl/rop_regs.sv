@@ -42,6 +42,7 @@ module rop_regs
   logic [2:0] layer;
   logic [1:0] field;
   logic [APB_DATA_W-1:0] read_data;
+  logic [7:0] revision;
   logic [31:0] quads;
   logic [31:0] beats;
   logic [LAYERS-1:0][TILE_W-1:0] base;
@@ -75,6 +76,13 @@ module rop_regs
 
   assign access = request_seen && !apb_ack;
 
+  // revision field
+  rop_revision #(
+    .REVISION(BLOCK_ID[7:0])
+  ) u_revision (
+    .revision(revision)
+  );
+
   // decode
   assign layer = apb_addr[6:4];
   assign field = apb_addr[3:2];
@@ -87,7 +95,7 @@ module rop_regs
     read_data = '0;
     if (global_space) begin
       case (field)
-        2'd0: read_data = BLOCK_ID;
+        2'd0: read_data = {BLOCK_ID[31:8], revision};
         2'd1: read_data = {19'd0, credits, 6'd0, flush_active, status_busy};
         2'd2: read_data = quads;
         default: read_data = beats;
