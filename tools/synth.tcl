@@ -50,6 +50,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # reset around the synchronizer. Those cells must stay as written.
 set_dont_touch [get_cells -hierarchical {*u_test_inverter *u_test_bypass}]
 
+# The ID revision tie cells stay as written, each driving its bit into the read multiplexer, so that a
+# metal change can re-code the field. A run that rebuilds the source's cells would fold them otherwise.
+set_dont_touch [get_cells -hierarchical *u_revision.*u_tie]
+
 if {$units eq "units"} {
   synthesize -effort high -goal area
   report_results

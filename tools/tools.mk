@@ -37,6 +37,24 @@ $(SYNTH_DIR)/mangabey_rop.v: $(call stamp,synth,$(RTL_FILES) constraints/func.sd
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_counts.txt
 
+# the run without the revision hold, for check-revision-fault
+# The source's own cells are kept by default, hold or not, so the copy also rebuilds them as
+# plain logic. That is the setting under which an unheld tie cell is swept.
+REVISION_FAULT_DIR := $(BUILD)/synth_revision_fault
+REVISION_FAULT_NETLIST := $(REVISION_FAULT_DIR)/mangabey_rop.v
+
+$(REVISION_FAULT_NETLIST): $(call stamp,synth_revision_fault,$(RTL_FILES) constraints/func.sdc constraints/implementation.mk tools/synth.tcl) $(LIB_DIR)/approved_cells.txt
+	set -e
+	mkdir -p $(REVISION_FAULT_DIR)
+	script=$(REVISION_FAULT_DIR)/synth.tcl
+	sed -e '/^set_dont_touch .*u_revision/d' -e 's/^set_design_rules -same_polarity$$/&\nset_design_rules -rebuild cells/' \
+	  tools/synth.tcl > $$script
+	changes=$$(diff tools/synth.tcl $$script | grep -E '^[<>]' | cut -c1 | LC_ALL=C sort | tr -d '\n' || true)
+	[ "$$changes" = "<>" ] || { echo "revision fault: the script copy did not lose the hold and gain the rebuild"; exit 1; }
+	$(SYNTH) $$script $(REVISION_FAULT_DIR) > $(REVISION_FAULT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(REVISION_FAULT_DIR)/synth.log; exit 1; }
+	grep -E '^cells|FLOW-020' $(REVISION_FAULT_DIR)/synth.log
+
 # cells per unit, from a run that keeps the hierarchy; ROWS_TRIAL overrides the row count
 synth-units: $(LIB_DIR)/approved_cells.txt
 	set -e
