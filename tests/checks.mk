@@ -228,6 +228,47 @@ check-chains-fault: check-chains-cases
 	refused dropped $$dir/dropped.v "$(SCAN_RULES) --flops $(SCAN_FLOPS)" "$$flop is on no chain" || exit 1
 	echo "$@: PASS ($$flop left off is found)"
 
+# revision tie cells of the synthesized netlist
+REVISION_NETLIST ?= build/synth/mangabey_rop.v
+check_revision = timeout $(CHECK_TIMEOUT) python3 scripts/check_revision.py $(1) --package rtl/rop_pkg.sv --models $(KIT_MODELS)
+
+.PHONY: check-revision check-revision-fault
+
+check-revision: $(filter build/synth/mangabey_rop.v,$(REVISION_NETLIST))
+	$(call check_revision,$(REVISION_NETLIST))
+
+# The run without the hold must fail on the missing tie cells, the synthesized netlist with the
+# bit 2 tie cell's output left open on that bit alone, the bit 0 cell tied low on its value,
+# and a cut netlist on reading.
+check-revision-fault: $(REVISION_FAULT_NETLIST) build/synth/mangabey_rop.v
+	@set -u
+	dir=$(CHECKS)/fault/revision
+	mkdir -p $$dir
+	refused() {
+	  local name=$$1 netlist=$$2 message
+	  local log=$$dir/$$name.log
+	  shift 2
+	  if $(call check_revision,$$netlist) > $$log; then
+	    cat $$log
+	    echo "$@: the check passed $$name"
+	    return 1
+	  fi
+	  tail -n 1 $$log | grep -q "^check_revision: FAIL$$" || { cat $$log; echo "$@: $$name did not end in FAIL"; return 1; }
+	  for message in "$$@"; do
+	    grep -Fq "error: $$message" $$log || { cat $$log; echo "$@: $$name failed, but not on: $$message"; return 1; }
+	    echo "$$name: error: $$message"
+	  done
+	}
+	refused unheld $(REVISION_FAULT_NETLIST) "0 tie cells under u_revision, not 8" || exit 1
+	sed '/u_revision\.g_bit\[2\]\./{n;s/\.L([^)]*)/.L(revision_open)/}' build/synth/mangabey_rop.v > $$dir/open.v
+	refused open $$dir/open.v "bit 2: no load but tie cells" || exit 1
+	[ $$(grep -c "^bit [0-9]: pass" $$dir/open.log) -eq 7 ] || { cat $$dir/open.log; echo "$@: open failed on more than bit 2"; exit 1; }
+	sed '/u_revision\.g_bit\[0\]\./{s/TIEHIx1/TIELOx1/;n;s/\.H(/.L(/}' build/synth/mangabey_rop.v > $$dir/value.v
+	refused value $$dir/value.v "bit 0: gives 0, expected 1" || exit 1
+	head -c 5000000 build/synth/mangabey_rop.v > $$dir/cut.v
+	refused cut $$dir/cut.v "cannot read" || exit 1
+	echo "$@: PASS (the run without the hold, an open tie output, a wrong value and a cut netlist fail)"
+
 # hold buffer census of a layout run's stages
 HOLD_FLOW_DIR ?= $(BUILD)/flow
 HOLD_STAGES := 2_place 3_cts 4_groute 4_route 4_eco 5_final
