@@ -210,4 +210,8 @@ so no RTL review followed.
      - The hold buffer count matched instance names only, so a hold buffer under another name escaped it, and the final netlist check did not require every flop on a chain, so fewer stitched flops would have cut scan buffers.
      - The count takes every HB cell and every buffer added after placement, off the clock nets, that feeds only scan, macro or crossing endpoints, and ``make hold-buffers`` bounds the final database at 4,000. ``make check-chains`` traces every chain from its scan_out port on the final netlist and needs all 29,559 flops on the 32 chains.
      - ``make hold-buffers`` and ``make hold-buffers-fault`` (a buffer renamed u_spare_17 is counted); ``make check-chains`` and ``make check-chains-fault`` (a netlist with one flop left off fails); ``make check-chains-cases`` in CI
-
+   * - E3
+     - high
+     - Synthesis is flat and keeps a kit cell that the RTL places only while the cell is held or no setting rebuilds the RTL's own cells. An unheld revision wrapper can then be folded into the read multiplexer and leave no tie cell to re-code.
+     - The synthesis script holds the eight revision tie cells. The synthesized netlist must hold exactly eight tie cells under the wrapper, each of the value of its bit of the ID (0x01) and each driving a net with a cell load that reaches the read data register of that bit.
+     - ``make check-revision`` on the synthesized netlist; ``make check-revision-fault`` (a synthesis run without the hold and with the RTL's cells rebuilt, an open tie output, a wrong tie value and a cut netlist fail)

@@ -219,7 +219,7 @@ six to eight ``pclk`` cycles at the nominal clocks. ``apb_prdata`` and
 =================== ========= ====== =========== =====================================================
 Offset              Name      Access Reset       Fields
 =================== ========= ====== =========== =====================================================
-0x000               ID        RO     0x524F5001  block identifier
+0x000               ID        RO     0x524F5001  [31:8] block identifier, [7:0] revision
 0x004               STATUS    RO     0x00001000  [0] busy, [1] flush in progress, [12:8] credits held
 0x008               QUADS     RO     0           quads accepted since rst_n ended, modulo 2^32
 0x00C               BEATS     RO     0           beats sent since rst_n ended, modulo 2^32
@@ -234,6 +234,10 @@ A write to BASE_LO only loads a hold register of that layer. A write to
 BASE_HI sets base[L] to {written bits [1:0], hold register} in one step, so a
 quad never sees half of a new base. A read of BASE_LO returns the low word of
 the base in use, not the hold register. The hold registers reset to zero.
+
+The revision field of ID, bits [7:0] (0x01), is driven by one tie cell per
+bit, so that a metal-only change can re-code it. The other 24 bits are
+constant.
 
 Every write takes effect at once, whatever the block is doing, and never
 waits for idle. Software changes a layer's registers only after
