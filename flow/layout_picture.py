@@ -102,6 +102,7 @@ top = layout.create_cell("picture")
 areas = collections.defaultdict(db.Region)
 macros = collections.defaultdict(list)
 clock_buffers = {}
+islands = collections.defaultdict(db.Box)
 for name, master, x, y, orient in components:
     if PHYSICAL.match(master):
         continue
@@ -109,9 +110,12 @@ for name, master, x, y, orient in components:
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     box = db.Box(round(x * units), round(y * units), round((x + width) * units), round((y + height) * units))
+    island = re.match(r"spare_([a-z]+\d[a-z]?)_", name)
     if master.startswith("fakeram"):
         macros[unit(name)].append(box)
-    else:
+    elif island:
+        islands[island.group(1)] += box
+    elif not name.startswith("spare_"):
         areas[unit(name)].insert(box)
     if re.match(r"clk_(root|centre)\d*$", name):
         clock_buffers[name.rstrip("0123456789")] = box.center()
@@ -163,6 +167,12 @@ for owner, boxes in macros.items():
         column += box
     centre = column.center()
     label(shapes, owner.split()[-1], centre.x * layout.dbu, centre.y * layout.dbu, 9, CENTRE, MIDDLE)
+
+# spare islands, drawn larger than they are to be seen
+SPARE_COLOUR = 0xffff00
+shapes = layer(SPARE_COLOUR, frame=0x000000)
+for box in islands.values():
+    shapes.insert(box.enlarged(round(1.5 * units), round(1.5 * units)))
 
 # die outline
 layer(0xffffff, hollow=True).insert(db.Box(*[round(value * units) for value in die]))
@@ -228,6 +238,9 @@ for row, (name, colour) in enumerate(UNIT_COLOURS.items()):
     y = die[3] - 6 - 8 * row
     layer(colour).insert(db.DBox(legend_x, y - 2.5, legend_x + 5, y + 2.5).to_itype(layout.dbu))
     label(layer(0xffffff), name, legend_x + 8, y, 4.5, LEFT, MIDDLE)
+y = die[3] - 6 - 8 * len(UNIT_COLOURS)
+layer(SPARE_COLOUR).insert(db.DBox(legend_x, y - 2.5, legend_x + 5, y + 2.5).to_itype(layout.dbu))
+label(layer(0xffffff), "spare islands", legend_x + 8, y, 4.5, LEFT, MIDDLE)
 
 # rendering
 view = lay.LayoutView()
