@@ -319,3 +319,18 @@ scan-links-fault:
 	grep "links without a timer path" $$out/links_short.log ||
 	  { cat $$out/links_short.log; echo "scan-links-fault: failed, but not on the missing paths"; exit 1; }
 	echo "scan-links-fault: PASS (missing parasitics and missing paths refused)"
+
+# spare islands and revision pairs, the floorplan's spares as the reference
+SPARES_REFERENCE ?= $(FLOW_OUT)/1_floorplan.def
+SPARES_LAYOUT ?= $(FLOW_OUT)/5_final.def
+SPARES_LEFS = $(foreach flavour,R L SL,$(LIB_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeram_32x46.lef)
+spares_check = timeout $(CHECK_TIMEOUT) python3 scripts/check_spares.py --reference $(1) --layout $(2) \
+  --lef $(SPARES_LEFS) --models $(KIT_MODELS)
+
+.PHONY: check-spares
+
+check-spares: $(APPROVED_LIST)
+	@set -u -o pipefail
+	mkdir -p $(CHECKS)/spares
+	$(call spares_check,$(SPARES_REFERENCE),$(SPARES_LAYOUT)) | tee $(CHECKS)/spares/spares.log
