@@ -328,9 +328,87 @@ SPARES_LEFS = $(foreach flavour,R L SL,$(LIB_DIR)/asap7sc7p5t_28_$(flavour)_1x_2
 spares_check = timeout $(CHECK_TIMEOUT) python3 scripts/check_spares.py --reference $(1) --layout $(2) \
   --lef $(SPARES_LEFS) --models $(KIT_MODELS)
 
-.PHONY: check-spares
+.PHONY: check-spares check-spares-fault
 
 check-spares: $(APPROVED_LIST)
 	@set -u -o pipefail
 	mkdir -p $(CHECKS)/spares
 	$(call spares_check,$(SPARES_REFERENCE),$(SPARES_LAYOUT)) | tee $(CHECKS)/spares/spares.log
+
+# $(spares_refused) defines the shell function refused NAME LAYOUT VICTIM ITEM..., where the check must
+# fail on LAYOUT with errors beyond the unbroken layout's, every one of them under one of the ITEMs,
+# each ITEM failing and VICTIM named in them
+define spares_refused
+	refused() {
+	  local name=$$1 layout=$$2 victim=$$3 item
+	  local log=$$dir/$$name.log
+	  shift 3
+	  if $(call spares_check,$(SPARES_REFERENCE),$$layout) > $$log; then
+	    echo "$@: the check passed $$name"; return 1
+	  fi
+	  tail -n 1 $$log | grep -q "^FAIL check_spares$$" || { cat $$log; echo "$@: $$name did not end in FAIL"; return 1; }
+	  grep "^error: " $$log | sort > $$dir/$$name.errors
+	  comm -13 $$dir/baseline.errors $$dir/$$name.errors > $$dir/$$name.new
+	  [ -s $$dir/$$name.new ] || { echo "$@: $$name gave no error beyond the unbroken layout's"; return 1; }
+	  for item in "$$@"; do
+	    grep -q "^FAIL $$item: " $$log || { echo "$@: $$name did not fail $$item"; return 1; }
+	    grep -q "^error: $$item: " $$dir/$$name.new || { echo "$@: $$name gave no new $$item error"; return 1; }
+	  done
+	  if grep -v -E "^error: ($$(IFS='|'; echo "$$*")): " $$dir/$$name.new; then
+	    echo "$@: $$name failed other items too"; return 1
+	  fi
+	  grep -Fq "$$victim" $$dir/$$name.new || { echo "$@: $$name failed, but not naming $$victim"; return 1; }
+	  grep -E "^FAIL " $$log
+	  sed 's/^/  /' $$dir/$$name.new | head -n 5
+	}
+endef
+
+# six broken copies of the layout, the floorplan against itself, which places no design cell, and two
+# layouts that cannot be read
+check-spares-fault: $(APPROVED_LIST)
+	@set -u
+	$(spares_refused)
+	dir=$(CHECKS)/fault/spares
+	mkdir -p $$dir
+	[ -f $(SPARES_LAYOUT) ] || { echo "$@: $(SPARES_LAYOUT) not found"; exit 1; }
+	$(call spares_check,$(SPARES_REFERENCE),$(SPARES_LAYOUT)) > $$dir/baseline.log
+	grep -Eq "^(PASS|FAIL) check_spares$$" $$dir/baseline.log && ! grep -q "^FAIL read" $$dir/baseline.log ||
+	  { cat $$dir/baseline.log; echo "$@: the unbroken layout was not read"; exit 1; }
+	grep "^error: " $$dir/baseline.log | sort > $$dir/baseline.errors
+	echo "unbroken layout: $$(tail -n 1 $$dir/baseline.log), $$(wc -l < $$dir/baseline.errors) errors"
+	fault="python3 tests/spares/fault_def.py $(SPARES_LAYOUT)"
+	status=0
+	broken() {
+	  local name=$$1 victim=$$2 items=$$3
+	  shift 3
+	  $$fault "$$@" --out $$dir/$$name.def > $$dir/$$name.txt || { cat $$dir/$$name.txt; status=1; return; }
+	  echo "$$name: $$(cat $$dir/$$name.txt)"
+	  refused $$name $$dir/$$name.def $$victim $$items || status=1
+	  rm -f $$dir/$$name.def
+	}
+	broken moved spare_b2a_02 unchanged --fault move --cell spare_b2a_02 --dx 0.54
+	broken resized spare_b2a_00 unchanged --fault resize --cell spare_b2a_00 --master INVx1_ASAP7_75t_R
+	broken removed spare_b2a_03 "contents unchanged" --fault remove --cell spare_b2a_03
+	broken connected spare_b2a_05/Y unchanged --fault connect --cell spare_b2a_05 --pin Y
+	broken revision spare_rev3 "revision unchanged" --fault move --cell spare_rev3 --dx 3
+	$$fault --fault far --distance 40 --lef $(SPARES_LEFS) --out $$dir/far.def > $$dir/far.txt ||
+	  { cat $$dir/far.txt; exit 1; }
+	echo "far: $$(cat $$dir/far.txt)"
+	refused far $$dir/far.def "$$(awk '{ print $$2 }' $$dir/far.txt)" distance || status=1
+	rm -f $$dir/far.def
+	echo "floorplan: the reference against itself"
+	refused floorplan $(SPARES_REFERENCE) "design cells are unplaced" distance || status=1
+	unread() {
+	  local name=$$1 message=$$2 log=$$dir/$$1.log
+	  if $(call spares_check,$(SPARES_REFERENCE),$$dir/$$name.def) > $$log; then
+	    echo "$@: the check passed $$name"; return 1
+	  fi
+	  grep -F "FAIL read: " $$log | grep -F "$$message" && tail -n 1 $$log | grep -q "^FAIL check_spares$$" ||
+	    { cat $$log; echo "$@: $$name failed, but not on reading"; return 1; }
+	  rm -f $$dir/$$name.def
+	}
+	head -c 2000000 $(SPARES_LAYOUT) > $$dir/cut.def
+	unread cut "has no END COMPONENTS" || status=1
+	sed -E 's/^( *- spare_b2a_04 )NOR2xp67_ASAP7_75t_R /\1NOR2xp67_ASAP7_75t_Q /' $(SPARES_LAYOUT) > $$dir/unknown.def
+	unread unknown "masters without a LEF: NOR2xp67_ASAP7_75t_Q" || status=1
+	[ $$status -eq 0 ] && echo "$@: PASS (six broken layouts, the unplaced floorplan, a cut layout and an unknown master refused)"
