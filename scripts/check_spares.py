@@ -18,7 +18,7 @@ HISTOGRAM_STEP_UM = 5.0
 
 ISLAND_CELL = re.compile(r"spare_(b[0-7][a-z]|fe\d+|xbar\d+|link\d+|regs\d+)_(\d\d|tielo|tiehi)")
 REVISION_SPARE = re.compile(r"spare_rev(\d)")
-REVISION_TIE = re.compile(r"u_regs\.u_revision\.g_bit\[(\d+)\]\.u_tie")
+REVISION_TIE = re.compile(r"u_regs\.u_revision\.g_bit\[(\d+)\]\.(?:\w+\.)*u_tie")
 ISLAND_FUNCTIONS = {"INV": 2, "BUF": 1, "NAND2": 1, "NOR2": 1, "AND2": 1, "OR2": 1, "XOR2": 1, "XNOR2": 1,
                     "AO22": 1, "OA22": 1, "AOI21": 1, "OAI21": 1, "SDFH": 2}
 GATED_KINDS = ("bank", "regs")

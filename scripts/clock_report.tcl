@@ -16,9 +16,9 @@ foreach lib $libs($corner) { read_liberty $lib }
 read_db $database
 
 # A clock gate held open by a constant enable passes no edge in the timer, so such enables
-# are cut in this session, which writes nothing back.
+# are cut in this session, which writes nothing back. Spare gates have no clock to pass.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} continue
   set enable [$inst findITerm ENA]
   set net [$enable getNet]
   if {$net eq "NULL"} continue
