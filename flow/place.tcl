@@ -9,9 +9,6 @@ file mkdir $report_dir
 read_checked_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-# Port and design rule buffers may be HB cells here, as in release 1.2: barred, they changed the
-# placement under the clock tree, which then drew 0.16 mW more clock power on the workload.
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
