@@ -57,9 +57,9 @@ check-floorplan: $(FLOW_OUT)/2_place.odb
 	$(PIN_CHECK) --def $(FLOW_OUT)/1_floorplan.def || status=1
 	exit $$status
 
-# The check must fail on a floorplan that breaks its targets. Copies of the placed database with
-# spare islands added must pass, and fail with a spare flop on a chain or on the clock and with a
-# design flop tied low or left off its chain.
+# The check must fail on a floorplan that breaks its targets. The placed database with its spare
+# islands (or, before there were any, a copy with islands added) must pass, and copies must fail
+# with a spare flop on a chain or on the clock and with a design flop tied low or left off its chain.
 FLOORPLAN_SPARES = python3 tests/scan_chains/add_spares.py $(FLOW_OUT)/2_place.def
 FLOORPLAN_SCAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
   --floorplan-def $(FLOW_OUT)/1_floorplan.def --chains $(FLOW_OUT)/reports/scan_chains_place.txt
@@ -80,7 +80,7 @@ check-floorplan-fault: check-pins-fault $(FLOW_OUT)/2_place.odb
 	$(FLOORPLAN_SPARES) --out $$dir/spared.def
 	$(FLOORPLAN_SCAN_CHECK) --def $$dir/spared.def > $$dir/spared.log ||
 	  { grep '^FAIL' $$dir/spared.log; echo "check-floorplan-fault: the spare islands failed the check"; exit 1; }
-	grep '^PASS spare flops: 4 skipped by prefix spare_' $$dir/spared.log
+	grep -E '^PASS spare flops: [1-9][0-9]* skipped by prefix spare_' $$dir/spared.log
 
 	# refused FAULT LINE TAIL: the check fails on LINE, naming the fault's flop followed by TAIL
 	refused() {

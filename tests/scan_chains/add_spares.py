@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import netlist
-from drop_flop import pin_text
+from drop_flop import instance_span, pin_text
 from scan_chains import SCAN_FLOP, SPARE_PREFIX, Connectivity
 
 # island contents, inputs tied low and outputs open
@@ -111,6 +111,9 @@ class DefDesign:
             raise SystemExit(f"add_spares: ( {instance} {pin} ) not found on its net")
         self.connect(instance, pin, net)
 
+    def attach(self, instance, pin, net):
+        self.connect(instance, pin, net)
+
     def write(self, path):
         text = self.text[:self.nets_span[0]] + "".join(self.statements) + self.text[self.nets_span[1]:]
         text = re.sub(r"^NETS \d+ ;", f"NETS {len(self.statements)} ;", text, count=1, flags=re.M)
@@ -155,6 +158,14 @@ class VerilogDesign:
         start, end, _ = pin_text(self.text, self.connect.instances[name], pin)
         self.edits.append((start, end, net + " "))
 
+    def attach(self, name, pin, net):
+        """Connect a pin that the netlist leaves out, declaring a spare net."""
+        start, end = instance_span(self.text, self.connect.instances[name])
+        opening = self.text.index("(", start, end) + 1
+        self.edits.append((opening, opening, f".{pin}({net}),\n    "))
+        if net.startswith(SPARE_PREFIX):
+            self.lines.append(f"  wire {net};\n")
+
     def write(self, path):
         text = self.text
         for start, end, replacement in sorted(self.edits, reverse=True):
@@ -185,8 +196,7 @@ def main():
         design = DefDesign(text) if args.design.endswith(".def") else VerilogDesign(text, args.models)
     except (netlist.ParseError, OSError) as error:
         raise SystemExit(f"add_spares: {error}")
-    if any(name.startswith(SPARE_PREFIX) for name in design.flops()):
-        raise SystemExit(f"add_spares: {args.design} holds spare flops already")
+    existing = sorted(name for name in design.flops() if name.startswith(SPARE_PREFIX))
 
     links = sorted(design.links())
     if args.after:
@@ -195,17 +205,27 @@ def main():
         raise SystemExit("add_spares: no flop whose QN feeds the next flop's SI")
     before, after = links[len(links) // 2]
 
-    islands = args.islands.split(",")
-    cells = [cell for island in islands for cell in island_cells(island)] + revision_cells()
-    spare = next(cell for cell in cells if cell[1] == FLOP[0])
-    low = f"{SPARE_PREFIX}{islands[0]}_lo"
     link = f"{SPARE_PREFIX}link"
-    if args.fault == "spare-on-chain":
-        spare[2]["SI"] = design.pin_net(before, "QN")
-        spare[2]["QN"] = link
-    elif args.fault == "spare-clocked":
-        spare[2]["CLK"] = design.pin_net(before, "CLK")
-    design.add(cells, before)
+    if existing:
+        # a layout with islands of its own: the faults use its first spare flop and tie net
+        spare = [existing[0]]
+        low = f"{SPARE_PREFIX}{re.match(SPARE_PREFIX + r'(.+)_[0-9]+$', existing[0]).group(1)}_lo"
+        if args.fault == "spare-on-chain":
+            design.move(existing[0], "SI", design.pin_net(before, "QN"))
+            design.attach(existing[0], "QN", link)
+        elif args.fault == "spare-clocked":
+            design.move(existing[0], "CLK", design.pin_net(before, "CLK"))
+    else:
+        islands = args.islands.split(",")
+        cells = [cell for island in islands for cell in island_cells(island)] + revision_cells()
+        spare = next(cell for cell in cells if cell[1] == FLOP[0])
+        low = f"{SPARE_PREFIX}{islands[0]}_lo"
+        if args.fault == "spare-on-chain":
+            spare[2]["SI"] = design.pin_net(before, "QN")
+            spare[2]["QN"] = link
+        elif args.fault == "spare-clocked":
+            spare[2]["CLK"] = design.pin_net(before, "CLK")
+        design.add(cells, before)
 
     if args.fault == "spare-on-chain":
         design.move(after, "SI", link)
@@ -219,8 +239,11 @@ def main():
         design.move(after, "SI", design.pin_net(before, "SI"))
         print(f"unstitched: {before} left off, {after} reads its predecessor")
     design.write(args.out)
-    flops = sum(1 for cell in cells if cell[1] == FLOP[0])
-    print(f"added {len(cells)} spare cells in {len(islands)} islands and the revision, {flops} of them flops")
+    if existing:
+        print(f"used the layout's own {len(existing)} spare flops")
+    else:
+        flops = sum(1 for cell in cells if cell[1] == FLOP[0])
+        print(f"added {len(cells)} spare cells in {len(islands)} islands and the revision, {flops} of them flops")
 
 
 if __name__ == "__main__":
