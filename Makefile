@@ -53,6 +53,8 @@ signoff:
 	$(MAKE) checks RESET_NETLIST=$(BUILD)/flow/5_final.v || failed="$$failed checks"
 	$(MAKE) hold-buffers || failed="$$failed hold-buffers"
 	$(MAKE) check-chains-fault hold-buffers-fault || failed="$$failed chain-and-count-faults"
+	$(MAKE) check-spares-fault check-revision-fault check-unclocked-fault || failed="$$failed spare-and-revision-faults"
+	$(MAKE) spare-power || failed="$$failed spare-power"
 	$(MAKE) clock-report || failed="$$failed clock-report"
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"
 	if [ -n "$$failed" ]; then

@@ -62,6 +62,13 @@ clock-report: $(FLOW_OUT)/5_final.odb
 	  grep -E '^(corner|SS|TT|FF|FAIL|clk macro)' $(REPORT_OUT)/clock_$$corner.rpt
 	done
 
+# leakage and area of the spare cells at TT, by master
+.PHONY: spare-power
+
+spare-power: $(FLOW_OUT)/5_final.odb
+	$(PNR) scripts/spare_power.tcl > $(FLOW_OUT)/spare_power.log 2>&1 || { tail -5 $(FLOW_OUT)/spare_power.log; exit 1; }
+	cat $(REPORT_OUT)/spare_power.txt
+
 # a skew target of 1 ps must make the report fail
 clock-report-fault: $(FLOW_OUT)/5_final.odb
 	set -e

@@ -15,9 +15,10 @@ SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 .PHONY: checks checks-fault check-cells check-cells-fault check-reset-x check-reset-x-fault
 .PHONY: check-scan-shift check-scan-shift-fault check-chains check-chains-fault check-chains-cases
 
-checks: check-cells check-reset-x check-scan-shift check-chains check-chains-cts
+checks: check-cells check-reset-x check-scan-shift check-chains check-chains-cts check-spares check-revision
 
-checks-fault: check-cells-fault check-reset-x-fault check-scan-shift-fault check-chains-fault
+checks-fault: check-cells-fault check-reset-x-fault check-scan-shift-fault check-chains-fault check-spares-fault \
+  check-revision-fault
 
 # L and SL cell models
 # The kit ships R models only. The other flavours are the same cells under another suffix, so the
