@@ -504,6 +504,140 @@ Shift simulation of the routed netlist       32 of 32 chains flush in 1,079 shif
 
 Both checks ran in release 1.3's release run.
 
+ECO resources
+-------------
+
+The layout carries 805 spare cells for a change of function or of the ID
+revision in metal alone. They were placed and fixed by the floorplan stage
+before global placement, so every cell, fill, tap and decap of the design
+stands around them. Every spare is named ``spare_`` and is dont_touch in
+the database, and so are the islands' low tie nets, which the ECO must
+clear on what it uses.
+
+Islands
+~~~~~~~
+
+The 797 island cells stand in 45 islands of three rows each. Every island
+holds two INVxp67, one each of BUFx2, NAND2xp5, NOR2xp67, AND2x2, OR2x2,
+XOR2xp5, XNOR2xp5, OA22x2, AOI21xp5 and OAI21xp5 (all RVT), one AO22x1
+(LVT), two SDFHx1 (RVT), one TIELOx1 and one TIEHIx1 (LVT), and the bank
+and register islands one ICGx2 (LVT), the RTL's clock gate. The kit has no
+multiplexer cell, so a multiplexer is an AO22 and an inverter. Every input
+of an island's cells is on its low tie net (``spare_<island>_lo``), and
+every output is open, the high tie's too. A spare flop's CLK, D, SI and SE
+and a spare gate's CLK, ENA and SE are tied low, so neither is on the clock
+tree or a scan chain.
+
+Every design cell lies within 30 um (Manhattan, cell centre to island box)
+of an island. The largest distance is 25.9 um and 99% of the cells lie
+within 23.3 um (``make check-spares``, which also requires every spare
+unchanged from the floorplan). The last column counts the design cells
+for which the island is the nearest. The boxes are those of the islands'
+cells.
+
+====== ========= ================================ ===== ====================
+Island Region    Box (um)                         Cells Nearest design cells
+====== ========= ================================ ===== ====================
+regs1  register  (9.7, 139.1) to (12.5, 139.9)    18    1,768
+fe1    front end (9.8, 13.5) to (12.3, 14.3)      17    508
+fe2    front end (9.8, 46.7) to (12.3, 47.5)      17    1,070
+fe3    front end (9.8, 76.1) to (12.3, 77.0)      17    1,998
+fe4    front end (9.8, 105.8) to (12.3, 106.7)    17    2,917
+xbar1  crossbar  (32.8, 76.1) to (35.3, 77.0)     17    1,770
+xbar2  crossbar  (58.9, 76.1) to (61.3, 77.0)     17    2,084
+xbar3  crossbar  (84.8, 76.1) to (87.3, 77.0)     17    2,197
+xbar4  crossbar  (110.8, 76.1) to (113.2, 77.0)   17    1,938
+xbar5  crossbar  (136.7, 76.1) to (139.2, 77.0)   17    1,400
+xbar6  crossbar  (162.6, 76.1) to (165.1, 77.0)   17    2,066
+xbar7  crossbar  (188.6, 76.1) to (191.1, 77.0)   17    2,185
+xbar8  crossbar  (214.6, 76.1) to (217.1, 77.0)   17    1,259
+link1  link      (136.7, 13.5) to (139.2, 14.3)   17    1,896
+b0a    bank 0    (32.7, 105.8) to (35.5, 106.7)   18    1,906
+b0b    bank 0    (32.7, 139.1) to (35.5, 139.9)   18    1,795
+b0c    bank 0    (46.9, 123.7) to (49.7, 124.5)   18    929
+b0d    bank 0    (58.7, 105.8) to (61.5, 106.7)   18    1,027
+b1a    bank 1    (84.6, 105.8) to (87.4, 106.7)   18    1,936
+b1b    bank 1    (84.6, 139.1) to (87.4, 139.9)   18    1,688
+b1c    bank 1    (96.3, 123.7) to (101.7, 124.5)  18    1,074
+b1d    bank 1    (110.6, 105.8) to (113.4, 106.7) 18    1,329
+b2a    bank 2    (136.5, 105.8) to (139.3, 106.7) 18    1,902
+b2b    bank 2    (136.5, 139.1) to (139.3, 139.9) 18    1,663
+b2c    bank 2    (148.2, 123.7) to (153.6, 124.5) 18    1,086
+b2d    bank 2    (162.5, 105.8) to (165.3, 106.7) 18    1,371
+b3a    bank 3    (188.4, 105.8) to (191.2, 106.7) 18    1,840
+b3b    bank 3    (188.4, 139.1) to (191.2, 139.9) 18    1,729
+b3c    bank 3    (200.1, 123.7) to (205.5, 124.5) 18    1,134
+b3d    bank 3    (214.4, 105.8) to (217.2, 106.7) 18    818
+b4a    bank 4    (32.7, 13.5) to (35.5, 14.3)     18    1,805
+b4b    bank 4    (32.7, 46.7) to (35.5, 47.5)     18    1,910
+b4c    bank 4    (46.9, 28.9) to (49.7, 29.7)     18    845
+b4d    bank 4    (58.7, 46.7) to (61.5, 47.5)     18    1,260
+b5a    bank 5    (84.6, 13.5) to (87.4, 14.3)     18    1,871
+b5b    bank 5    (84.6, 46.7) to (87.4, 47.5)     18    1,722
+b5c    bank 5    (96.2, 28.9) to (101.7, 29.7)    18    1,527
+b5d    bank 5    (110.6, 46.7) to (113.4, 47.5)   18    1,468
+b6a    bank 6    (136.5, 46.7) to (139.3, 47.5)   18    1,936
+b6b    bank 6    (148.2, 28.9) to (153.6, 29.7)   18    1,187
+b6c    bank 6    (162.5, 46.7) to (165.3, 47.5)   18    1,091
+b7a    bank 7    (188.4, 13.5) to (191.2, 14.3)   18    1,664
+b7b    bank 7    (188.4, 46.7) to (191.2, 47.5)   18    1,701
+b7c    bank 7    (200.1, 28.9) to (205.5, 29.7)   18    1,134
+b7d    bank 7    (214.4, 46.7) to (217.2, 47.5)   18    924
+====== ========= ================================ ===== ====================
+
+Revision
+~~~~~~~~
+
+ID[7:0] is driven by eight tie cells behind ``rop_revision``, each on its
+own net into the read data of the ID register, and the other 24 bits are
+constant. Beside each tie, abutted in the same row and 0.162 um from it
+centre to centre, stands a spare tie of the opposite value with its output
+open. The pairs stand in two rows 3 um south of the register island.
+
+=== ============================================ ========== ============== ===================
+Bit Revision tie cell                            Value      Spare tie      Row (y, um)
+=== ============================================ ========== ============== ===================
+0   ``u_regs.u_revision.g_bit[0].g_value.u_tie``  1 (TIEHI) ``spare_rev0``  136.08 (x 8.694)
+1   ``u_regs.u_revision.g_bit[1].g_value.u_tie``  0 (TIELO) ``spare_rev1``  136.08 (x 10.152)
+2   ``u_regs.u_revision.g_bit[2].g_value.u_tie``  0 (TIELO) ``spare_rev2``  136.08 (x 11.664)
+3   ``u_regs.u_revision.g_bit[3].g_value.u_tie``  0 (TIELO) ``spare_rev3``  136.08 (x 13.176)
+4   ``u_regs.u_revision.g_bit[4].g_value.u_tie``  0 (TIELO) ``spare_rev4``  135.54 (x 8.694)
+5   ``u_regs.u_revision.g_bit[5].g_value.u_tie``  0 (TIELO) ``spare_rev5``  135.54 (x 10.152)
+6   ``u_regs.u_revision.g_bit[6].g_value.u_tie``  0 (TIELO) ``spare_rev6``  135.54 (x 11.664)
+7   ``u_regs.u_revision.g_bit[7].g_value.u_tie``  0 (TIELO) ``spare_rev7``  135.54 (x 13.176)
+=== ============================================ ========== ============== ===================
+
+The x figure is the revision tie's origin, and the spare stands east of
+it. Signal routing starts at M2 and the tie outputs are M1 pins, so a bit
+is recoded by taking its net off the revision tie's pin and onto the spare
+tie's pin beside it: only V1, M2, V2 and M3 change, within about a micron
+of the pair. The ID then reads the new revision, and the revision tie
+becomes the open spare.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell, fill, tap and decap, the pins and
+the outline, and changes wires and vias of the signal layers (V1 to V6 and
+M2 to M7) alone. M1 belongs to the cells and the rails, and the M5 to M9
+supply straps and their vias stay as they are. It is made by a scripted ECO
+on release 1.4's routed database, and sign-off compares the changed layout
+with release 1.4's final database in its frozen check, with
+``keep = ["base_layers", "pins", "outline"]``.
+
+A spare gate is taken off its island's low tie net and joined to the nets
+of the change. A used spare flop has its clock pin tied to the nearest leaf
+net of the clock tree that clocks the registers it serves, its SE pin to
+the nearest leaf of the ``scan_en`` buffer tree, and it joins a chain of
+950 flops beside that logic, so that the chains stay balanced within one
+flop. In release 1.4's chain order, the 950-flop chain nearest the register
+block is chain 24, whose flops come within 22 um of the register block's
+flops; chains 9, 29 and 30, which run through the register block, hold 951
+flops already. The change then updates the chain listing, the flop count of
+the chain check (29,559 design flops and the spares that it used) and the
+chain's polarity at ``scan_out``, which flips with every added flop because
+SDFH shifts through QN.
+
 Views
 -----
 
