@@ -42,33 +42,36 @@ files now hold, so their lock check fails beside them. Rebuild those two in
 a clone away from the locked files, where the lock check reports not
 applicable, in the same way.
 
-Release 1.3 drops into the place of releases 1.0 to 1.2. It keeps their
+Release 1.4 drops into the place of releases 1.0 to 1.3. It keeps their
 outline, macro positions, M8 and M9 supply straps, bump map, clock entry
 and signal pins, whose positions the floorplan takes from a table of 1.0's
 final database (`flow/pins_1_0.csv`), and the scan ports, chain count and
-chain lengths. Its RTL is release 1.2's, whose port trace against release
-1.1 is equal (`runs/port_trace_1_1.rst`). Only the layout flow changed, to
-remove the hold buffers at their causes (`runs/hold_repair_start.rst`,
-`runs/hold_repair_cause.rst`, `runs/hold_repair_trials.rst`):
+chain lengths. Every port behaves cycle for cycle as in release 1.3 (the
+port trace against release 1.1's RTL is equal) and the ID still reads
+0x524F5001. Release 1.4 makes the layout ready for metal-only changes:
 
-- The scan chains are stitched again in the clock tree stage, after the tree
-  and before any hold repair, in the order of a walk down the tree with the
-  flops under one parent buffer together (`flow/scan_restitch.tcl`). Only
-  SI pins and the scan_out gates' data inputs are rewired.
-- The 24 macro clock pins lead the register mean by a designed 35 ps at SS,
-  built by moving the tag and line gates with their drive buffers up the
-  tree and padding ahead of the drive buffers.
-- Every hold repair is confined to the endpoints under their margins, which
-  are the +6.3 ps target plus the largest flow-to-sign-off difference of
-  each endpoint class, and keeps 20 ps of setup at SS and 833 ps. The ECO
-  puts buffers in by hand, in rounds, only where the endpoint keeps that
-  setup.
-- The ECO moves SLVT logic cells with 60 ps of setup to LVT.
+- 805 spare cells, fixed by the floorplan stage before global placement
+  (`flow/spare_islands.tcl`, `runs/spare_islands.rst`): 45 islands of two
+  inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AO22, OA22,
+  AOI21, OAI21, two scan flops, a low and a high tie, and a clock gate in
+  the 31 bank islands and the register island. Every bank has three or four
+  islands, and the front end (4), the crossbar channel (8), the link and
+  the register and APB region have their own. Every design cell lies
+  within 30 um of an island.
+- The ID revision field ID[7:0] comes from eight tie cells behind an RTL
+  wrapper (`rtl/rop_revision.sv`), held through synthesis, each fixed
+  0.162 um from a spare tie of the opposite value, so that a bit is
+  recoded in V1 to M3 at one pin.
+- Every spare is named `spare_`. The stitch, restitch, the placement
+  stage's constraint check, the floorplan check and the chain check skip
+  exactly that prefix and count the 90 spare flops, and fail on any other
+  unclocked or unstitched flop.
+- HB cells are barred again as placement's port and design rule buffers;
+  on two placements they drew more power, not less
+  (`runs/release_1_4_trials.rst`).
 
-Hold buffers fell from 12,582 to 1,577 under the extended count, and hold at
-FF rose from +3.8 to +10.8 ps. `runs/release_1_3.rst` records the release
-run and `runs/release_1_3_compare.rst` sets release 1.3's figures beside
-1.2's.
+The integration notes' section ECO resources gives the island table, the
+revision cells and the rules of a metal-only change.
 
 ## Targets
 
@@ -174,6 +177,10 @@ second. Release 1.2's release run gave the figures in brackets.
 | `make hold-difference` | hold at FF in both modes on the final database with the flow's and sign-off's parasitics, by endpoint class (`runs/hold_repair_cause.rst`); `hold-difference-fault` shows it refusing a missing parasitics file and a cut session file |
 | `make scan-links` | every scan link of the final database by the clock relation of its two flops, with its hold buffers and unbuffered slack at FF; `scan-links-fault` shows it failing without parasitics |
 | `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan, where flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-floorplan-fault` shows it failing on bad inputs and on copies of the placed database with a spare flop on a chain or on `clk` and with a flop tied low or left off |
+| `make check-spares` | the spare cells of the final DEF against the floorplan's: counts by type and island, every island's functions, every design cell within 30 um of an island, the eight revision pairs within 2 um, and no spare moved, resized, removed, added or connected; `check-spares-fault` shows it failing on a moved, a resized, a removed and a connected spare, a moved revision spare, a cell 40 um from every island, the unplaced floorplan, a cut DEF and an unknown master |
+| `make check-revision` | the synthesized netlist's eight revision tie cells, each of its bit's value and each driving the ID register's read data; `check-revision-fault` shows it failing on a synthesis run without the hold, an open tie output, a wrong tie value and a cut netlist |
+| `make check-unclocked-fault` | the placement stage's constraint check on the placed database, passing the spares' unclocked pins and failing on a design flop whose clock pin is moved onto a spare tie net |
+| `make spare-power` | the spare cells' leakage at TT and area, by master |
 | `make check-docs` | every reStructuredText file under `runs/` and `doc/`, and `tools/README.rst`, parsed with docutils, where any message of level WARNING or above fails; `check-docs-fault` shows it failing on a table cell that overruns its column |
 | `make doc-picture` | the layout picture above |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
