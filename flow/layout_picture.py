@@ -240,7 +240,7 @@ for row, (name, colour) in enumerate(UNIT_COLOURS.items()):
     label(layer(0xffffff), name, legend_x + 8, y, 4.5, LEFT, MIDDLE)
 y = die[3] - 6 - 8 * len(UNIT_COLOURS)
 layer(SPARE_COLOUR).insert(db.DBox(legend_x, y - 2.5, legend_x + 5, y + 2.5).to_itype(layout.dbu))
-label(layer(0xffffff), "spare islands", legend_x + 8, y, 4.5, LEFT, MIDDLE)
+label(layer(0xffffff), "spares", legend_x + 8, y, 4.5, LEFT, MIDDLE)
 
 # rendering
 view = lay.LayoutView()
