@@ -3,36 +3,123 @@ Mangabey-ROP integration
 
 Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
 headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
-of 68,187 placed standard cells and 24 SRAM macros in a 229.824 x 153.36 um
-outline. One layout is signed off at two speed grades, with ``clk`` at
-1.06 GHz (943 ps) or at 1.2 GHz (833 ps), and ``pclk`` runs its APB slave at
-200 MHz in both. The port behaviour is specified in Mangabey-ROP interface,
-and the budgets, floorplan and clocking are derived in Mangabey-ROP plan.
-Neither is repeated here.
+of 71,133 placed standard cells, 805 of them spares, and 24 SRAM macros in a
+229.824 x 153.36 um outline. One layout is signed off at two speed grades,
+with ``clk`` at 1.06 GHz (943 ps) or at 1.2 GHz (833 ps), and ``pclk`` runs
+its APB slave at 200 MHz in both. The port behaviour is specified in
+Mangabey-ROP interface, and the budgets, floorplan and clocking are derived
+in Mangabey-ROP plan. Neither is repeated here.
 
-Release 1.3 is commit c4dc8f6. Its release run (``make signoff RELEASE=1``
+Release 1.4 is commit 5a7e967. Its release run (``make signoff RELEASE=1``
 in a clean clone) built every stage from the approved libraries to GDS with
 the layout closed at 833 ps, and its whole sign-off ran under both grades'
-configurations (run record Release 1.3). The release database equals trial
-T12's byte for byte (run record Hold repair trials (release 1.3)), and the
-project's make rules and the flow's timer were run on T12's copy, with make
-told not to remake the final stage. Figures that only the sign-off command
-gives come from the release run's reports. Each table names its source.
-Tables that still name release 1.2 (commit f09b79b) describe content that
-release 1.3 did not change, read from release 1.2's closure run (commit
-f4c3d1b), whose database release 1.2's release run rebuilt byte for byte.
+configurations (run record Release 1.4). The release database equals trial
+B's byte for byte (run record Release 1.4 trials), and the project's make
+rules and the flow's timer were run on a clean rebuild of trial B's flow
+that equals it too. Figures that only the sign-off command gives come from
+the release run's reports. Each table names its source. Tables that still
+name release 1.3 (commit c4dc8f6) or 1.2 (commit f09b79b) describe content
+that the later releases did not change.
 
 Release 1.1 (commit 5e48217) and release 1.0 (commit 3ebbf83) are given
 from their release runs where the notes compare them.
 
 .. figure:: images/layout.png
 
-   Release 1.3's layout, drawn by ``make doc-picture`` from the final
-   database of trial T12, which equals the release run's byte for byte. Each
+   Release 1.4's layout, drawn by ``make doc-picture`` from the final
+   database of trial B, which equals the release run's byte for byte. Each
    colour is the closed area of one unit's named cells, and the rest of the
-   logic is dark grey. The macros are numbered by bank. Pins are drawn as
-   ticks outside their edge, and the white line runs from the ``clk`` pin to
-   the root buffer and along the trunk to the core centre.
+   logic is dark grey. The macros are numbered by bank, and the spare
+   islands are the yellow boxes, drawn larger than they are. Pins are drawn
+   as ticks outside their edge, and the white line runs from the ``clk`` pin
+   to the root buffer and along the trunk to the core centre.
+
+Release 1.4
+-----------
+
+Release 1.4 drops into release 1.3's place at both grades. Every port
+behaves cycle for cycle as before (the port trace of the twelve bench runs
+against release 1.1's RTL finds no difference), the ID reads 0x524F5001,
+and the outline, macro positions, M8 and M9 straps, bump map, clock entry,
+the 645 signal pins, the scan ports, the chain count and the chain lengths
+are those of release 1.3. It adds what a metal-only change needs (section
+ECO resources, run record Spare cell islands (release 1.4)):
+
+- 805 spare cells, fixed by the floorplan stage before global placement:
+  797 in 45 islands across the banks, the front end, the crossbar channel,
+  the link and the register region, and 8 spare ties beside the revision
+  ties.
+- The ID revision field from eight tie cells behind ``rop_revision``, held
+  through synthesis, each beside a spare tie of the opposite value.
+- The scan stitch, restitch and the stage and project checks skip the
+  spares by their prefix and count them.
+
+HB cells are barred as placement's port and design rule buffers again,
+because on two placements they drew more power than plain buffers (run
+record Release 1.4 trials). The eight held ties change synthesis across the
+block, so the netlist, placement and tree differ from release 1.3's.
+
+==================================== ====================== ====================== ======================
+Item                                 Release 1.3            Release 1.4, 1.06 GHz  Release 1.4, 1.2 GHz
+==================================== ====================== ====================== ======================
+Placed cells (no fill or tap)        68,187                 71,133                 71,133
+Spare cells among them               0                      805                    805
+Cell area                            14,281.0 um2           14,544.1 um2           14,544.1 um2
+SLVT share                           2.98%                  2.88%                  2.88%
+Hold buffers                         1,577                  2,762                  2,762
+Scan flops, longest of 32 chains     29,559, 951            29,559, 951            29,559, 951
+Utilization after routing            60.0%                  60.8%                  60.8%
+Power, workload at TT                77.9 / 87.1 mW         77.8 mW                87.0 mW
+Setup slack, func, SS                +111.2 / +47.4 ps      +101.5 ps              +40.3 ps
+Hold slack, func and shift, FF       +10.8 ps               +10.7 ps               +10.7 ps
+``clk`` mean arrival, SS / FF        298.7 / 201.4 ps       283.3 / 191.4 ps       283.3 / 191.4 ps
+``clk`` arrival range, SS, report    246.5 to 314.0 ps      229.0 to 305.3 ps      229.0 to 305.3 ps
+Macros ahead of the mean, SS / FF    43.6 / 29.2 ps         39.3 / 23.5 ps         39.3 / 23.5 ps
+IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  @@IR943@@              @@IR1200@@
+==================================== ====================== ====================== ======================
+
+Release 1.3's column gives its two grades as 1.06 GHz / 1.2 GHz where they
+differ. Release 1.4's comes from its release run's reports and from
+``make check-cells``, ``make clock-report`` and ``make hold-buffers`` on the
+release database. The ``clk`` arrivals are those of the clock report, whose
+range includes the macro clock pins.
+
+================== ========== ======= ======= ======== ======= =======
+Added at           Release    Macro   Scan    Crossing Other   Total
+================== ========== ======= ======= ======== ======= =======
+Placement          1.3        39      0       1        596     636
+Placement          1.4        1       1       1        6       9
+Clock tree         1.3        5       99      3        725     832
+Clock tree         1.4        427     135     2        1,588   2,152
+Global routing     1.3        0       17      26       23      66
+Global routing     1.4        21      14      30       533     598
+ECO                1.3        0       7       33       3       43
+ECO                1.4        0       3       0        0       3
+Final database     1.3        44      123     63       1,347   1,577
+Final database     1.4        449     153     33       2,127   2,762
+================== ========== ======= ======= ======== ======= =======
+
+The count takes every HB cell and every buffer added after placement that
+feeds only scan, macro or crossing endpoints (``make hold-buffers``).
+Release 1.3's placement row is the HB cells that its placement used as port
+and design rule buffers. Release 1.4's is 9 placement buffers that hold
+repair later resized to HB cells.
+
+Hold for the parent
+~~~~~~~~~~~~~~~~~~~
+
+Hold at FF is +10.7 ps in both modes at sign-off, against release 1.3's
++10.8 ps and release 1.1's +6.3 ps, to which the parent balanced. A parent
+balanced to release 1.1's views needs no extra hold margin for the block's
+own paths. The mean ``clk`` arrival by the clock report is 283.3 ps at SS
+and 191.4 ps at FF, against release 1.3's 298.7 and 201.4 ps and release
+1.1's 305.9 and 206.0 ps, so the block's registers are clocked 15.4 ps
+earlier at SS and 10.0 ps earlier at FF than a parent balanced to release
+1.3's views assumes (22.6 and 14.6 ps against release 1.1's). That
+overstates the setup of the parent's paths into the block by as much at SS
+and the hold of its paths out of the block by as much at FF. The hand-off
+views give each corner's arrivals, and a parent balanced to them again
+needs no such allowance.
 
 Release 1.3
 -----------
@@ -104,37 +191,20 @@ The count takes every HB cell, including the port and design rule buffers
 that placement makes of HB cells, and every buffer added after placement
 that feeds only scan, macro or crossing endpoints (``make hold-buffers``).
 
-Hold for the parent
-~~~~~~~~~~~~~~~~~~~
-
-Hold at FF is +10.8 ps in both modes at sign-off, against release 1.2's
-+3.8 ps and release 1.1's +6.3 ps, to which the parent balanced. A parent
-balanced to release 1.1's views needs no extra hold margin for the block's
-own paths. The mean ``clk`` arrival by the clock report is 298.7 ps at SS
-and 201.4 ps at FF, against release 1.1's 305.9 and 206.0 ps, so the block's
-registers are clocked 7.2 ps earlier at SS and 4.6 ps earlier at FF than a
-parent balanced to release 1.1's views assumes. That overstates the setup of
-the parent's paths into the block by about 7.2 ps at SS and the hold of its
-paths out of the block by about 4.6 ps at FF; balanced to release 1.2's
-views (293.0 and 197.5 ps), the parent sees the registers 5.7 ps later at SS
-and 3.9 ps later at FF, which takes as much from the hold of its paths into
-the block. The hand-off views give each corner's arrivals, and a parent
-balanced to them again needs no such allowance.
-
 Outline and layers
 ------------------
 
 ================================ ============================================ =============================================
 Item                             Value                                        Source
 ================================ ============================================ =============================================
-Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, T12
-Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of T12
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, trial B
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of trial B
 Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
-Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, T12
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, trial B
                                  three per bank at the north and south edges
-Standard cells                   68,187, of which 2.98% SLVT                  ``make check-cells``, T12's database
-Tap and end cells                4,804                                        ``make check-cells``, T12's database
-Utilization after routing        60.0%                                        sign-off report, release 1.3
+Standard cells                   71,133, of which 2.88% SLVT and 805 spares   ``make check-cells``, release database
+Tap and end cells                4,804                                        ``make check-cells``, release database
+Utilization after routing        60.8%                                        sign-off report, release 1.4
 ================================ ============================================ =============================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
@@ -329,9 +399,9 @@ and M7 with double width and spacing runs from that buffer to a second one of
 the same size at the core centre. A balanced tree with one level of clock
 gate per register hangs below it, and the 24 macro clock pins are on the
 register tree. ``pclk`` enters on the north edge above the front end and
-passes 12 delay buffers at the pin, which bring its registers to within
-5 ps of the mean ``clk`` arrival at SS, because shift mode times the APB
-crossing as one domain.
+passes 11 delay buffers at the pin, which bring its registers to within
+the 20 ps window of the mean ``clk`` arrival at SS (9.1 ps before it by the
+clock report), because shift mode times the APB crossing as one domain.
 
 ===== ================= ===================== ===================== ===================== =====================
 Pin   Driver assumed    Load, SS / TT / FF    Slew rise/fall, SS    Slew rise/fall, TT    Slew rise/fall, FF
@@ -357,26 +427,25 @@ with its own figures.
 Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
                                                                the mean (ps)
 ====== ===== ======= ========= ========== ========= ========== ===================
-SS     clk   29,496  246.5     298.7      314.0     67.5       10.7
-SS     pclk  87      297.5     298.2      298.7     1.2        0.7
-TT     clk   29,496  194.0     234.8      246.2     52.2       9.1
-TT     pclk  87      216.2     217.0      217.8     1.6        0.8
-FF     clk   29,496  166.6     201.4      212.3     45.7       8.7
-FF     pclk  87      168.6     169.5      170.5     1.9        1.0
+SS     clk   29,496  229.0     283.3      305.3     76.3       10.2
+SS     pclk  87      273.4     274.2      275.0     1.6        0.8
+TT     clk   29,496  181.4     222.7      240.4     59.0       7.4
+TT     pclk  87      198.8     199.7      200.5     1.6        0.9
+FF     clk   29,496  156.6     191.4      209.1     52.5       7.6
+FF     pclk  87      155.6     156.5      157.2     1.7        1.0
 ====== ===== ======= ========= ========== ========= ========== ===================
 
-The insertion delays are those of ``make clock-report`` on T12's copy of the
-release database, from the clock pin to the clock pins of the registers and
+The insertion delays are those of ``make clock-report`` on the release
+database, from the clock pin to the clock pins of the registers and
 macros, with each corner's SPEF. They do not depend on the grade. They carry
 the late derate of 1.05 from ``constraints/func.sdc``. The 24 macro clock
-pins lead the register mean by design, by 43.6 ps at SS, 34.1 ps at TT and
-29.2 ps at FF (255.2, 200.8 and 172.2 ps on average), and they set the
+pins lead the register mean by design, by 39.3 ps at SS, 28.8 ps at TT and
+23.5 ps at FF (244.1, 193.9 and 167.9 ps on average), and they set the
 minimum of each ``clk`` row, so the skew column includes that lead. Release
 1.2's report at TT without the derate lines gave 212.0, 219.3 and 233.6 ps
 for ``clk``; it was not run again. The mean is the figure to balance against
-at the spine, since the port budgets count from it. Release 1.3's 1.06 GHz
-sign-off report gives 278.8 ps of mean ``clk`` arrival at SS, 28.2 ps of
-skew, and port registers at most 11.4 ps from the mean in the worst mode.
+at the spine, since the port budgets count from it. Release 1.4's 1.06 GHz
+sign-off report gives @@SOCLOCK@@.
 
 In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
 (Mangabey-ROP interface, section Ports). In shift mode both clocks come from
@@ -387,8 +456,8 @@ edge. Hold in shift mode closed with these margins.
 ========================== ====== ========== ==============================================
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
-Sign-off, both grades      FF     +10.8      as in the table under Release 1.3
-Flow's timer               FF     +11.0      ``make handoff-check``, T12's database
+Sign-off, both grades      FF     +10.7      as in the table under Release 1.4
+Flow's timer               FF     @@FLOWHOLD@@      ``make handoff-check``, release database
 ========================== ====== ========== ==============================================
 
 Resets
@@ -425,8 +494,8 @@ domain. Once the clock tree is built, and before any hold repair, the chains
 are stitched again in the order of a walk down the tree, the flops under one
 parent buffer of the tree together, so that consecutive flops share a leaf
 driver or at least a parent buffer. Only the SI pins and the scan_out gates' data inputs are rewired.
-The chain lengths are those of release 1.1, and the order is new in release
-1.3.
+The chain lengths are those of release 1.1, and the order follows release
+1.4's tree. The 90 spare flops are on no chain.
 
 ====== ===== ================ ==============================================
 Flops  Clock Data at scan_out Chains
@@ -437,45 +506,47 @@ Flops  Clock Data at scan_out Chains
 87     pclk  inverted         31
 ====== ===== ================ ==============================================
 
-Release 1.3's chains, as ``make check-chains`` traced them from the
-``scan_out`` ports on T12's netlist, the release netlist:
+Release 1.4's chains, printed by ``scripts/chain_table.py`` from the clock
+tree stage's listing (``build/flow/reports/scan_chains.txt``), which
+``make check-chains`` traces from the ``scan_out`` ports on the release
+netlist and finds equal:
 
-===== ===== ====== ===================================================================== =====================================================================
-Chain Clock Flops  First flop (from scan_in)                                             Last flop (to scan_out)
-===== ===== ====== ===================================================================== =====================================================================
-0     clk   950    ``g_bank[7].u_bank.u_tile_store.tile_address[0]$_DFF_P_``             ``u_link.g_group[1].u_node.g_entry[1].data[239]$_DFF_P_``
-1     clk   951    ``u_link.g_group[1].u_node.g_entry[0].data[206]$_DFF_P_``             ``u_link.g_group[1].u_node.g_entry[1].data[262]$_DFF_P_``
-2     clk   951    ``u_link.g_group[1].u_node.g_entry[0].data[203]$_DFF_P_``             ``g_bank[5].u_bank.u_evict_queue.g_slot[1].stored_data[65]$_DFF_P_``
-3     clk   950    ``g_bank[5].u_bank.u_tile_store.beat_line0[103]$_DFF_P_``             ``g_bank[5].u_bank.u_evict_queue.g_slot[1].stored_data[52]$_DFF_P_``
-4     clk   951    ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[73]$_DFF_P_``  ``g_bank[5].u_bank.u_tile_store.beat_line0[64]$_DFF_P_``
-5     clk   951    ``g_bank[7].u_bank.u_evict_queue.g_slot[4].stored_data[151]$_DFF_P_`` ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[100]$_DFF_P_``
-6     clk   950    ``g_bank[7].u_bank.u_evict_queue.g_slot[4].stored_data[158]$_DFF_P_`` ``g_bank[7].u_bank.u_fifo.g_slot[1].stored_data[53]$_DFF_P_``
-7     clk   951    ``g_bank[7].u_bank.u_fifo.g_slot[1].stored_data[40]$_DFF_P_``         ``g_bank[7].u_bank.u_fifo.g_slot[2].stored_data[163]$_DFF_P_``
-8     clk   951    ``g_bank[7].u_bank.u_fifo.g_slot[2].stored_data[0]$_DFF_P_``          ``g_bank[6].u_bank.u_evict_queue.g_slot[4].stored_data[118]$_DFF_P_``
-9     clk   951    ``g_bank[6].u_bank.u_combine.g_row[1].g_pixel[2].color[28]$_DFF_P_``  ``g_bank[6].u_bank.u_evict_queue.g_slot[4].stored_data[83]$_DFF_P_``
-10    clk   950    ``g_bank[6].u_bank.u_combine.g_row[1].g_pixel[2].color[10]$_DFF_P_``  ``u_xbar.g_bank[3].color[14]$_DFF_P_``
-11    clk   951    ``u_xbar.g_bank[3].color[11]$_DFF_P_``                                ``g_bank[1].u_bank.u_tile_store.beat_line1[71]$_DFF_P_``
-12    clk   951    ``g_bank[2].u_bank.u_fifo.g_slot[2].stored_data[53]$_DFF_P_``         ``g_bank[1].u_bank.u_tile_store.beat_line1[98]$_DFF_P_``
-13    clk   950    ``g_bank[2].u_bank.u_fifo.g_slot[2].stored_data[46]$_DFF_P_``         ``g_bank[2].u_bank.u_combine.g_row[1].g_pixel[0].color[10]$_DFF_P_``
-14    clk   951    ``g_bank[3].u_bank.u_fifo.g_slot[2].stored_data[165]$_DFF_P_``        ``g_bank[2].u_bank.u_combine.g_row[1].g_pixel[0].color[13]$_DFF_P_``
-15    clk   951    ``g_bank[3].u_bank.u_evict_queue.g_slot[0].stored_data[121]$_DFF_P_`` ``g_bank[3].u_bank.u_fifo.g_slot[2].stored_data[150]$_DFF_P_``
-16    clk   951    ``g_bank[3].u_bank.u_evict_queue.g_slot[0].stored_data[101]$_DFF_P_`` ``g_bank[3].u_bank.u_tile_store.p3_color[37]$_DFF_P_``
-17    clk   950    ``g_bank[3].u_bank.u_tile_store.p3_color[41]$_DFF_P_``                ``g_bank[4].u_bank.u_tile_store.p3_stored[86]$_DFF_P_``
-18    clk   951    ``g_bank[4].u_bank.u_tile_store.p3_stored[77]$_DFF_P_``               ``g_bank[4].u_bank.u_evict_queue.g_slot[3].stored_data[35]$_DFF_P_``
-19    clk   951    ``g_bank[5].u_bank.u_fifo.g_slot[0].stored_data[126]$_DFF_P_``        ``g_bank[4].u_bank.u_evict_queue.g_slot[3].stored_data[30]$_DFF_P_``
-20    clk   950    ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[139]$_DFF_P_`` ``g_bank[5].u_bank.u_fifo.g_slot[0].stored_data[111]$_DFF_P_``
-21    clk   951    ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[135]$_DFF_P_`` ``u_xbar.lane_target[32]$_DFF_P_``
-22    clk   951    ``g_bank[0].u_bank.u_fifo.g_slot[2].stored_data[107]$_DFF_P_``        ``u_xbar.lane_target[72]$_DFF_P_``
-23    clk   951    ``g_bank[0].u_bank.u_fifo.g_slot[2].stored_data[117]$_DFF_P_``        ``g_bank[1].u_bank.u_fifo.g_slot[2].stored_data[149]$_DFF_P_``
-24    clk   950    ``g_bank[0].u_bank.u_evict_queue.g_slot[3].stored_data[91]$_DFF_P_``  ``g_bank[1].u_bank.u_fifo.g_slot[2].stored_data[138]$_DFF_P_``
-25    clk   951    ``g_bank[1].u_bank.u_evict_queue.g_slot[2].stored_data[98]$_DFF_P_``  ``g_bank[0].u_bank.u_evict_queue.g_slot[3].stored_data[68]$_DFF_P_``
-26    clk   951    ``g_bank[1].u_bank.u_evict_queue.g_slot[2].stored_data[79]$_DFF_P_``  ``g_bank[5].u_bank.u_combine.g_row[1].g_pixel[2].color[25]$_DFF_P_``
-27    clk   950    ``g_bank[5].u_bank.u_combine.g_row[1].g_pixel[2].color[22]$_DFF_P_``  ``u_regs.g_layer[4].layer_base_q[0]$_SDFFE_PP0P_``
-28    clk   951    ``u_regs.g_layer[4].hold_q[1]$_SDFFE_PP0P_``                          ``u_regs.apb_error$_DFF_P_``
-29    clk   951    ``g_bank[1].u_bank.u_evict_queue.head_data[50]$_DFF_P_``              ``u_regs.apb_rdata[28]$_SDFF_PP0_``
-30    clk   951    ``g_bank[1].u_bank.u_evict_queue.head_data[46]$_DFF_P_``              ``g_bank[1].u_bank.u_tile_store.tile_address[28]$_DFF_P_``
-31    pclk  87     ``u_apb.addr[2]$_DFFE_PP_``                                           ``u_apb.apb_pready$_SDFF_PP0_``
-===== ===== ====== ===================================================================== =====================================================================
+===== ===== ===== ==================================================================== =====================================================================
+Chain Clock Flops First flop (from scan_in)                                            Last flop (to scan_out)
+===== ===== ===== ==================================================================== =====================================================================
+0     clk   950   ``g_bank[4].u_bank.u_tile_store.p4_tag[3]$_DFF_P_``                  ``g_bank[4].u_bank.u_combine.g_row[0].g_pixel[0].color[0]$_DFF_P_``
+1     clk   951   ``g_bank[4].u_bank.u_tile_store.p4_tag[11]$_DFF_P_``                 ``u_xbar.g_bank[4].line[11]$_DFF_P_``
+2     clk   951   ``u_xbar.g_bank[4].line[3]$_DFF_P_``                                 ``u_xbar.lane_target[84]$_DFF_P_``
+3     clk   950   ``u_link.g_group[1].u_node.g_entry[1].data[144]$_DFF_P_``            ``u_xbar.lane_target[85]$_DFF_P_``
+4     clk   951   ``g_bank[6].u_bank.u_tile_store.p3_color[38]$_DFF_P_``               ``u_link.g_group[1].u_node.g_entry[1].data[149]$_DFF_P_``
+5     clk   951   ``g_bank[6].u_bank.u_tile_store.p3_color[32]$_DFF_P_``               ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[150]$_DFF_P_``
+6     clk   950   ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[54]$_DFF_P_`` ``g_bank[5].u_bank.u_evict_queue.g_slot[0].stored_data[154]$_DFF_P_``
+7     clk   951   ``g_bank[5].u_bank.u_tile_store.p4_line[18]$_DFF_P_``                ``g_bank[5].u_bank.u_evict_queue.g_slot[0].stored_data[158]$_DFF_P_``
+8     clk   951   ``g_bank[6].u_bank.u_tile_store.p4_line[9]$_DFF_P_``                 ``g_bank[5].u_bank.u_tile_store.p4_line[13]$_DFF_P_``
+9     clk   951   ``g_bank[6].u_bank.u_tile_store.p4_line[24]$_DFF_P_``                ``g_bank[2].u_bank.u_fifo.g_slot[3].stored_data[123]$_DFF_P_``
+10    clk   950   ``g_bank[2].u_bank.u_evict_queue.g_slot[2].stored_data[7]$_DFF_P_``  ``g_bank[2].u_bank.u_fifo.g_slot[3].stored_data[111]$_DFF_P_``
+11    clk   951   ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[64]$_DFF_P_`` ``g_bank[2].u_bank.u_evict_queue.g_slot[2].stored_data[11]$_DFF_P_``
+12    clk   951   ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[43]$_DFF_P_`` ``g_bank[6].u_bank.u_tile_store.beat_line1[17]$_DFF_P_``
+13    clk   950   ``g_bank[6].u_bank.u_tile_store.beat_line1[5]$_DFF_P_``              ``u_xbar.g_bank[7].line[32]$_DFF_P_``
+14    clk   951   ``g_bank[6].u_bank.u_fifo.g_slot[3].stored_data[78]$_DFF_P_``        ``u_xbar.g_bank[2].color[2]$_DFF_P_``
+15    clk   951   ``u_xbar.g_bank[2].color[24]$_DFF_P_``                               ``g_bank[0].u_bank.u_tile_store.beat_line0[33]$_DFF_P_``
+16    clk   951   ``g_bank[2].u_bank.u_tile_store.p4_line[55]$_DFF_P_``                ``g_bank[0].u_bank.u_tile_store.beat_line0[48]$_DFF_P_``
+17    clk   950   ``g_bank[3].u_bank.u_combine.g_row[1].g_pixel[3].color[21]$_DFF_P_`` ``g_bank[2].u_bank.u_tile_store.p4_line[47]$_DFF_P_``
+18    clk   951   ``g_bank[3].u_bank.u_combine.g_row[0].g_pixel[2].color[25]$_DFF_P_`` ``g_bank[3].u_bank.u_combine.g_row[1].g_pixel[3].color[6]$_DFF_P_``
+19    clk   951   ``g_bank[3].u_bank.u_combine.g_row[0].g_pixel[2].color[16]$_DFF_P_`` ``g_bank[3].u_bank.u_evict_queue.head_data[8]$_DFF_P_``
+20    clk   950   ``g_bank[7].u_bank.u_tile_store.beat_line0[24]$_DFF_P_``             ``g_bank[3].u_bank.u_evict_queue.head_data[23]$_DFF_P_``
+21    clk   951   ``g_bank[7].u_bank.u_tile_store.beat_line0[19]$_DFF_P_``             ``g_bank[3].u_bank.u_tile_store.p3_color[47]$_DFF_P_``
+22    clk   951   ``g_bank[3].u_bank.u_tile_store.p3_color[54]$_DFF_P_``               ``g_bank[4].u_bank.u_fifo.g_slot[3].stored_data[165]$_DFF_P_``
+23    clk   951   ``g_bank[5].u_bank.u_combine.g_row[1].line[15]$_DFF_P_``             ``g_bank[4].u_bank.u_fifo.g_slot[3].stored_data[168]$_DFF_P_``
+24    clk   950   ``g_bank[1].u_bank.u_fifo.g_slot[3].stored_data[128]$_DFF_P_``       ``g_bank[5].u_bank.u_combine.g_row[1].line[12]$_DFF_P_``
+25    clk   951   ``g_bank[1].u_bank.u_fifo.g_slot[3].stored_data[131]$_DFF_P_``       ``g_bank[1].u_bank.u_evict_queue.g_slot[4].stored_data[128]$_DFF_P_``
+26    clk   951   ``g_bank[1].u_bank.u_combine.g_row[1].g_pixel[1].color[15]$_DFF_P_`` ``g_bank[0].u_bank.u_tile_store.p4_tag[24]$_DFF_P_``
+27    clk   950   ``g_bank[1].u_bank.u_tile_store.p3_stored[91]$_DFF_P_``              ``g_bank[0].u_bank.u_tile_store.p4_tag[25]$_DFF_P_``
+28    clk   951   ``g_bank[1].u_bank.u_tile_store.p3_stored[77]$_DFF_P_``              ``g_lane[0].u_addr_unit.out_line[7]$_DFF_P_``
+29    clk   951   ``g_lane[0].u_addr_unit.out_line[2]$_DFF_P_``                        ``g_bank[0].u_bank.u_evict_queue.g_slot[0].stored_data[143]$_DFF_P_``
+30    clk   951   ``g_bank[0].u_bank.u_tile_store.tile_address[15]$_DFF_P_``           ``g_bank[0].u_bank.u_evict_queue.g_slot[0].stored_data[146]$_DFF_P_``
+31    pclk  87    ``u_apb.addr[2]$_DFFE_PP_``                                          ``u_apb.apb_prdata[6]$_SDFF_PP0_``
+===== ===== ===== ==================================================================== =====================================================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every SDFH stage shifts
 through its inverting output QN, so a chain with an odd number of flops
@@ -486,7 +557,7 @@ last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
 
 ``scan_en`` drives the SE pin of every flop and of every clock gate through a
 buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,918 loads, by
-T12's placement log), so every gate is open while ``scan_en`` is
+the release database's placement log), so every gate is open while ``scan_en`` is
 high. ``test_mode`` reaches only the bypasses of the three reset
 synchronizers. Only the shift mode is constrained for test. Capture, with
 ``test_mode`` high and ``scan_en`` low, has no SDC of its own and has not been
@@ -502,7 +573,7 @@ Chains of the clock tree stage               29,559 of 29,559 flops, PASS       
 Shift simulation of the routed netlist       32 of 32 chains flush in 1,079 shifts, PASS   ``make check-scan-shift``
 ============================================ ============================================= ====================================
 
-Both checks ran in release 1.3's release run.
+All four checks ran in release 1.4's release run.
 
 ECO resources
 -------------
@@ -843,22 +914,25 @@ installed kit. It fails on any cell off the list and on an SLVT share above
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
-``build/views/mangabey_rop.v`` 59,445  6,712  2,030  24     4,804    0        2.98%       PASS
-``build/flow/5_final.v``       59,445  6,712  2,030  24     4,804    0        2.98%       PASS
+``build/views/mangabey_rop.v`` 63,787  5,299  2,047  24     4,804    0        2.88%       PASS
+``build/flow/5_final.v``       63,787  5,299  2,047  24     4,804    0        2.88%       PASS
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 
-Both rows are from T12's database, the release database, in which the two
-netlists are the same byte for byte.
+Both rows are from the release database, in which the two netlists are the
+same byte for byte. The counts include the 805 spares.
 
 Open items
 ----------
 
-- Release 1.3's netlist holds 61,837 standard cells and 24 macros, as
-  release 1.2's did, against the first estimate of about 50,000 instances.
-  Mangabey-ROP plan, section Cell count, gives the count by unit.
-- Hold buffers and setup move with placement. With release 1.3's flow,
-  placement seeds 2 and 3 gave 2,077 and 1,897 hold buffers against seed 1's
-  813 in the trials (run record Hold repair trials (release 1.3)).
+- Release 1.4's netlist holds 61,703 standard cells and 24 macros, against
+  the first estimate of about 50,000 instances. Mangabey-ROP plan, section
+  Cell count, gives the count by unit.
+- Hold buffers and setup move with placement. Release 1.4's 2,762 hold
+  buffers, within the bound of 4,000, are 1,185 over release 1.3's; with
+  the same flow, placement seed 2 gave 1,230 but drew 78.115 mW, over the
+  78.1 mW goal (run record Release 1.4 trials).
+- The 950-flop chain nearest the register block is chain 24 in release
+  1.4's order, not chain 27 (section ECO resources).
 - A bank takes one merged eviction every two cycles, but only 345 full-line
   evictions per 1,000 cycles while its tiles drain (bench run test=merge of
   the closure run). Mangabey-ROP plan, section Tile store, gives this cadence

@@ -477,6 +477,23 @@ edge below the tree's root. The APB, flush, status, reset and test pins sit
 on the north edge above the front end. The clock pin is at the east end of
 the north edge, beside bank 3's macros.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the floorplan holds spare cells in islands, so that a
+change of function or of the ID revision needs new metal only. An island
+is about 3 x 0.8 um in three rows and holds the commonest type of each
+small function, two scan flops and, in the banks and the register region, a
+clock gate. The sites stand on a lattice of two columns in each bank column
+and one in the front end strip, at five levels from the south edge to the
+north, with one more in the slot under each tag macro. That lattice leaves
+no point of the free core more than 27 um from an island, inside the 30 um
+target for the wire from a changed cell to its spare. Its 45 islands hold 797
+cells, about 1.1% of the placed cells. The ID revision field is driven by
+eight tie cells, each fixed beside a spare tie of the opposite value. The
+integration notes give the island table and the rules of a metal-only
+change.
+
 Risks
 -----
 

@@ -398,3 +398,33 @@ Each run's record is the file named in the first column.
      -
      -
      - 2,211 of the ECO's 2,212 buffers fed only endpoints that met the 5 ps margin; the confining option put in 1; flow-to-sign-off hold difference by class up to -7.1 ps (crossing)
+   * - release_1_4_trials.rst
+     - A to D: spare islands and the revision wrapper, place seeds 1 and 2, HB cells allowed or barred at placement
+     - Final, sign-off power and 833 ps slack
+     - +32.9, +40.3, +41.1, +35.5 (sign-off, 833 ps)
+     - 0
+     - +9.2, +10.7, +9.6, +9.3 (sign-off)
+     - 0
+     -
+     -
+     - Power 77.888, 77.790, 78.155 and 78.115 mW; hold buffers 2,673, 2,762, 1,944 and 1,230; B (seed 1, HB barred) is release 1.4's flow
+   * - release_1_4_trials.rst
+     - Trial B's placement, clock tree stage alone: macro gates raised one more tap while their macros were late
+     - Clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - Macros 35.0 ps ahead (23.9 before), but the stage's skew rose from 172/183 to 200/217 ps and its hold repair put in 4,373 buffers against 2,110; dropped
+   * - release_1_4_trials.rst
+     - Clean rebuild of commit c035ce2 and record runs of both grades (``--only placement,routing,slack,power,size,constrained,exceptions --record``)
+     - Final, sign-off groups
+     - +101.5 and +40.3 (sign-off, 943 and 833 ps)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     -
+     - 14,544
+     - Database equal to trial B's byte for byte (5_final.def MD5 39b9d700...); power 77.79 and 86.97 mW; figures renewed ``runs/signoff.csv``

@@ -75,68 +75,78 @@ revision cells and the rules of a metal-only change.
 
 ## Targets
 
-Both grades are measured on one database. Figures are from release 1.3's
-release run (commit c4dc8f6): the whole sign-off run of each grade's
+Both grades are measured on one database. Figures are from release 1.4's
+release run (commit 5a7e967): the whole sign-off run of each grade's
 configuration unless the last column names a project check of the same
-run. Where a limit differs between the grades, the 1.2 GHz one is given
-second. Release 1.2's release run gave the figures in brackets.
+database. Where a limit differs between the grades, the 1.2 GHz one is given
+second. Release 1.3's release run gave the figures in brackets.
 
 | Target | Limit | 1.06 GHz (943 ps) | 1.2 GHz (833 ps) | Source |
 | --- | --- | --- | --- | --- |
-| Setup slack, every mode, SS TT FF | >= 0; +20 ps at 1.2 GHz (release 1.3 goal) | +111.2 ps, func SS (+132.8) | +47.4 ps, func SS (+49.3) | sign-off |
-| Hold slack, every mode, SS TT FF | >= 0; +6.3 ps at FF (release 1.3 goal) | +10.8 ps, func and shift FF (+3.8) | +10.8 ps, func and shift FF (+3.8) | sign-off |
-| Hold buffers in the final database | <= 4,000 (release 1.3) | 1,577 (12,582) | same database | `make hold-buffers` |
-| Clock insertion delay, SS TT FF | <= 350 ps | 279 ps mean arrival at SS (274); 246.5 to 314.0 ps at SS by the clock report, macros included | same database | sign-off; `make clock-report` |
-| Clock skew | <= 80 ps | 28.2 ps (23.2); 67.5 ps at SS by the clock report, macros included (31.4) | same database | sign-off; `make clock-report` |
-| Macro clock pins ahead of the register mean | designed 35 ps at SS | 43.6 ps at SS, 29.2 ps at FF | same database | `make clock-report` |
-| Port registers from the mean arrival | <= 40 ps (plan); 47 and 41.65 ps (sign-off) | 11.4 ps, worst mode (13.3) | 11.4 ps, worst mode (13.3) | sign-off |
+| Setup slack, every mode, SS TT FF | >= 0; +20 ps at 1.2 GHz (release 1.3 goal) | +101.5 ps, func SS (+111.2) | +40.3 ps, func SS (+47.4) | sign-off |
+| Hold slack, every mode, SS TT FF | >= 0; +6.3 ps at FF (release 1.3 goal) | +10.7 ps, func and shift FF (+10.8) | +10.7 ps, func and shift FF (+10.8) | sign-off |
+| Hold buffers in the final database | <= 4,000 (release 1.3) | 2,762 (1,577) | same database | `make hold-buffers` |
+| Spare cells | >= 500, about 1% of the placed cells (release 1.4) | 805, 1.13% of 71,133: 797 in 45 islands, 8 revision spares (none) | same database | `make check-spares` |
+| Design cells within 30 um of an island | all (release 1.4) | all, largest 25.9 um | same database | `make check-spares` |
+| Revision ties beside their opposite spare | within 2 um (release 1.4) | 8 of 8, 0.162 um | same database | `make check-spares` |
+| Spares' leakage and area | reported (release 1.4) | 187 nW at TT, 98.4 um2 | same | `make spare-power` |
+| Clock insertion delay, SS TT FF | <= 350 ps | @@CLOCK_MEAN@@ mean arrival at SS (279); 229.0 to 305.3 ps at SS by the clock report, macros included | same database | sign-off; `make clock-report` |
+| Clock skew | <= 80 ps | @@CLOCK_SKEW@@ (28.2); 76.3 ps at SS, 59.0 at TT, 52.5 at FF by the clock report, macros included (67.5) | same database | sign-off; `make clock-report` |
+| Macro clock pins ahead of the register mean | designed 35 ps at SS, window 10 ps | 39.3 ps at SS, 23.5 ps at FF (43.6, 29.2) | same database | `make clock-report` |
+| Port registers from the mean arrival | <= 40 ps (plan); 47 and 41.65 ps (sign-off) | @@CLOCK_PORT@@ (11.4) | @@CLOCK_PORT@@ (11.4) | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | sign-off |
-| SLVT share | <= 35% | 2.98% (4.34%) | same database | `make check-cells` on the delivered netlist |
+| SLVT share | <= 35% | 2.88% (2.98%) | same database | `make check-cells` on the delivered netlist |
 | Cells outside the approved list | 0 | 0 | 0 | `make check-cells` |
-| Static IR drop, VDD | <= 3%; 2.67% at 1.2 GHz | 1.54% (1.54%) | 1.72% (1.72%) | sign-off; `make ir-share` |
-| Static IR drop, VSS | <= 3%; 1.99% at 1.2 GHz | 1.59% (1.59%) | 1.78% (1.78%) | sign-off; `make ir-share` |
+| Static IR drop, VDD | <= 3%; 2.67% at 1.2 GHz | @@IR943VDD@@ (1.54%) | @@IR1200VDD@@ (1.72%) | sign-off; `make ir-share` |
+| Static IR drop, VSS | <= 3%; 1.99% at 1.2 GHz | @@IR943VSS@@ (1.59%) | @@IR1200VSS@@ (1.78%) | sign-off; `make ir-share` |
 | Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 (934) | 934 | sign-off bench run test=workload |
 | Die area, frozen outline | 35,245 to 35,246 um2 | 35,246 um2 | 35,246 um2 | sign-off |
 | Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 (345) | 345 | sign-off bench run test=merge |
-| DRC and router markers | 0 | 0 and 0 | 0 and 0 | sign-off |
+| DRC and router markers | 0 | @@DRC@@ | @@DRC@@ | sign-off |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100% and 100% | 100% and 100% | sign-off |
 | Mutants caught, all and control | >= 85%, 70% | 100% and 100% | 100% and 100% | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | same database | `make checks` |
-| Every scan flop on a chain, final netlist | 29,559 on 32 chains | 29,559, longest 951 | same database | `make check-chains` |
-| Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | same database | `make handoff-check` after the release run |
-| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,837 (61,837) | no goal | sign-off |
-| Cell area | reported | 14,281 um2 (14,980.5) | same database | sign-off |
-| Power, stereo workload at TT | <= 84.5 mW (1.1 goal), <= 78.1 mW (1.3 goal); none at 1.2 GHz | 77.9 mW, 58.9 mW in the macros, 18.9 mW logic (78.1, 58.9, 19.1) | 87.1 mW, 65.9 mW in the macros, 21.2 mW logic (87.3, 65.9, 21.4) | sign-off |
+| Every scan flop on a chain, final netlist | 29,559 on 32 chains, spares on none | 29,559, longest 951; 90 spare flops on none | same database | `make check-chains` |
+| Signal pins equal to release 1.0's | 645 of 645 | @@PINS@@ | same database | `make handoff-check` |
+| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,703 (61,837) | no goal | sign-off |
+| Cell area | reported | 14,544 um2, 98.4 um2 of it spares (14,281) | same database | sign-off |
+| Power, stereo workload at TT | <= 84.5 mW (1.1 goal), <= 78.1 mW (1.3 goal); none at 1.2 GHz | 77.8 mW, 58.9 mW in the macros, 18.8 mW logic, 0.0002 mW spare leakage (77.9, 58.9, 18.9) | 87.0 mW, 65.9 mW in the macros, 21.1 mW logic (87.1, 65.9, 21.2) | sign-off |
 
 ## Open items
 
-- Power on the workload at 1.06 GHz is 77.9 mW, 0.2 mW under release 1.2's.
-  The hold buffers that release 1.3 removed drew little (0.12 mW of
-  combinational power for about 11,000 buffers), and the restitched chains
-  take 60.6 mm of scan link wire against release 1.2's 42.6 mm, because the
-  flops of one clock leaf lie among those of others. Logic takes 18.9 mW,
-  so release 1.1's 10% cut in logic power, from which its 84.5 mW goal was
-  derived, is still not made; that goal is met in the macros
-  (`runs/queue_storage.rst`). The macros' figures rest on their
-  typical-only views, which charge each clock edge whether or not the macro
-  is accessed.
+- Hold buffers rose from 1,577 to 2,762, within the bound of 4,000. The
+  clock tree stage's hold repair added 2,152, most on tile store and skid
+  buffer registers and on the line macros' write data (449 macro buffers
+  against 44), and its own estimate placed the macro clocks 23.9 ps ahead
+  of the register mean against the 35 ps designed; the final clock report
+  reads 39.3 ps at SS. Seed 2 took 1,230 but drew 78.115 mW, over the
+  78.1 mW goal. A change that raised the macro gates further up the tree
+  doubled the stage's hold buffers and was dropped
+  (`runs/release_1_4_trials.rst`). The cause of the rise on seed 1 is not
+  isolated.
+- The clock report's skew at SS, macros included, is 76.3 ps against the
+  bar of 80 ps (67.5 in release 1.3).
+- The 950-flop chain beside the register block is chain 24 in this
+  database, not chain 27 as in release 1.3: the register block's flops lie
+  on chains 9, 29 and 30, which hold 951 flops. A spare flop used in the
+  register block joins chain 24, 22 um from the block's flops
+  (integration notes, ECO resources).
+- Release 1.5's revision and register change will fail the locked bench,
+  which fixes the ID at 0x524F5001; its testbench lock must be lifted for
+  it (design review row E2).
+- Power on the workload at 1.06 GHz is 77.8 mW, 0.3 mW under the goal. The
+  macros take 58.9 mW and logic 18.8 mW, so release 1.1's 10% cut in logic
+  power, from which its 84.5 mW goal was derived, is still not made; that
+  goal is met in the macros (`runs/queue_storage.rst`). The macros'
+  figures rest on their typical-only views, which charge each clock edge
+  whether or not the macro is accessed.
 - Macro clocking during scan shift, where both gates of a tile store are
   open, has no test of its own.
-- The macro clock offset is built from the tree's taps and 10 ps pads:
-  designed at 35 ps at SS, it reads 43.6 ps at SS and 29.2 ps at FF in the
-  release database, and the clock report's skew at SS, macros included, is
-  67.5 ps against the bar of 80 ps.
-- The 1.2 GHz grade changed no RTL, and its margin at 833 ps rests on
-  sizing and Vt alone: +47.4 ps at sign-off in this layout.
-- Hold buffers and setup move with placement: with release 1.3's flow,
-  placement seeds 2 and 3 gave 2,077 and 1,897 hold buffers against seed
-  1's 813 in the trials (`runs/hold_repair_trials.rst`).
-- CI took 1,517 s in a dry run of commit c874d01 on a machine that also ran
-  the closure run. That it stays within release 1.2's 1,299 s was not shown
-  on a quiet machine; the one step added, the chain trace's small case,
-  takes about 3 s.
-- The netlist holds 61,837 cells and 24 macros, against the first estimate of
+- The 1.2 GHz grade's margin at 833 ps rests on sizing and Vt alone: +40.3
+  ps at sign-off in this layout, 20.3 ps over the goal.
+- @@CI@@
+- The netlist holds 61,703 cells and 24 macros, against the first estimate of
   about 50,000 instances. The plan's Cell count section gives the count by
   unit.
 - Timing and power through the SRAM macros rest on typical-only views, and
@@ -145,8 +155,7 @@ second. Release 1.2's release run gave the figures in brackets.
   constraints and has not been timed.
 - The RTL check proves all but 36 of 90,670 compare points. Those rest on
   20,000 random cycles.
-- DRC ran on the command's sample of 74 of the die's 368 windows in each
-  whole run, and both grades' runs draw the same 74. Release 1.3's database has had only the release run's draw, 74 windows without a violation, and 294 windows have had no DRC on it. Two more draws (seeds 1 and 2) ran clean on the closure run's database of commit c874d01, whose placement and chains differ, and cover 166 windows of that layout with its own draw (`runs/drc_seeds.rst`).
+- @@DRCCOVER@@
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The bench program exits 0 even after BENCH FAIL, so every make target that
@@ -155,6 +164,10 @@ second. Release 1.2's release run gave the figures in brackets.
   stricter than the committed constraints on output paths, and the Liberty
   views hold no power and no shift arcs. The integration notes give the
   details.
+- The synthesis tool kept the eight revision tie cells even without the
+  hold, so the revision check's fault target synthesizes without the hold
+  and with the RTL's cells rebuilt, the setting under which unheld cells
+  are folded (`tools/README.rst`).
 
 ## Use
 
