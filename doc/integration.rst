@@ -18,8 +18,10 @@ B's byte for byte (run record Release 1.4 trials), and the project's make
 rules and the flow's timer were run on a clean rebuild of trial B's flow
 that equals it too. Figures that only the sign-off command gives come from
 the release run's reports. Each table names its source. Tables that still
-name release 1.3 (commit c4dc8f6) or 1.2 (commit f09b79b) describe content
-that the later releases did not change.
+name release 1.3 (commit c4dc8f6), release 1.2 (commit f09b79b) or the
+closure run, which is release 1.2's (commit f4c3d1b, whose database release
+1.2's release run rebuilt byte for byte), describe content that the later
+releases did not change.
 
 Release 1.1 (commit 5e48217) and release 1.0 (commit 3ebbf83) are given
 from their release runs where the notes compare them.
@@ -75,7 +77,7 @@ Hold slack, func and shift, FF       +10.8 ps               +10.7 ps            
 ``clk`` mean arrival, SS / FF        298.7 / 201.4 ps       283.3 / 191.4 ps       283.3 / 191.4 ps
 ``clk`` arrival range, SS, report    246.5 to 314.0 ps      229.0 to 305.3 ps      229.0 to 305.3 ps
 Macros ahead of the mean, SS / FF    43.6 / 29.2 ps         39.3 / 23.5 ps         39.3 / 23.5 ps
-IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  @@IR943@@              @@IR1200@@
+IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  1.54/1.59%             1.72/1.78%
 ==================================== ====================== ====================== ======================
 
 Release 1.3's column gives its two grades as 1.06 GHz / 1.2 GHz where they
@@ -445,7 +447,8 @@ minimum of each ``clk`` row, so the skew column includes that lead. Release
 1.2's report at TT without the derate lines gave 212.0, 219.3 and 233.6 ps
 for ``clk``; it was not run again. The mean is the figure to balance against
 at the spine, since the port budgets count from it. Release 1.4's 1.06 GHz
-sign-off report gives @@SOCLOCK@@.
+sign-off report gives 263.1 ps of mean ``clk`` arrival at SS, 35.9 ps of
+skew, and port registers at most 17.2 ps from the mean in the worst mode.
 
 In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
 (Mangabey-ROP interface, section Ports). In shift mode both clocks come from
@@ -457,7 +460,7 @@ edge. Hold in shift mode closed with these margins.
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
 Sign-off, both grades      FF     +10.7      as in the table under Release 1.4
-Flow's timer               FF     @@FLOWHOLD@@      ``make handoff-check``, release database
+Flow's timer               FF     +11.6      ``make handoff-check``, release database
 ========================== ====== ========== ==============================================
 
 Resets
@@ -816,10 +819,10 @@ output ``-min``      budget - arrival         late, FF
 ==================== ======================== ==========================
 
 Setup binds at SS and hold at FF, so each side of a port delay is taken from
-that corner. In the functional mode of the closure run's database, for
-example, the 380 ps input budget of ``quad_valid`` becomes 673.622 ps
-(``-max``) and 168.661 ps (``-min``), and the 380 ps output budget of
-``quad_ready`` becomes 125.483 ps (``-max``), at both grades.
+that corner. In the functional mode of release 1.4's views, for example,
+the 380 ps input budget of ``quad_valid`` becomes 655.041 ps (``-max``) and
+161.695 ps (``-min``), and the 380 ps output budget of ``quad_ready``
+becomes 147.232 ps (``-max``), at both grades.
 
 The functional SDC files of the two grades differ in the ``clk`` period, in
 the half-period budgets of the 31 ``clk`` scan inputs and outputs, and in the
@@ -834,8 +837,8 @@ check fails if a gated figure, the ``clk`` period among them, differs by more
 than 1 ps, if any grade's file is missing or if the timer warns while reading
 a hand-off SDC. ``make handoff-check-fault`` gives it a 1.06 GHz functional
 SDC whose ``clk`` period is edited to 833 ps and must see it fail on setup at
-SS. On release 1.3's database (trial T12's copy, byte for byte the release
-run's) the check passed for both grades and for the pins::
+SS. On release 1.4's database (a clean rebuild of trial B's flow, byte for
+byte the release run's) the check passed for both grades and for the pins::
 
   mangabey_rop (clk 943.000 ps): PASS
   mangabey_rop_1200 (clk 833.000 ps): PASS
@@ -848,39 +851,39 @@ The shift rows are the same at both grades.
 Mode   Grade    Worst slack           Corner Committed  Hand-off  Difference Gated
                                              (ps)       (ps)      (ps)
 ====== ======== ===================== ====== ========== ========= ========== =====
-func   1.06 GHz setup                 SS     +124.727   +124.727  0.000      yes
-func   1.06 GHz hold                  FF     +11.037    +11.037   0.000      yes
-func   1.06 GHz setup from inputs     SS     +124.727   +124.727  0.000      yes
-func   1.06 GHz hold from inputs      FF     +11.037    +11.037   0.000      yes
-func   1.06 GHz setup to outputs      SS     +181.435   +164.417  -17.018    no
-func   1.06 GHz hold to outputs       FF     +48.754    +37.870   -10.884    no
-func   1.2 GHz  setup                 SS     +39.265    +39.265   0.000      yes
-func   1.2 GHz  hold                  FF     +11.037    +11.037   0.000      yes
-func   1.2 GHz  setup from inputs     SS     +60.230    +60.230   0.000      yes
-func   1.2 GHz  hold from inputs      FF     +11.037    +11.037   0.000      yes
-func   1.2 GHz  setup to outputs      SS     +71.435    +54.417   -17.018    no
-func   1.2 GHz  hold to outputs       FF     +48.754    +37.870   -10.884    no
-shift  both     setup                 SS     +5164.201  +5164.201 0.000      yes
-shift  both     hold                  FF     +11.037    +11.037   0.000      yes
-shift  both     setup from inputs     SS     +5164.202  +5164.202 0.000      yes
-shift  both     hold from inputs      FF     +11.037    +11.037   0.000      yes
-shift  both     setup to outputs      SS     +5512.432  +5495.415 -17.017    no
-shift  both     hold to outputs       FF     +48.754    +37.870   -10.884    no
+func   1.06 GHz setup                 SS     +115.063   +115.062  -0.001     yes
+func   1.06 GHz hold                  FF     +11.579    +11.579   0.000      yes
+func   1.06 GHz setup from inputs     SS     +115.063   +115.063  0.000      yes
+func   1.06 GHz hold from inputs      FF     +11.607    +11.607   0.000      yes
+func   1.06 GHz setup to outputs      SS     +190.190   +177.071  -13.119    no
+func   1.06 GHz hold to outputs       FF     +39.752    +30.911   -8.841     no
+func   1.2 GHz  setup                 SS     +32.285    +32.285   0.000      yes
+func   1.2 GHz  hold                  FF     +11.579    +11.579   0.000      yes
+func   1.2 GHz  setup from inputs     SS     +50.362    +50.361   -0.001     yes
+func   1.2 GHz  hold from inputs      FF     +11.607    +11.607   0.000      yes
+func   1.2 GHz  setup to outputs      SS     +80.190    +67.071   -13.119    no
+func   1.2 GHz  hold to outputs       FF     +39.752    +30.911   -8.841     no
+shift  both     setup                 SS     +5048.845  +5048.845 0.000      yes
+shift  both     hold                  FF     +11.579    +11.579   0.000      yes
+shift  both     setup from inputs     SS     +5048.845  +5048.845 0.000      yes
+shift  both     hold from inputs      FF     +11.607    +11.607   0.000      yes
+shift  both     setup to outputs      SS     +5457.683  +5444.564 -13.119    no
+shift  both     hold to outputs       FF     +39.752    +30.911   -8.841     no
 ====== ======== ===================== ====== ========== ========= ========== =====
 
 Paths to outputs cannot agree. Against a reference pin the timer credits the clock
 path that the launching register shares with the reference register, and a
 delay against the ideal clock edge carries no such credit. The hand-off SDC
-is therefore 10.9 to 17.0 ps tighter than the committed constraints on
+is therefore 8.8 to 13.1 ps tighter than the committed constraints on
 output paths. It was compared for setup at SS and hold at FF only. A hold run
 at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
 arrivals. The written SDC carries none of the committed comments, so the
 reasons for the case analysis, the derates and the exceptions stand only in
 the committed constraints.
 
-With its own SPEF the flow's timer reads setup 8.8 ps under sign-off at
-1.2 GHz (+40.5 against +49.3 ps) and hold at FF 1.9 ps over sign-off (+5.7
-against +3.8 ps).
+With its own SPEF the flow's timer reads setup 8.0 ps under sign-off at
+1.2 GHz (+32.3 against +40.3 ps) and hold at FF 0.9 ps over sign-off
+(+11.6 against +10.7 ps).
 
 Estimates
 ~~~~~~~~~
@@ -945,7 +948,7 @@ Open items
   has no constraints and has not been timed.
 - The abstract obstructs M1 to M9 over the whole outline, so the parent
   routes no signal across the block.
-- The hand-off SDC is 10.9 to 17.0 ps tighter than the committed constraints
+- The hand-off SDC is 8.8 to 13.1 ps tighter than the committed constraints
   on output paths, because a delay against the ideal clock edge gets no
   reconvergence credit against a reference register.
 - The Liberty views hold no power and no shift-mode arcs, and the three SPEF

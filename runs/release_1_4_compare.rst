@@ -144,9 +144,9 @@ Mean arrival, SS / TT / FF          298.7 / 234.8 /   283.3 / 222.7 /
 Skew, macros included, SS / TT / FF 67.5 / 52.2 /     76.3 / 59.0 /
                                     45.7 ps           52.5 ps
 Macros ahead of the mean, SS / FF   43.6 / 29.2 ps    39.3 / 23.5 ps
-Sign-off mean arrival, SS           279 ps            @@CLOCK_MEAN@@
-Sign-off skew / port / slew         28.2 / 11.4 /     @@CLOCK_SKEW@@
-                                    30.8 ps
+Sign-off mean arrival, SS           279 ps            263 ps
+Sign-off skew / port / slew         28.2 / 11.4 /     35.9 / 17.2 /
+                                    30.8 ps           31.6 ps
 =================================== ================= =================
 
 IR drop
@@ -155,8 +155,8 @@ IR drop
 ================== ============= ============= ============= =============
 Static drop        1.3, 1.06 GHz 1.4, 1.06 GHz 1.3, 1.2 GHz  1.4, 1.2 GHz
 ================== ============= ============= ============= =============
-VDD                1.54%         @@IR943VDD@@  1.72%         @@IR1200VDD@@
-VSS                1.59%         @@IR943VSS@@  1.78%         @@IR1200VSS@@
+VDD                1.54%         1.54%         1.72%         1.72%
+VSS                1.59%         1.59%         1.78%         1.78%
 ================== ============= ============= ============= =============
 
 The 1.2 GHz grade's share of the supply is 2.67% on VDD and 1.99% on VSS.

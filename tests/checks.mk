@@ -341,10 +341,26 @@ hold-buffers-fault:
 	victim=$$(awk -F'\t' '$$6 == "name" && $$7 == "scan" && $$3 ~ /^HB/ { print $$2; exit }' $$out/before.tsv)
 	[ -n "$$victim" ] || { echo "hold-buffers-fault: no named HB buffer that feeds scan inputs alone"; exit 1; }
 	placed=$$(awk -F'\t' '$$4 == "placement" && $$2 ~ /^[A-Za-z0-9_]+$$/ { print $$2; exit }' $$out/before.tsv)
-	[ -n "$$placed" ] || { echo "hold-buffers-fault: no placement buffer in the final database"; exit 1; }
+	counted=$$(awk '$$2 == "all" { print $$3 }' $$out/before.log)
+	census="$(hold_census)"
+	if [ -z "$$placed" ]; then
+	  # With HB cells barred at placement the class is empty, so one port buffer of placement is
+	  # made an HB cell in copies of both databases, which must then count it as placement's.
+	  placed_def=$(HOLD_FLOW_DIR)/2_place.def
+	  placed=$$(awk '/^COMPONENTS/ { inside = 1 } inside && $$1 == "-" && $$2 ~ /^input[0-9]+$$/ && $$3 ~ /^BUFx/ { print $$2; exit }' $$placed_def)
+	  [ -n "$$placed" ] || { echo "hold-buffers-fault: no port buffer in $$placed_def"; exit 1; }
+	  sed -E "/^ *- $$placed BUFx/s/ BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+ / HB1xp67_ASAP7_75t_R /" $$placed_def > $$out/placed_hb.def
+	  sed -E "/^ *- $$placed BUFx/s/ BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+ / HB1xp67_ASAP7_75t_R /" $$final > $$out/final_hb.def
+	  census="python3 scripts/hold_buffers.py --placed $$out/placed_hb.def"
+	  final=$$out/final_hb.def
+	  $$census --details $$out/before.tsv $$final > $$out/before.log || { cat $$out/before.log; exit 1; }
+	  grep -qP "\t$$placed\tHB1xp67_ASAP7_75t_R\tplacement\t" $$out/before.tsv ||
+	    { echo "hold-buffers-fault: port buffer $$placed made an HB cell was not counted as placement's"; exit 1; }
+	  echo "hold-buffers-fault: port buffer $$placed made an HB cell in copies of the placed and final databases"
+	fi
 	sed -E -e "/^ *- $$victim HB/s/ HB[0-9]xp67_ASAP7_75t_[A-Z]+ / BUFx2_ASAP7_75t_R /" \
 	  -e "s/([ (])$$victim /\1u_spare_17 /g" -e "s/([ (])$$placed /\1u_port_buffer_moved /g" $$final > $$out/renamed.def
-	$(hold_census) --details $$out/after.tsv $$out/renamed.def > $$out/after.log || { cat $$out/after.log; exit 1; }
+	$$census --details $$out/after.tsv $$out/renamed.def > $$out/after.log || { cat $$out/after.log; exit 1; }
 	grep -E ' (all|new) ' $$out/before.log $$out/after.log
 	before=$$(awk '$$2 == "all" { print $$3 }' $$out/before.log)
 	after=$$(awk '$$2 == "all" { print $$3 }' $$out/after.log)
@@ -363,8 +379,8 @@ hold-buffers-fault:
 	  echo "hold-buffers-fault: a cut DEF was counted"; exit 1
 	fi
 	grep "cannot read" $$out/cut.log || { echo "hold-buffers-fault: a cut DEF failed, but not on reading"; exit 1; }
-	if $(MAKE) --no-print-directory hold-buffers HOLD_MAX=$$((after - 1)) HOLD_OUT=$$out/bound > $$out/bound.log 2>&1; then
-	  echo "hold-buffers-fault: a bound of $$((after - 1)) passed"; exit 1
+	if $(MAKE) --no-print-directory hold-buffers HOLD_MAX=$$((counted - 1)) HOLD_OUT=$$out/bound > $$out/bound.log 2>&1; then
+	  echo "hold-buffers-fault: a bound of $$((counted - 1)) passed"; exit 1
 	fi
 	grep "^hold-buffers: FAIL" $$out/bound.log || { echo "hold-buffers-fault: the bound failed, but not on the count"; exit 1; }
 	echo "hold-buffers-fault: PASS ($$victim renamed u_spare_17 counted, $$placed renamed out of the $$placed_before placement buffers, $$after buffers before and after, bound one under refused)"

@@ -13,11 +13,12 @@ off under both.
 ![layout of the block: bank areas, macros, pins by edge and the clock entry](doc/images/layout.png)
 
 The picture is drawn by `make doc-picture` from the final database of
-trial T12 (`runs/hold_repair_trials.rst`), which equals release 1.3's
+trial B (`runs/release_1_4_trials.rst`), which equals release 1.4's
 release run's byte for byte: each colour is one unit's cells, the macros
-are numbered by bank, pins are ticks outside their edge, and the white line
-runs from the `clk` pin at the northeast corner to the root buffer and the
-core centre.
+are numbered by bank, the yellow boxes are the spare islands, drawn larger
+than they are, pins are ticks outside their edge, and the white line runs
+from the `clk` pin at the northeast corner to the root buffer and the core
+centre.
 
 ## Releases
 
@@ -29,15 +30,16 @@ tags, so the commit is the reference.
 | 1.0 | 3ebbf83 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_0.rst`); replaced by 1.1 |
 | 1.1 | 5e48217 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_1.rst`); replaced by 1.2 |
 | 1.2 | f09b79b | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_2.rst`); replaced by 1.3 |
-| 1.3 | c4dc8f6 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_3.rst`) |
+| 1.3 | c4dc8f6 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_3.rst`); replaced by 1.4 |
+| 1.4 | 5a7e967 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_4.rst`) |
 
-Release 1.3 is the current release, and its views are the ones to
+Release 1.4 is the current release, and its views are the ones to
 integrate. To rebuild it, clone the repository beside the locked files,
 check out its commit, make `build/` a link to an empty folder under
 `/var/cache`, and run `make signoff RELEASE=1`. That runs the sign-off
 command under both grades' configurations, and the lock check compares the
-project with the locked files. Release 1.2 is rebuilt the same way from its
-commit. Releases 1.0 and 1.1 predate the 1.2 GHz limits that the locked
+project with the locked files. Releases 1.2 and 1.3 are rebuilt the same
+way from their commits. Releases 1.0 and 1.1 predate the 1.2 GHz limits that the locked
 files now hold, so their lock check fails beside them. Rebuild those two in
 a clone away from the locked files, where the lock check reports not
 applicable, in the same way.
@@ -90,25 +92,25 @@ second. Release 1.3's release run gave the figures in brackets.
 | Design cells within 30 um of an island | all (release 1.4) | all, largest 25.9 um | same database | `make check-spares` |
 | Revision ties beside their opposite spare | within 2 um (release 1.4) | 8 of 8, 0.162 um | same database | `make check-spares` |
 | Spares' leakage and area | reported (release 1.4) | 187 nW at TT, 98.4 um2 | same | `make spare-power` |
-| Clock insertion delay, SS TT FF | <= 350 ps | @@CLOCK_MEAN@@ mean arrival at SS (279); 229.0 to 305.3 ps at SS by the clock report, macros included | same database | sign-off; `make clock-report` |
-| Clock skew | <= 80 ps | @@CLOCK_SKEW@@ (28.2); 76.3 ps at SS, 59.0 at TT, 52.5 at FF by the clock report, macros included (67.5) | same database | sign-off; `make clock-report` |
+| Clock insertion delay, SS TT FF | <= 350 ps | 263 ps mean arrival at SS (279); 229.0 to 305.3 ps at SS by the clock report, macros included | same database | sign-off; `make clock-report` |
+| Clock skew | <= 80 ps | 35.9 ps (28.2); 76.3 ps at SS, 59.0 at TT, 52.5 at FF by the clock report, macros included (67.5) | same database | sign-off; `make clock-report` |
 | Macro clock pins ahead of the register mean | designed 35 ps at SS, window 10 ps | 39.3 ps at SS, 23.5 ps at FF (43.6, 29.2) | same database | `make clock-report` |
-| Port registers from the mean arrival | <= 40 ps (plan); 47 and 41.65 ps (sign-off) | @@CLOCK_PORT@@ (11.4) | @@CLOCK_PORT@@ (11.4) | sign-off |
+| Port registers from the mean arrival | <= 40 ps (plan); 47 and 41.65 ps (sign-off) | 17.2 ps, worst mode (11.4) | 17.2 ps, worst mode (11.4) | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | sign-off |
 | SLVT share | <= 35% | 2.88% (2.98%) | same database | `make check-cells` on the delivered netlist |
 | Cells outside the approved list | 0 | 0 | 0 | `make check-cells` |
-| Static IR drop, VDD | <= 3%; 2.67% at 1.2 GHz | @@IR943VDD@@ (1.54%) | @@IR1200VDD@@ (1.72%) | sign-off; `make ir-share` |
-| Static IR drop, VSS | <= 3%; 1.99% at 1.2 GHz | @@IR943VSS@@ (1.59%) | @@IR1200VSS@@ (1.78%) | sign-off; `make ir-share` |
+| Static IR drop, VDD | <= 3%; 2.67% at 1.2 GHz | 1.54% (1.54%) | 1.72% (1.72%) | sign-off; `make ir-share` |
+| Static IR drop, VSS | <= 3%; 1.99% at 1.2 GHz | 1.59% (1.59%) | 1.78% (1.78%) | sign-off; `make ir-share` |
 | Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 (934) | 934 | sign-off bench run test=workload |
 | Die area, frozen outline | 35,245 to 35,246 um2 | 35,246 um2 | 35,246 um2 | sign-off |
 | Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 (345) | 345 | sign-off bench run test=merge |
-| DRC and router markers | 0 | @@DRC@@ | @@DRC@@ | sign-off |
+| DRC and router markers | 0 | 0 and 0 | 0 and 0 | sign-off |
 | LVS, equivalence, crossings, gate-level runs | pass | pass | pass | sign-off |
 | Coverage, lines and branches | >= 90% | 100% and 100% | 100% and 100% | sign-off |
 | Mutants caught, all and control | >= 85%, 70% | 100% and 100% | 100% and 100% | sign-off |
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | same database | `make checks` |
 | Every scan flop on a chain, final netlist | 29,559 on 32 chains, spares on none | 29,559, longest 951; 90 spare flops on none | same database | `make check-chains` |
-| Signal pins equal to release 1.0's | 645 of 645 | @@PINS@@ | same database | `make handoff-check` |
+| Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | same database | `make handoff-check` |
 | Synthesized cells (release 1.1 goal) | <= 62,000 | 61,703 (61,837) | no goal | sign-off |
 | Cell area | reported | 14,544 um2, 98.4 um2 of it spares (14,281) | same database | sign-off |
 | Power, stereo workload at TT | <= 84.5 mW (1.1 goal), <= 78.1 mW (1.3 goal); none at 1.2 GHz | 77.8 mW, 58.9 mW in the macros, 18.8 mW logic, 0.0002 mW spare leakage (77.9, 58.9, 18.9) | 87.0 mW, 65.9 mW in the macros, 21.1 mW logic (87.1, 65.9, 21.2) | sign-off |
@@ -145,7 +147,9 @@ second. Release 1.3's release run gave the figures in brackets.
   open, has no test of its own.
 - The 1.2 GHz grade's margin at 833 ps rests on sizing and Vt alone: +40.3
   ps at sign-off in this layout, 20.3 ps over the goal.
-- @@CI@@
+- CI took 692 s in a dry run of commit b606e2e, with its three lanes side
+  by side, on a machine that also ran four sign-off runs. Its time on an
+  idle machine has not been taken yet.
 - The netlist holds 61,703 cells and 24 macros, against the first estimate of
   about 50,000 instances. The plan's Cell count section gives the count by
   unit.
@@ -155,7 +159,9 @@ second. Release 1.3's release run gave the figures in brackets.
   constraints and has not been timed.
 - The RTL check proves all but 36 of 90,670 compare points. Those rest on
   20,000 random cycles.
-- @@DRCCOVER@@
+- DRC ran on the command's sample of 74 of the die's 368 windows in each
+  whole run, and both grades' runs draw the same 74. Further draws on
+  release 1.4's database are listed in `runs/drc_seeds.rst`.
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The bench program exits 0 even after BENCH FAIL, so every make target that
