@@ -10,7 +10,7 @@ its APB slave at 200 MHz in both. The port behaviour is specified in
 Mangabey-ROP interface, and the budgets, floorplan and clocking are derived
 in Mangabey-ROP plan. Neither is repeated here.
 
-Release 1.4 is commit 5a7e967. Its release run (``make signoff RELEASE=1``
+Release 1.4 is commit 0b3c57d. Its release run (``make signoff RELEASE=1``
 in a clean clone) built every stage from the approved libraries to GDS with
 the layout closed at 833 ps, and its whole sign-off ran under both grades'
 configurations (run record Release 1.4). The release database equals trial
@@ -362,15 +362,15 @@ may drop no more than what the table leaves. At 1.2 GHz the block is held to
 release 1.0's drop (2.67% on VDD, 1.99% on VSS), so that the parent keeps at
 least the share that release 1.0 left it, 0.33% on VDD and 1.01% on VSS.
 ``make ir-share`` checks each rail of the 1.2 GHz report against those bounds,
-and it passed in release 1.3's release run (pass VDD: 1.7156 % (at most 2.67) pass VSS: 1.7807 % (at most 1.99)).
+and it passed in release 1.4's release run (pass VDD: 1.7203 % (at most 2.67) pass VSS: 1.7777 % (at most 1.99)).
 
 ======== ===== ================= ======================= ========================================
 Grade    Rail  Drop in the block Left for the parent     Source
 ======== ===== ================= ======================= ========================================
-1.06 GHz VDD   1.54% (10.7 mV)   1.46% (10.3 mV)         1.06 GHz sign-off report, release 1.3
-1.06 GHz VSS   1.59% (11.2 mV)   1.41% (9.8 mV)          1.06 GHz sign-off report, release 1.3
-1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)          1.2 GHz sign-off report, release 1.3
-1.2 GHz  VSS   1.78% (12.5 mV)   1.22% (8.5 mV)          1.2 GHz sign-off report, release 1.3
+1.06 GHz VDD   1.54% (10.8 mV)   1.46% (10.2 mV)         1.06 GHz sign-off report, release 1.4
+1.06 GHz VSS   1.59% (11.1 mV)   1.41% (9.9 mV)          1.06 GHz sign-off report, release 1.4
+1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)          1.2 GHz sign-off report, release 1.4
+1.2 GHz  VSS   1.78% (12.4 mV)   1.22% (8.6 mV)          1.2 GHz sign-off report, release 1.4
 ======== ===== ================= ======================= ========================================
 
 At 1.2 GHz the parent keeps 0.95% more than release 1.0's share on VDD and 0.21% more on VSS. The worst point of VDD is the tag macro of bank 6 in the
@@ -381,9 +381,10 @@ package's own.
 ================================== ========== ========== ==================================================
 Power, stereo workload at TT       1.06 GHz   1.2 GHz    Source
 ================================== ========== ========== ==================================================
-Block                              77.9 mW    87.1 mW    sign-off reports of release 1.3
+Block                              77.8 mW    87.0 mW    sign-off reports of release 1.4
 SRAM macros                        58.9 mW    65.9 mW    as above
-Logic                              18.9 mW    21.2 mW    the two rows above
+Logic                              18.8 mW    21.1 mW    the two rows above
+Spare cells' leakage               0.0002 mW  0.0002 mW  ``make spare-power``
 ================================== ========== ========== ==================================================
 
 Each grade runs the same workload with ``clk`` at its own period. The macro

@@ -428,3 +428,13 @@ Each run's record is the file named in the first column.
      -
      - 14,544
      - Database equal to trial B's byte for byte (5_final.def MD5 39b9d700...); power 77.79 and 86.97 mW; figures renewed ``runs/signoff.csv``
+   * - release_1_4.rst
+     - Release runs of commits 5a7e967 and 0b3c57d: ``make signoff RELEASE=1`` in clean clones
+     - Sign-off, both configurations
+     - +101.5 and +40.3 (sign-off, 943 and 833 ps)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 14,544
+     - SIGNOFF PASS under both configurations in both runs; the first failed hold-buffers-fault alone (no placement HB buffer to rename), the second passed every project check; database equal to trial B's byte for byte

@@ -283,3 +283,30 @@ so those draws are of another layout. Seeds 1 and 2 on T12's database, the
 release database, were started and stopped unfinished to free the cores for
 the release run. On release 1.3's database only the release run's draw of
 74 windows has run, without a violation, and 294 windows have had no DRC.
+
+Release 1.4
+-----------
+
+Release 1.4's database (trial B's flow, byte for byte the release run's)
+had the release run's own draw (seed 0) and nine more, seeds 1 to 9, each
+with its own output folder, two or three at a time on two cores each beside
+the record and release runs. No draw found a violation.
+
+======= ======= ============ ========== ==================================
+Seed    Windows Violations   Stock      Stock rules with markers
+                             markers
+======= ======= ============ ========== ==================================
+0       74      0            148,554    14
+1       74      0            147,082    14
+2       74      0            147,755    14
+3       74      0            148,563    13
+4       74      0            147,400    14
+5       74      0            153,313    14
+6       74      0            151,611    13
+7       74      0            147,953    14
+8       74      0            149,057    14
+9       74      0            151,566    14
+======= ======= ============ ========== ==================================
+
+``scripts/drc_windows.py`` on the ten run folders counts 291 distinct
+windows of the 368, so 77 windows of release 1.4's layout have had no DRC.

@@ -3,7 +3,7 @@ Release 1.3 and release 1.4 compared
 
 Release 1.3's figures come from its release run (commit c4dc8f6,
 ``runs/release_1_3.rst``) and release 1.4's from its release run (commit
-5a7e967, ``runs/release_1_4.rst``), each a whole sign-off under both
+0b3c57d, ``runs/release_1_4.rst``), each a whole sign-off under both
 grades' configurations on one database. Hold buffers come from
 ``make hold-buffers`` on each run's stage databases, clock arrivals from
 ``make clock-report``, the SLVT share and placed cells from

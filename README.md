@@ -31,7 +31,7 @@ tags, so the commit is the reference.
 | 1.1 | 5e48217 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_1.rst`); replaced by 1.2 |
 | 1.2 | f09b79b | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_2.rst`); replaced by 1.3 |
 | 1.3 | c4dc8f6 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_3.rst`); replaced by 1.4 |
-| 1.4 | 5a7e967 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_4.rst`) |
+| 1.4 | 0b3c57d | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_4.rst`) |
 
 Release 1.4 is the current release, and its views are the ones to
 integrate. To rebuild it, clone the repository beside the locked files,
@@ -78,7 +78,7 @@ revision cells and the rules of a metal-only change.
 ## Targets
 
 Both grades are measured on one database. Figures are from release 1.4's
-release run (commit 5a7e967): the whole sign-off run of each grade's
+release run (commit 0b3c57d): the whole sign-off run of each grade's
 configuration unless the last column names a project check of the same
 database. Where a limit differs between the grades, the 1.2 GHz one is given
 second. Release 1.3's release run gave the figures in brackets.
@@ -147,9 +147,6 @@ second. Release 1.3's release run gave the figures in brackets.
   open, has no test of its own.
 - The 1.2 GHz grade's margin at 833 ps rests on sizing and Vt alone: +40.3
   ps at sign-off in this layout, 20.3 ps over the goal.
-- CI took 692 s in a dry run of commit b606e2e, with its three lanes side
-  by side, on a machine that also ran four sign-off runs. Its time on an
-  idle machine has not been taken yet.
 - The netlist holds 61,703 cells and 24 macros, against the first estimate of
   about 50,000 instances. The plan's Cell count section gives the count by
   unit.
@@ -160,8 +157,10 @@ second. Release 1.3's release run gave the figures in brackets.
 - The RTL check proves all but 36 of 90,670 compare points. Those rest on
   20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows in each
-  whole run, and both grades' runs draw the same 74. Further draws on
-  release 1.4's database are listed in `runs/drc_seeds.rst`.
+  whole run, and both grades' runs draw the same 74. Nine more draws (seeds
+  1 to 9) on release 1.4's database found no violation, and the ten draws
+  cover 291 of the 368 windows; 77 windows have had no DRC
+  (`runs/drc_seeds.rst`).
 - A fault that changes only the reset value of the flush request register is
   masked by the first cycle after reset, and no test can see it.
 - The bench program exits 0 even after BENCH FAIL, so every make target that
@@ -180,7 +179,7 @@ second. Release 1.3's release run gave the figures in brackets.
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
-| `make ci` | the test command: function checks, the 1.2 GHz configuration's lock check, the queue unit bench, the port trace against release 1.1, the macro clock count, synthesis, the flow through global placement, equivalence, early sign-off of both grades and the floorplan checks, the chain trace's small case and the documents' parse check; 1,517 s in a dry run of commit c874d01 with an empty home folder on a machine that also ran the closure run, against 1,299 s for release 1.2's commit on a quieter one |
+| `make ci` | the test command: after the libraries, three lanes side by side: the sign-off function checks with the 1.2 GHz configuration's lock check, the chain trace's small case, the IR share fault and the documents' parse check; the queue unit bench, the port trace against release 1.1 and the macro clock count; and synthesis, the revision tie check, the flow through global placement, equivalence, early sign-off of both grades, the floorplan checks and the unclocked-flop fault. 347 s (24 steps passed) in a dry run of release 1.4's commit 0b3c57d from a clean clone with an empty home folder on an otherwise idle machine, against the bar of 1,299 s |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
@@ -191,7 +190,7 @@ second. Release 1.3's release run gave the figures in brackets.
 | `make handoff-check` | reads each hand-off SDC of both grades alone and compares its worst slack with the committed constraints' at that grade's period, and compares every pin of the abstract with release 1.0's table (`flow/pins_1_0.csv`); `handoff-check-fault` shows it failing on a 1.06 GHz SDC with the 1.2 GHz clock period |
 | `make check-cells` | cells off the approved list and the SLVT share of the delivered netlist, or of `CELLS_NETLIST` |
 | `make clock-report` | insertion delay, skew, port registers and the macro clock offset at SS, TT and FF |
-| `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; HB cells that the placed database already holds are placement's port and design rule buffers, counted in the total but in a class of their own; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17`, moving a renamed placement buffer out of that class, and refusing a cut DEF and a bound one under the count |
+| `make hold-buffers` | hold buffers of every stage's database by endpoint class and stage, under the name, HB cell and added-buffer rules, with the final database bound at 4,000; HB cells that the placed database already holds are placement's port and design rule buffers, counted in the total but in a class of their own; `hold-buffers-fault` shows it counting a buffer renamed `u_spare_17`, moving a renamed placement buffer out of that class (on copies in which a port buffer is made an HB cell, since placement uses none), and refusing a cut DEF and a bound one under the count |
 | `make check-chains` | every chain traced from its `scan_out` port on the final netlist: all 29,559 flops on the 32 chains, balanced, chain 31 on pclk, no chain ending on a synchronizer's first stage, order equal to the listing; flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-chains-cts` runs it on the clock tree stage's netlist, `check-chains-fault` shows the final netlist passing with spare islands added and failing with one flop left off and with a spare flop on a chain, and `check-chains-cases` runs a small case and eight faults in CI |
 | `make hold-difference` | hold at FF in both modes on the final database with the flow's and sign-off's parasitics, by endpoint class (`runs/hold_repair_cause.rst`); `hold-difference-fault` shows it refusing a missing parasitics file and a cut session file |
 | `make scan-links` | every scan link of the final database by the clock relation of its two flops, with its hold buffers and unbuffered slack at FF; `scan-links-fault` shows it failing without parasitics |
