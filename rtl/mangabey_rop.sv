@@ -252,6 +252,7 @@ module mangabey_rop
     .rst_n(core_rst_n),
     .test_en(scan_en),
     .flush_req(flush_req),
+    .accept(quad_valid && quad_ready),
     .front_idle(quad_in_idle && replicator_idle && lane_idle == '1 && xbar_idle),
     .bank_idle(bank_idle),
     .link_idle(link_idle),

@@ -5,6 +5,7 @@ module rop_flush_ctl
   input  logic             rst_n,
   input  logic             test_en,
   input  logic             flush_req,
+  input  logic             accept,
   input  logic             front_idle,
   input  logic [BANKS-1:0] bank_idle,
   input  logic             link_idle,
@@ -29,6 +30,7 @@ module rop_flush_ctl
   logic start;
   logic [1:0] settle;
   logic all_idle;
+  logic next_start;
 
   rop_clock_gate u_control_gate (
     .clk(clk),
@@ -44,6 +46,9 @@ module rop_flush_ctl
   assign start = state == WAIT_REQUEST && armed && request;
   assign block = start || state != WAIT_REQUEST;
   assign all_idle = front_idle && bank_idle == '1 && link_idle;
+
+  // start of the next cycle, exact whenever block is low
+  assign next_start = flush_req && awake && (armed || !request);
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -96,7 +101,9 @@ module rop_flush_ctl
           end
         end
       endcase
-      status_busy <= !all_idle || block;
+      // The idle flags and block see an accepted quad or a new flush one edge
+      // late, so the acceptance and the coming start are added to busy here.
+      status_busy <= !all_idle || block || accept || next_start;
     end
   end
 

@@ -430,9 +430,9 @@ module tb_mangabey_rop;
     if (core_up && !core_quiet) begin
       if (idle_after_done && status_busy !== 1'b0)
         fail("status_busy high with nothing accepted since flush_done or reset");
-      if (held_pixels > 0 && cycle >= held_since + 3 && status_busy !== 1'b1)
+      if (held_pixels > 0 && cycle >= held_since + 1 && status_busy !== 1'b1)
         fail("status_busy low while accepted pixels are unsent");
-      if (flush_active && cycle >= flush_start_cycle + 2 && status_busy !== 1'b1)
+      if (flush_active && cycle >= flush_start_cycle + 1 && status_busy !== 1'b1)
         fail("status_busy low during a flush");
       if (flush_active && cycle >= flush_start_cycle + 2 && quad_ready !== 1'b0)
         fail("quad_ready high during a flush");
@@ -813,26 +813,46 @@ module tb_mangabey_rop;
     quad_t list [$];
     int width;
     int height;
-    int rect_width;
-    int rect_height;
+    int cell_size;
+    int shift;
+    int columns;
+    int rows;
+    int vertex_x [$];
+    int vertex_y [$];
+    int corner;
     int quads_before;
     longint unsigned span;
     int figure;
 
-    width = 128;
-    height = 96;
+    width = 384;
+    height = 256;
+    cell_size = 64;
+    shift = 12;
     void'($value$plusargs("width=%d", width));
     void'($value$plusargs("height=%d", height));
-    rect_width = 64;
-    rect_height = 48;
+    void'($value$plusargs("cell=%d", cell_size));
+    void'($value$plusargs("shift=%d", shift));
+    columns = width / cell_size;
+    rows = height / cell_size;
     program_layer(0, 34'h0_0000_1000, 12'(width / 4), 2'd0);
     program_layer(1, 34'h0_4000_0000, 12'(width / 4 + 8), 2'd2);
 
-    for (int top = 0; top < height; top += rect_height)
-      for (int left = 0; left < width; left += rect_width) begin
-        triangle = new(left, top, left + rect_width, top, left, top + rect_height);
+    // mesh of cells, inner vertices moved off the tile grid by up to shift pixels
+    for (int j = 0; j <= rows; j++)
+      for (int i = 0; i <= columns; i++) begin
+        vertex_x.push_back(i * cell_size + ((i == 0 || i == columns) ? 0 : int'(rng.below(2 * shift + 1)) - shift));
+        vertex_y.push_back(j * cell_size + ((j == 0 || j == rows) ? 0 : int'(rng.below(2 * shift + 1)) - shift));
+      end
+
+    // two triangles a cell, cell by cell
+    for (int j = 0; j < rows; j++)
+      for (int i = 0; i < columns; i++) begin
+        corner = j * (columns + 1) + i;
+        triangle = new(vertex_x[corner], vertex_y[corner], vertex_x[corner + 1], vertex_y[corner + 1],
+                       vertex_x[corner + columns + 2], vertex_y[corner + columns + 2]);
         triangle.quads(list, 8'h03, rng);
-        triangle = new(left + rect_width, top, left + rect_width, top + rect_height, left, top + rect_height);
+        triangle = new(vertex_x[corner], vertex_y[corner], vertex_x[corner + columns + 2], vertex_y[corner + columns + 2],
+                       vertex_x[corner + columns + 1], vertex_y[corner + columns + 1]);
         triangle.quads(list, 8'h03, rng);
       end
 
