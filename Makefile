@@ -54,6 +54,7 @@ signoff:
 	$(MAKE) hold-buffers || failed="$$failed hold-buffers"
 	$(MAKE) check-chains-fault hold-buffers-fault || failed="$$failed chain-and-count-faults"
 	$(MAKE) check-spares-fault check-revision-fault check-unclocked-fault || failed="$$failed spare-and-revision-faults"
+	$(MAKE) check-eco-parasitics-fault || failed="$$failed eco-parasitics-fault"
 	$(MAKE) spare-power || failed="$$failed spare-power"
 	$(MAKE) clock-report || failed="$$failed clock-report"
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"

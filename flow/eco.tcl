@@ -12,11 +12,11 @@ set_dont_use $dont_use
 file mkdir $report_dir
 
 # parasitics of the routed database
+source [file join [file dirname [info script]] parasitics.tcl]
 extract_parasitics -ext_model_file $rc_rules
-foreach corner {SS FF} {
-  write_spef $flow_dir/4_route_$corner.spef
-  read_spef -corner $corner $flow_dir/4_route_$corner.spef
-}
+write_parasitics $flow_dir/4_route
+read_parasitics $flow_dir/4_route
+set parasitics $flow_dir/4_route
 
 # Both modes hold scan_en and test_mode constant, so the timer checks no slew on their trees,
 # but sign-off does. Counts and design rule repair lift that case analysis for a moment.
@@ -79,12 +79,11 @@ proc reroute_changed {before} {
 
 # parasitics of the database as it stands, for both corners
 proc read_extracted {} {
-  global rc_rules flow_dir
+  global rc_rules flow_dir parasitics
   extract_parasitics -ext_model_file $rc_rules
-  foreach corner {SS FF} {
-    write_spef $flow_dir/4_eco_$corner.spef
-    read_spef -corner $corner $flow_dir/4_eco_$corner.spef
-  }
+  write_parasitics $flow_dir/4_eco
+  read_parasitics $flow_dir/4_eco
+  set parasitics $flow_dir/4_eco
 }
 
 # Up to eco_hand_hold_limit endpoints under their margins get a buffer each by hand, and more
@@ -215,15 +214,12 @@ puts "leakage recovery: [llength $swapped] SLVT cells on LVT, $reverted taken ba
 # In shift mode the APB registers and the layer hold registers are timed as one clock, and
 # detailed routing can take the margin that global routing left those paths. The switch of
 # mode drops the functional constraints, so the functional setup at the endpoints that its
-# buffers may take is read before it.
+# buffers may take is read before it. The last extraction still holds, because the leakage
+# recovery swaps cells of the same footprint and moves no wire.
 set setup_of [functional_setup]
 set_mode shift
 read_sdc $shift_sdc
-if {$changed} {
-  foreach corner {SS FF} { read_spef -corner $corner $flow_dir/4_eco_$corner.spef }
-} else {
-  read_extracted
-}
+read_parasitics $parasitics
 set shift_endpoints [hold_endpoints_under 1]
 puts "shift before: hold [format %.1f [sta::worst_slack -min]] ps, [llength $shift_endpoints] endpoints under the margins"
 if {[llength $shift_endpoints] > 0} {

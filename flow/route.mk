@@ -41,9 +41,21 @@ eco: $(FLOW_OUT)/4_eco.odb
 
 $(STAMPS)/eco.sum: | $(FLOW_OUT)/4_route.odb
 
-$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/hold_repair.tcl tools/tools.mk flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
+$(FLOW_OUT)/4_eco.odb: $(call stamp,eco,$(FLOW_OUT)/4_route.odb flow/eco.tcl flow/parasitics.tcl flow/hold_repair.tcl tools/tools.mk flow/settings.tcl constraints/func.sdc constraints/implementation.mk constraints/shift.sdc)
 	$(call run_stage,flow/eco.tcl,,$(FLOW_OUT)/eco.log)
 	grep -E '^(before|after|nets rerouted|shift|functional|eco_hold|eco_shift_hold|hold (buffers|repair))|Violations left' $(FLOW_OUT)/eco.log
+
+# the ECO stage reads only parasitics that it extracted from the database as it stands
+.PHONY: check-eco-parasitics-fault
+
+check-eco-parasitics-fault: $(FLOW_OUT)/4_route.odb
+	set -u -o pipefail
+	mkdir -p $(FLOW_OUT)/checks/eco_parasitics
+	log=$(FLOW_OUT)/checks/eco_parasitics/fault.log
+	CHECK_DIR=$(abspath $(FLOW_OUT))/checks/eco_parasitics $(PNR) tests/eco/parasitics_fault.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }
+	grep '^parasitics-fault' $$log
+	grep -q '^parasitics-fault: PASS' $$log
+	rm -f $(FLOW_OUT)/checks/eco_parasitics/*.spef
 
 final: $(FLOW_OUT)/5_final.odb
 
