@@ -78,7 +78,7 @@ simulation_lane() {
   step "queue unit bench" make queue-bench
   step "queue unit bench at depths 2 and 3" make queue-bench-small
   step "queue unit bench fails on a broken queue" make queue-bench-fault
-  step "port trace equals release 1.1" make -j 2 port-trace
+  step "port trace equals release 1.1 with busy from acceptance" make -j 2 port-trace
   step "port trace fails on a late full flag and a late flush_done" \
     make -j 2 --output-sync=target port-trace-fault port-trace-flush-fault
   step "every macro clock edge carries an access, and the count fails on one shared gate" \

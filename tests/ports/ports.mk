@@ -4,16 +4,20 @@ PORTS_FILES = $(BENCH_FILES) tests/ports/port_trace.sv
 PORTS_BENCH_FILES = $(filter-out $(BENCH_RTL),$(PORTS_FILES))
 
 # release 1.1, read from git into the build folder
+# Its status_busy rises a cycle after the acceptance or flush start, which the bench now
+# fails, so the reference takes the mend from a patch and the comparison holds every other
+# port to release 1.1.
 PORTS_RELEASE := 5e48217f5ad80f4f3057449fe9dee0945d42dd39
-PORTS_RELEASE_LABEL := release 1.1
+PORTS_RELEASE_PATCH := tests/ports/busy_from_acceptance.patch
+PORTS_RELEASE_LABEL := release 1.1 with busy from acceptance
 PORTS_RELEASE_RTL := $(PORTS_DIR)/rtl_$(PORTS_RELEASE)
 
 .PHONY: port-trace port-trace-fault port-trace-flush-fault
 
 # Every file of rtl/ at the release commit is compiled, in the order of that commit's
 # design.json. The folder is named after the commit, so it is read once and again only
-# when the commit changes.
-$(PORTS_RELEASE_RTL)/files.f:
+# when the commit or the patch changes.
+$(PORTS_RELEASE_RTL)/files.f: $(call stamp,ports_release_patch,$(PORTS_RELEASE_PATCH))
 	@set -u -o pipefail
 	if ! git cat-file -e "$(PORTS_RELEASE)^{commit}" 2>/dev/null; then
 	  echo "port trace: commit $(PORTS_RELEASE) ($(PORTS_RELEASE_LABEL)) is not in this repository"
@@ -35,6 +39,8 @@ $(PORTS_RELEASE_RTL)/files.f:
 	  diff <(echo "$$listed") <(echo "$$extracted")
 	  exit 1
 	fi
+	patch -s -d $(PORTS_RELEASE_RTL) -p1 < $(PORTS_RELEASE_PATCH) \
+	  || { echo "port trace: $(PORTS_RELEASE_PATCH) does not apply to $(PORTS_RELEASE)"; exit 1; }
 	sed 's|^|$(PORTS_RELEASE_RTL)/|' $(PORTS_RELEASE_RTL)/order.txt > $@
 
 # the bench with the trace module as a second top
