@@ -92,3 +92,4 @@ include constraints/implementation.mk
 -include tests/queue/queue.mk
 -include tests/ports/ports.mk
 -include tests/macro_clocks/macro_clocks.mk
+-include tests/workload/workload.mk
