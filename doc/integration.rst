@@ -471,7 +471,9 @@ Resets
 every domain that it resets through a two-flop reset synchronizer. In the
 functional mode the path from each pin to its synchronizers is held to one
 ``clk`` period with no hold check, so the parent may assert and release
-either reset at any time and in any relation to the clocks.
+either reset at any time and in any relation to the clocks, with ``rst_n``
+low for at least two ``clk`` cycles and ``presetn`` for at least three
+``pclk`` cycles.
 
 ======== ===================================== ============================ ======================================
 Pin      Domain                                Synchronizer                 Clock of the synchronizer

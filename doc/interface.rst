@@ -136,9 +136,10 @@ position and the layer:
 
 Within the bank the tile occupies slot ``T[4:0] xor T[9:5]``. The bank and
 slot are not visible at the ports. They matter only for throughput, since
-tiles that meet in one slot drain early. With a pitch of at least the surface
-width in tiles, a tile address of one layer always maps to one bank and one
-slot.
+tiles that meet in one slot drain early. A quad must lie inside each surface
+that it writes (tile_x below pitch[L]), so a tile address of one layer maps
+to one bank and one slot. A quad beyond the pitch aliases a tile of a later
+row, and the order between such writes is free.
 
 Layer surfaces must not overlap in memory. Where they do, the order of the
 overlapping writes is free, so either colour may remain.
@@ -170,10 +171,11 @@ no meaning. A beat with no enabled byte is never sent.
 
 The same tile may be sent more than once, with the same or other enables,
 before a flush: a tile leaves the block as soon as all 16 of its pixels are
-covered, and also when a later tile needs its slot or a flush drains it. The
-beats of one tile need not be adjacent, and beats of different tiles and
-banks interleave in any order. Beats to one address leave in the order in
-which the quads that produced them were accepted.
+covered in the tile store (lines still in a combine row do not count), and
+also when a later tile needs its slot or a flush drains it. The beats of one
+tile need not be adjacent, and beats of different tiles and banks interleave
+in any order. Beats to one address carry each byte in the order of
+acceptance of the quads that covered it.
 
 The memory image that the L2 slice builds by writing each beat's enabled
 bytes is the block's result. After ``flush_done`` every byte of it holds the
@@ -190,16 +192,19 @@ which it is sampled at all after ``rst_n`` (see Resets), if it is high then. ``q
 is low from the second rising edge after that at the latest, and stays low
 until ``flush_done``. The block then writes every quad that it has accepted
 into L2: every combine row is evicted, every tile slot drains, and every
-beat is sent. ``flush_done`` then pulses high for exactly one cycle, at most
-eight cycles after the last beat of the flush was sent, or at most 16 cycles
-after the flush started where there was nothing to send. No beat is sent
+beat is sent. ``flush_done`` then pulses high for exactly one cycle, one to
+eight cycles after the last beat of the flush, or at most 16 cycles after the
+flush started where there was nothing to send. No beat is sent
 between the last beat of the flush and ``flush_done``. Credit starvation
 delays ``flush_done`` for as long as it lasts, with no time-out.
 
 ``flush_req`` must fall before the next flush can start. A flush request
-held high after ``flush_done`` starts nothing. Quads offered during a flush
-wait and are accepted after ``flush_done``. A quad accepted in the same
-cycle as ``flush_done`` or later belongs to the next flush.
+held high after ``flush_done`` starts nothing. A rise of ``flush_req`` during
+a flush is merged into it; if ``flush_req`` is then still high in the cycle
+before ``flush_done``, one more flush starts after it. Quads offered during a
+flush wait; ``quad_ready`` may be high again from the cycle of
+``flush_done`` on. A quad accepted in the same cycle as ``flush_done`` or
+later belongs to the next flush.
 
 ``status_busy`` is high while the block holds any accepted quad, row, slot or
 beat that has not been sent, and during a flush. It is low from the cycle
@@ -230,6 +235,8 @@ Offset              Name      Access Reset       Fields
 =================== ========= ====== =========== =====================================================
 
 L runs from 0 to 7. Bits outside the fields read as zero and ignore writes.
+In STATUS[12:8], the credits held, a credit leaves the count one cycle
+before its beat is sent and returns to it one cycle after ``l2_credit``.
 A write to BASE_LO only loads a hold register of that layer. A write to
 BASE_HI sets base[L] to {written bits [1:0], hold register} in one step, so a
 quad never sees half of a new base. A read of BASE_LO returns the low word of
@@ -241,8 +248,8 @@ constant.
 
 Every write takes effect at once, whatever the block is doing, and never
 waits for idle. Software changes a layer's registers only after
-``flush_done`` with no quad offered since. A quad that is in flight during
-such a write uses either the old or the new value.
+``flush_done``, or after ``rst_n``, with no quad offered since. A quad that
+is in flight during such a write uses either the old or the new value.
 
 An access completes with ``apb_pslverr`` high and has no effect when:
 
@@ -260,12 +267,13 @@ Resets
 ``clk``-side half of the APB crossing. Each is synchronized into its domain by
 two flops, so it acts two to three cycles after it changes at the pin. Both
 resets must be applied at power-up. Afterwards each reset may be applied
-alone, at any time. ``rst_n`` may be low for any number of ``clk`` cycles,
-while ``presetn`` must be low for at least three ``pclk`` cycles, so that the
-``pclk`` half of the APB crossing has been reset before the ``clk`` half
-leaves reset and listens to it.
+alone, at any time. ``rst_n`` must be low for at least two ``clk`` cycles,
+and ``presetn`` for at least three ``pclk`` cycles, so that the ``pclk`` half
+of the APB crossing has been reset before the ``clk`` half leaves reset and
+listens to it.
 
-While ``rst_n`` is low, and for three ``clk`` cycles after it rises:
+From the fourth rising edge of ``clk`` after ``rst_n`` falls until three
+``clk`` cycles after it rises:
 
 - ``quad_ready``, ``l2_valid``, ``flush_done`` and ``status_busy`` are low,
   and ``l2_credit`` and ``flush_req`` are ignored;
@@ -286,7 +294,9 @@ While ``presetn`` is low, and for three ``pclk`` cycles after it rises,
 ``apb_pready`` and ``apb_pslverr`` are low and the APB slave ignores its
 inputs. An access in progress when ``presetn`` falls is abandoned: a write
 in it may or may not take effect. The ``clk`` domain keeps working and keeps
-its registers. The first access after ``presetn`` ends completes normally.
+its registers. An access may start at any ``pclk`` edge after ``presetn``
+rises; one that starts within those three cycles completes normally after
+them.
 
 Test mode
 ---------
@@ -319,7 +329,7 @@ A quad hits a line that is being evicted               The quad starts a new row
 A line evicted into a tile that is draining            The line waits until the drain has read the tile, and starts a new tile
 A line evicted into a slot held by another tile        The other tile is sent first
 Beats of two banks                                     Order free between banks; one beat a cycle at most
-Beats of one address                                   In the order of acceptance of the quads behind them
+Beats of one address                                   Each byte in the order of acceptance of the quads that covered it
 Flush against quads offered                            Offered quads wait until flush_done
 Flush against credit starvation                        The flush waits for credits with no time-out
 APB write against traffic                              Takes effect at once; a quad in flight sees the old or the new value
@@ -338,6 +348,18 @@ Throughput
 The block accepts one quad a cycle with one or two layers, and one quad every
 ceil(k/2) cycles with k layers. The L2 link carries one beat a cycle, which
 is one full quad written into two layers, so the link bounds the sustained
-rate. Over the stereo workload of the testbench (rasterized triangles in tile
-order, credits returned 8 cycles after their beats) the block sustains at
-least 0.9 quads a cycle.
+rate.
+
+The stereo workload of the testbench's run is two eye buffers of 384 x 256
+pixels covered by a mesh of 64-pixel cells whose inner vertices are moved off
+the tile grid by up to 12 pixels, two triangles a cell, each rasterized tile
+by tile with the quads of a tile in Z order, every quad into layers 0 and 1
+and offered every cycle, each credit returned 8 cycles after its beat; the
+figure is the quads accepted over the cycles from the first acceptance to the
+last. The block sustains 0.826 quads a cycle on it, under the 0.9 that the
+requirements ask. A tile that two triangles share waits half covered in its
+slot, and when a later tile needs that slot the line that found it waits at
+the head of its bank's eviction queue until the old tile has drained. The
+crossbar then stalls the quads behind it. The link is not the limit there,
+since it carries 1.03 beats a quad. With the vertices left on the tile grid
+(plusarg ``shift=0``) the figure is 0.933.

@@ -161,8 +161,6 @@ second. Release 1.3's release run gave the figures in brackets.
   1 to 9) on release 1.4's database found no violation, and the ten draws
   cover 291 of the 368 windows; 77 windows have had no DRC
   (`runs/drc_seeds.rst`).
-- A fault that changes only the reset value of the flush request register is
-  masked by the first cycle after reset, and no test can see it.
 - The bench program exits 0 even after BENCH FAIL, so every make target that
   runs it reads the log's last line.
 - The abstract obstructs M1 to M9 over the outline, the hand-off SDC is
