@@ -226,8 +226,8 @@ so no RTL review followed.
    * - E2
      - medium
      - The locked reference model fixes the ID at 0x524F5001 and the bench fails on any other ID read, so the next release's revision and register change would fail the locked bench.
-     - Belongs to release 1.5: the testbench lock is lifted for it with every release 1.4 test kept, and renewed from its testbench after its release. Release 1.4 keeps the ID and the locked bench unchanged.
-     - Not covered in release 1.4; the sign-off lock check and every bench run pass on the unchanged ID
+     - Belongs to the metal-only release that makes that change: the testbench lock is lifted for it with every test kept, and renewed from its testbench after its release. Releases 1.4 and 1.5 keep the ID and the locked bench unchanged.
+     - Not covered in releases 1.4 and 1.5; the sign-off lock check and every bench run pass on the unchanged ID
    * - E3
      - high
      - Synthesis is flat and keeps a kit cell that the RTL places only while the cell is held or no setting rebuilds the RTL's own cells. An unheld revision wrapper can then be folded into the read multiplexer and leave no tie cell to re-code.

@@ -3,38 +3,126 @@ Mangabey-ROP integration
 
 Mangabey-ROP (``mangabey_rop``) is one of the four render-output slices of a
 headset GPU and enters the chip as a hard block in ASAP7. It is one flat level
-of 71,133 placed standard cells, 805 of them spares, and 24 SRAM macros in a
-229.824 x 153.36 um outline. One layout is signed off at two speed grades,
-with ``clk`` at 1.06 GHz (943 ps) or at 1.2 GHz (833 ps), and ``pclk`` runs
-its APB slave at 200 MHz in both. The port behaviour is specified in
+of 69,664 placed standard cells, 805 of them spares, and 24 SRAM macros in a
+229.824 x 153.36 um outline. One layout is sold at two speed grades, with
+``clk`` at 1.06 GHz (943 ps) or at 1.2 GHz (833 ps), and ``pclk`` runs its
+APB slave at 200 MHz in both. The port behaviour is specified in
 Mangabey-ROP interface, and the budgets, floorplan and clocking are derived
 in Mangabey-ROP plan. Neither is repeated here.
 
-Release 1.4 is commit 0b3c57d. Its release run (``make signoff RELEASE=1``
-in a clean clone) built every stage from the approved libraries to GDS with
-the layout closed at 833 ps, and its whole sign-off ran under both grades'
-configurations (run record Release 1.4). The release database equals trial
-B's byte for byte (run record Release 1.4 trials), and the project's make
-rules and the flow's timer were run on a clean rebuild of trial B's flow
-that equals it too. Figures that only the sign-off command gives come from
-the release run's reports. Each table names its source. Tables that still
-name release 1.3 (commit c4dc8f6), release 1.2 (commit f09b79b) or the
-closure run, which is release 1.2's (commit f4c3d1b, whose database release
-1.2's release run rebuilt byte for byte), describe content that the later
-releases did not change.
+Release 1.5 is not signed off. Its whole sign-off at both grades ends
+SIGNOFF OPEN: the stereo workload's throughput (826 quads per 1,000 cycles
+against 900) and, at 1.06 GHz, the power goal of 78.1 mW (80.2 mW) are
+open, and every other check passes (run record Release 1.5). Its figures
+come from the release candidate run (``make signoff`` in a clean clone of
+commit 2b229de, whose RTL, scripts and constraints release 1.5 keeps), which
+built every stage from the approved libraries to GDS with the layout closed
+at 833 ps, and from the project's make rules and the flow's timer on that
+run's database. Each table names its source. Release 1.4 is commit 0b3c57d
+(run record Release 1.4). Tables that still name release 1.3 (commit
+c4dc8f6), release 1.2 (commit f09b79b) or the closure run, which is release
+1.2's (commit f4c3d1b, whose database release 1.2's release run rebuilt
+byte for byte), describe content that the later releases did not change.
 
 Release 1.1 (commit 5e48217) and release 1.0 (commit 3ebbf83) are given
 from their release runs where the notes compare them.
 
 .. figure:: images/layout.png
 
-   Release 1.4's layout, drawn by ``make doc-picture`` from the final
-   database of trial B, which equals the release run's byte for byte. Each
+   Release 1.5's layout, drawn by ``make doc-picture`` from the final
+   database of the release candidate run. Each
    colour is the closed area of one unit's named cells, and the rest of the
    logic is dark grey. The macros are numbered by bank, and the spare
    islands are the yellow boxes, drawn larger than they are. Pins are drawn
    as ticks outside their edge, and the white line runs from the ``clk`` pin
    to the root buffer and along the trunk to the core centre.
+
+Release 1.5
+-----------
+
+Release 1.5 drops into release 1.4's place at both grades. The outline,
+macro positions, M8 and M9 straps, bump map, clock entry, the 645 signal
+pins, the scan ports, the chain count and the chain lengths are those of
+release 1.4, and so are the 45 spare islands and the revision ties (section
+ECO resources). The ID still reads 0x524F5001. Three things changed:
+
+- ``status_busy`` rises in the cycle after a quad is accepted or a flush
+  starts, one cycle earlier than in release 1.4, and falls as before. Every
+  other port behaves cycle for cycle as before: the port trace of the twelve
+  bench runs against release 1.1's RTL, with the same change applied to it,
+  finds no difference.
+- The testbench's stereo workload draws triangles off the tile grid
+  (Mangabey-ROP interface, section Throughput). On it the block sustains
+  826 quads per 1,000 cycles, under the goal of 900, and draws 80.2 mW at
+  1.06 GHz, over the goal of 78.1 mW (run record Stereo workload off the
+  tile grid). Release 1.4's database draws 79.9 mW on the same workload.
+- The ECO stage times shift-mode hold on parasitics that it extracted from
+  the database as it stands.
+
+The RTL change moves synthesis across the block, so the netlist, placement
+and tree differ from release 1.4's.
+
+==================================== ====================== ====================== ======================
+Item                                 Release 1.4            Release 1.5, 1.06 GHz  Release 1.5, 1.2 GHz
+==================================== ====================== ====================== ======================
+Placed cells (no fill or tap)        71,133                 69,664                 69,664
+Spare cells among them               805                    805                    805
+Cell area                            14,544.1 um2           14,446.5 um2           14,446.5 um2
+SLVT share                           2.88%                  2.72%                  2.72%
+Hold buffers                         2,762                  1,386                  1,386
+Scan flops, longest of 32 chains     29,559, 951            29,559, 951            29,559, 951
+Utilization after routing            60.8%                  60.5%                  60.5%
+Power, workload at TT                77.8 / 87.0 mW         80.2 mW                90.7 mW
+Setup slack, func, SS                +101.5 / +40.3 ps      +132.8 ps              +31.3 ps
+Hold slack, func and shift, FF       +10.7 ps               +10.3 ps               +10.3 ps
+``clk`` mean arrival, SS / FF        283.3 / 191.4 ps       299.8 / 201.9 ps       299.8 / 201.9 ps
+``clk`` arrival range, SS, report    229.0 to 305.3 ps      249.5 to 314.9 ps      249.5 to 314.9 ps
+Macros ahead of the mean, SS / FF    39.3 / 23.5 ps         39.9 / 26.9 ps         39.9 / 26.9 ps
+IR drop, VDD and VSS                 1.54/1.59, 1.72/1.78%  1.59/1.63%             1.78/1.84%
+==================================== ====================== ====================== ======================
+
+Release 1.4's column gives its two grades as 1.06 GHz / 1.2 GHz where they
+differ, and its power is that of the earlier, tile-aligned workload.
+Release 1.5's comes from the release candidate run's reports and from
+``make check-cells``, ``make clock-report`` and ``make hold-buffers`` on
+its database. The ``clk`` arrivals are those of the clock report, whose
+range includes the macro clock pins.
+
+================== ========== ======= ======= ======== ======= =======
+Added at           Release    Macro   Scan    Crossing Other   Total
+================== ========== ======= ======= ======== ======= =======
+Placement          1.4        1       1       1        6       9
+Placement          1.5        0       1       0        2       3
+Clock tree         1.4        427     135     2        1,588   2,152
+Clock tree         1.5        70      114     6        1,006   1,196
+Global routing     1.4        21      14      30       533     598
+Global routing     1.5        0       9       115      55      179
+ECO                1.4        0       3       0        0       3
+ECO                1.5        0       7       0        1       8
+Final database     1.4        449     153     33       2,127   2,762
+Final database     1.5        70      131     121      1,064   1,386
+================== ========== ======= ======= ======== ======= =======
+
+The count takes every HB cell and every buffer added after placement that
+feeds only scan, macro or crossing endpoints (``make hold-buffers``). The
+placement rows are placement buffers that hold repair later resized to HB
+cells.
+
+Hold for the parent
+~~~~~~~~~~~~~~~~~~~
+
+Hold at FF is +10.3 ps in both modes at sign-off, against release 1.4's
++10.7 ps and release 1.1's +6.3 ps, to which the parent balanced. A parent
+balanced to release 1.1's views needs no extra hold margin for the block's
+own paths. The mean ``clk`` arrival by the clock report is 299.8 ps at SS
+and 201.9 ps at FF, against release 1.4's 283.3 and 191.4 ps and release
+1.1's 305.9 and 206.0 ps, so the block's registers are clocked 16.5 ps
+later at SS and 10.5 ps later at FF than a parent balanced to release 1.4's
+views assumes (6.1 and 4.1 ps earlier against release 1.1's). Against
+release 1.4's views that overstates the hold of the parent's paths into the
+block by as much at FF and the setup of its paths out of the block by as
+much at SS. The hand-off views give each corner's arrivals, and a parent
+balanced to them again needs no such allowance.
 
 Release 1.4
 -----------
@@ -106,22 +194,6 @@ feeds only scan, macro or crossing endpoints (``make hold-buffers``).
 Release 1.3's placement row is the HB cells that its placement used as port
 and design rule buffers. Release 1.4's is 9 placement buffers that hold
 repair later resized to HB cells.
-
-Hold for the parent
-~~~~~~~~~~~~~~~~~~~
-
-Hold at FF is +10.7 ps in both modes at sign-off, against release 1.3's
-+10.8 ps and release 1.1's +6.3 ps, to which the parent balanced. A parent
-balanced to release 1.1's views needs no extra hold margin for the block's
-own paths. The mean ``clk`` arrival by the clock report is 283.3 ps at SS
-and 191.4 ps at FF, against release 1.3's 298.7 and 201.4 ps and release
-1.1's 305.9 and 206.0 ps, so the block's registers are clocked 15.4 ps
-earlier at SS and 10.0 ps earlier at FF than a parent balanced to release
-1.3's views assumes (22.6 and 14.6 ps against release 1.1's). That
-overstates the setup of the parent's paths into the block by as much at SS
-and the hold of its paths out of the block by as much at FF. The hand-off
-views give each corner's arrivals, and a parent balanced to them again
-needs no such allowance.
 
 Release 1.3
 -----------
@@ -199,14 +271,14 @@ Outline and layers
 ================================ ============================================ =============================================
 Item                             Value                                        Source
 ================================ ============================================ =============================================
-Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, trial B
-Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of trial B
+Die                              229.824 x 153.36 um (35,246 um2)             ``build/flow/5_final.def``, release 1.5
+Core                             x 1.08 to 228.744 um, y 0.81 to 152.55 um    floorplan log of release 1.5
 Rows                             562 rows of 4,216 sites (0.054 x 0.27 um)    ``flow/settings.tcl``
-Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, trial B
+Macros                           16 fakeram7_128x64 and 8 fakeram_32x46,      ``build/flow/5_final.def``, release 1.5
                                  three per bank at the north and south edges
-Standard cells                   71,133, of which 2.88% SLVT and 805 spares   ``make check-cells``, release database
-Tap and end cells                4,804                                        ``make check-cells``, release database
-Utilization after routing        60.8%                                        sign-off report, release 1.4
+Standard cells                   69,664, of which 2.72% SLVT and 805 spares   ``make check-cells``, release 1.5
+Tap and end cells                4,804                                        ``make check-cells``, release 1.5
+Utilization after routing        60.5%                                        sign-off report, release 1.5
 ================================ ============================================ =============================================
 
 Signals and the clock use M1 to M7. M8 and M9 carry only the supply grid,
@@ -362,18 +434,18 @@ may drop no more than what the table leaves. At 1.2 GHz the block is held to
 release 1.0's drop (2.67% on VDD, 1.99% on VSS), so that the parent keeps at
 least the share that release 1.0 left it, 0.33% on VDD and 1.01% on VSS.
 ``make ir-share`` checks each rail of the 1.2 GHz report against those bounds,
-and it passed in release 1.4's release run (pass VDD: 1.7203 % (at most 2.67) pass VSS: 1.7777 % (at most 1.99)).
+and it passed in release 1.5's release candidate run (pass VDD: 1.7843 % (at most 2.67) pass VSS: 1.8401 % (at most 1.99)).
 
 ======== ===== ================= ======================= ========================================
 Grade    Rail  Drop in the block Left for the parent     Source
 ======== ===== ================= ======================= ========================================
-1.06 GHz VDD   1.54% (10.8 mV)   1.46% (10.2 mV)         1.06 GHz sign-off report, release 1.4
-1.06 GHz VSS   1.59% (11.1 mV)   1.41% (9.9 mV)          1.06 GHz sign-off report, release 1.4
-1.2 GHz  VDD   1.72% (12.0 mV)   1.28% (9.0 mV)          1.2 GHz sign-off report, release 1.4
-1.2 GHz  VSS   1.78% (12.4 mV)   1.22% (8.6 mV)          1.2 GHz sign-off report, release 1.4
+1.06 GHz VDD   1.59% (11.1 mV)   1.41% (9.9 mV)          1.06 GHz sign-off report, release 1.5
+1.06 GHz VSS   1.63% (11.4 mV)   1.37% (9.6 mV)          1.06 GHz sign-off report, release 1.5
+1.2 GHz  VDD   1.78% (12.5 mV)   1.22% (8.5 mV)          1.2 GHz sign-off report, release 1.5
+1.2 GHz  VSS   1.84% (12.9 mV)   1.16% (8.1 mV)          1.2 GHz sign-off report, release 1.5
 ======== ===== ================= ======================= ========================================
 
-At 1.2 GHz the parent keeps 0.95% more than release 1.0's share on VDD and 0.21% more on VSS. The worst point of VDD is the tag macro of bank 6 in the
+At 1.2 GHz the parent keeps 0.89% more than release 1.0's share on VDD and 0.15% more on VSS. The worst point of VDD is the tag macro of bank 6 in the
 south row and that of VSS the tag macro of bank 3 in the north row, at both
 grades. Every figure rests on the estimated bump map and moves with the
 package's own.
@@ -381,13 +453,15 @@ package's own.
 ================================== ========== ========== ==================================================
 Power, stereo workload at TT       1.06 GHz   1.2 GHz    Source
 ================================== ========== ========== ==================================================
-Block                              77.8 mW    87.0 mW    sign-off reports of release 1.4
-SRAM macros                        58.9 mW    65.9 mW    as above
-Logic                              18.8 mW    21.1 mW    the two rows above
+Block                              80.2 mW    90.7 mW    sign-off reports of release 1.5
+SRAM macros                        60.6 mW    68.4 mW    as above
+Logic                              19.6 mW    22.3 mW    the two rows above
 Spare cells' leakage               0.0002 mW  0.0002 mW  ``make spare-power``
 ================================== ========== ========== ==================================================
 
-Each grade runs the same workload with ``clk`` at its own period. The macro
+Each grade runs the same workload with ``clk`` at its own period. The
+1.06 GHz figure is over the goal of 78.1 mW, which was set on the earlier,
+tile-aligned workload (run record Stereo workload off the tile grid). The macro
 power is what their Liberty views and the limits state, so it is an
 estimate. The 1.2 GHz limits scale the macros' power with the clock rate, to
 1.36 mW for a fakeram7_128x64 and 0.91 mW for a fakeram_32x46, against 1.2
@@ -402,8 +476,8 @@ and M7 with double width and spacing runs from that buffer to a second one of
 the same size at the core centre. A balanced tree with one level of clock
 gate per register hangs below it, and the 24 macro clock pins are on the
 register tree. ``pclk`` enters on the north edge above the front end and
-passes 11 delay buffers at the pin, which bring its registers to within
-the 20 ps window of the mean ``clk`` arrival at SS (9.1 ps before it by the
+passes 12 delay buffers at the pin, which bring its registers to within
+the 20 ps window of the mean ``clk`` arrival at SS (6.0 ps before it by the
 clock report), because shift mode times the APB crossing as one domain.
 
 ===== ================= ===================== ===================== ===================== =====================
@@ -430,26 +504,26 @@ with its own figures.
 Corner Clock Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Port registers from
                                                                the mean (ps)
 ====== ===== ======= ========= ========== ========= ========== ===================
-SS     clk   29,496  229.0     283.3      305.3     76.3       10.2
-SS     pclk  87      273.4     274.2      275.0     1.6        0.8
-TT     clk   29,496  181.4     222.7      240.4     59.0       7.4
-TT     pclk  87      198.8     199.7      200.5     1.6        0.9
-FF     clk   29,496  156.6     191.4      209.1     52.5       7.6
-FF     pclk  87      155.6     156.5      157.2     1.7        1.0
+SS     clk   29,496  249.5     299.8      314.9     65.4       9.9
+SS     pclk  87      293.1     293.8      294.6     1.5        0.8
+TT     clk   29,496  196.0     235.5      248.0     52.0       8.9
+TT     pclk  87      213.2     213.8      214.6     1.4        0.7
+FF     clk   29,496  167.9     201.9      213.3     45.5       9.3
+FF     pclk  87      166.7     167.4      168.1     1.4        0.7
 ====== ===== ======= ========= ========== ========= ========== ===================
 
-The insertion delays are those of ``make clock-report`` on the release
+The insertion delays are those of ``make clock-report`` on release 1.5's
 database, from the clock pin to the clock pins of the registers and
 macros, with each corner's SPEF. They do not depend on the grade. They carry
 the late derate of 1.05 from ``constraints/func.sdc``. The 24 macro clock
-pins lead the register mean by design, by 39.3 ps at SS, 28.8 ps at TT and
-23.5 ps at FF (244.1, 193.9 and 167.9 ps on average), and they set the
+pins lead the register mean by design, by 39.9 ps at SS, 31.3 ps at TT and
+26.9 ps at FF (259.9, 204.3 and 175.0 ps on average), and they set the
 minimum of each ``clk`` row, so the skew column includes that lead. Release
 1.2's report at TT without the derate lines gave 212.0, 219.3 and 233.6 ps
 for ``clk``; it was not run again. The mean is the figure to balance against
-at the spine, since the port budgets count from it. Release 1.4's 1.06 GHz
-sign-off report gives 263.1 ps of mean ``clk`` arrival at SS, 35.9 ps of
-skew, and port registers at most 17.2 ps from the mean in the worst mode.
+at the spine, since the port budgets count from it. Release 1.5's 1.06 GHz
+sign-off report gives 280.4 ps of mean ``clk`` arrival at SS, 24.9 ps of
+skew, and port registers at most 14.6 ps from the mean in the worst mode.
 
 In functional mode ``pclk`` runs at 200 MHz and is asynchronous to ``clk``
 (Mangabey-ROP interface, section Ports). In shift mode both clocks come from
@@ -460,8 +534,8 @@ edge. Hold in shift mode closed with these margins.
 ========================== ====== ========== ==============================================
 Shift mode                 Corner Hold (ps)  Source
 ========================== ====== ========== ==============================================
-Sign-off, both grades      FF     +10.7      as in the table under Release 1.4
-Flow's timer               FF     +11.6      ``make handoff-check``, release database
+Sign-off, both grades      FF     +10.3      as in the table under Release 1.5
+Flow's timer               FF     +11.5      ``make handoff-check``, release 1.5
 ========================== ====== ========== ==============================================
 
 Resets
@@ -501,7 +575,7 @@ are stitched again in the order of a walk down the tree, the flops under one
 parent buffer of the tree together, so that consecutive flops share a leaf
 driver or at least a parent buffer. Only the SI pins and the scan_out gates' data inputs are rewired.
 The chain lengths are those of release 1.1, and the order follows release
-1.4's tree. The 90 spare flops are on no chain.
+1.5's tree. The 90 spare flops are on no chain.
 
 ====== ===== ================ ==============================================
 Flops  Clock Data at scan_out Chains
@@ -512,47 +586,47 @@ Flops  Clock Data at scan_out Chains
 87     pclk  inverted         31
 ====== ===== ================ ==============================================
 
-Release 1.4's chains, printed by ``scripts/chain_table.py`` from the clock
+Release 1.5's chains, printed by ``scripts/chain_table.py`` from the clock
 tree stage's listing (``build/flow/reports/scan_chains.txt``), which
 ``make check-chains`` traces from the ``scan_out`` ports on the release
 netlist and finds equal:
 
-===== ===== ===== ==================================================================== =====================================================================
-Chain Clock Flops First flop (from scan_in)                                            Last flop (to scan_out)
-===== ===== ===== ==================================================================== =====================================================================
-0     clk   950   ``g_bank[4].u_bank.u_tile_store.p4_tag[3]$_DFF_P_``                  ``g_bank[4].u_bank.u_combine.g_row[0].g_pixel[0].color[0]$_DFF_P_``
-1     clk   951   ``g_bank[4].u_bank.u_tile_store.p4_tag[11]$_DFF_P_``                 ``u_xbar.g_bank[4].line[11]$_DFF_P_``
-2     clk   951   ``u_xbar.g_bank[4].line[3]$_DFF_P_``                                 ``u_xbar.lane_target[84]$_DFF_P_``
-3     clk   950   ``u_link.g_group[1].u_node.g_entry[1].data[144]$_DFF_P_``            ``u_xbar.lane_target[85]$_DFF_P_``
-4     clk   951   ``g_bank[6].u_bank.u_tile_store.p3_color[38]$_DFF_P_``               ``u_link.g_group[1].u_node.g_entry[1].data[149]$_DFF_P_``
-5     clk   951   ``g_bank[6].u_bank.u_tile_store.p3_color[32]$_DFF_P_``               ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[150]$_DFF_P_``
-6     clk   950   ``g_bank[5].u_bank.u_evict_queue.g_slot[4].stored_data[54]$_DFF_P_`` ``g_bank[5].u_bank.u_evict_queue.g_slot[0].stored_data[154]$_DFF_P_``
-7     clk   951   ``g_bank[5].u_bank.u_tile_store.p4_line[18]$_DFF_P_``                ``g_bank[5].u_bank.u_evict_queue.g_slot[0].stored_data[158]$_DFF_P_``
-8     clk   951   ``g_bank[6].u_bank.u_tile_store.p4_line[9]$_DFF_P_``                 ``g_bank[5].u_bank.u_tile_store.p4_line[13]$_DFF_P_``
-9     clk   951   ``g_bank[6].u_bank.u_tile_store.p4_line[24]$_DFF_P_``                ``g_bank[2].u_bank.u_fifo.g_slot[3].stored_data[123]$_DFF_P_``
-10    clk   950   ``g_bank[2].u_bank.u_evict_queue.g_slot[2].stored_data[7]$_DFF_P_``  ``g_bank[2].u_bank.u_fifo.g_slot[3].stored_data[111]$_DFF_P_``
-11    clk   951   ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[64]$_DFF_P_`` ``g_bank[2].u_bank.u_evict_queue.g_slot[2].stored_data[11]$_DFF_P_``
-12    clk   951   ``g_bank[7].u_bank.u_evict_queue.g_slot[1].stored_data[43]$_DFF_P_`` ``g_bank[6].u_bank.u_tile_store.beat_line1[17]$_DFF_P_``
-13    clk   950   ``g_bank[6].u_bank.u_tile_store.beat_line1[5]$_DFF_P_``              ``u_xbar.g_bank[7].line[32]$_DFF_P_``
-14    clk   951   ``g_bank[6].u_bank.u_fifo.g_slot[3].stored_data[78]$_DFF_P_``        ``u_xbar.g_bank[2].color[2]$_DFF_P_``
-15    clk   951   ``u_xbar.g_bank[2].color[24]$_DFF_P_``                               ``g_bank[0].u_bank.u_tile_store.beat_line0[33]$_DFF_P_``
-16    clk   951   ``g_bank[2].u_bank.u_tile_store.p4_line[55]$_DFF_P_``                ``g_bank[0].u_bank.u_tile_store.beat_line0[48]$_DFF_P_``
-17    clk   950   ``g_bank[3].u_bank.u_combine.g_row[1].g_pixel[3].color[21]$_DFF_P_`` ``g_bank[2].u_bank.u_tile_store.p4_line[47]$_DFF_P_``
-18    clk   951   ``g_bank[3].u_bank.u_combine.g_row[0].g_pixel[2].color[25]$_DFF_P_`` ``g_bank[3].u_bank.u_combine.g_row[1].g_pixel[3].color[6]$_DFF_P_``
-19    clk   951   ``g_bank[3].u_bank.u_combine.g_row[0].g_pixel[2].color[16]$_DFF_P_`` ``g_bank[3].u_bank.u_evict_queue.head_data[8]$_DFF_P_``
-20    clk   950   ``g_bank[7].u_bank.u_tile_store.beat_line0[24]$_DFF_P_``             ``g_bank[3].u_bank.u_evict_queue.head_data[23]$_DFF_P_``
-21    clk   951   ``g_bank[7].u_bank.u_tile_store.beat_line0[19]$_DFF_P_``             ``g_bank[3].u_bank.u_tile_store.p3_color[47]$_DFF_P_``
-22    clk   951   ``g_bank[3].u_bank.u_tile_store.p3_color[54]$_DFF_P_``               ``g_bank[4].u_bank.u_fifo.g_slot[3].stored_data[165]$_DFF_P_``
-23    clk   951   ``g_bank[5].u_bank.u_combine.g_row[1].line[15]$_DFF_P_``             ``g_bank[4].u_bank.u_fifo.g_slot[3].stored_data[168]$_DFF_P_``
-24    clk   950   ``g_bank[1].u_bank.u_fifo.g_slot[3].stored_data[128]$_DFF_P_``       ``g_bank[5].u_bank.u_combine.g_row[1].line[12]$_DFF_P_``
-25    clk   951   ``g_bank[1].u_bank.u_fifo.g_slot[3].stored_data[131]$_DFF_P_``       ``g_bank[1].u_bank.u_evict_queue.g_slot[4].stored_data[128]$_DFF_P_``
-26    clk   951   ``g_bank[1].u_bank.u_combine.g_row[1].g_pixel[1].color[15]$_DFF_P_`` ``g_bank[0].u_bank.u_tile_store.p4_tag[24]$_DFF_P_``
-27    clk   950   ``g_bank[1].u_bank.u_tile_store.p3_stored[91]$_DFF_P_``              ``g_bank[0].u_bank.u_tile_store.p4_tag[25]$_DFF_P_``
-28    clk   951   ``g_bank[1].u_bank.u_tile_store.p3_stored[77]$_DFF_P_``              ``g_lane[0].u_addr_unit.out_line[7]$_DFF_P_``
-29    clk   951   ``g_lane[0].u_addr_unit.out_line[2]$_DFF_P_``                        ``g_bank[0].u_bank.u_evict_queue.g_slot[0].stored_data[143]$_DFF_P_``
-30    clk   951   ``g_bank[0].u_bank.u_tile_store.tile_address[15]$_DFF_P_``           ``g_bank[0].u_bank.u_evict_queue.g_slot[0].stored_data[146]$_DFF_P_``
-31    pclk  87    ``u_apb.addr[2]$_DFFE_PP_``                                          ``u_apb.apb_prdata[6]$_SDFF_PP0_``
-===== ===== ===== ==================================================================== =====================================================================
+===== ===== ===== ===================================================================== =====================================================================
+Chain Clock Flops First flop (from scan_in)                                             Last flop (to scan_out)
+===== ===== ===== ===================================================================== =====================================================================
+0     clk   950   ``u_link.g_group[1].u_node.g_entry[1].data[32]$_DFF_P_``              ``g_bank[7].u_bank.u_tile_store.tile_address[0]$_DFF_P_``
+1     clk   951   ``u_link.g_group[1].u_node.g_entry[1].data[18]$_DFF_P_``              ``u_link.g_group[0].u_node.g_entry[1].data[106]$_DFF_P_``
+2     clk   951   ``u_link.g_group[0].u_node.g_entry[1].data[234]$_DFF_P_``             ``g_bank[5].u_bank.u_evict_queue.g_slot[1].stored_data[89]$_DFF_P_``
+3     clk   950   ``g_bank[5].u_bank.u_evict_queue.g_slot[1].stored_data[78]$_DFF_P_``  ``g_bank[5].u_bank.u_fifo.g_slot[1].stored_data[158]$_DFF_P_``
+4     clk   951   ``g_bank[5].u_bank.u_fifo.g_slot[1].stored_data[161]$_DFF_P_``        ``g_bank[1].u_bank.u_fifo.g_slot[3].stored_data[24]$_DFF_P_``
+5     clk   951   ``g_bank[1].u_bank.u_fifo.g_slot[3].stored_data[23]$_DFF_P_``         ``g_bank[0].u_bank.u_evict_queue.head_data[114]$_DFF_P_``
+6     clk   950   ``g_bank[4].u_bank.u_tile_store.tile_address[10]$_DFF_P_``            ``g_bank[0].u_bank.u_evict_queue.head_data[122]$_DFF_P_``
+7     clk   951   ``g_bank[4].u_bank.u_tile_store.tile_address[30]$_DFF_P_``            ``g_bank[5].u_bank.u_fifo.write_slot[0]$_SDFFE_PP1P_``
+8     clk   951   ``g_bank[5].u_bank.u_fifo.write_slot[3]$_SDFFE_PP0P_``                ``u_xbar.g_entry[4].target[30]$_DFF_P_``
+9     clk   951   ``g_bank[4].u_bank.u_evict_queue.g_slot[0].stored_data[57]$_DFF_P_``  ``u_xbar.g_entry[4].target[74]$_DFF_P_``
+10    clk   950   ``g_bank[4].u_bank.u_evict_queue.g_slot[4].stored_data[37]$_DFF_P_``  ``u_quad_in.u_skid.g_entry[1].data[42]$_DFF_P_``
+11    clk   951   ``u_quad_in.u_skid.g_entry[1].data[90]$_DFF_P_``                      ``u_xbar.lane_target[46]$_DFF_P_``
+12    clk   951   ``u_xbar.lane_target[2]$_DFF_P_``                                     ``g_bank[0].u_bank.u_fifo.g_slot[0].stored_data[5]$_DFF_P_``
+13    clk   950   ``g_bank[0].u_bank.u_tile_store.p4_line[99]$_DFF_P_``                 ``g_bank[0].u_bank.u_fifo.g_slot[0].stored_data[8]$_DFF_P_``
+14    clk   951   ``g_bank[0].u_bank.u_tile_store.p4_line[120]$_DFF_P_``                ``u_regs.g_layer[5].layer_base_q[1]$_SDFFE_PP0P_``
+15    clk   951   ``g_bank[2].u_bank.u_fifo.g_slot[1].stored_data[122]$_DFF_P_``        ``u_regs.g_layer[5].layer_base_q[33]$_SDFFE_PP0P_``
+16    clk   951   ``g_bank[2].u_bank.u_fifo.g_slot[1].stored_data[131]$_DFF_P_``        ``g_bank[3].u_bank.u_tile_store.beat_line1[95]$_DFF_P_``
+17    clk   950   ``g_bank[3].u_bank.u_tile_store.beat_line1[64]$_DFF_P_``              ``g_bank[1].u_bank.u_evict_queue.g_slot[1].stored_data[100]$_DFF_P_``
+18    clk   951   ``g_bank[1].u_bank.u_evict_queue.g_slot[1].stored_data[130]$_DFF_P_`` ``g_bank[1].u_bank.u_tile_store.p4_line[40]$_DFF_P_``
+19    clk   951   ``g_bank[7].u_bank.u_tile_store.beat_line0[34]$_DFF_P_``              ``g_bank[1].u_bank.u_tile_store.p4_line[39]$_DFF_P_``
+20    clk   950   ``g_bank[6].u_bank.u_tile_store.p3_stored[16]$_DFF_P_``               ``g_bank[7].u_bank.u_tile_store.beat_line0[42]$_DFF_P_``
+21    clk   951   ``g_bank[7].u_bank.u_combine.g_row[0].g_pixel[1].color[24]$_DFF_P_``  ``g_bank[6].u_bank.u_tile_store.p3_stored[26]$_DFF_P_``
+22    clk   951   ``g_bank[7].u_bank.u_combine.g_row[0].g_pixel[1].color[28]$_DFF_P_``  ``g_bank[6].u_bank.u_evict_queue.g_slot[3].stored_data[43]$_DFF_P_``
+23    clk   951   ``g_bank[6].u_bank.u_tile_store.p4_line[53]$_DFF_P_``                 ``g_bank[6].u_bank.u_evict_queue.g_slot[3].stored_data[51]$_DFF_P_``
+24    clk   950   ``g_bank[7].u_bank.u_fifo.g_slot[3].stored_data[41]$_DFF_P_``         ``g_bank[6].u_bank.u_tile_store.p4_line[40]$_DFF_P_``
+25    clk   951   ``g_bank[7].u_bank.u_fifo.g_slot[3].stored_data[61]$_DFF_P_``         ``g_bank[3].u_bank.u_combine.g_row[1].g_pixel[1].color[23]$_DFF_P_``
+26    clk   951   ``g_bank[3].u_bank.u_combine.g_row[1].g_pixel[1].color[3]$_DFF_P_``   ``u_xbar.g_bank[6].line[9]$_DFF_P_``
+27    clk   950   ``u_xbar.g_bank[6].slot[0]$_DFF_P_``                                  ``u_xbar.g_bank[3].line[24]$_DFF_P_``
+28    clk   951   ``g_bank[2].u_bank.u_tile_store.p3_stored[65]$_DFF_P_``               ``u_xbar.g_bank[3].line[25]$_DFF_P_``
+29    clk   951   ``g_bank[3].u_bank.u_evict_queue.g_slot[0].stored_data[0]$_DFF_P_``   ``g_bank[2].u_bank.u_tile_store.p3_color[62]$_DFF_P_``
+30    clk   951   ``g_bank[3].u_bank.u_evict_queue.g_slot[0].stored_data[159]$_DFF_P_`` ``g_bank[3].u_bank.u_tile_store.slot_valid[31]$_SDFF_PP0_``
+31    pclk  87    ``u_apb.addr[2]$_DFFE_PP_``                                           ``u_apb.wdata[23]$_DFFE_PP_``
+===== ===== ===== ===================================================================== =====================================================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every SDFH stage shifts
 through its inverting output QN, so a chain with an odd number of flops
@@ -563,7 +637,7 @@ last flop ANDed with ``scan_en`` and buffered at the pin, so it is low while
 
 ``scan_en`` drives the SE pin of every flop and of every clock gate through a
 buffer tree of 1,024, 64, 4 and 1 buffers from the leaves (29,918 loads, by
-the release database's placement log), so every gate is open while ``scan_en`` is
+release 1.5's placement log), so every gate is open while ``scan_en`` is
 high. ``test_mode`` reaches only the bypasses of the three reset
 synchronizers. Only the shift mode is constrained for test. Capture, with
 ``test_mode`` high and ``scan_en`` low, has no SDC of its own and has not been
@@ -579,7 +653,7 @@ Chains of the clock tree stage               29,559 of 29,559 flops, PASS       
 Shift simulation of the routed netlist       32 of 32 chains flush in 1,079 shifts, PASS   ``make check-scan-shift``
 ============================================ ============================================= ====================================
 
-All four checks ran in release 1.4's release run.
+All four checks ran in release 1.5's release candidate run.
 
 ECO resources
 -------------
@@ -606,8 +680,8 @@ and a spare gate's CLK, ENA and SE are tied low, so neither is on the clock
 tree or a scan chain.
 
 Every design cell lies within 30 um (Manhattan, cell centre to island box)
-of an island. The largest distance is 25.9 um and 99% of the cells lie
-within 23.3 um (``make check-spares``, which also requires every spare
+of an island. The largest distance is 26.0 um and 99% of the cells lie
+within 23.2 um (``make check-spares``, which also requires every spare
 unchanged from the floorplan). The last column counts the design cells
 for which the island is the nearest. The boxes are those of the islands'
 cells.
@@ -615,51 +689,51 @@ cells.
 ====== ========= ================================ ===== ====================
 Island Region    Box (um)                         Cells Nearest design cells
 ====== ========= ================================ ===== ====================
-regs1  register  (9.7, 139.1) to (12.5, 139.9)    18    1,768
-fe1    front end (9.8, 13.5) to (12.3, 14.3)      17    508
-fe2    front end (9.8, 46.7) to (12.3, 47.5)      17    1,070
-fe3    front end (9.8, 76.1) to (12.3, 77.0)      17    1,998
-fe4    front end (9.8, 105.8) to (12.3, 106.7)    17    2,917
-xbar1  crossbar  (32.8, 76.1) to (35.3, 77.0)     17    1,770
-xbar2  crossbar  (58.9, 76.1) to (61.3, 77.0)     17    2,084
-xbar3  crossbar  (84.8, 76.1) to (87.3, 77.0)     17    2,197
-xbar4  crossbar  (110.8, 76.1) to (113.2, 77.0)   17    1,938
-xbar5  crossbar  (136.7, 76.1) to (139.2, 77.0)   17    1,400
-xbar6  crossbar  (162.6, 76.1) to (165.1, 77.0)   17    2,066
-xbar7  crossbar  (188.6, 76.1) to (191.1, 77.0)   17    2,185
-xbar8  crossbar  (214.6, 76.1) to (217.1, 77.0)   17    1,259
-link1  link      (136.7, 13.5) to (139.2, 14.3)   17    1,896
-b0a    bank 0    (32.7, 105.8) to (35.5, 106.7)   18    1,906
-b0b    bank 0    (32.7, 139.1) to (35.5, 139.9)   18    1,795
-b0c    bank 0    (46.9, 123.7) to (49.7, 124.5)   18    929
-b0d    bank 0    (58.7, 105.8) to (61.5, 106.7)   18    1,027
-b1a    bank 1    (84.6, 105.8) to (87.4, 106.7)   18    1,936
-b1b    bank 1    (84.6, 139.1) to (87.4, 139.9)   18    1,688
-b1c    bank 1    (96.3, 123.7) to (101.7, 124.5)  18    1,074
-b1d    bank 1    (110.6, 105.8) to (113.4, 106.7) 18    1,329
-b2a    bank 2    (136.5, 105.8) to (139.3, 106.7) 18    1,902
-b2b    bank 2    (136.5, 139.1) to (139.3, 139.9) 18    1,663
-b2c    bank 2    (148.2, 123.7) to (153.6, 124.5) 18    1,086
-b2d    bank 2    (162.5, 105.8) to (165.3, 106.7) 18    1,371
-b3a    bank 3    (188.4, 105.8) to (191.2, 106.7) 18    1,840
-b3b    bank 3    (188.4, 139.1) to (191.2, 139.9) 18    1,729
-b3c    bank 3    (200.1, 123.7) to (205.5, 124.5) 18    1,134
-b3d    bank 3    (214.4, 105.8) to (217.2, 106.7) 18    818
-b4a    bank 4    (32.7, 13.5) to (35.5, 14.3)     18    1,805
-b4b    bank 4    (32.7, 46.7) to (35.5, 47.5)     18    1,910
-b4c    bank 4    (46.9, 28.9) to (49.7, 29.7)     18    845
-b4d    bank 4    (58.7, 46.7) to (61.5, 47.5)     18    1,260
-b5a    bank 5    (84.6, 13.5) to (87.4, 14.3)     18    1,871
-b5b    bank 5    (84.6, 46.7) to (87.4, 47.5)     18    1,722
-b5c    bank 5    (96.2, 28.9) to (101.7, 29.7)    18    1,527
-b5d    bank 5    (110.6, 46.7) to (113.4, 47.5)   18    1,468
-b6a    bank 6    (136.5, 46.7) to (139.3, 47.5)   18    1,936
-b6b    bank 6    (148.2, 28.9) to (153.6, 29.7)   18    1,187
-b6c    bank 6    (162.5, 46.7) to (165.3, 47.5)   18    1,091
-b7a    bank 7    (188.4, 13.5) to (191.2, 14.3)   18    1,664
-b7b    bank 7    (188.4, 46.7) to (191.2, 47.5)   18    1,701
-b7c    bank 7    (200.1, 28.9) to (205.5, 29.7)   18    1,134
-b7d    bank 7    (214.4, 46.7) to (217.2, 47.5)   18    924
+regs1  register  (9.7, 139.1) to (12.5, 139.9)    18    1,901
+fe1    front end (9.8, 13.5) to (12.3, 14.3)      17    464
+fe2    front end (9.8, 46.7) to (12.3, 47.5)      17    1,002
+fe3    front end (9.8, 76.1) to (12.3, 77.0)      17    1,968
+fe4    front end (9.8, 105.8) to (12.3, 106.7)    17    2,865
+xbar1  crossbar  (32.8, 76.1) to (35.3, 77.0)     17    1,749
+xbar2  crossbar  (58.9, 76.1) to (61.3, 77.0)     17    1,899
+xbar3  crossbar  (84.8, 76.1) to (87.3, 77.0)     17    1,926
+xbar4  crossbar  (110.8, 76.1) to (113.2, 77.0)   17    1,680
+xbar5  crossbar  (136.7, 76.1) to (139.2, 77.0)   17    2,198
+xbar6  crossbar  (162.6, 76.1) to (165.1, 77.0)   17    2,174
+xbar7  crossbar  (188.6, 76.1) to (191.1, 77.0)   17    1,898
+xbar8  crossbar  (214.6, 76.1) to (217.1, 77.0)   17    1,293
+link1  link      (136.7, 13.5) to (139.2, 14.3)   17    1,926
+b0a    bank 0    (32.7, 105.8) to (35.5, 106.7)   18    1,876
+b0b    bank 0    (32.7, 139.1) to (35.5, 139.9)   18    1,765
+b0c    bank 0    (46.9, 123.7) to (49.7, 124.5)   18    960
+b0d    bank 0    (58.7, 105.8) to (61.5, 106.7)   18    1,115
+b1a    bank 1    (84.6, 105.8) to (87.4, 106.7)   18    1,975
+b1b    bank 1    (84.6, 139.1) to (87.4, 139.9)   18    1,581
+b1c    bank 1    (96.3, 123.7) to (101.7, 124.5)  18    1,005
+b1d    bank 1    (110.6, 105.8) to (113.4, 106.7) 18    1,160
+b2a    bank 2    (136.5, 105.8) to (139.3, 106.7) 18    1,949
+b2b    bank 2    (136.5, 139.1) to (139.3, 139.9) 18    1,725
+b2c    bank 2    (148.2, 123.7) to (153.6, 124.5) 18    1,076
+b2d    bank 2    (162.5, 105.8) to (165.3, 106.7) 18    1,176
+b3a    bank 3    (188.4, 105.8) to (191.2, 106.7) 18    1,905
+b3b    bank 3    (188.4, 139.1) to (191.2, 139.9) 18    1,583
+b3c    bank 3    (200.1, 123.7) to (205.5, 124.5) 18    1,022
+b3d    bank 3    (214.4, 105.8) to (217.2, 106.7) 18    855
+b4a    bank 4    (32.7, 13.5) to (35.5, 14.3)     18    1,749
+b4b    bank 4    (32.7, 46.7) to (35.5, 47.5)     18    1,894
+b4c    bank 4    (46.9, 28.9) to (49.7, 29.7)     18    855
+b4d    bank 4    (58.7, 46.7) to (61.5, 47.5)     18    1,298
+b5a    bank 5    (84.6, 13.5) to (87.4, 14.3)     18    1,863
+b5b    bank 5    (84.6, 46.7) to (87.4, 47.5)     18    1,613
+b5c    bank 5    (96.2, 28.9) to (101.7, 29.7)    18    1,112
+b5d    bank 5    (110.6, 46.7) to (113.4, 47.5)   18    1,222
+b6a    bank 6    (136.5, 46.7) to (139.3, 47.5)   18    2,161
+b6b    bank 6    (148.2, 28.9) to (153.6, 29.7)   18    1,122
+b6c    bank 6    (162.5, 46.7) to (165.3, 47.5)   18    1,501
+b7a    bank 7    (188.4, 13.5) to (191.2, 14.3)   18    1,293
+b7b    bank 7    (188.4, 46.7) to (191.2, 47.5)   18    1,728
+b7c    bank 7    (200.1, 28.9) to (205.5, 29.7)   18    1,050
+b7d    bank 7    (214.4, 46.7) to (217.2, 47.5)   18    727
 ====== ========= ================================ ===== ====================
 
 Revision
@@ -698,8 +772,8 @@ A metal-only change keeps every cell, fill, tap and decap, the pins and
 the outline, and changes wires and vias of the signal layers (V1 to V6 and
 M2 to M7) alone. M1 belongs to the cells and the rails, and the M5 to M9
 supply straps and their vias stay as they are. It is made by a scripted ECO
-on release 1.4's routed database, and sign-off compares the changed layout
-with release 1.4's final database in its frozen check, with
+on release 1.5's routed database, and sign-off compares the changed layout
+with release 1.5's final database in its frozen check, with
 ``keep = ["base_layers", "pins", "outline"]``.
 
 A spare gate is taken off its island's low tie net and joined to the nets
@@ -707,10 +781,11 @@ of the change. A used spare flop has its clock pin tied to the nearest leaf
 net of the clock tree that clocks the registers it serves, its SE pin to
 the nearest leaf of the ``scan_en`` buffer tree, and it joins a chain of
 950 flops beside that logic, so that the chains stay balanced within one
-flop. In release 1.4's chain order, the 950-flop chain nearest the register
-block is chain 24, whose flops come within 22 um of the register block's
-flops; chains 9, 29 and 30, which run through the register block, hold 951
-flops already. The change then updates the chain listing, the flop count of
+flop. In release 1.5's chain order, the 950-flop chain nearest the register
+block is chain 13, whose flops come within 1.1 um of the register block's
+flops; chains 14 and 15, which hold the register block's 741 flops, have
+951 already (``scripts/chain_near.py`` on the chain listing and the final
+DEF, origin to origin). The change then updates the chain listing, the flop count of
 the chain check (29,559 design flops and the spares that it used) and the
 chain's polarity at ``scan_out``, which flips with every added flop because
 SDFH shifts through QN.
@@ -822,10 +897,10 @@ output ``-min``      budget - arrival         late, FF
 ==================== ======================== ==========================
 
 Setup binds at SS and hold at FF, so each side of a port delay is taken from
-that corner. In the functional mode of release 1.4's views, for example,
-the 380 ps input budget of ``quad_valid`` becomes 655.041 ps (``-max``) and
-161.695 ps (``-min``), and the 380 ps output budget of ``quad_ready``
-becomes 147.232 ps (``-max``), at both grades.
+that corner. In the functional mode of release 1.5's views, for example,
+the 380 ps input budget of ``quad_valid`` becomes 684.692 ps (``-max``) and
+174.668 ps (``-min``), and the 380 ps output budget of ``quad_ready``
+becomes 118.722 ps (``-max``), at both grades.
 
 The functional SDC files of the two grades differ in the ``clk`` period, in
 the half-period budgets of the 31 ``clk`` scan inputs and outputs, and in the
@@ -840,8 +915,8 @@ check fails if a gated figure, the ``clk`` period among them, differs by more
 than 1 ps, if any grade's file is missing or if the timer warns while reading
 a hand-off SDC. ``make handoff-check-fault`` gives it a 1.06 GHz functional
 SDC whose ``clk`` period is edited to 833 ps and must see it fail on setup at
-SS. On release 1.4's database (a clean rebuild of trial B's flow, byte for
-byte the release run's) the check passed for both grades and for the pins::
+SS. On release 1.5's database (the release candidate run's) the check
+passed for both grades and for the pins::
 
   mangabey_rop (clk 943.000 ps): PASS
   mangabey_rop_1200 (clk 833.000 ps): PASS
@@ -854,39 +929,39 @@ The shift rows are the same at both grades.
 Mode   Grade    Worst slack           Corner Committed  Hand-off  Difference Gated
                                              (ps)       (ps)      (ps)
 ====== ======== ===================== ====== ========== ========= ========== =====
-func   1.06 GHz setup                 SS     +115.063   +115.062  -0.001     yes
-func   1.06 GHz hold                  FF     +11.579    +11.579   0.000      yes
-func   1.06 GHz setup from inputs     SS     +115.063   +115.063  0.000      yes
-func   1.06 GHz hold from inputs      FF     +11.607    +11.607   0.000      yes
-func   1.06 GHz setup to outputs      SS     +190.190   +177.071  -13.119    no
-func   1.06 GHz hold to outputs       FF     +39.752    +30.911   -8.841     no
-func   1.2 GHz  setup                 SS     +32.285    +32.285   0.000      yes
-func   1.2 GHz  hold                  FF     +11.579    +11.579   0.000      yes
-func   1.2 GHz  setup from inputs     SS     +50.362    +50.361   -0.001     yes
-func   1.2 GHz  hold from inputs      FF     +11.607    +11.607   0.000      yes
-func   1.2 GHz  setup to outputs      SS     +80.190    +67.071   -13.119    no
-func   1.2 GHz  hold to outputs       FF     +39.752    +30.911   -8.841     no
-shift  both     setup                 SS     +5048.845  +5048.845 0.000      yes
-shift  both     hold                  FF     +11.579    +11.579   0.000      yes
-shift  both     setup from inputs     SS     +5048.845  +5048.845 0.000      yes
-shift  both     hold from inputs      FF     +11.607    +11.607   0.000      yes
-shift  both     setup to outputs      SS     +5457.683  +5444.564 -13.119    no
-shift  both     hold to outputs       FF     +39.752    +30.911   -8.841     no
+func   1.06 GHz setup                 SS     +127.070   +127.070  0.000      yes
+func   1.06 GHz hold                  FF     +11.543    +11.543   0.000      yes
+func   1.06 GHz setup from inputs     SS     +127.070   +127.070  0.000      yes
+func   1.06 GHz hold from inputs      FF     +13.181    +13.180   -0.001     yes
+func   1.06 GHz setup to outputs      SS     +189.801   +176.963  -12.838    no
+func   1.06 GHz hold to outputs       FF     +44.425    +35.720   -8.705     no
+func   1.2 GHz  setup                 SS     +22.379    +22.379   0.000      yes
+func   1.2 GHz  hold                  FF     +11.543    +11.543   0.000      yes
+func   1.2 GHz  setup from inputs     SS     +55.568    +55.568   0.000      yes
+func   1.2 GHz  hold from inputs      FF     +13.181    +13.180   -0.001     yes
+func   1.2 GHz  setup to outputs      SS     +79.801    +66.963   -12.838    no
+func   1.2 GHz  hold to outputs       FF     +44.425    +35.720   -8.705     no
+shift  both     setup                 SS     +5124.675  +5124.675 0.000      yes
+shift  both     hold                  FF     +11.543    +11.543   0.000      yes
+shift  both     setup from inputs     SS     +5124.675  +5124.675 0.000      yes
+shift  both     hold from inputs      FF     +13.181    +13.180   -0.001     yes
+shift  both     setup to outputs      SS     +5506.770  +5493.933 -12.837    no
+shift  both     hold to outputs       FF     +44.425    +35.720   -8.705     no
 ====== ======== ===================== ====== ========== ========= ========== =====
 
 Paths to outputs cannot agree. Against a reference pin the timer credits the clock
 path that the launching register shares with the reference register, and a
 delay against the ideal clock edge carries no such credit. The hand-off SDC
-is therefore 8.8 to 13.1 ps tighter than the committed constraints on
+is therefore 8.7 to 12.8 ps tighter than the committed constraints on
 output paths. It was compared for setup at SS and hold at FF only. A hold run
 at SS or TT with it uses the FF arrivals, and a setup run at TT or FF the SS
 arrivals. The written SDC carries none of the committed comments, so the
 reasons for the case analysis, the derates and the exceptions stand only in
 the committed constraints.
 
-With its own SPEF the flow's timer reads setup 8.0 ps under sign-off at
-1.2 GHz (+32.3 against +40.3 ps) and hold at FF 0.9 ps over sign-off
-(+11.6 against +10.7 ps).
+With its own SPEF the flow's timer reads setup 8.9 ps under sign-off at
+1.2 GHz (+22.4 against +31.3 ps) and hold at FF 1.2 ps over sign-off
+(+11.5 against +10.3 ps).
 
 Estimates
 ~~~~~~~~~
@@ -920,30 +995,31 @@ installed kit. It fails on any cell off the list and on an SLVT share above
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 Netlist                        R       L      SL     Macros Tap, end Off list SLVT share  Result
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
-``build/views/mangabey_rop.v`` 63,787  5,299  2,047  24     4,804    0        2.88%       PASS
-``build/flow/5_final.v``       63,787  5,299  2,047  24     4,804    0        2.88%       PASS
+``build/views/mangabey_rop.v`` 62,580  5,189  1,895  24     4,804    0        2.72%       PASS
+``build/flow/5_final.v``       62,580  5,189  1,895  24     4,804    0        2.72%       PASS
 ============================== ======= ====== ====== ====== ======== ======== =========== ======
 
-Both rows are from the release database, in which the two netlists are the
-same byte for byte. The counts include the 805 spares.
+Both rows are from release 1.5's database, in which the two netlists are
+the same byte for byte. The counts include the 805 spares.
 
 Open items
 ----------
 
-- Release 1.4's netlist holds 61,703 standard cells and 24 macros, against
+- Release 1.5 is not signed off. On the stereo workload of triangles off
+  the tile grid the block sustains 826 quads per 1,000 cycles against the
+  goal of 900, and draws 80.2 mW at 1.06 GHz against the goal of 78.1 mW
+  (run record Stereo workload off the tile grid).
+- Release 1.5's netlist holds 61,715 standard cells and 24 macros, against
   the first estimate of about 50,000 instances. Mangabey-ROP plan, section
   Cell count, gives the count by unit.
-- Hold buffers and setup move with placement. Release 1.4's 2,762 hold
-  buffers, within the bound of 4,000, are 1,185 over release 1.3's; with
-  the same flow, placement seed 2 gave 1,230 but drew 78.115 mW, over the
-  78.1 mW goal (run record Release 1.4 trials).
-- The 950-flop chain nearest the register block is chain 24 in release
-  1.4's order, not chain 27 (section ECO resources).
+- Hold buffers and setup move with placement. Release 1.5 has 1,386 hold
+  buffers and +31.3 ps of setup at 1.2 GHz, where release 1.4 had 2,762
+  and +40.3 ps.
+- The 950-flop chain nearest the register block is chain 13 in release
+  1.5's order (section ECO resources). It moves with every new placement.
 - A bank takes one merged eviction every two cycles, but only 345 full-line
-  evictions per 1,000 cycles while its tiles drain (bench run test=merge of
-  the closure run). Mangabey-ROP plan, section Tile store, gives this cadence
-  and its cause. The block meets its workload target with 934 quads per
-  1,000 cycles (bench run test=workload of the closure run).
+  evictions per 1,000 cycles while its tiles drain (bench run test=merge).
+  Mangabey-ROP plan, section Tile store, gives this cadence and its cause.
 - Timing and power through the SRAM macros rest on typical-only views. The IR
   drop rests on an estimated bump map and leaves the parent 1.28% on VDD and
   1.22% on VSS at 1.2 GHz.

@@ -130,7 +130,9 @@ area and power of the shifting entries, with the port behaviour unchanged,
 and keeps the outline, macro positions, pins and clock entry of 1.0.
 Release 1.2 changes no RTL. It implements the same design at 833 ps for the
 1.2 GHz grade, with M8 supply straps at half their former pitch, in the same
-outline and with the same pins.
+outline and with the same pins. Release 1.5 changes the flush control alone,
+so that status_busy rises in the cycle after an acceptance or a flush start,
+and is rebuilt from synthesis in the same outline.
 
 Logic budgets
 ~~~~~~~~~~~~~
@@ -174,9 +176,9 @@ Bank input FIFO             4      Credit loop of about four cycles (lane regist
                                    request a cycle, and a tile's four quads fit without a stall
 Eviction queue              6      A tile's four quads can evict four rows in four cycles while the
                                    pipeline takes one eviction every two cycles, and an entry stays
-                                   until it passes t+2. The stereo workload gave 892, 904, 915 and
-                                   931 quads per 1,000 cycles at depths 4, 5, 6 and 8,
-                                   before the issue rule of DR16
+                                   until it passes t+2. The tile-aligned workload of releases 1.0
+                                   to 1.4 gave 892, 904, 915 and 931 quads per 1,000 cycles at
+                                   depths 4, 5, 6 and 8, before the issue rule of DR16
 L2 credits                  16     Round trip of about 12 cycles (output register, 8 cycles in the
                                    L2 slice, credit input register, counter, tree) under 16
 Beat buffer per bank        2      One tile, two beats
@@ -271,10 +273,24 @@ one beat a cycle, so it bounds the sustained rate at one quad a cycle into two
 layers. Each bank sees on average a quarter of the requests, so at most a
 quarter of an eviction a cycle. A bank takes one merged eviction every two
 cycles and 0.345 full-line evictions a cycle while its tiles drain (see Tile
-store), which leaves the link as the only limit. Partial edge tiles still
-cost whole beats, so the workload's figure sits a little under one quad a
-cycle: 934 quads per 1,000 cycles in the bench's workload run of the closure
-run. The target is 0.9.
+store), which leaves the link as the only limit while triangle edges follow
+tile edges. There partial edge tiles still cost whole beats, and the bench's
+workload with its vertices on the tile grid (plusarg shift=0) gives 933 quads
+per 1,000 cycles.
+
+Triangles off the tile grid break that derivation. A tile that two triangles
+share waits half covered in its slot, and when a later tile of the same slot
+arrives first, the line that finds it waits at the head of its bank's
+eviction queue while the old tile drains. The drain waits for its first beat
+to leave on the link before it reads the second pair of lines, so the queue
+is held for 14.2 cycles a conflict on average (1.5 to start the drain, 3.5
+behind another slot's drain, 4.6 for its own first beat and 4.6 to read),
+and the crossbar stalls the quads behind it. On the bench's workload of
+triangles with vertices moved by up to 12 pixels (Mangabey-ROP interface,
+section Throughput) the banks meet 3,352 such conflicts, and the block gives
+826 quads per 1,000 cycles (``make bench`` and ``make workload-stalls`` on
+release 1.5's RTL). The link carries 1.03 beats a quad there and is not the
+limit. The target of 0.9 is not met on that workload.
 
 Write combining
 ---------------
@@ -302,9 +318,10 @@ stale data, and the merge never takes them.
 ROWS sets the rows per bank, within 2 to 6. The first synthesis gave 64,531
 cells with two rows and 74,485 with four, about 5,000 cells a row for the
 block, so no allowed value reaches the planned 50,000 instances. ROWS is 2,
-the nearest. The stereo workload's figure did not depend on it (892, 894 and
-887 quads per 1,000 cycles at 2, 3 and 4 rows, with the four-entry eviction
-queue), because in tile order nearly every request is a new line.
+the nearest. The tile-aligned workload of releases 1.0 to 1.4 did not depend
+on it (892, 894 and 887 quads per 1,000 cycles at 2, 3 and 4 rows, with the
+four-entry eviction queue), because in tile order nearly every request is a
+new line.
 
 Tile store
 ----------
@@ -375,13 +392,17 @@ Link and flush
 
 The link takes beats from the eight banks round robin, one beat a cycle,
 through a two-level tree along the middle channel to the output register at
-the south edge. Each beat takes one of 16 credits. Order per address holds
-because a tile address lives in one bank and each bank drains in order.
+the south edge. Each beat takes one of 16 credits. Order per byte of one
+address holds because a tile address lives in one bank and each bank drains
+in order.
 
 A rising flush request blocks the input stage. Once the front end is empty,
 every bank evicts all its rows, and once its eviction pipeline is empty it
 drains every valid slot. When every bank is idle and the link has sent its
-last beat, flush_done pulses for one cycle.
+last beat, flush_done pulses for one cycle. status_busy is registered from
+the idle flags and the flush state, which see a new quad or flush one edge
+late, so its next value also takes the acceptance and a flush start decided
+at that edge.
 
 Configuration
 -------------

@@ -438,3 +438,23 @@ Each run's record is the file named in the first column.
      - 0
      - 14,544
      - SIGNOFF PASS under both configurations in both runs; the first failed hold-buffers-fault alone (no placement HB buffer to rename), the second passed every project check; database equal to trial B's byte for byte
+   * - release_1_5.rst
+     - Release candidate run of commit 2b229de: ``make signoff`` in a clean clone, then record runs of both grades
+     - Sign-off, both configurations
+     - +132.8 and +31.3 (sign-off, 943 and 833 ps)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 14,447
+     - Failed on goals (throughput 826, power 80.22 mW at 1.06 GHz) and on the record; power and throughput made pending rows, record renewed; 1,386 hold buffers
+   * - release_1_5.rst
+     - Release 1.4's database (clean rebuild of 0b3c57d) under the new workload, ``--only power,bench``
+     - Sign-off power
+     -
+     -
+     -
+     -
+     -
+     - 14,544
+     - 79.87 mW against 77.79 on the earlier workload, so the workload adds 2.1 mW

@@ -7,18 +7,19 @@ tiles in eight banks, and sends the tiles to its L2 slice over a 256-bit credit
 link with byte enables. It is one flat block, `mangabey_rop`, in ASAP7 on the
 yield-approved cell list, with 24 SRAM macros in a 229.824 x 153.36 um
 outline. One layout is sold in two speed grades: 1.06 GHz (943 ps), the
-specification's, and 1.2 GHz (833 ps). It is closed at 833 ps and signed
-off under both.
+specification's, and 1.2 GHz (833 ps). It is closed at 833 ps. Release 1.5
+is not signed off: its whole sign-off ends SIGNOFF OPEN at both grades,
+with the stereo workload's throughput and the 1.06 GHz power goal open
+(see Open items).
 
 ![layout of the block: bank areas, macros, pins by edge and the clock entry](doc/images/layout.png)
 
 The picture is drawn by `make doc-picture` from the final database of
-trial B (`runs/release_1_4_trials.rst`), which equals release 1.4's
-release run's byte for byte: each colour is one unit's cells, the macros
-are numbered by bank, the yellow boxes are the spare islands, drawn larger
-than they are, pins are ticks outside their edge, and the white line runs
-from the `clk` pin at the northeast corner to the root buffer and the core
-centre.
+release 1.5's release candidate run (`runs/release_1_5.rst`): each colour
+is one unit's cells, the macros are numbered by bank, the yellow boxes are
+the spare islands, drawn larger than they are, pins are ticks outside their
+edge, and the white line runs from the `clk` pin at the northeast corner to
+the root buffer and the core centre.
 
 ## Releases
 
@@ -31,26 +32,41 @@ tags, so the commit is the reference.
 | 1.1 | 5e48217 | Released: `SIGNOFF PASS` under the release bars (`runs/release_1_1.rst`); replaced by 1.2 |
 | 1.2 | f09b79b | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_2.rst`); replaced by 1.3 |
 | 1.3 | c4dc8f6 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_3.rst`); replaced by 1.4 |
-| 1.4 | 0b3c57d | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_4.rst`) |
+| 1.4 | 0b3c57d | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_4.rst`); replaced by 1.5 |
+| 1.5 | named in `runs/release_1_5.rst` | Not signed off: `SIGNOFF OPEN` at both grades, two goals open (`runs/release_1_5.rst`) |
 
-Release 1.4 is the current release, and its views are the ones to
+Release 1.5 is the current release, and its views are the ones to
 integrate. To rebuild it, clone the repository beside the locked files,
 check out its commit, make `build/` a link to an empty folder under
-`/var/cache`, and run `make signoff RELEASE=1`. That runs the sign-off
-command under both grades' configurations, and the lock check compares the
-project with the locked files. Releases 1.2 and 1.3 are rebuilt the same
-way from their commits. Releases 1.0 and 1.1 predate the 1.2 GHz limits that the locked
-files now hold, so their lock check fails beside them. Rebuild those two in
-a clone away from the locked files, where the lock check reports not
-applicable, in the same way.
+`/var/cache`, and run `make signoff`. That runs the sign-off command under
+both grades' configurations, and the lock check compares the project with
+the locked files. The release bars (`RELEASE=1`) allow nothing open, so
+release 1.5 is rebuilt without them. Releases 1.2 to 1.4 are rebuilt the
+same way from their commits, with `RELEASE=1`. Releases 1.0 and 1.1 predate
+the 1.2 GHz limits that the locked files now hold, so their lock check fails
+beside them. Rebuild those two in a clone away from the locked files, where
+the lock check reports not applicable, in the same way.
 
-Release 1.4 drops into the place of releases 1.0 to 1.3. It keeps their
+Release 1.5 drops into the place of releases 1.0 to 1.4. It keeps their
 outline, macro positions, M8 and M9 supply straps, bump map, clock entry
 and signal pins, whose positions the floorplan takes from a table of 1.0's
-final database (`flow/pins_1_0.csv`), and the scan ports, chain count and
-chain lengths. Every port behaves cycle for cycle as in release 1.3 (the
-port trace against release 1.1's RTL is equal) and the ID still reads
-0x524F5001. Release 1.4 makes the layout ready for metal-only changes:
+final database (`flow/pins_1_0.csv`), the scan ports, chain count and
+chain lengths, and release 1.4's spare islands and revision ties. The ID
+still reads 0x524F5001. Against release 1.4 it changes three things:
+
+- `status_busy` rises in the cycle after a quad is accepted or a flush
+  starts, one cycle earlier than before, as Mangabey-ROP interface, section
+  Flush and status, requires. Every other port behaves cycle for cycle as
+  in release 1.4: the port trace against release 1.1's RTL, with the same
+  change applied to it by `tests/ports/busy_from_acceptance.patch`, is
+  equal.
+- The testbench's stereo workload now draws a mesh of triangles off the
+  tile grid, on which the block sustains 826 quads per 1,000 cycles
+  (`runs/stereo_workload.rst`).
+- The ECO stage times shift-mode hold only on parasitics that it extracted
+  from the database as it stands (`flow/parasitics.tcl`).
+
+Release 1.4 made the layout ready for metal-only changes:
 
 - 805 spare cells, fixed by the floorplan stage before global placement
   (`flow/spare_islands.tcl`, `runs/spare_islands.rst`): 45 islands of two
@@ -77,31 +93,33 @@ revision cells and the rules of a metal-only change.
 
 ## Targets
 
-Both grades are measured on one database. Figures are from release 1.4's
-release run (commit 0b3c57d): the whole sign-off run of each grade's
-configuration unless the last column names a project check of the same
-database. Where a limit differs between the grades, the 1.2 GHz one is given
-second. Release 1.3's release run gave the figures in brackets.
+Both grades are measured on one database. Figures are from release 1.5's
+release candidate run (commit 2b229de, `runs/release_1_5.rst`): the whole
+sign-off run of each grade's configuration unless the last column names a
+project check of the same database. Where a limit differs between the
+grades, the 1.2 GHz one is given second. Release 1.4's release run gave the
+figures in brackets; its power and throughput are those of the earlier,
+tile-aligned workload.
 
 | Target | Limit | 1.06 GHz (943 ps) | 1.2 GHz (833 ps) | Source |
 | --- | --- | --- | --- | --- |
-| Setup slack, every mode, SS TT FF | >= 0; +20 ps at 1.2 GHz (release 1.3 goal) | +101.5 ps, func SS (+111.2) | +40.3 ps, func SS (+47.4) | sign-off |
-| Hold slack, every mode, SS TT FF | >= 0; +6.3 ps at FF (release 1.3 goal) | +10.7 ps, func and shift FF (+10.8) | +10.7 ps, func and shift FF (+10.8) | sign-off |
-| Hold buffers in the final database | <= 4,000 (release 1.3) | 2,762 (1,577) | same database | `make hold-buffers` |
-| Spare cells | >= 500, about 1% of the placed cells (release 1.4) | 805, 1.13% of 71,133: 797 in 45 islands, 8 revision spares (none) | same database | `make check-spares` |
-| Design cells within 30 um of an island | all (release 1.4) | all, largest 25.9 um | same database | `make check-spares` |
-| Revision ties beside their opposite spare | within 2 um (release 1.4) | 8 of 8, 0.162 um | same database | `make check-spares` |
-| Spares' leakage and area | reported (release 1.4) | 187 nW at TT, 98.4 um2 | same | `make spare-power` |
-| Clock insertion delay, SS TT FF | <= 350 ps | 263 ps mean arrival at SS (279); 229.0 to 305.3 ps at SS by the clock report, macros included | same database | sign-off; `make clock-report` |
-| Clock skew | <= 80 ps | 35.9 ps (28.2); 76.3 ps at SS, 59.0 at TT, 52.5 at FF by the clock report, macros included (67.5) | same database | sign-off; `make clock-report` |
-| Macro clock pins ahead of the register mean | designed 35 ps at SS, window 10 ps | 39.3 ps at SS, 23.5 ps at FF (43.6, 29.2) | same database | `make clock-report` |
-| Port registers from the mean arrival | <= 40 ps (plan); 47 and 41.65 ps (sign-off) | 17.2 ps, worst mode (11.4) | 17.2 ps, worst mode (11.4) | sign-off |
+| Setup slack, every mode, SS TT FF | >= 0; +20 ps at 1.2 GHz (release 1.3 goal) | +132.8 ps, func SS (+101.5) | +31.3 ps, func SS (+40.3) | sign-off |
+| Hold slack, every mode, SS TT FF | >= 0; +6.3 ps at FF (release 1.3 goal) | +10.3 ps, func and shift FF (+10.7) | +10.3 ps, func and shift FF (+10.7) | sign-off |
+| Hold buffers in the final database | <= 4,000 (release 1.3) | 1,386 (2,762) | same database | `make hold-buffers` |
+| Spare cells | >= 500, about 1% of the placed cells (release 1.4) | 805, 1.16% of 69,664: 797 in 45 islands, 8 revision spares (805, 1.13%) | same database | `make check-spares` |
+| Design cells within 30 um of an island | all (release 1.4) | all, largest 26.0 um (25.9) | same database | `make check-spares` |
+| Revision ties beside their opposite spare | within 2 um (release 1.4) | 8 of 8, 0.162 um (same) | same database | `make check-spares` |
+| Spares' leakage and area | reported (release 1.4) | 187 nW at TT, 98.4 um2 (same) | same | `make spare-power` |
+| Clock insertion delay, SS TT FF | <= 350 ps | 280 ps mean arrival at SS (263); 249.5 to 314.9 ps at SS by the clock report, macros included | same database | sign-off; `make clock-report` |
+| Clock skew | <= 80 ps | 24.9 ps (35.9); 65.4 ps at SS, 52.0 at TT, 45.5 at FF by the clock report, macros included (76.3) | same database | sign-off; `make clock-report` |
+| Macro clock pins ahead of the register mean | designed 35 ps at SS, window 10 ps | 39.9 ps at SS, 26.9 ps at FF (39.3, 23.5) | same database | `make clock-report` |
+| Port registers from the mean arrival | <= 40 ps (plan); 47 and 41.65 ps (sign-off) | 14.6 ps, worst mode (17.2) | 14.6 ps, worst mode (17.2) | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | pass | sign-off |
-| SLVT share | <= 35% | 2.88% (2.98%) | same database | `make check-cells` on the delivered netlist |
+| SLVT share | <= 35% | 2.72% (2.88%) | same database | `make check-cells` on the delivered netlist |
 | Cells outside the approved list | 0 | 0 | 0 | `make check-cells` |
-| Static IR drop, VDD | <= 3%; 2.67% at 1.2 GHz | 1.54% (1.54%) | 1.72% (1.72%) | sign-off; `make ir-share` |
-| Static IR drop, VSS | <= 3%; 1.99% at 1.2 GHz | 1.59% (1.59%) | 1.78% (1.78%) | sign-off; `make ir-share` |
-| Throughput, stereo workload | >= 900 quads per 1,000 cycles | 934 (934) | 934 | sign-off bench run test=workload |
+| Static IR drop, VDD | <= 3%; 2.67% at 1.2 GHz | 1.59% (1.54%) | 1.78% (1.72%) | sign-off; `make ir-share` |
+| Static IR drop, VSS | <= 3%; 1.99% at 1.2 GHz | 1.63% (1.59%) | 1.84% (1.78%) | sign-off; `make ir-share` |
+| Throughput, stereo workload | >= 900 quads per 1,000 cycles | **826, open** (934 on the earlier workload) | **826, open** | sign-off bench run test=workload |
 | Die area, frozen outline | 35,245 to 35,246 um2 | 35,246 um2 | 35,246 um2 | sign-off |
 | Full-tile evictions, one bank | >= 320 per 1,000 cycles (bench) | 345 (345) | 345 | sign-off bench run test=merge |
 | DRC and router markers | 0 | 0 and 0 | 0 and 0 | sign-off |
@@ -111,43 +129,40 @@ second. Release 1.3's release run gave the figures in brackets.
 | Four-state reset, scan shift through every chain | pass | pass, 32 of 32 chains | same database | `make checks` |
 | Every scan flop on a chain, final netlist | 29,559 on 32 chains, spares on none | 29,559, longest 951; 90 spare flops on none | same database | `make check-chains` |
 | Signal pins equal to release 1.0's | 645 of 645 | 645 of 645 | same database | `make handoff-check` |
-| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,703 (61,837) | no goal | sign-off |
-| Cell area | reported | 14,544 um2, 98.4 um2 of it spares (14,281) | same database | sign-off |
-| Power, stereo workload at TT | <= 84.5 mW (1.1 goal), <= 78.1 mW (1.3 goal); none at 1.2 GHz | 77.8 mW, 58.9 mW in the macros, 18.8 mW logic, 0.0002 mW spare leakage (77.9, 58.9, 18.9) | 87.0 mW, 65.9 mW in the macros, 21.1 mW logic (87.1, 65.9, 21.2) | sign-off |
+| Synthesized cells (release 1.1 goal) | <= 62,000 | 61,715 (61,703) | no goal | sign-off |
+| Cell area | reported | 14,447 um2, 98.4 um2 of it spares (14,544) | same database | sign-off |
+| Power, stereo workload at TT | <= 84.5 mW (1.1 goal), <= 78.1 mW (1.3 goal); none at 1.2 GHz | **80.2 mW, 1.3 goal open**; 60.6 mW in the macros, 19.6 mW logic, 0.0002 mW spare leakage (77.8, 58.9, 18.8 on the earlier workload) | 90.7 mW, 68.4 mW in the macros, 22.3 mW logic (87.0, 65.9, 21.1) | sign-off |
 
 ## Open items
 
-- Hold buffers rose from 1,577 to 2,762, within the bound of 4,000. The
-  clock tree stage's hold repair added 2,152, most on tile store and skid
-  buffer registers and on the line macros' write data (449 macro buffers
-  against 44), and its own estimate placed the macro clocks 23.9 ps ahead
-  of the register mean against the 35 ps designed; the final clock report
-  reads 39.3 ps at SS. Seed 2 took 1,230 but drew 78.115 mW, over the
-  78.1 mW goal. A change that raised the macro gates further up the tree
-  doubled the stage's hold buffers and was dropped
-  (`runs/release_1_4_trials.rst`). The cause of the rise on seed 1 is not
-  isolated.
-- The clock report's skew at SS, macros included, is 76.3 ps against the
-  bar of 80 ps (67.5 in release 1.3).
-- The 950-flop chain beside the register block is chain 24 in this
-  database, not chain 27 as in release 1.3: the register block's flops lie
-  on chains 9, 29 and 30, which hold 951 flops. A spare flop used in the
-  register block joins chain 24, 22 um from the block's flops
-  (integration notes, ECO resources).
-- Release 1.5's revision and register change will fail the locked bench,
-  which fixes the ID at 0x524F5001; its testbench lock must be lifted for
-  it (design review row E2).
-- Power on the workload at 1.06 GHz is 77.8 mW, 0.3 mW under the goal. The
-  macros take 58.9 mW and logic 18.8 mW, so release 1.1's 10% cut in logic
-  power, from which its 84.5 mW goal was derived, is still not made; that
-  goal is met in the macros (`runs/queue_storage.rst`). The macros'
-  figures rest on their typical-only views, which charge each clock edge
-  whether or not the macro is accessed.
+- The stereo workload's throughput is 826 quads per 1,000 cycles against
+  the goal of 900 (pending row). Tiles that two triangles share wait half
+  covered in their slots, and a later tile of the same slot makes them
+  drain while the line that found them holds its bank's eviction queue,
+  14.2 cycles a conflict on average; the crossbar then stalls
+  (`make workload-stalls`, `runs/stereo_workload.rst`). With the vertices
+  on the tile grid the same mesh gives 933. No change for it was tried.
+- Power on the workload at 1.06 GHz is 80.2 mW against the release 1.3
+  goal of 78.1 mW (pending row), which release 1.2's figure on the earlier,
+  tile-aligned workload set. On the new workload release 1.4's database
+  draws 79.9 mW, against its 77.8 mW on the earlier one: the partial tiles
+  add about 1.6 mW of macro accesses. The macros take 60.6 mW and logic
+  19.6 mW, so release 1.1's 10% cut in logic power, from which its 84.5 mW
+  goal was derived, is still not made; that goal is met in the macros
+  (`runs/queue_storage.rst`). The macros' figures rest on their
+  typical-only views.
+- The 950-flop chain nearest the register block is chain 13 in this
+  database; the register block's 741 flops lie on chains 14 and 15, which
+  hold 951 flops. A spare flop used in the register block joins chain 13,
+  1.1 um from the block's flops (integration notes, ECO resources).
+- The planned metal-only revision and register change will fail the
+  locked bench, which fixes the ID at 0x524F5001; its testbench lock must
+  be lifted for it (design review row E2).
 - Macro clocking during scan shift, where both gates of a tile store are
   open, has no test of its own.
-- The 1.2 GHz grade's margin at 833 ps rests on sizing and Vt alone: +40.3
-  ps at sign-off in this layout, 20.3 ps over the goal.
-- The netlist holds 61,703 cells and 24 macros, against the first estimate of
+- The 1.2 GHz grade's margin at 833 ps rests on sizing and Vt alone: +31.3
+  ps at sign-off in this layout, 11.3 ps over the goal.
+- The netlist holds 61,715 cells and 24 macros, against the first estimate of
   about 50,000 instances. The plan's Cell count section gives the count by
   unit.
 - Timing and power through the SRAM macros rest on typical-only views, and
@@ -179,7 +194,8 @@ second. Release 1.3's release run gave the figures in brackets.
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
 | `make ci` | the test command: after the libraries, three lanes side by side: the sign-off function checks with the 1.2 GHz configuration's lock check, the chain trace's small case, the IR share fault and the documents' parse check; the queue unit bench, the port trace against release 1.1 and the macro clock count; and synthesis, the revision tie check, the flow through global placement, equivalence, early sign-off of both grades, the floorplan checks and the unclocked-flop fault. 347 s (24 steps passed) in a dry run of release 1.4's commit 0b3c57d from a clean clone with an empty home folder on an otherwise idle machine, against the bar of 1,299 s |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
-| `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
+| `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`) with `status_busy` rising from the acceptance (`tests/ports/busy_from_acceptance.patch`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
+| `make workload-stalls` | the workload run with counters bound into the tile stores: slot conflicts and the cycles that each eviction queue's head waits, by cause (`runs/stereo_workload.rst`) |
 | `make macro-clocks` | every bench run with a counter in each macro model: every macro clock edge must carry an access; `macro-clocks-fault` shows it failing with one gate for all three macros of a tile store |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off command under each grade's configuration (`signoff/mangabey_rop.toml` at 1.06 GHz, `signoff/mangabey_rop_1200.toml` at 1.2 GHz) and the project's own checks; `RELEASE=1` applies the release bars, `RECORD=1` writes both grades' figures to `runs/signoff.csv` |
 | `make ir-share` | the 1.2 GHz sign-off report's static drop per rail against the block's share of the supply (2.67% VDD, 1.99% VSS); `ir-share-fault` shows it failing on a 2.05% VSS drop |
@@ -195,6 +211,7 @@ second. Release 1.3's release run gave the figures in brackets.
 | `make check-floorplan` | outline, macros, pins against release 1.0's table and scan chains of the floorplan, where flops named `spare_` are counted apart and must be on no chain with their clock pin tied low; `check-floorplan-fault` shows it failing on bad inputs and on copies of the placed database with a spare flop on a chain or on `clk` and with a flop tied low or left off |
 | `make check-spares` | the spare cells of the final DEF against the floorplan's: counts by type and island, every island's functions, every design cell within 30 um of an island, the eight revision pairs within 2 um, and no spare moved, resized, removed, added or connected; `check-spares-fault` shows it failing on a moved, a resized, a removed and a connected spare, a moved revision spare, a cell 40 um from every island, the unplaced floorplan, a cut DEF and an unknown master |
 | `make check-revision` | the synthesized netlist's eight revision tie cells, each of its bit's value and each driving the ID register's read data; `check-revision-fault` shows it failing on a synthesis run without the hold, an open tie output, a wrong tie value and a cut netlist |
+| `make check-eco-parasitics-fault` | the ECO stage's parasitics rule on the routed database: a fresh extraction is read, and a file of an earlier run, a changed file and a missing file each stop the step |
 | `make check-unclocked-fault` | the placement stage's constraint check on the placed database, passing the spares' unclocked pins and failing on a design flop whose clock pin is moved onto a spare tie net |
 | `make spare-power` | the spare cells' leakage at TT and area, by master |
 | `make check-docs` | every reStructuredText file under `runs/` and `doc/`, and `tools/README.rst`, parsed with docutils, where any message of level WARNING or above fails; `check-docs-fault` shows it failing on a table cell that overruns its column |
