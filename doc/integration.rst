@@ -10,15 +10,16 @@ APB slave at 200 MHz in both. The port behaviour is specified in
 Mangabey-ROP interface, and the budgets, floorplan and clocking are derived
 in Mangabey-ROP plan. Neither is repeated here.
 
-Release 1.5 is not signed off. Its whole sign-off at both grades ends
-SIGNOFF OPEN: the stereo workload's throughput (826 quads per 1,000 cycles
-against 900) and, at 1.06 GHz, the power goal of 78.1 mW (80.2 mW) are
-open, and every other check passes (run record Release 1.5). Its figures
-come from the release candidate run (``make signoff`` in a clean clone of
-commit 2b229de, whose RTL, scripts and constraints release 1.5 keeps), which
-built every stage from the approved libraries to GDS with the layout closed
-at 833 ps, and from the project's make rules and the flow's timer on that
-run's database. Each table names its source. Release 1.4 is commit 0b3c57d
+Release 1.5 is commit cbd122c, and it is not signed off. Its release run
+(``make signoff`` in a clean clone) ended SIGNOFF OPEN at both grades: the
+stereo workload's throughput (826 quads per 1,000 cycles against 900) and,
+at 1.06 GHz, the power goal of 78.1 mW (80.2 mW) are open, and every other
+check passed (run record Release 1.5). Its figures come from the release
+candidate run (``make signoff`` in a clean clone of commit 2b229de, whose
+RTL, scripts and constraints release 1.5 keeps), whose final DEF the
+release run rebuilt byte for byte, and from the project's make rules and
+the flow's timer on that run's database. The candidate built every stage
+from the approved libraries to GDS with the layout closed at 833 ps. Each table names its source. Release 1.4 is commit 0b3c57d
 (run record Release 1.4). Tables that still name release 1.3 (commit
 c4dc8f6), release 1.2 (commit f09b79b) or the closure run, which is release
 1.2's (commit f4c3d1b, whose database release 1.2's release run rebuilt

@@ -458,3 +458,13 @@ Each run's record is the file named in the first column.
      -
      - 14,544
      - 79.87 mW against 77.79 on the earlier workload, so the workload adds 2.1 mW
+   * - release_1_5.rst
+     - Release run of commit cbd122c: ``make signoff`` in a clean clone
+     - Sign-off, both configurations
+     - +132.8 and +31.3 (sign-off, 943 and 833 ps)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 14,447
+     - SIGNOFF OPEN under both configurations (goals: throughput 826, power 80.22 mW at 1.06 GHz, both pending); record 18 of 18; every project check passed; final DEF equal to the candidate's byte for byte

@@ -310,3 +310,33 @@ Seed    Windows Violations   Stock      Stock rules with markers
 
 ``scripts/drc_windows.py`` on the ten run folders counts 291 distinct
 windows of the 368, so 77 windows of release 1.4's layout have had no DRC.
+
+Release 1.5
+-----------
+
+Release 1.5 has a new placement, so the draws were made again on the
+release candidate run's database (commit 2b229de), which the release run
+(commit cbd122c) rebuilt byte for byte. Seed 0 is the release run's own
+draw, and seeds 1 to 9 ran on the candidate's folder with ``signoff run
+signoff/mangabey_rop.toml --only drc --seed N -j 2``, four and then five at
+a time beside the release run, 24 to 28 minutes each. No draw found a
+violation.
+
+======= ======= ============ ========== ==================================
+Seed    Windows Violations   Stock      Stock rules with markers
+                             markers
+======= ======= ============ ========== ==================================
+0       74      0            147,837    13
+1       74      0            148,811    14
+2       74      0            148,568    14
+3       74      0            147,514    13
+4       74      0            148,606    14
+5       74      0            151,154    13
+6       74      0            152,058    14
+7       74      0            147,791    13
+8       74      0            148,458    14
+9       74      0            149,027    13
+======= ======= ============ ========== ==================================
+
+``scripts/drc_windows.py`` on the ten run folders counts 288 distinct
+windows of the 368, so 80 windows of release 1.5's layout have had no DRC.

@@ -7,6 +7,34 @@ workload draws triangles off the tile grid, and the ECO stage reads only
 parasitics that it extracted itself. The change of RTL moves synthesis, so
 the layout was built anew by the unchanged flow, not changed in metal.
 
+Release run
+-----------
+
+The release run is one ``make signoff`` in a clean clone of commit cbd122c,
+beside the lock folder, with an empty build folder and four layout threads,
+58 minutes in all. The commit is release 1.5; a clone carries no tag, so
+the commit names it. The release bars (``--release``) allow nothing open,
+so the run used the ordinary ones. The sign-off command ended::
+
+  SIGNOFF OPEN mangabey_rop (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN mangabey_rop_1200 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The open goals are the two pending rows: ``bench_quads_per_kcycle`` 826
+(at least 900) under both grades, and ``power_mw`` 80.22 (at most 78.1)
+under the 1.06 GHz configuration. The lock check found 0 of 16 locked files
+missing or changed, and the record check held all 18 items of each grade
+within 2% of ``runs/signoff.csv``. The target ended with "signoff: failed:
+verdict(mangabey_rop) verdict(mangabey_rop_1200)", because it requires
+SIGNOFF PASS; every project check of the target passed. The report lines
+are kept in ``runs/excerpts/release_1_5.txt``.
+
+``5_final.def`` of the release run equals the release candidate run's byte
+for byte (MD5 d9ea135320e9e1f6ac3029a1b6cafc7b), so every figure below,
+which comes from the candidate run and the checks on its database, is the
+release's. The two GDS files have the same records and differ only in
+their library and structure header records (BGNLIB and BGNSTR), which
+carry the time of writing.
+
 Release candidate run
 ---------------------
 
@@ -153,4 +181,7 @@ Its shift-mode step read the parasitics that the functional step extracted
 after its reroute, in the same session.
 
 Not run in the candidate run: DRC beyond the command's 74 windows, and CI,
-which runs its own steps from a clean checkout.
+which runs its own steps from a clean checkout. Nine more DRC draws on the
+candidate's database found no violation (run record DRC on more windows),
+and a dry run of CI (``.ci/run`` with an empty home folder) on a clean
+clone of cbd122c passed its 24 steps in 348 s.

@@ -74,7 +74,8 @@ The target of 900 stays and is listed as open in ``signoff/pending``, in
 the README's table of targets and in the plan. Shortening the hold per
 conflict needs either a second beat register per bank, so that a drain can
 read all four lines without waiting for the link, or a replay that starts
-before the drain has finished. The first adds about 300 registers a bank
-against a synthesized count of 61,739, 261 under the cell goal of 62,000.
-The second changes the tile store's pipeline, its bypasses and its Murphi
+before the drain has finished. The first would add about 300 registers a
+bank (256 data bits, the address and the enables), while sign-off's
+synthesized count of 61,715 is 285 under the cell goal of 62,000. The
+second changes the tile store's pipeline, its bypasses and its Murphi
 model. Neither was tried, so the figure each would give is not known.

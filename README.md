@@ -33,7 +33,7 @@ tags, so the commit is the reference.
 | 1.2 | f09b79b | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_2.rst`); replaced by 1.3 |
 | 1.3 | c4dc8f6 | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_3.rst`); replaced by 1.4 |
 | 1.4 | 0b3c57d | Released: `SIGNOFF PASS` under the release bars at both grades (`runs/release_1_4.rst`); replaced by 1.5 |
-| 1.5 | named in `runs/release_1_5.rst` | Not signed off: `SIGNOFF OPEN` at both grades, two goals open (`runs/release_1_5.rst`) |
+| 1.5 | cbd122c | Not signed off: `SIGNOFF OPEN` at both grades, two goals open (`runs/release_1_5.rst`) |
 
 Release 1.5 is the current release, and its views are the ones to
 integrate. To rebuild it, clone the repository beside the locked files,
@@ -94,9 +94,10 @@ revision cells and the rules of a metal-only change.
 ## Targets
 
 Both grades are measured on one database. Figures are from release 1.5's
-release candidate run (commit 2b229de, `runs/release_1_5.rst`): the whole
-sign-off run of each grade's configuration unless the last column names a
-project check of the same database. Where a limit differs between the
+release candidate run (commit 2b229de, `runs/release_1_5.rst`), whose final
+DEF the release run of cbd122c rebuilt byte for byte: the whole sign-off
+run of each grade's configuration unless the last column names a project
+check of the same database. Where a limit differs between the
 grades, the 1.2 GHz one is given second. Release 1.4's release run gave the
 figures in brackets; its power and throughput are those of the earlier,
 tile-aligned workload.
@@ -173,8 +174,8 @@ tile-aligned workload.
   20,000 random cycles.
 - DRC ran on the command's sample of 74 of the die's 368 windows in each
   whole run, and both grades' runs draw the same 74. Nine more draws (seeds
-  1 to 9) on release 1.4's database found no violation, and the ten draws
-  cover 291 of the 368 windows; 77 windows have had no DRC
+  1 to 9) on release 1.5's database found no violation, and the ten draws
+  cover 288 of the 368 windows; 80 windows have had no DRC
   (`runs/drc_seeds.rst`).
 - The bench program exits 0 even after BENCH FAIL, so every make target that
   runs it reads the log's last line.
@@ -192,7 +193,7 @@ tile-aligned workload.
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run on the RTL; `make bench-4state` runs them in the four-state simulator |
-| `make ci` | the test command: after the libraries, three lanes side by side: the sign-off function checks with the 1.2 GHz configuration's lock check, the chain trace's small case, the IR share fault and the documents' parse check; the queue unit bench, the port trace against release 1.1 and the macro clock count; and synthesis, the revision tie check, the flow through global placement, equivalence, early sign-off of both grades, the floorplan checks and the unclocked-flop fault. 347 s (24 steps passed) in a dry run of release 1.4's commit 0b3c57d from a clean clone with an empty home folder on an otherwise idle machine, against the bar of 1,299 s |
+| `make ci` | the test command: after the libraries, three lanes side by side: the sign-off function checks with the 1.2 GHz configuration's lock check, the chain trace's small case, the IR share fault and the documents' parse check; the queue unit bench, the port trace against release 1.1 and the macro clock count; and synthesis, the revision tie check, the flow through global placement, equivalence, early sign-off of both grades, the floorplan checks and the unclocked-flop fault. 348 s (24 steps passed) in a dry run of release 1.5's commit cbd122c from a clean clone with an empty home folder, beside five DRC runs that used little of the machine, against the bar of 1,299 s |
 | `make queue-bench` | the queue module against a reference queue at DEPTH 4 and 6, five seeds of 10,000 cycles each; `queue-bench-small` runs DEPTH 2 and 3, `queue-bench-fault` shows the bench failing on three copies broken by patches and `queue-bench-4state` runs it in the four-state simulator |
 | `make port-trace` | every bench run once with the current RTL and once with the whole RTL of release 1.1 (commit 5e48217, read from git into `build/`) with `status_busy` rising from the acceptance (`tests/ports/busy_from_acceptance.patch`), comparing each change at the design's ports; `port-trace-fault` and `port-trace-flush-fault` show it failing on a late full flag in the queue and on `flush_done` a cycle late (`runs/port_trace_1_1.rst`) |
 | `make workload-stalls` | the workload run with counters bound into the tile stores: slot conflicts and the cycles that each eviction queue's head waits, by cause (`runs/stereo_workload.rst`) |
